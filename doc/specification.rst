@@ -1,0 +1,532 @@
+Kilikiti-PTW specification
+==========================
+
+Kilikiti-PTW walks the guest hashed page table for one cluster of four cores. A core sends a guest virtual address, a partition ID and a page size. The walker returns the 40-bit host real page, the attributes and a fault code.
+
+The guest table is hashed. The virtual page is folded into a primary and a secondary group, each of eight 16-byte entries. Group addresses are guest-real, so every group address, and the guest real page found in the matching entry, is translated by a four-level partition-scoped radix walk over the host tables. Three caches serve the common case without memory reads, and walk contexts carry the misses.
+
+The block is implemented flat on ASAP7 as level ``ptw`` with top module ``ptw_top``. It runs on ``clk`` at 1.175 GHz (0.851 ns). We plan about 80,000 cells, 26 SRAM macros and 16 walk contexts, with scan, memory BIST and a JTAG TAP.
+
+Ports, memory formats, registers, fault codes and the outcome wherever requests meet are given in the Kilikiti-PTW interface. This document does not repeat them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Unit
+     - Module
+     - Contents
+   * - Core ports (4)
+     - ``ptw_core_port``
+     - Input register, response queue of four entries, queue credit taken before issue
+   * - Issue arbiter
+     - ``ptw_issue_arb``
+     - One lookup slot a cycle, shared by new requests, context re-entries, fill beats and sweeps
+   * - Partition entry cache
+     - ``ptw_pate_cache``
+     - Eight partition table entries in flip-flops (hashed table base and size, host radix root and size)
+   * - Hash unit
+     - ``ptw_hash``
+     - Primary and secondary group addresses from the virtual page
+   * - Lookup pipeline
+     - ``ptw_lookup``
+     - Tag read, data read, compare, host translation lookup, response
+   * - Group cache
+     - ``ptw_group_cache``
+     - 2 ways by 128 sets, tags in two 128x64 macros, data in eight 256x128 macros (one 16-byte slice each), valid and LRU bits in flip-flops
+   * - Compare unit
+     - ``ptw_compare``
+     - All eight entries of a group matched in parallel, lowest index wins
+   * - Host translation cache
+     - ``ptw_htc``
+     - 512 entries, 4 ways by 128 sets, tag and data of each way in eight 128x64 macros, valid and LRU bits in flip-flops
+   * - Walk cache
+     - ``ptw_walk_cache``
+     - Intermediate host directory entries, 4 ways by 32 sets, tag and data of each way in eight 32x46 macros
+   * - Walk contexts
+     - ``ptw_context``, ``ptw_context_array``
+     - One outstanding walk each, merge match of every new miss against every live context, allocation
+   * - Memory interface
+     - ``ptw_axi_master``
+     - AXI4 read master, ARID equal to the context number, one read outstanding per context, fill steering
+   * - Invalidation unit
+     - ``ptw_inval``
+     - Command register, context restarts, cache sweeps, acknowledgements in arrival order
+   * - Control registers
+     - ``ptw_apb_regs``
+     - APB slave on ``pclk`` with the table base, enable, error log and BIST registers, and their crossings to ``clk``
+   * - Memory BIST
+     - ``ptw_mbist``
+     - One March C- sequencer at ``clk``, compare and 26 fail bits
+   * - Test access port
+     - ``ptw_tap``
+     - IEEE 1149.1 controller and instruction register on ``tck``
+   * - Wrappers
+     - ``ptw_sram_256x128``, ``ptw_sram_128x64``, ``ptw_sram_32x46``, ``ptw_clock_gate``, ``ptw_sync``, ``ptw_reset_sync``
+     - Every macro (with its BIST collar and test bypass), clock gate and synchronizer
+
+The size parameter is ``NUM_CONTEXTS``, accepted from 4 to 20 and planned at 16. It sets the context array, the width of the merge and invalidation match and ``AXI_ID_W``. The first synthesis counts the cells at 16. The parameter is then set within its range to come nearest 80,000 cells, provided the synthesized count stays under about 110,000, which is the most that one sign-off run fits on our machines.
+
+Hit pipeline
+------------
+
+Every lookup passes every stage, and each macro is read or written at one fixed stage, so two slots never meet on a macro. A new request takes two slots in consecutive cycles, the primary group first and the secondary group second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - 0
+     - Input port register
+   * - 1
+     - Port arbitration, partition entry lookup, hash fold
+   * - 2
+     - Group address, set index to both tag macros, merge match against every live context
+   * - 3
+     - Tag read and compare, hit way to the data macros' address
+   * - 4
+     - Data read of eight slices into the group register (BIST compares from this register, not from the macro pins)
+   * - 5
+     - Compare of eight entries and selection
+   * - 6
+     - Guest real page of the match to the host translation cache index, walk cache index for context lookups
+   * - 7
+     - Host translation cache read, four-way compare and select
+   * - 8
+     - Response formed into the output port register
+
+Slot rules:
+
+- A request issues only when a context is reserved for it and a slot in its port's response queue is reserved. The free count is the free contexts less those reserved by lookups in flight.
+- The input register is released when the secondary slot issues.
+- The request is resolved exactly once. It is resolved at stage 8 of the primary slot if the primary group matched, and otherwise at stage 8 of the secondary slot. The other slot is squashed, and the secondary slot carries the primary slot's outcome with it.
+- A match in either cached group answers, since a valid table never holds a match in both groups. Where both match, the primary wins.
+- Resolution either responds or commits a walk, which is told which groups were cached without a match. A committed walk merges onto a live context with the same key (partition, ``va[77:12]`` and page size, 80 bits) or turns its reservation into a new context. Otherwise the reservation is returned.
+- The merge vector found at stage 2 travels with the slot and is updated every cycle. A context that answers or is freed drops out of it, and a context allocated later with an equal key is added.
+- Merges and allocations are committed only at stage 8. A merge is taken ahead of a response in the same cycle, so it is answered by that response.
+
+A primary hit reaches the output register 8 cycles after the input register and a secondary hit 9 cycles after it. Two slots a request give one translation every two cycles when every lookup hits.
+
+Walks
+-----
+
+A context walks in a fixed order. Its lookups re-enter the same pipeline and its reads go out on AXI.
+
+#. The partition table entry (16 bytes), if it is not cached.
+#. The host translation of each group address that is needed. The host translation cache is tried first, then the walk cache and the remaining radix levels (8 bytes each).
+#. The group fetch (128 bytes, four beats of 256 bits) for each group that must be read, as described below.
+#. The host translation of the matching entry's guest real page.
+#. The response.
+
+The guest real address of a match is the entry's guest page joined with the virtual address bits below the guest page size. Host translation cache entries always cover 4 KB of guest real space. A larger host page is installed as the 4 KB piece that was asked for, with the host page size in the tag.
+
+The context compares a group as its beats arrive and keeps its own match, so forward progress never depends on the filled group staying in the cache. AXI may interleave beats of different reads, so a fill is written beat by beat (two data macros a beat) through issue slots of its own. The tag is written after the last slice, so a partly written group is never seen.
+
+Group fills take a way by these rules:
+
+- The fill clears the victim way's valid bit before its first slice write. A lookup issued before that point sees the old group whole, and a later lookup misses the way.
+- The way stays reserved from then until the tag is written or the fill is abandoned. An abandoned fill leaves the way invalid.
+- Two fills never take one way. The victim is the LRU way among those not reserved, and when no way of the set is free the group is not installed. The context still answers from its own match.
+
+A walk answers "no match" (fault 1) only after it has read both groups from memory itself. Cached groups that held no match are never taken as proof, because the guest may have written a valid entry since they were cached. The walk fetches first the groups whose tags missed, and then those that were cached without a match. Every group it reads replaces the cached copy.
+
+The response's ``attr[11:10]`` gives the coverage, which is the smaller of the guest and the host page size. The ``rpn`` is the host page of the requested 4 KB piece. A core can therefore install the translation at the coverage size, and never at the guest page size where a smaller host page lies beneath it.
+
+A walk also ends with a fault when a host directory entry is invalid or forbids the access, the partition entry is invalid, the page size is reserved or AXI returns an error. The walker never writes memory.
+
+Invalidation and ordering
+-------------------------
+
+An invalidation command (kind, partition ID, address, page size) is handled one at a time, and its acknowledgement follows the order of arrival.
+
+- The victim is held in a register from acceptance to acknowledgement. It is matched against every live context at acceptance, and again at every context allocation, every result that a context takes and every fill when it issues.
+- A matching context is marked to restart, and its merged requesters stay with it. A restart wins over a fault from the same walk.
+- At acceptance, every context of the victim's partition with a read outstanding or a fill pending restarts and installs nothing from that read, whether its own key matches the victim or not. A group read for one page holds entries of other pages, so its data can carry the entry that the command removes. The kind "all" applies this to every partition.
+- A context with a read outstanding keeps its AXI transaction and takes every beat, because ``axi_rready`` stays high.
+- The sweep clears the matching valid bits in the group cache (both groups of the virtual page, or every group inside the host page), the host translation cache, the walk cache and the partition entry cache. It runs as issue slots of the pipeline, one set of every cache a slot.
+- A guest-page command whose partition entry is not cached cannot locate its two groups, because the hash needs the table base and size. It clears every cached group of that partition and restarts every context of that partition.
+- The acknowledgement waits until the sweep is done, every lookup issued before the last sweep slot has left the pipeline, and every response queued before then has been taken by its core.
+
+After the acknowledgement no response carries a translation that the command removed. This relies on the hypervisor having made its memory change visible to the L2 before it sends the command, so that any read issued after acceptance returns the new table.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in func, capture and mbist
+     - Period in shift
+     - Domain
+   * - ``clk``
+     - 0.851 ns
+     - 10 ns
+     - Everything but the APB slave and the TAP
+   * - ``pclk``
+     - 4 ns
+     - 10 ns
+     - APB slave and its side of the crossings
+   * - ``tck``
+     - 40 ns
+     - 40 ns
+     - TAP
+
+The three clocks are asynchronous to each other in functional operation. Uncertainty is 25 ps for setup and 8 ps for hold. Every crossing uses one of the schemes below, and no other logic crosses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - CTRL.ENABLE
+     - pclk, clk
+     - Two-flop synchronizer (``ptw_sync``)
+   * - PTAB_BASE, PTAB_SIZE
+     - pclk, clk
+     - Held. The clk side loads its copy on every edge while its synchronized ENABLE is 0, and software writes them only while ENABLE is 0.
+   * - STATUS idle, ENABLE seen, BIST running
+     - clk, pclk
+     - Two-flop synchronizer, one per bit
+   * - Error record (fault, port, id, partition, address)
+     - clk, pclk
+     - Four-phase handshake, data held by the clk side from request until the acknowledge falls
+   * - BIST start from APB
+     - pclk, clk
+     - Four-phase handshake
+   * - BIST start from the TAP
+     - tck, clk
+     - Four-phase handshake
+   * - BIST result (DONE, fail[25:0])
+     - clk, pclk and tck
+     - One held word. DONE is synchronized, and the far side loads the fail bits only while its synchronized DONE is 1.
+   * - Test mode (SCAN_MODE)
+     - tck, clk and pclk
+     - Static. It is set before a test and cleared after it, and it holds while ``tck`` is stopped. The clk and pclk state is arbitrary after a change until ``rst_n`` and ``presetn`` are asserted.
+
+A handshake receiver takes a request only on a rising edge of its synchronized request seen after its own reset. A request in flight when either side is reset is therefore taken once or dropped, never taken twice.
+
+Resets
+------
+
+The resets are ``rst_n`` for clk, ``presetn`` for pclk and ``trst_n`` for tck. The clk and pclk flip-flops have synchronous resets, because ASAP7 has no scan flip-flop with an asynchronous one. Each of these two domains has a reset synchronizer (``ptw_reset_sync``) built from asynchronously cleared flip-flops, which are kept off the scan chains. Its reset asserts at once and releases on the second edge of its clock. In test mode the pin drives the domain reset directly, so the tester controls it.
+
+We keep these rules in the RTL:
+
+- Every valid, state, count and credit register is reset. Datapath registers behind a valid bit carry no reset.
+- A clock gate's enable is forced on while its domain's reset is asserted, because the flip-flops behind it reset synchronously and need clock edges.
+- A port's ready is the AND of its register and the release of its domain's reset, so no port takes a transfer while the logic behind it is in reset.
+- The TAP's flip-flops are cleared asynchronously by ``trst_n``, as IEEE 1149.1 requires, so test mode clears with ``tck`` stopped.
+- No reset length depends on ``tck``, because ``tck`` may be stopped. On the tck crossing the TAP is the sender, so a clk reset only drops the acknowledge.
+
+The minimum lengths below are times of a running clock with the reset pin low. They are the values in the Kilikiti-PTW interface, section Resets. The worst synchronizer delay is taken as three periods of the receiving clock (one for the phase of the first edge, one for a metastable first flop, one for the second flop).
+
+.. list-table:: ``rst_n``
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - What must be cleared
+     - Needs
+     - Time
+   * - clk flip-flops behind the reset synchronizer
+     - 1 clk
+     - 0.85 ns
+   * - Flip-flops behind a clock gate (enable forced on)
+     - 2 clk
+     - 1.70 ns
+   * - Pipeline stages 0 to 8, response queues, contexts (valid and state bits reset directly)
+     - 1 clk
+     - 0.85 ns
+   * - clk-to-pclk error handshake. The request falls on the first clk edge, and the pclk acknowledge must be low before release.
+     - 1 clk + 3 pclk
+     - 12.85 ns
+   * - pclk-to-clk and tck-to-clk BIST start. The clk side receives, and its acknowledge falls with the reset.
+     - 1 clk
+     - 0.85 ns
+   * - AXI and invalidation interfaces. The L2 port and the fabric are reset by the same ``rst_n``.
+     - none
+     -
+
+The largest need is 12.85 ns, which is 15.1 clk periods. We set the minimum at 16 clk (13.6 ns). The two release edges of the synchronizer add 1.7 ns that this sum does not count. Where ``pclk`` runs slower than 250 MHz, ``rst_n`` must stay low for at least 1 clk plus 3 pclk periods.
+
+.. list-table:: ``presetn``
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - What must be cleared
+     - Needs
+     - Time
+   * - pclk flip-flops behind the reset synchronizer
+     - 1 pclk
+     - 4 ns
+   * - pclk-to-clk BIST start handshake. The request falls on the first pclk edge, and the clk acknowledge must be low before release.
+     - 1 pclk + 3 clk
+     - 6.55 ns
+   * - clk-to-pclk error handshake. The pclk side receives, and its acknowledge falls with the reset.
+     - 1 pclk
+     - 4 ns
+
+The largest need is 6.55 ns, under two pclk periods. We set the minimum at 4 pclk (16 ns), which leaves more than twice the need.
+
+``trst_n`` clears the TAP asynchronously and needs no clock. Its minimum of 1 ns low is far above the minimum pulse width of the asynchronous clear pins. The clk side drops its acknowledge of a TAP request within 3 clk (2.6 ns) of the request falling, while a new TAP request needs at least six ``tck`` cycles of TAP states (240 ns).
+
+A reset of one domain alone leaves the other domains running. The effects at the ports are listed in the Kilikiti-PTW interface, section Resets. Across the domains they are:
+
+- ``rst_n`` alone clears the walker and the clk side of every crossing. STATUS[1] and STATUS[2] read 0 until the clk side is back. The APB registers and the error log keep their values, and an error record in flight is logged once or not at all. The clk side copies PTAB_BASE and PTAB_SIZE again while its synchronized ENABLE is still 0. The BIST result is cleared, so both APB and the TAP read DONE 0 until the next run ends. A BIST start in flight from APB or the TAP is dropped. Test mode is not touched.
+- ``presetn`` alone clears the APB registers. The walker sees ENABLE fall within three clk cycles, stops taking requests and invalidations, and finishes the walks in flight. A BIST start already seen at clk goes ahead, and its result is readable afterwards. An error record in flight is dropped.
+- ``trst_n`` alone clears the TAP and test mode at once. A TAP BIST request not yet seen at clk is dropped, and a run already started completes. If the domains were in test mode, their state is arbitrary afterwards, so ``rst_n`` and ``presetn`` must be asserted before functional use.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - clk 0.851 ns, pclk 4 ns, tck 40 ns
+     - ``scan_en`` 0, test mode 0, BIST active 0
+   * - ``shift``
+     - clk 10 ns, pclk 10 ns, tck 40 ns
+     - ``scan_en`` 1, test mode 1
+   * - ``capture``
+     - clk 0.851 ns, pclk 4 ns, tck 40 ns
+     - ``scan_en`` 0, test mode 1
+   * - ``mbist``
+     - clk 0.851 ns, pclk 4 ns, tck 40 ns
+     - ``scan_en`` 0, test mode 0, BIST active 1
+
+Test mode is the output of the TAP's SCAN_MODE register, and BIST active is ``bist_active`` of ``ptw_mbist``. In shift mode clk and pclk are timed as one clock, so the chains' crossings between them are checked.
+
+Scan
+----
+
+- Sixteen chains (``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``) hold every clk and pclk flip-flop. The TAP's flip-flops and the reset synchronizers' flip-flops stay off the chains, since they are cleared asynchronously.
+- The chains are stitched by placement after the first global placement. Their lengths are within 1% of each other (the longest less the shortest is at most 1% of the longest). At about 17,000 flip-flops a chain holds about 1,060, so the spread may be 10 flip-flops.
+- A lockup latch is placed wherever a chain passes from one clock to the other.
+- Clock gates take ``scan_en`` on their test enable.
+- In test mode each macro's read data is replaced by its write-data inputs through the collar, so no X reaches a scan flip-flop. The core-port valid outputs, ``axi_arvalid``, ``axi_rready`` and ``inv_ack_valid`` are held low, so no neighbour sees a transfer.
+
+The macros are not tested by scan. March C- covers them.
+
+BIST
+----
+
+March C- runs on all 26 macros at once at clk. One sequencer walks 256 addresses, and a macro with fewer rows is enabled only inside its range. The background bit is written to every column. The group-data macros are compared from the group register, not from their pins.
+
+- A run is started from APB (BIST_CTRL.START) or from the TAP (Update-DR of BIST_CTRL with 1). Starts that meet make one run.
+- A start is taken only while the walker is idle. Idle means no lookup in the pipeline, no live context, no invalidation between acceptance and acknowledgement, and every response queue empty. While a start waits, the core and invalidation readies are low, so the walker drains.
+- During a run the core and invalidation readies stay low.
+- At the end every valid bit of every cache is cleared, since March C- leaves the macros holding its background.
+- DONE and the 26 fail bits are read from BIST_STATUS and BIST_FAIL on APB and from the TAP's BIST_STATUS register. Both read the same held word.
+
+March C- takes ten operations an address, so a run is about 2,560 clk cycles (2.2 us) plus the compare latency. The macro models in the testbench read a fault list from a bench package, so a run can show a failure.
+
+Floorplan
+---------
+
+The outline is a rectangle at 1.4:1, wide east-west, sized for 66% starting utilization (cells and macros over the core area). All numbers in this section are estimates until trial synthesis replaces them. The outline is fixed at RTL freeze.
+
+.. list-table:: Area estimate
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Each
+     - Area
+   * - Scan flip-flops
+     - 17,000
+     - 0.36 um2
+     - 6,120 um2
+   * - Other cells
+     - 63,000
+     - 0.09 um2
+     - 5,670 um2
+   * - 256x128 macros (16.72 x 84.0 um)
+     - 8
+     - 1,404 um2
+     - 11,236 um2
+   * - 128x64 macros (16.72 x 21.6 um)
+     - 10
+     - 361 um2
+     - 3,612 um2
+   * - 32x46 macros (6.08 x 11.2 um)
+     - 8
+     - 68 um2
+     - 545 um2
+
+The cells come to 11,790 um2, which we round to 12,000 um2, and the macros to 15,392 um2. At 66% the core is 27,392 / 0.66 = 41,500 um2. At 1.4:1 that is sqrt(41,500 x 1.4) = 241 um wide and 172 um high.
+
+Macro bands:
+
+- North band. The eight group-data macros form four pair tiles, R0 and MY facing, with their pins into a common channel. The channel holds both slices' collars, the group register bits and the comparators. A tile is 2 x 16.72 um plus a channel of about 14.8 um, so 48.2 um wide and 84 um high (4,049 um2). The two tag macros face each other at the middle of the row, so the way select reaches every data macro within about 100 um. Four data tiles and the tag pair (2 x 16.72 um plus the same channel) fill the 241 um row.
+- Middle. The lookup pipeline and compare unit sit below the north band, the core-port logic west of centre, the contexts east of centre, and the AXI master, fill path and invalidation unit against the east edge.
+- South band. The host translation cache's eight macros form facing pairs (one way's tag and data a pair) under stage 7. The walk cache's eight small macros sit toward the east, near the AXI master. APB, TAP and scan pins pass between the macro pairs.
+
+The south band is the tightest row. Four host-cache pair tiles of about 47.5 um and the walk-cache pairs need close to the full 241 um if every channel holds rows. The floorplan script may stack the host-cache pairs two high or make their channels routing-only under a placement blockage, and trial placement decides.
+
+Keep-outs and placement rules:
+
+- Macros keep R0 or MY, because their pins are on M4 along one side.
+- A macro is flush with the core edge or at least 14 um from it, and two macros abut or are at least 14 um apart, because shorter rows beside a macro get no taps.
+- Each macro has a placement halo for its pin access and its grid connection on M4 and M5.
+- Logic outside the north band starts near 61% local density, so placement density must be watched as the clock tree and repair add cells.
+
+.. list-table:: Pin edges
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins at 16 contexts
+   * - West
+     - Core ports in core order, core 0 at the north, then ``clk`` and ``rst_n`` at the middle
+     - 642
+   * - East
+     - AXI4 read master and invalidation
+     - 475
+   * - South
+     - APB, JTAG and scan
+     - 121
+
+Power grid
+----------
+
+Signal routing uses M1 to M7. M8 and M9 carry power.
+
+- M1 and M2 rails follow the rows.
+- M5 and M6 straps cover the core.
+- M7 straps are full over the north band and sparse elsewhere.
+- M8 (horizontal) and M9 (vertical) straps are at least 1.6 um wide and pitched to the bumps.
+
+VDD and VSS bumps are each on a 50 um pitch over the whole block, and the VSS array is the VDD array shifted by 25 um in x and in y. We choose bump pads 16 um square. An M9 strap of the pad's own net runs through the centre of every pad, and likewise an M8 strap. In the IR analysis each bump feeds the grid at every node of its M9 strap that lies under its pad, not at one point.
+
+The group-data band is the hot spot. A pair tile draws about 5.7 mW (two data macros at 2.5 mW and about 0.7 mW of channel logic) in 4,049 um2, which is 1.41 W/mm2. With one feed point at each bump this was estimated at 2.97% at 1.25 times the power, against 3% (the Kilikiti-PTW design review, row R9). The full M7 straps, the wide M8 and M9 straps and the spread feed points are there to win margin back.
+
+Clocking
+--------
+
+- The ``clk`` tree is built from the west-edge pin at the middle to a central trunk, and branches from there to the bands.
+- The macros' clock pins are taken off the tree and hung on it after CTS, at least 50 ps ahead of the register mean at the fast corner, where hold binds. At SS this is about 86 ps. It meets most of the macros' 50 ps input hold without hundreds of buffers, and gives the read paths the same time back.
+- The flop-to-macro paths (set index, host cache index, fill data, collars) are budgeted for the SS loss. Delay cells take what hold remains.
+- Clock-pin slew must stay under 60 ps at the typical corner. The tree is built to meet 60 ps at the slow corner, and our own script reads the slew at every pin of the tree at every corner and mode.
+- ``pclk`` and ``tck`` get small trees of their own from their south-edge pins.
+
+Sizes and margins
+-----------------
+
+The area budget is derived in section Floorplan.
+
+Slot budget at 0.851 ns, slow corner, with 5% OCV, the SRAM's 10% derate on its typical-only view and 25 ps uncertainty. These are estimates, and the SRAM figures rest on an abstract, typical-only model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Path
+     - Estimate
+     - Margin
+   * - Stage 3. Tag clock to output 240 ps, test bypass mux 30, 51-bit compare 150, way bit to eight macros 120, BIST address mux 30, setup 55, uncertainty 25, OCV 60
+     - 710 ps
+     - 141 ps
+   * - Stage 2. Merge match fanned out to 16 contexts, 80-bit equality, OR
+     - 550 ps
+     - 301 ps
+   * - Stage 2. Flop to the tag macros' set index, in a cycle shortened by their early clock (86 ps at SS, so 765 ps available)
+     - 450 ps
+     - 315 ps
+   * - Stage 5. Entry compare and select from the group register
+     - 500 ps
+     - 351 ps
+   * - Stage 4. Data clock to output 240 ps into the group register
+     - 380 ps
+     - 471 ps
+
+Stage 3 is the limiting path, with 141 ps left after the test bypass, the BIST mux and OCV. The hit latency of 9 cycles (secondary hit) is one cycle inside the bound of 10.
+
+The throughput of one translation every two cycles has no margin, because every request takes exactly two slots. In an all-hit window no fill, re-entry or sweep takes a slot. A single port alone cannot reach it. Each queue slot is held about 9 cycles from issue until the core takes the response, so four slots carry one request every 2.25 cycles or more. With all four ports requesting, each port issues one request every 8 cycles and needs a little over one slot.
+
+IR budget. The specification's limit is 3% per rail at 1.25 times the heavier of the two peak workloads. Static drop is linear in current, so the limit at the workload's own power is 3% / 1.25 = 2.4%. The two workloads are bench runs of their own, the walk storm (all four ports requesting every cycle, every context busy) and BIST on every macro, and power is taken from the heavier. Every macro is charged its active power at clk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Each
+     - Total
+   * - 256x128
+     - 8
+     - 2.5 mW
+     - 20.0 mW
+   * - 128x64
+     - 10
+     - 1.2 mW
+     - 12.0 mW
+   * - 32x46
+     - 8
+     - 0.6 mW
+     - 4.8 mW
+
+The macros come to 36.8 mW. The logic's power comes from the first power run on the routed layout.
+
+Protocol models
+---------------
+
+The invalidation, merge and response ordering is model-checked in Murphi before the context and invalidation RTL is written. The models, what they check, what they leave out and their results are described in the protocol models note (doc/protocol_models.rst).
+
+Status
+------
+
+RTL freeze is not declared yet. The outline and every estimate above stay open until then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Result
+   * - Synthesized cells at 16 contexts
+     - about 80,000
+     - to be filled from the first synthesis
+   * - ``NUM_CONTEXTS`` chosen
+     - 4 to 20
+     - to be filled from the first synthesis
+   * - Cell area
+     - about 12,000 um2
+     - to be filled from the first synthesis
+   * - Core outline
+     - 241 x 172 um
+     - to be filled from the first synthesis
+   * - Starting utilization
+     - 66%
+     - to be filled from the first placement
+   * - SLVT share of cells
+     - at most 32%
+     - to be filled from the first synthesis
+   * - Setup and hold slack, every mode
+     - not negative
+     - to be filled from the first routed layout
+   * - Static IR drop at the workload's power
+     - at most 2.4%
+     - to be filled from the first routed layout
+   * - Cycles per translation, all hit
+     - at most 2.0
+     - to be filled from the first bench run
+   * - Hit latency
+     - at most 10 cycles
+     - to be filled from the first bench run
+   * - Chain length spread
+     - at most 1%
+     - to be filled from the first stitched layout
+   * - BIST on the final netlist
+     - passes
+     - to be filled from the first gate-level run
