@@ -13,4 +13,33 @@ module ptw_sram_128x64 (
   input  logic [7:0]  bist_addr,
   input  logic        bist_wdata
 );
+
+  logic        macro_ce;
+  logic        macro_we;
+  logic [6:0]  macro_addr;
+  logic [63:0] macro_wdata;
+  logic [63:0] macro_rdata;
+  logic        unused_rows;   // BIST address bits above this macro's rows
+
+  // BIST COLLAR
+  assign macro_ce = bist_active ? bist_ce : ce;
+  assign macro_we = bist_active ? bist_we : we;
+  assign macro_addr = bist_active ? bist_addr[6:0] : addr;
+  assign macro_wdata = bist_active ? {64{bist_wdata}} : wdata;
+
+  assign unused_rows = ^bist_addr[7];
+
+  // MACRO
+  fakeram7_128x64 u_macro (
+    .rd_out  (macro_rdata),
+    .addr_in (macro_addr),
+    .we_in   (macro_we),
+    .wd_in   (macro_wdata),
+    .clk     (clk),
+    .ce_in   (macro_ce)
+  );
+
+  // TEST BYPASS
+  assign rdata = test_mode ? macro_wdata : macro_rdata;
+
 endmodule
