@@ -1,0 +1,1119 @@
+import sys
+from itertools import product
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model.bench_script import (  # noqa: E402
+    ALL_PORTS, AXI_EXOKAY, AXI_SHUFFLE, AXI_STALL_AR, READY_HIGH, READY_LOW, READY_RANDOM,
+    REG_BIST_CTRL, REG_BIST_STATUS, REG_CTRL, REG_ERR_STATUS, REG_ID, REG_PTAB_BASE_LO, REG_PTAB_SIZE,
+    REG_STATUS, WINDOW_HIT_CLOSE, WINDOW_HIT_OPEN, WINDOW_STORM_CLOSE, WINDOW_STORM_OPEN, Case,
+)
+from model.ptw_model import (  # noqa: E402
+    INV_ALL, INV_GUEST_PAGE, INV_HOST_PAGE, INV_PARTITION, PSIZE_16M, PSIZE_4K, PSIZE_64K,
+    PSIZE_RESERVED, RESP_DECERR, RESP_SLVERR, invalidation, mask, radix_entry,
+)
+from model.world import SHIFT_1G, SHIFT_2M, SHIFT_4K, Partition  # noqa: E402
+
+OUTPUT = ROOT / "tests" / "cases"
+SIZES = (PSIZE_4K, PSIZE_64K, PSIZE_16M)
+
+
+class SetBudget:
+    """Group indices whose cache sets (index bits 6:0) are not yet used in a section."""
+
+    def __init__(self, rng):
+        self.rng = rng
+        self.used = set()
+
+    def clear(self):
+        self.used = set()
+
+    def index(self, partition, pair=True):
+        for _ in range(10000):
+            index = self.rng.getrandbits(11 + partition.htsize)
+            own = index & 0x7F
+            partner = ~index & 0x7F
+            if own in self.used or (pair and partner in self.used):
+                continue
+            self.used.add(own)
+            if pair:
+                self.used.add(partner)
+            return index
+        raise RuntimeError("no free cache set")
+
+
+def probe_descriptor(case):
+    return case.world.descriptor(0, case.rng.getrandbits(66) << 12, PSIZE_RESERVED)
+
+
+def random_offset(rng, page):
+    return rng.getrandbits(page.shift) & ~mask(12) | rng.getrandbits(12)
+
+
+def spread_pages(case, partition, count, budget=None, sizes=SIZES, leaves=(SHIFT_4K, SHIFT_2M, SHIFT_1G)):
+    pages = []
+    for number in range(count):
+        psize = case.rng.choice(sizes)
+        leaf = case.rng.choice(leaves)
+        index = budget.index(partition) if budget else None
+        pages.append(partition.new_page(psize, leaf, role=case.rng.choice((0, 0, 1)), index=index))
+    return pages
+
+
+def move(case, page):
+    """Remaps a page to a fresh guest real block; the new block is mapped before the update."""
+    partition = page.partition
+    gra = partition.space.allocate(page.shift, page.leaf_shift)
+    return case.update(lambda: partition.move_page(page, grpn=gra >> 12))
+
+
+def remap_leaf(case, page, offset=0):
+    partition = page.partition
+    gra = page.gra | (offset & mask(page.shift))
+    partition.map(gra, page.leaf_shift)
+    frame = partition.world.host.allocate(page.leaf_shift, page.leaf_shift)
+    perms = partition.rng.choice((1, 3, 7))
+    return case.update(lambda: partition.set_leaf(gra, page.leaf_shift, frame, perms)), gra
+
+
+def page_command(page, kind, offset=0):
+    partition = page.partition
+    if kind == INV_GUEST_PAGE:
+        return invalidation(kind, partition.lpid, page.psize, page.address(offset))
+    if kind == INV_HOST_PAGE:
+        gra = page.gra | (offset & mask(page.shift))
+        code = {SHIFT_4K: 0, SHIFT_2M: 1, SHIFT_1G: 2}[page.leaf_shift]
+        return invalidation(kind, partition.lpid, code, gra)
+    if kind == INV_PARTITION:
+        return invalidation(kind, partition.lpid)
+    return invalidation(INV_ALL)
+
+
+# HIT
+
+def hit_case():
+    case = Case("hit", seed=11)
+    world = case.world
+    partition = world.partition(1, htsize=2, rts=2)
+    budget = SetBudget(case.rng)
+    primary, secondary = [], []
+    for _ in range(12):
+        index = budget.index(partition)
+        for _ in range(2):
+            primary.append(partition.new_page(case.rng.choice(SIZES), case.rng.choice((SHIFT_4K, SHIFT_2M)),
+                                         role=0, index=index))
+        partner = ~index & mask(11 + partition.htsize)
+        for _ in range(2):
+            secondary.append(partition.new_page(case.rng.choice(SIZES), case.rng.choice((SHIFT_4K, SHIFT_1G)),
+                                           role=1, index=partner))
+    requests = [page.request(random_offset(case.rng, page)) for page in primary + secondary]
+    primary_requests = requests[: len(primary)]
+    secondary_requests = requests[len(primary):]
+
+    case.start()
+    probe = probe_descriptor(case)
+    case.credit_probe(probe)
+
+    case.section("warm the caches")
+    for round_number in range(2):
+        for number, descriptor in enumerate(requests):
+            case.issue(number % 4, descriptor)
+        case.quiet()
+
+    case.section("all four ports request every cycle, all hits")
+    stream = 320
+    for number in range(stream):
+        for port in range(4):
+            case.issue(port, case.rng.choice(requests))
+    case.window(WINDOW_HIT_OPEN, 128)
+    case.window(WINDOW_HIT_CLOSE, 4 * stream - 256)
+    case.quiet()
+
+    case.section("latency of single hits on an idle walker")
+    for number, descriptor in enumerate(primary_requests[:4] + secondary_requests[:4]):
+        case.issue(number % 4, descriptor, sample_latency=True)
+        case.quiet()
+
+    case.credit_probe(probe)
+    case.finish()
+    return case
+
+
+# STORM
+
+def storm_case():
+    case = Case("storm", seed=23)
+    world = case.world
+    parts = [
+        world.partition(1, htsize=0, rts=1),
+        world.partition(2, htsize=3, rts=3, table_leaf_shift=SHIFT_2M),
+        world.partition(5, htsize=12, rts=5),
+        world.partition(9, htsize=28, rts=9),
+    ]
+    pages = []
+    for partition in parts:
+        pages += spread_pages(case, partition, 90)
+
+    case.start()
+    probe = probe_descriptor(case)
+    case.credit_probe(probe)
+    case.axi(10, 40, gap=2, flags=AXI_SHUFFLE)
+
+    case.section("walk storm")
+    per_port = 170
+    recent = []
+    streams = [[] for _ in range(4)]
+    for number in range(per_port):
+        for port in range(4):
+            if recent and case.rng.random() < 0.3:
+                descriptor = case.rng.choice(recent[-8:])
+            else:
+                page = case.rng.choice(pages)
+                descriptor = page.request(random_offset(case.rng, page))
+            recent.append(descriptor)
+            streams[port].append(descriptor)
+    for number in range(per_port):
+        for port in range(4):
+            case.issue(port, streams[port][number])
+    case.window(WINDOW_STORM_OPEN, 64)
+    case.window(WINDOW_STORM_CLOSE, 4 * per_port - 192)
+    case.quiet(60000)
+
+    case.axi()
+    case.credit_probe(probe)
+    case.finish()
+    return case
+
+
+# BIST FROM APB
+
+STUCK_FAULTS = (
+    (3, 200, 77, 1),     # u_gc_data_3
+    (9, 5, 63, 0),       # u_gc_tag_1
+    (12, 100, 0, 1),     # u_htc_tag_2
+    (14, 127, 31, 0),    # u_htc_data_0
+    (21, 31, 45, 1),     # u_wc_tag_3
+    (23, 0, 12, 0),      # u_wc_data_1
+)
+
+
+def low_page(partition, budget):
+    """Page 0x10 of partition 0: its group and its guest real page have all-zero cache tags."""
+    page = partition.new_page(PSIZE_4K, SHIFT_4K, role=0, va=0x10 << 12, gra=0x7_3000)
+    budget.used.add(page.index & 0x7F)
+    return page
+
+
+def bist_apb_case():
+    case = Case("bist_apb", seed=31, ptab_size=2)
+    world = case.world
+    partition0 = world.partition(0, htsize=0, rts=1, table_base=0)
+    partition1 = world.partition(1, htsize=1, rts=2)
+    budget = SetBudget(case.rng)
+    page_low = low_page(partition0, budget)
+    low = page_low.request()
+    pages = spread_pages(case, partition0, 12, budget) + spread_pages(case, partition1, 12, budget)
+    traffic = [page.request(random_offset(case.rng, page)) for page in pages]
+
+    case.start()
+    case.section("registers")
+    case.apb_read(REG_ID, 0x5054_0001)
+    case.apb_read(0x030, 0, slverr=True)
+    case.apb_read(0x7FC, 0, slverr=True)
+    case.apb_read(REG_PTAB_SIZE, world.ptab_size, 0xF)
+    case.apb_read(REG_CTRL, 1, 1)
+    case.apb_write(REG_ID, 0xFFFF_FFFF)
+    case.apb_read(REG_ID, 0x5054_0001)
+    case.apb_read(REG_STATUS, 3, 7)
+    probe = probe_descriptor(case)
+    case.credit_probe(probe)
+
+    case.section("bist with no faults")
+    case.bist_apb(0, figures=True)
+    case.apb_read(REG_BIST_STATUS, 1, 7)
+
+    case.section("traffic, then bist while walks are in flight")
+    for number, descriptor in enumerate([low] + traffic):
+        case.issue(number % 4, descriptor)
+    case.quiet()
+    case.axi(20, 60)
+    for number, descriptor in enumerate(traffic[:8]):
+        case.issue(number % 4, descriptor)
+    case.wait(10)
+    for number, descriptor in enumerate(traffic):
+        case.issue(number % 4, descriptor)
+    case.bist_apb(0)
+    case.quiet()
+    case.axi()
+
+    case.section("page 0x10 of partition 0 after bist must be read from memory")
+    case.watch(0, partition0.group_host(page_low.index))
+    case.issue(1, low)
+    case.wait_ar(0, 1, timeout=400)
+    case.quiet()
+
+    case.section("one stuck-at fault in one macro of each kind")
+    fail_mask = 0
+    for macro, row, column, value in STUCK_FAULTS:
+        case.fault(macro, row, column, value)
+        fail_mask |= 1 << macro
+    case.bist_apb(fail_mask)
+    case.apb_read(REG_BIST_STATUS, 5, 7)
+    case.fault_clear()
+    case.bist_apb(0)
+
+    case.section("traffic after bist")
+    for number, descriptor in enumerate(traffic + [low]):
+        case.issue(number % 4, descriptor)
+    case.quiet()
+    case.credit_probe(probe)
+    case.finish()
+    return case
+
+
+# TAP
+
+def tap_case():
+    case = Case("tap", seed=41, ptab_size=1)
+    world = case.world
+    partition0 = world.partition(0, htsize=0, rts=1, table_base=0)
+    budget = SetBudget(case.rng)
+    page_low = low_page(partition0, budget)
+    low = page_low.request()
+    pages = spread_pages(case, partition0, 8, budget)
+    traffic = [page.request(random_offset(case.rng, page)) for page in pages]
+
+    case.start()
+    case.section("idcode after trst_n, bypass")
+    case.tap_idcode(trst=True)
+    case.tap_bypass(0b1111)
+    case.tap_bypass(0b0101)
+    case.expect_test_mode(0)
+
+    case.section("scan mode entry and exit")
+    case.tap_scan(1)
+    case.expect_test_mode(1)
+    case.tap_scan(0)
+    case.expect_test_mode(0)
+    for number, descriptor in enumerate([low] + traffic):
+        case.issue(number % 4, descriptor)
+    case.quiet()
+
+    case.section("bist from the tap, then page 0x10 of partition 0")
+    case.tap_bist(0)
+    case.watch(0, partition0.group_host(page_low.index))
+    case.issue(2, low)
+    case.wait_ar(0, 1, timeout=400)
+    case.quiet()
+
+    case.section("apb and tap start together")
+    case.tap_bist(0, together=True)
+    for number, descriptor in enumerate(traffic):
+        case.issue(number % 4, descriptor)
+    case.quiet()
+    case.tap_idcode()
+    case.finish()
+    return case
+
+
+# INVALIDATION
+
+PHASES = ("partition entry", "radix walk", "group beat 0", "group beat 1", "group beat 2",
+          "group beat 3", "final translation", "response held")
+KINDS = (INV_GUEST_PAGE, INV_HOST_PAGE, INV_PARTITION, INV_ALL)
+
+
+def fresh_group_va(partition, psize):
+    """A page whose primary group lies in a 4 KB piece of the table that nothing has mapped."""
+    for _ in range(1000):
+        va = partition.random_va(psize)
+        index = partition.indices(va, psize)[0]
+        if (SHIFT_4K, partition.group_gra(index) >> SHIFT_4K) not in partition.leaves:
+            return va
+    raise RuntimeError("table is full")
+
+
+def inval_case():
+    case = Case("inval", seed=53, ptab_size=6)
+    world = case.world
+    shared = world.partition(1, htsize=1, rts=2)
+    warm_shared = shared.new_page(PSIZE_4K, SHIFT_4K)
+    next_lpid = [2]
+
+    def own_partition():
+        partition = world.partition(next_lpid[0], htsize=case.rng.choice((0, 2)), rts=case.rng.choice((1, 3)))
+        next_lpid[0] += 1
+        return partition
+
+    case.start()
+    case.axi(6, 10)
+
+    for kind, phase in product(KINDS, PHASES):
+        case.section(f"invalidation kind {kind} during {phase}")
+        fresh = phase == "partition entry" or kind == INV_PARTITION
+        partition = own_partition() if fresh else shared
+        warm = partition.new_page(PSIZE_4K, SHIFT_4K) if fresh else warm_shared
+        psize = case.rng.choice(SIZES)
+        leaf = SHIFT_4K if phase in ("radix walk", "final translation") else case.rng.choice((SHIFT_4K, SHIFT_2M))
+        page = partition.new_page(psize, leaf, role=0, va=fresh_group_va(partition, psize))
+        offset = random_offset(case.rng, page)
+        descriptor = page.request(offset)
+        group_host = partition.group_host(page.index)
+        piece = page.gra | (offset & mask(page.shift))
+
+        if phase != "partition entry":
+            case.issue(3, warm.request())
+            case.quiet()
+
+        hold_address, beat = None, 0
+        if phase == "partition entry":
+            hold_address = world.ptab_base + 16 * partition.lpid
+        elif phase == "radix walk":
+            hold_address = partition.entry_address(partition.group_gra(page.index), 4)
+        elif phase.startswith("group beat"):
+            hold_address, beat = group_host, int(phase[-1])
+        elif phase == "final translation":
+            hold_address = partition.entry_address(piece, 4)
+
+        if hold_address is not None:
+            case.hold(hold_address, beat)
+            case.watch(0, hold_address)
+        else:
+            case.rsp_ready(1 << 0, READY_LOW)
+        case.issue(0, descriptor)
+        if hold_address is not None:
+            case.wait_ar(0)
+            if beat:
+                case.wait_beat(0, beat)
+        else:
+            case.wait(120)
+
+        if kind == INV_HOST_PAGE:
+            epoch, _ = remap_leaf(case, page, offset)
+        elif kind == INV_PARTITION:
+            shadow = Partition(world, partition.lpid, partition.htsize, partition.rts, SHIFT_4K, write_entry=False)
+            shadow_page = shadow.new_page(psize, leaf, role=0, va=page.va)
+            shadow_page.request(offset)
+            epoch = case.update(lambda: world.write(world.ptab_base + 16 * partition.lpid, 16, shadow.entry.pack()))
+            world.partitions[partition.lpid] = shadow
+        else:
+            epoch = move(case, page)
+            page.request(offset)
+        case.invalidate(page_command(page, kind, offset), settles=epoch)
+        case.wait_inv_accept()
+        case.wait(4)
+        if hold_address is not None:
+            case.release(hold_address)
+        else:
+            case.wait(30)
+            case.rsp_ready(1 << 0, READY_HIGH)
+        case.wait_ack()
+        case.issue(1, descriptor)
+        case.quiet()
+
+    case.section("back-to-back invalidations while walks are in flight")
+    partition = shared
+    pages = [partition.new_page(case.rng.choice(SIZES), SHIFT_4K) for _ in range(4)]
+    descriptors = [page.request(random_offset(case.rng, page)) for page in pages]
+    case.axi(20, 40, flags=AXI_SHUFFLE)
+    for port, descriptor in enumerate(descriptors):
+        case.issue(port, descriptor)
+    case.wait(25)
+    epochs = []
+    for number, page in enumerate(pages):
+        if number == 1:
+            epoch, _ = remap_leaf(case, page)
+        else:
+            epoch = move(case, page)
+        epochs.append(epoch)
+    for number, page in enumerate(pages):
+        kind = (INV_GUEST_PAGE, INV_HOST_PAGE, INV_GUEST_PAGE, INV_ALL)[number]
+        case.invalidate(page_command(page, kind), settles=epochs[number])
+    case.wait_ack()
+    for port, page in enumerate(pages):
+        case.issue((port + 1) % 4, page.request())
+        case.issue((port + 2) % 4, descriptors[port])
+    case.quiet()
+    case.axi(6, 10)
+
+    case.section("requests on each cycle around acceptance, response held")
+    for offset in range(-6, 9):
+        friend = partition.new_page(PSIZE_4K, SHIFT_4K)
+        page = partition.new_page(case.rng.choice(SIZES), SHIFT_4K, role=0, index=friend.index, decoys=False)
+        descriptor = page.request(random_offset(case.rng, page))
+        case.issue(2, friend.request())
+        case.quiet()
+        epoch = move(case, page)
+        lpid, va, psize = world.descriptors[descriptor]
+        page.request(va)
+        case.rsp_ready(1 << 1, READY_LOW)
+        command = page_command(page, INV_GUEST_PAGE, va)
+        if offset < 0:
+            case.issue(1, descriptor)
+            case.wait(-offset)
+            case.invalidate(command, settles=epoch)
+        else:
+            case.invalidate(command, settles=epoch)
+            case.wait(offset)
+            case.issue(1, descriptor)
+        case.wait(40)
+        case.rsp_ready(1 << 1, READY_HIGH)
+        case.wait_ack()
+        case.issue(3, descriptor)
+        case.quiet()
+
+    case.finish()
+    return case
+
+
+# RESETS
+
+def reset_case():
+    case = Case("reset", seed=61, ptab_base=0, ptab_size=3)
+    world = case.world
+    partition0 = world.partition(0, htsize=0, rts=1)
+    partition2 = world.partition(2, htsize=1, rts=2)
+    budget = SetBudget(case.rng)
+    pages0 = spread_pages(case, partition0, 16)
+    pages2 = spread_pages(case, partition2, 16)
+
+    def traffic(pages, count):
+        for number in range(count):
+            page = case.rng.choice(pages)
+            case.issue(number % 4, page.request(random_offset(case.rng, page)))
+
+    case.section("all resets from the start, released at different times")
+    case.start(clk_cycles=23, pclk_cycles=7, trst_ps=13000)
+    probe = probe_descriptor(case)
+    case.credit_probe(probe)
+    case.axi(8, 30, flags=AXI_SHUFFLE)
+
+    case.section("rst_n alone in mid-traffic")
+    traffic(pages0 + pages2, 48)
+    case.wait(70)
+    case.reset(clk_cycles=16)
+    case.quiet()
+
+    case.section("presetn alone in mid-traffic")
+    traffic(pages0, 48)
+    case.wait(60)
+    case.reset(pclk_cycles=4)
+    case.apb_read(REG_CTRL, 0)
+    case.apb_read(REG_PTAB_SIZE, 0)
+    case.apb_read(REG_PTAB_BASE_LO, 0)
+    case.apb_read(REG_ERR_STATUS, 0)
+    case.apb_read(REG_ID, 0x5054_0001)
+    case.apb_poll(REG_STATUS, 0, 2)
+    case.wait(40)
+    case.program()
+    case.quiet()
+
+    case.section("trst_n alone in mid-traffic")
+    traffic(pages0 + pages2, 24)
+    case.tap_idcode(trst=True, pulse_in_shift=True)
+    case.quiet()
+
+    case.section("all resets together in mid-traffic")
+    traffic(pages0, 32)
+    case.wait(50)
+    case.reset(clk_cycles=16, pclk_cycles=4, trst_ps=1000)
+    case.program()
+    case.quiet()
+    case.tap_idcode()
+
+    case.section("rst_n in each cycle of the enable crossing")
+    for offset in range(6):
+        case.apb_write(REG_CTRL, 0)
+        case.apb_poll(REG_STATUS, 0, 2)
+        page = case.rng.choice(pages2)
+        ticket = case.issue(offset % 4, page.request(random_offset(case.rng, page)))
+        case.apb_write(REG_CTRL, 1)
+        case.wait(offset)
+        case.reset(clk_cycles=16)
+        case.wait_ticket(ticket)
+        case.quiet()
+
+    case.section("rst_n in each cycle of the bist start crossing")
+    for offset in range(4):
+        case.apb_write(REG_BIST_CTRL, 1)
+        case.wait(offset)
+        page = case.rng.choice(pages2)
+        case.issue(offset % 4, page.request(random_offset(case.rng, page)))
+        case.reset(clk_cycles=16, ready_check=False)
+        case.apb_poll(REG_BIST_STATUS, 0, 2, timeout=4000)
+        case.apb_poll(REG_STATUS, 0, 4, timeout=4000)
+        case.quiet()
+        traffic(pages2, 8)
+        case.quiet()
+
+    case.section("rst_n at each beat of a group fetch")
+    case.axi(6, 6, gap=3)
+    for beat in range(4):
+        budget.clear()
+        victim = partition2.new_page(PSIZE_4K, SHIFT_4K, va=fresh_group_va(partition2, PSIZE_4K))
+        address = partition2.group_host(victim.index)
+        other = partition2.new_page(PSIZE_4K, SHIFT_4K)
+        case.hold(address, beat)
+        case.watch(0, address)
+        case.issue(0, victim.request())
+        case.wait_ar(0)
+        if beat:
+            case.wait_beat(0, beat)
+        if beat == 2:
+            case.ack_ready(READY_LOW)
+            case.invalidate(invalidation(INV_ALL), settles=len(world.updates))
+            case.wait_inv_accept()
+        case.issue(1, other.request())
+        case.reset(clk_cycles=16)
+        case.release()
+        case.ack_ready(READY_HIGH)
+        case.quiet()
+        case.issue(2, victim.request())
+        case.quiet()
+
+    case.axi()
+    case.credit_probe(probe)
+    case.finish()
+    return case
+
+
+# ERRORS
+
+def errors_case():
+    case = Case("errors", seed=71, ptab_size=5)
+    world = case.world
+    checks = []
+    lpids = iter([2, 4] + list(range(6, 32)))
+
+    # Partition entries share 32-byte lines in pairs, so the two whose entry reads fail have no neighbour.
+    def fresh(htsize=0, rts=1, table_leaf_shift=SHIFT_2M):
+        return world.partition(next(lpids), htsize=htsize, rts=rts, table_leaf_shift=table_leaf_shift)
+
+    def expect(descriptor, title):
+        checks.append((descriptor, title))
+
+    def primary_page(partition, psize=PSIZE_4K, leaf=SHIFT_4K):
+        return partition.new_page(psize, leaf, role=0)
+
+    # partition entry read errors
+    for resp in (RESP_SLVERR, RESP_DECERR):
+        partition = fresh()
+        page = primary_page(partition)
+        world.set_error(world.ptab_base + 16 * partition.lpid, resp)
+        expect(page.request(), f"response {resp} on the partition entry")
+
+    # radix reads for the group address
+    for resp, level in ((RESP_SLVERR, 2), (RESP_DECERR, 4), (RESP_SLVERR, 1)):
+        partition = fresh(table_leaf_shift=SHIFT_4K)
+        page = primary_page(partition)
+        world.set_error(partition.entry_address(partition.group_gra(page.index), level), resp)
+        expect(page.request(), f"response {resp} on a level {level} entry of the group address")
+
+    # group reads
+    for resp, beat, role in ((RESP_SLVERR, 0, 0), (RESP_DECERR, 3, 0), (RESP_SLVERR, 1, 1), (RESP_DECERR, 2, 1)):
+        partition = fresh()
+        page = partition.new_page(PSIZE_4K, SHIFT_4K, role=role)
+        world.set_error(partition.group_host(page.index) + 32 * beat, resp)
+        expect(page.request(), f"response {resp} on beat {beat} of the {('primary', 'secondary')[role]} group")
+
+    # radix reads for the matched guest page
+    for resp, level in ((RESP_SLVERR, 4), (RESP_DECERR, 3)):
+        partition = fresh()
+        page = primary_page(partition)
+        descriptor = page.request()
+        world.set_error(partition.entry_address(page.gra, level), resp)
+        expect(descriptor, f"response {resp} on a level {level} entry of the guest page")
+
+    # partition entry fields
+    for title, change in (("V = 0", {"valid": 0}), ("HTSIZE 29", {"htsize": 29}), ("RTS 0", {"rts": 0}),
+                          ("RTS 14", {"rts": 14})):
+        partition = fresh()
+        page = primary_page(partition)
+        descriptor = page.request()
+        world.write(world.ptab_base + 16 * partition.lpid, 16, partition.entry._replace(**change).pack())
+        expect(descriptor, f"partition entry with {title}")
+    expect(world.descriptor(32, case.rng.getrandbits(66) << 12, PSIZE_4K), "lpid 32 with 32 entries")
+    expect(world.descriptor(4095, case.rng.getrandbits(66) << 12, PSIZE_64K), "lpid 4095")
+    expect(world.descriptor(1, case.rng.getrandbits(66) << 12, PSIZE_RESERVED), "reserved page size")
+
+    # host entries on the way to a group
+    def both_groups(partition, page):
+        primary, secondary = partition.indices(page.va, page.psize)
+        return [partition.group_gra(primary), partition.group_gra(secondary)]
+
+    partition = fresh(table_leaf_shift=SHIFT_4K)
+    page = primary_page(partition)
+    for gra in both_groups(partition, page):
+        partition.group_host((gra - partition.group_gra(0)) // 128)
+        world.write(partition.entry_address(gra, 1), 8, radix_entry(0, 0, 0))
+    expect(page.request(), "invalid level 1 entry on the group path")
+
+    partition = fresh(table_leaf_shift=SHIFT_4K)
+    page = primary_page(partition)
+    for gra in both_groups(partition, page):
+        partition.group_host((gra - partition.group_gra(0)) // 128)
+        world.write(partition.entry_address(gra, 1), 8, radix_entry(1, 1, 0x40000000, 7))
+    expect(page.request(), "leaf at level 1 on the group path")
+
+    partition = fresh(table_leaf_shift=SHIFT_4K)
+    page = primary_page(partition)
+    for gra in both_groups(partition, page):
+        partition.group_host((gra - partition.group_gra(0)) // 128)
+        world.write(partition.entry_address(gra, 2), 8, radix_entry(0, 0, 0))
+    expect(page.request(), "invalid level 2 entry on the group path")
+
+    partition = fresh(table_leaf_shift=SHIFT_4K)
+    page = primary_page(partition)
+    for gra in both_groups(partition, page):
+        partition.group_host((gra - partition.group_gra(0)) // 128)
+        address = partition.entry_address(gra, 4)
+        world.write(address, 8, radix_entry(0, 1, 0))
+    expect(page.request(), "invalid 4 KB leaves of both groups")
+
+    partition = fresh(table_leaf_shift=SHIFT_4K)
+    page = primary_page(partition)
+    for gra in both_groups(partition, page):
+        partition.group_host((gra - partition.group_gra(0)) // 128)
+        address = partition.entry_address(gra, 4)
+        world.write(address, 8, radix_entry(1, 0, partition.world.host.allocate(12, 12)))
+    expect(page.request(), "level 4 entries without L on the group path")
+
+    partition = fresh(table_leaf_shift=SHIFT_2M)
+    page = primary_page(partition)
+    table_gra = partition.group_gra(page.index)
+    frame, _ = partition.leaves[(SHIFT_2M, table_gra >> SHIFT_2M)]
+    partition.set_leaf(table_gra, SHIFT_2M, frame, 0b110)
+    expect(page.request(), "2 MB leaf of the table without read permission")
+
+    partition = fresh(rts=1)
+    page = primary_page(partition)
+    descriptor = page.request()
+    world.write(world.ptab_base + 16 * partition.lpid, 16,
+                partition.entry._replace(table_base=partition.table_base | (1 << 45)).pack())
+    expect(descriptor, "hashed table outside the partition")
+
+    # host entries on the way to the guest page
+    partition = fresh()
+    page = primary_page(partition)
+    descriptor = page.request()
+    world.write(partition.entry_address(page.gra, 3), 8, radix_entry(0, 0, 0))
+    expect(descriptor, "invalid level 3 entry of the guest page")
+
+    partition = fresh()
+    page = primary_page(partition)
+    descriptor = page.request()
+    world.write(partition.entry_address(page.gra, 4), 8, radix_entry(0, 1, 0x1000, 7))
+    expect(descriptor, "invalid leaf of the guest page")
+
+    partition = fresh()
+    page = primary_page(partition)
+    descriptor = page.request()
+    world.write(partition.entry_address(page.gra, 4), 8, radix_entry(1, 0, 0x1000, 7))
+    expect(descriptor, "level 4 entry of the guest page without L")
+
+    partition = fresh(rts=1)
+    page = partition.new_page(PSIZE_4K, SHIFT_4K, role=0, decoys=False, write=False)
+    page.entry = page.entry._replace(grpn=page.entry.grpn | (1 << 30))
+    partition.write_entry(page.index, page.slot, page.entry.pack())
+    expect(world.descriptor(partition.lpid, page.va, page.psize), "guest page outside the partition")
+
+    # no match
+    partition = fresh()
+    page = primary_page(partition)
+    page.request()
+    other = partition.random_va(PSIZE_64K, index=page.index)
+    expect(world.descriptor(partition.lpid, other, PSIZE_64K), "no match in either group")
+
+    case.start()
+    probe = probe_descriptor(case)
+    case.credit_probe(probe)
+    case.wait(400)
+    case.apb_write(REG_ERR_STATUS, 3)
+    case.apb_read(REG_ERR_STATUS, 0)
+    case.axi(4, 12)
+
+    for number, (descriptor, title) in enumerate(checks):
+        case.section(title)
+        ticket = case.issue(number % 4, descriptor)
+        case.wait_ticket(ticket)
+        case.wait(60)
+        case.err_check(ticket)
+
+    case.section("a second fault while one is held")
+    first = case.issue(1, checks[0][0])
+    case.wait_ticket(first)
+    second = case.issue(2, checks[5][0])
+    case.wait_ticket(second)
+    case.wait(60)
+    case.err_check(first, lost=True)
+
+    case.credit_probe(probe)
+    case.apb_write(REG_ERR_STATUS, 3)
+    case.finish()
+    return case
+
+
+# BACKPRESSURE
+
+def backpressure_case():
+    case = Case("backpressure", seed=83)
+    world = case.world
+    partition1 = world.partition(1, htsize=0, rts=1)
+    partition3 = world.partition(3, htsize=4, rts=4)
+    pages = spread_pages(case, partition1, 30) + spread_pages(case, partition3, 30)
+
+    case.start()
+    probe = probe_descriptor(case)
+    case.credit_probe(probe)
+
+    case.section("stalls on every channel")
+    case.axi(5, 120, gap=6, flags=AXI_STALL_AR | AXI_SHUFFLE | AXI_EXOKAY)
+    case.rsp_ready((1 << 1) | (1 << 3), READY_RANDOM)
+    case.rsp_ready(1 << 2, READY_LOW)
+    for number in range(300):
+        page = case.rng.choice(pages)
+        case.issue(number % 4, page.request(random_offset(case.rng, page)))
+    case.wait(400)
+    case.rsp_ready(1 << 2, READY_HIGH)
+    case.wait(300)
+
+    case.section("invalidations with inv_ack_ready low")
+    case.ack_ready(READY_LOW)
+    moved = pages[3]
+    epoch = move(case, moved)
+    case.invalidate(page_command(moved, INV_GUEST_PAGE), settles=epoch)
+    case.wait(150)
+    case.ack_ready(READY_RANDOM)
+    remapped = pages[40]
+    epoch, _ = remap_leaf(case, remapped)
+    case.invalidate(page_command(remapped, INV_PARTITION), settles=epoch)
+    case.wait_ack()
+    for number in range(40):
+        page = case.rng.choice(pages)
+        case.issue(number % 4, page.request(random_offset(case.rng, page)))
+    case.issue(0, moved.request())
+    case.issue(1, remapped.request())
+    case.quiet(60000)
+
+    case.rsp_ready(ALL_PORTS, READY_HIGH)
+    case.ack_ready(READY_HIGH)
+    case.axi()
+    case.credit_probe(probe)
+    case.finish()
+    return case
+
+
+# DESIGN REVIEW ROWS
+
+OUTCOMES = ("tag miss", "no match", "match")
+
+# Counterexample traces of the protocol models, each a function of the case.
+TRACES = []
+
+
+def review_case():
+    case = Case("review", seed=97, ptab_size=5)
+    world = case.world
+    budget = SetBudget(case.rng)
+    partition = world.partition(1, htsize=3, rts=1)
+    warm = partition.new_page(PSIZE_4K, SHIFT_4K)
+
+    case.start()
+    probe = probe_descriptor(case)
+    case.credit_probe(probe)
+    case.issue(0, warm.request())
+    case.quiet()
+
+    # R1
+    for primary_outcome, secondary_outcome in product(OUTCOMES, repeat=2):
+        case.section(f"R1 primary {primary_outcome}, secondary {secondary_outcome}")
+        primary_index = budget.index(partition)
+        secondary_index = ~primary_index & mask(11 + partition.htsize)
+        va = partition.random_va(PSIZE_4K, index=primary_index)
+        in_primary = primary_outcome == "match" or (primary_outcome == "tag miss" and secondary_outcome != "match")
+        in_secondary = secondary_outcome == "match" or (primary_outcome == "no match" and secondary_outcome == "tag miss")
+        descriptor = world.descriptor(partition.lpid, va, PSIZE_4K)
+        if in_primary:
+            partition.new_page(PSIZE_4K, SHIFT_4K, role=0, va=va).request()
+        if in_secondary:
+            partition.new_page(PSIZE_4K, SHIFT_4K, role=1, va=va).request()
+        if primary_outcome != "tag miss":
+            filler = partition.new_page(PSIZE_4K, SHIFT_4K, role=0, index=primary_index)
+            case.issue(1, filler.request())
+        if secondary_outcome != "tag miss":
+            filler = partition.new_page(PSIZE_4K, SHIFT_4K, role=0, index=secondary_index)
+            case.issue(2, filler.request())
+        case.quiet()
+        case.watch(0, partition.group_host(primary_index))
+        case.watch(1, partition.group_host(secondary_index))
+        case.issue(3, descriptor)
+        case.quiet()
+        if "match" in (primary_outcome, secondary_outcome):
+            case.check_ar(0, 0)
+            case.check_ar(1, 0)
+        case.issue(0, descriptor)
+        case.issue(1, descriptor)
+        case.quiet()
+
+    # R2
+    case.section("R2 second request swept around the completion of a context")
+    budget.clear()
+    sweep = world.partition(2, htsize=0, rts=1)
+    warm2 = sweep.new_page(PSIZE_4K, SHIFT_4K)
+    table_page = warm2.index >> 5
+    indices = [(table_page << 5) | number for number in range(32) if (table_page << 5) | number != warm2.index]
+    region = sweep.space.allocate(SHIFT_2M, SHIFT_4K)
+    sweep.map(region, SHIFT_4K)
+
+    def sweep_page(index):
+        page = sweep.new_page(PSIZE_4K, SHIFT_4K, role=0, index=index, decoys=False)
+        return page.request()
+
+    case.axi(12, 12)
+    case.issue(0, warm2.request())
+    case.quiet()
+    calibration = case.issue(0, sweep_page(indices[0]))
+    case.quiet()
+    for number in range(13):
+        first = sweep_page(indices[1 + number])
+        other = sweep_page(indices[14 + number])
+        ticket = case.issue(0, first)
+        case.wait_relative(ticket, calibration, number - 10)
+        case.issue(1, first)
+        case.issue(2, other)
+        case.quiet()
+
+    case.section("R2 merge keys that differ in one field")
+    twin_partition = world.partition(8, htsize=0, rts=1)
+    for psize, other_psize in ((PSIZE_4K, PSIZE_64K), (PSIZE_64K, PSIZE_16M)):
+        va = sweep.random_va(PSIZE_16M)
+        first = sweep.new_page(psize, SHIFT_4K, va=va).request(0x5000)
+        second = sweep.new_page(other_psize, SHIFT_4K, va=va).request(0x5000)
+        twin = twin_partition.new_page(psize, SHIFT_4K, va=va).request(0x5000)
+        neighbour = sweep.new_page(PSIZE_4K, SHIFT_4K, va=va | 0x6000).request()
+        for lead, others in ((first, (second, twin, neighbour)), (second, (first,)), (twin, (first,))):
+            case.issue(0, lead)
+            case.wait(14)
+            case.issue_together([(port + 1, other) for port, other in enumerate(others)])
+            case.quiet()
+
+    case.section("R2 a cold page, two requests a few cycles apart, one walk")
+    for gap in range(1, 5):
+        index = indices[26 + gap]
+        descriptor = sweep_page(index)
+        case.watch(0, sweep.group_host(index))
+        case.issue(0, descriptor)
+        case.wait(gap)
+        case.issue(3, descriptor)
+        case.quiet()
+        case.check_ar(0, 1)
+    case.axi()
+
+    # R3
+    case.section("R3 four ports with mixed primary and secondary hits")
+    budget.clear()
+    hits = []
+    for number in range(4):
+        index = budget.index(partition)
+        hits.append(partition.new_page(case.rng.choice(SIZES), SHIFT_4K, role=0, index=index))
+        hits.append(partition.new_page(case.rng.choice(SIZES), SHIFT_2M, role=1,
+                                  index=~index & mask(11 + partition.htsize)))
+    hit_requests = [page.request(random_offset(case.rng, page)) for page in hits]
+    for number, descriptor in enumerate(hit_requests):
+        case.issue(number % 4, descriptor)
+    case.quiet()
+    for number in range(24):
+        for port in range(4):
+            case.issue(port, case.rng.choice(hit_requests))
+    case.quiet()
+
+    case.section("R3 every context busy, then one free context and two consecutive misses")
+    held = [partition.new_page(PSIZE_4K, SHIFT_4K, va=fresh_group_va(partition, PSIZE_4K)) for _ in range(22)]
+    held_requests = [page.request() for page in held]
+    for page in held:
+        case.hold(partition.group_host(page.index))
+    for number, descriptor in enumerate(held_requests):
+        case.issue(number % 4, descriptor)
+    case.wait(400)
+    case.release(partition.group_host(held[0].index))
+    case.wait(150)
+    case.release(partition.group_host(held[1].index))
+    case.wait(150)
+    case.release()
+    case.quiet()
+
+    # R4
+    case.section("R4 sub-pages of large guest pages over 4 KB host pages")
+    budget.clear()
+    for psize in (PSIZE_64K, PSIZE_16M):
+        for order in range(2):
+            page = partition.new_page(psize, SHIFT_4K, role=order)
+            low = case.rng.getrandbits(12)
+            pieces = [page.request(low), page.request(0x5000 | low)]
+            if order:
+                pieces.reverse()
+            for _ in range(2):
+                case.issue(0, pieces[0])
+                case.wait(1)
+                case.issue(1, pieces[1])
+                case.quiet()
+            case.issue_together([(2, pieces[1]), (3, pieces[0])])
+            case.quiet()
+
+    case.section("(e) a 16 MB guest page over scattered 4 KB host pages")
+    page = partition.new_page(PSIZE_16M, SHIFT_4K)
+    pieces = [page.request(case.rng.getrandbits(24)) for _ in range(8)]
+    for number, descriptor in enumerate(pieces):
+        case.issue(number % 4, descriptor)
+    case.quiet()
+    for number, descriptor in enumerate(pieces):
+        case.issue((number + 1) % 4, descriptor)
+    case.quiet()
+    mixed = [(PSIZE_64K, SHIFT_2M), (PSIZE_16M, SHIFT_2M), (PSIZE_16M, SHIFT_1G), (PSIZE_4K, SHIFT_1G)]
+    for number, (psize, leaf) in enumerate(mixed):
+        page = partition.new_page(psize, leaf)
+        case.issue(number, page.request(random_offset(case.rng, page)))
+    case.quiet()
+
+    # R6
+    case.section("R6 trst_n with tck stopped clears test mode, then traffic")
+    case.tap_scan(1)
+    case.expect_test_mode(1)
+    case.tck(0)
+    case.reset(trst_ps=2000)
+    case.expect_test_mode(0)
+    for number, descriptor in enumerate(hit_requests):
+        case.issue(number % 4, descriptor)
+    case.quiet()
+    case.tck(1)
+
+    # (a)
+    case.section("(a) a fill replaces a valid way while its old group is asked for between beats")
+    budget.clear()
+    third = world.partition(3, htsize=0, rts=1)
+    third_warm = third.new_page(PSIZE_4K, SHIFT_4K)
+    case.issue(0, third_warm.request())
+    case.quiet()
+    base_set = case.rng.randrange(128)
+    while base_set in ((third_warm.index & 0x7F), (~third_warm.index & 0x7F)):
+        base_set = case.rng.randrange(128)
+    same_set = [base_set | (way << 7) for way in range(1, 6)]
+    old_a = third.new_page(PSIZE_4K, SHIFT_4K, index=same_set[0])
+    old_b = third.new_page(PSIZE_4K, SHIFT_4K, index=same_set[1])
+    failing = third.new_page(PSIZE_4K, SHIFT_4K, index=same_set[2])
+    refill = third.new_page(PSIZE_4K, SHIFT_4K, index=same_set[3])
+    other = third.new_page(PSIZE_4K, SHIFT_4K, index=(base_set + 64) % 128)
+    requests_a = [page.request() for page in (old_a, old_b, failing, refill, other)]
+    world.set_error(third.group_host(failing.index) + 32, RESP_SLVERR)
+    case.issue(0, requests_a[0])
+    case.quiet()
+    case.issue(1, requests_a[1])
+    case.quiet()
+    case.axi(6, 6, gap=5, flags=AXI_SHUFFLE)
+    for victim in (2, 3):
+        case.watch(0, third.group_host((failing, refill)[victim - 2].index))
+        case.issue(0, requests_a[victim])
+        case.issue(1, requests_a[4])
+        case.wait_beat(0, 1)
+        case.issue(2, requests_a[0])
+        case.wait(4)
+        case.issue(3, requests_a[1])
+        case.quiet()
+        case.issue(0, requests_a[0])
+        case.issue(1, requests_a[1])
+        case.issue(2, requests_a[victim])
+        case.quiet()
+    case.axi()
+
+    # (b)
+    case.section("(b) a fault with both groups cached, then an entry written without invalidation")
+    fourth = world.partition(4, htsize=0, rts=1)
+    primary_index = budget.index(fourth)
+    secondary_index = ~primary_index & mask(11)
+    va = fourth.random_va(PSIZE_64K, index=primary_index)
+    descriptor = world.descriptor(fourth.lpid, va, PSIZE_64K)
+    filler_p = fourth.new_page(PSIZE_4K, SHIFT_4K, index=primary_index)
+    filler_s = fourth.new_page(PSIZE_4K, SHIFT_4K, index=secondary_index)
+    case.issue(0, filler_p.request())
+    case.issue(1, filler_s.request())
+    case.quiet()
+    case.issue(2, descriptor)
+    case.quiet()
+    late = fourth.new_page(PSIZE_64K, SHIFT_4K, role=0, va=va, decoys=False, write=False)
+    late.request()
+    case.update(lambda: fourth.write_entry(late.index, late.slot, late.entry.pack()), immediate=True)
+    case.issue(3, descriptor)
+    case.quiet()
+
+    # (c)
+    case.section("(c) a page invalidated while a walk reads its group for another page")
+    fifth = world.partition(5, htsize=0, rts=1)
+    fifth_warm = fifth.new_page(PSIZE_4K, SHIFT_4K)
+    case.issue(0, fifth_warm.request())
+    case.quiet()
+    shared_index = budget.index(fifth)
+    page_x = fifth.new_page(PSIZE_4K, SHIFT_4K, index=shared_index, decoys=False)
+    page_y = fifth.new_page(PSIZE_4K, SHIFT_4K, index=shared_index, decoys=False)
+    x_request, y_request = page_x.request(), page_y.request()
+    address = fifth.group_host(shared_index)
+    case.hold(address)
+    case.watch(0, address)
+    case.issue(0, y_request)
+    case.wait_ar(0)
+    epoch = move(case, page_x)
+    page_x.request()
+    case.invalidate(page_command(page_x, INV_GUEST_PAGE), settles=epoch)
+    case.wait_inv_accept()
+    case.wait(4)
+    case.release(address)
+    case.wait_ack()
+    case.issue(1, x_request)
+    case.quiet()
+
+    # (d)
+    case.section("(d) a guest-page invalidation after the partition entry was evicted")
+    sixth = world.partition(6, htsize=0, rts=1)
+    page_d = sixth.new_page(PSIZE_4K, SHIFT_4K, index=budget.index(sixth))
+    d_request = page_d.request()
+    case.issue(0, d_request)
+    case.quiet()
+    for lpid in range(7, 18):
+        other_partition = world.partition(lpid, htsize=0, rts=1)
+        other_page = other_partition.new_page(PSIZE_4K, SHIFT_4K, index=budget.index(other_partition))
+        case.issue(lpid % 4, other_page.request())
+        case.quiet()
+    epoch = move(case, page_d)
+    page_d.request()
+    case.invalidate(page_command(page_d, INV_GUEST_PAGE), settles=epoch)
+    case.wait_ack()
+    case.issue(1, d_request)
+    case.quiet()
+
+    case.section("counterexample traces of the protocol models")
+    for trace in TRACES:
+        trace(case)
+
+    case.credit_probe(probe)
+    case.finish()
+    return case
+
+
+CASES = (hit_case, storm_case, bist_apb_case, tap_case, inval_case, reset_case, errors_case,
+         backpressure_case, review_case)
+
+
+def main():
+    names = sys.argv[1:]
+    for build in CASES:
+        if names and build.__name__.removesuffix("_case") not in names:
+            continue
+        case = build()
+        case.write(OUTPUT)
+        print(f"{case.name}: {len(case.world.descriptors)} requests, {len(case.ops)} steps, "
+              f"{len(case.world.base.lines)} memory lines, {len(case.world.updates)} updates")
+
+
+if __name__ == "__main__":
+    main()
