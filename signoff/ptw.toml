@@ -1,0 +1,46 @@
+include = "signoff/ptw.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ptw_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ptw_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/ptw_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/ptw_mbist.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the sixteen chains stitched after placement"
+
+[power]
+workload = "test=storm"
+from_ns = "storm_start_ns"
+to_ns = "storm_end_ns"
