@@ -255,6 +255,15 @@ A BIST start while the walker is busy                       Held until the walke
 Responses for two requesters on one port                    One per cycle, in any order.
 ==========================================================  =====================================================================
 
+Caching
+-------
+
+A walk that answers with a translation leaves its partition entry, the group that held the match and the host translation of the requested 4 KB piece in the caches, whichever context carried it. A later request for the same piece hits without any memory read, unless an invalidation, a BIST run or ``rst_n`` has cleared the caches or other fills have evicted those entries.
+
+The partition entry cache holds eight entries. With eight or fewer partitions in use since it was last emptied, each partition entry is read from memory once. When eight other partitions are then used one after another, with no invalidation in between, each of their entries is also read once.
+
+The walk cache holds the host directory entries of 2 MB regions of guest real space in four ways. With four or fewer regions in use since it was last emptied, the directory entry of each region is read from memory once.
+
 Resets
 ------
 

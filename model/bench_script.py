@@ -42,6 +42,8 @@ OP_ERR_CHECK = 0x29
 OP_SECTION = 0x2A
 OP_WAIT_ISSUED = 0x2B
 OP_ISSUE_TOGETHER = 0x2C
+OP_READS_MARK = 0x2D
+OP_CHECK_READS = 0x2E
 
 # WINDOW KINDS
 WINDOW_HIT_OPEN = 0
@@ -164,6 +166,13 @@ class Case:
 
     def check_ar(self, slot, count):
         self.op(OP_CHECK_AR, slot, 0, count)
+
+    def mark_reads(self):
+        self.op(OP_READS_MARK)
+
+    def check_reads(self, count):
+        """AXI reads since the last mark must number exactly count."""
+        self.op(OP_CHECK_READS, field32=count, note=f"{count} reads since the mark")
 
     def wait_ticket(self, ticket, timeout=8000):
         self.op(OP_WAIT_TICKET, 0, 0, ticket, timeout)

@@ -91,10 +91,35 @@ def page_command(page, kind, offset=0):
     return invalidation(INV_ALL)
 
 
+# EVERY CONTEXT
+
+# At least NUM_CONTEXTS and four per port, so that each context takes one walk of a burst.
+BURST = 16
+
+
+def every_context(case, requests, holds):
+    """Issues a burst while the given lines are held, so the walks sit in contexts of their own."""
+    for address in holds:
+        case.hold(address)
+    for number, descriptor in enumerate(requests):
+        case.issue(number % 4, descriptor)
+    case.wait(400)
+    case.release()
+    case.quiet()
+
+
+def hit_again(case, requests):
+    case.mark_reads()
+    for number, descriptor in enumerate(requests):
+        case.issue((number + 1) % 4, descriptor)
+    case.quiet()
+    case.check_reads(0)
+
+
 # HIT
 
 def hit_case():
-    case = Case("hit", seed=11)
+    case = Case("hit", seed=11, ptab_size=5)
     world = case.world
     partition = world.partition(1, htsize=2, rts=2)
     budget = SetBudget(case.rng)
@@ -135,6 +160,88 @@ def hit_case():
     for number, descriptor in enumerate(primary_requests[:4] + secondary_requests[:4]):
         case.issue(number % 4, descriptor, sample_latency=True)
         case.quiet()
+
+    case.section("pages just walked by every context hit")
+    sets = [budget.index(partition) & 0x7F for _ in range(BURST // 2)]
+
+    def pages_in(cache_set, tags):
+        return [partition.new_page(PSIZE_4K, case.rng.choice((SHIFT_4K, SHIFT_2M)), role=0,
+                                   index=(tag << 7) | cache_set) for tag in tags]
+
+    pages = [page for cache_set in sets for page in pages_in(cache_set, (2, 3))]
+    requests = [page.request(random_offset(case.rng, page)) for page in pages]
+    every_context(case, requests, [partition.group_host(page.index) for page in pages])
+    hit_again(case, requests)
+
+    # Walks held at a radix read, before they take a way, keep the first contexts busy in the second pass.
+    for tags, held in (((4, 5), 0), ((6, 7), 2)):
+        case.section(f"two fills at once into each set, with {held} walks held in the first contexts")
+        blocking = [partition.new_page(PSIZE_4K, SHIFT_4K, va=fresh_group_va(partition, PSIZE_4K)) for _ in range(held)]
+        for number, page in enumerate(blocking):
+            case.hold(partition.entry_address(partition.group_gra(page.index), 4))
+            case.issue(2 + number, page.request())
+        case.wait(100)
+        for cache_set in sets:
+            pair = [page.request(random_offset(case.rng, page)) for page in pages_in(cache_set, tags)]
+            for attempt in range(2):
+                if attempt:
+                    case.mark_reads()
+                tickets = [case.issue(port, descriptor) for port, descriptor in enumerate(pair)]
+                for ticket in tickets:
+                    case.wait_ticket(ticket)
+            case.check_reads(0)
+        case.release()
+        case.quiet()
+
+    case.section("eight partitions, each partition entry read once")
+    case.invalidate(invalidation(INV_ALL), settles=len(world.updates))
+    case.wait_ack()
+    first = [partition] + [world.partition(lpid, htsize=case.rng.choice((0, 1)), rts=case.rng.choice((1, 4)))
+                           for lpid in range(2, 16, 2)]
+    second = [world.partition(lpid, htsize=case.rng.choice((0, 1)), rts=case.rng.choice((1, 4)))
+              for lpid in [0] + list(range(3, 16, 2))]
+
+    def walk_each(members, rounds):
+        for number, member in enumerate(members):
+            page = member.new_page(PSIZE_4K, SHIFT_4K)
+            case.issue(number % 4, page.request())
+            case.quiet()
+        for round_number in range(rounds):
+            for number, member in enumerate(members):
+                page = member.new_page(case.rng.choice(SIZES), SHIFT_4K)
+                case.issue(number % 4, page.request(random_offset(case.rng, page)))
+            case.quiet()
+
+    for slot, member in enumerate(first):
+        case.watch(slot, world.ptab_base + 16 * member.lpid)
+    walk_each(first, 2)
+    for slot in range(len(first)):
+        case.check_ar(slot, 1)
+
+    case.section("eight other partitions into the full partition entry cache, each read once")
+    for slot, member in enumerate(second):
+        case.watch(slot, world.ptab_base + 16 * member.lpid)
+    walk_each(second, 2)
+    for slot in range(len(second)):
+        case.check_ar(slot, 1)
+
+    case.section("four 2 MB regions with equal low region bits, each directory entry read once")
+    case.invalidate(invalidation(INV_ALL), settles=len(world.updates))
+    case.wait_ack()
+    regional = world.partition(16, htsize=0, rts=1, table_leaf_shift=SHIFT_4K)
+    table_region = regional.table_base & ~mask(SHIFT_2M)
+    regions = [table_region] + [table_region ^ (flip << 26) for flip in (1, 2, 3)]
+    for slot, region in enumerate(regions):
+        regional.map(region, SHIFT_4K)
+        case.watch(slot, regional.entry_address(region, 3))
+    pieces = case.rng.sample(range(1, 512), 12)
+    for number, piece in enumerate(pieces):
+        region = regions[1 + number % 3]
+        page = regional.new_page(PSIZE_4K, SHIFT_4K, role=0, gra=region + (piece << 12))
+        case.issue(number % 4, page.request())
+        case.quiet()
+    for slot in range(len(regions)):
+        case.check_ar(slot, 1)
 
     case.credit_probe(probe)
     case.finish()
@@ -464,6 +571,31 @@ def inval_case():
         case.issue(3, descriptor)
         case.quiet()
 
+    # The reads stay held past the acknowledgement, so a context that kept its data would answer late and stale.
+    budget = SetBudget(case.rng)
+    for lpid in (0x2A, 0x15):
+        case.section(f"a partition invalidation of partition {lpid} with a group read outstanding in every context")
+        partition = world.partition(lpid, htsize=1, rts=2)
+        warm = partition.new_page(PSIZE_4K, SHIFT_4K, index=budget.index(partition))
+        case.issue(0, warm.request())
+        case.quiet()
+        pages = [partition.new_page(PSIZE_4K, SHIFT_4K, role=0, index=budget.index(partition)) for _ in range(BURST)]
+        requests = [page.request() for page in pages]
+        for page in pages:
+            case.hold(partition.group_host(page.index))
+        for number, descriptor in enumerate(requests):
+            case.issue(number % 4, descriptor)
+        case.wait(400)
+        shadow = Partition(world, lpid, partition.htsize, partition.rts, SHIFT_4K, write_entry=False)
+        for page in pages:
+            shadow.new_page(PSIZE_4K, SHIFT_4K, role=0, va=page.va).request()
+        epoch = case.update(lambda: world.write(world.ptab_base + 16 * lpid, 16, shadow.entry.pack()))
+        world.partitions[lpid] = shadow
+        case.invalidate(invalidation(INV_PARTITION, lpid), settles=epoch)
+        case.wait_ack()
+        case.release()
+        case.quiet()
+
     case.finish()
     return case
 
@@ -748,6 +880,68 @@ def errors_case():
     case.wait_ticket(second)
     case.wait(60)
     case.err_check(first, lost=True)
+
+    # Partition entries 0 and 1 share a line that no error touches, and so does entry 31 with 30.
+    queued = world.partition(0, htsize=0, rts=1)
+    good = [queued.new_page(PSIZE_4K, SHIFT_4K).request() for _ in range(3)]
+    for number, descriptor in enumerate(good):
+        case.issue(number % 4, descriptor)
+    case.quiet()
+    for port in range(4):
+        for position in range(4):
+            case.section(f"error log with four responses queued on port {port}, fault at position {position}")
+            lpid = case.rng.randrange(1, 4096)
+            faulty = world.descriptor(lpid, case.rng.getrandbits(66) << 12, PSIZE_RESERVED)
+            case.rsp_ready(1 << port, READY_LOW)
+            tickets = []
+            for number in range(4):
+                tickets.append(case.issue(port, faulty if number == position else good[(number + port) % 3]))
+            case.wait(40)
+            case.rsp_ready(1 << port, READY_HIGH)
+            case.wait_ticket(tickets[position])
+            case.quiet()
+            case.wait(60)
+            case.err_check(tickets[position])
+
+    case.section("an error on beat 0, 1 or 2 of a group read in every context")
+    budget = SetBudget(case.rng)
+    faulting = world.partition(1, htsize=1, rts=7)
+    requests, holds = [], []
+    for number in range(BURST):
+        page = faulting.new_page(PSIZE_4K, SHIFT_4K, role=0, index=budget.index(faulting))
+        address = faulting.group_host(page.index)
+        world.set_error(address + 32 * (number % 3), (RESP_SLVERR, RESP_DECERR)[number % 2])
+        requests.append(page.request())
+        holds.append(address)
+    every_context(case, requests, holds)
+
+    case.section("a level 4 entry of the guest page with V = 1 and L = 0 in every context")
+    requests, holds = [], []
+    for number in range(BURST):
+        page = faulting.new_page(PSIZE_4K, SHIFT_4K, role=0, index=budget.index(faulting))
+        requests.append(page.request())
+        world.write(faulting.entry_address(page.gra, 4), 8, radix_entry(1, 0, 0x1000, 7))
+        holds.append(faulting.group_host(page.index))
+    every_context(case, requests, holds)
+
+    case.section("good walks in every context after the faults, root index bits of RTS 13, then hits")
+    assert 31 not in world.partitions
+    wide = world.partition(31, htsize=2, rts=13)
+    requests, holds = [], []
+    top_slots = case.rng.sample(range(512), BURST)
+    for number in range(BURST):
+        gra = None
+        if number % 2:
+            slot = (0x1FFF << 9) | top_slots[number]
+            wide.space.slots_1g[slot] = "directory"
+            gra = (slot << SHIFT_1G) | (case.rng.getrandbits(18) << SHIFT_4K)
+        page = wide.new_page(PSIZE_4K if gra else case.rng.choice(SIZES),
+                             SHIFT_4K if gra else case.rng.choice((SHIFT_4K, SHIFT_2M, SHIFT_1G)), role=0,
+                             index=budget.index(wide), gra=gra)
+        requests.append(page.request(random_offset(case.rng, page)))
+        holds.append(wide.group_host(page.index))
+    every_context(case, requests, holds)
+    hit_again(case, requests)
 
     case.credit_probe(probe)
     case.apb_write(REG_ERR_STATUS, 3)
@@ -1090,6 +1284,58 @@ def review_case():
     case.wait_ack()
     case.issue(1, d_request)
     case.quiet()
+
+    # R5 with a partition command. The table pieces move to new host frames and reads of the old frames are held
+    # past the acknowledgement, so a walk that kept a swept host translation answers late and stale.
+    swept = world.partition(27, htsize=0, rts=1, table_leaf_shift=SHIFT_4K)
+    free_pieces = case.rng.sample(range(64), 28)
+    for blockers in range(0, 13, 2):
+        case.section(f"R5 lookups overtaken by the sweep of a partition command, {blockers} other contexts held")
+        pieces = [free_pieces.pop() for _ in range(4)]
+        warm_requests, targets = [], []
+        for piece in pieces:
+            warm_requests.append(swept.new_page(PSIZE_4K, SHIFT_4K, index=piece << 5).request())
+            targets += [swept.new_page(PSIZE_4K, SHIFT_4K, role=0, index=(piece << 5) | (1 + number), decoys=False)
+                        for number in range(4)]
+        targets = targets[:BURST - blockers]
+        requests = [target.request() for target in targets]
+        blocking = [partition.new_page(PSIZE_4K, SHIFT_4K, va=fresh_group_va(partition, PSIZE_4K))
+                    for _ in range(blockers)]
+        blocking_requests = [page.request() for page in blocking]
+        holds = [swept.group_host(target.index) for target in targets]
+        holds += [partition.group_host(page.index) for page in blocking]
+        moves = []
+        for piece in pieces:
+            piece_gra = swept.group_gra(piece << 5) & ~mask(SHIFT_4K)
+            old_frame, perms = swept.leaves[(SHIFT_4K, piece_gra >> SHIFT_4K)]
+            new_frame = world.host.allocate(SHIFT_4K, SHIFT_4K)
+            for line in range(128):
+                world.write(new_frame + 32 * line, 32, world.current.line(old_frame + 32 * line))
+            for target in targets:
+                if target.index >> 5 == piece:
+                    gra = swept.space.allocate(SHIFT_4K, SHIFT_4K)
+                    target.entry = target.entry._replace(grpn=gra >> 12)
+                    world.write(new_frame + (target.index * 128 & 0xFFF) + 16 * target.slot, 16, target.entry.pack())
+                    target.request()
+            moves.append((piece_gra, new_frame, perms))
+        for number, descriptor in enumerate(warm_requests):
+            case.issue(number % 4, descriptor)
+        case.quiet()
+        for address in holds:
+            case.hold(address)
+        ports = [port for port in range(4) for _ in range(4)]
+        for descriptor in blocking_requests:
+            case.issue(ports.pop(0), descriptor)
+        case.wait(150)
+        for descriptor in requests:
+            case.issue(ports.pop(0), descriptor)
+        case.wait(19)  # acceptance among the first lookups of the burst
+        for piece_gra, new_frame, perms in moves:
+            epoch = case.update(lambda: swept.set_leaf(piece_gra, SHIFT_4K, new_frame, perms))
+        case.invalidate(invalidation(INV_PARTITION, swept.lpid), settles=epoch)
+        case.wait_ack()
+        case.release()
+        case.quiet()
 
     case.section("counterexample traces of the protocol models")
     for trace in TRACES:

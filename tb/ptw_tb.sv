@@ -293,6 +293,7 @@ module ptw_tb;
   bit bist_watch = 0;
   realtime bist_handshakes [$];
   int credit_baseline [4] = '{-1, -1, -1, -1};
+  int reads_mark = 0;
 
   assign rready_exempt = test_mode_expected || exempt_cycles > 0;
 
@@ -1164,6 +1165,12 @@ module ptw_tb;
         OP_ERR_CHECK: begin
           err_check(int'(field32), field8[0]);
           @(negedge clk);
+        end
+        OP_READS_MARK: reads_mark = u_l2.reads_total;
+        OP_CHECK_READS: begin
+          if (u_l2.reads_total - reads_mark != int'(field32)) begin
+            fail($sformatf("%0d AXI reads since the mark, expected %0d", u_l2.reads_total - reads_mark, field32));
+          end
         end
         OP_SECTION: begin
           section = int'(field32);

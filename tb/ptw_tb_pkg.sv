@@ -38,6 +38,8 @@ package ptw_tb_pkg;
   localparam int OP_ERR_CHECK = 'h29;
   localparam int OP_SECTION = 'h2A;
   localparam int OP_WAIT_ISSUED = 'h2B;
+  localparam int OP_READS_MARK = 'h2D;
+  localparam int OP_CHECK_READS = 'h2E;
 
   // WINDOW KINDS
   localparam int WINDOW_HIT_OPEN = 0;
