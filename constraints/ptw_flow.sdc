@@ -1,0 +1,34 @@
+# CLOCKS
+create_clock -name clk -period 851 [get_ports clk]
+create_clock -name pclk -period 4000 [get_ports pclk]
+create_clock -name tck -period 40000 [get_ports tck]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# The flow times every mode at once: scan_en, test mode and BIST active are left
+# free, so test bypasses, collars and shift paths are all built and repaired.
+
+# CROSSINGS
+# The three clocks are asynchronous. Each crossing is a synchronizer or a held word,
+# bounded to the faster period, with no hold relation. With test mode free, the
+# TAP's SCAN_MODE register also reaches the pclk domain.
+foreach {launch capture bound} {clk pclk 851 pclk clk 851 tck clk 851 clk tck 851 tck pclk 4000 pclk tck 4000} {
+  set_max_delay -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture] $bound
+  set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+}
+
+# TEST MODE
+# The TAP's SCAN_MODE register is static while clk and pclk run, and sign-off
+# holds it by case analysis in every mode, so the flow gives its wide fan-out
+# the shift period.
+set test_mode_pin [get_pins -of_objects [get_cells u_tap.test_mode*] -filter "direction == output"]
+set_max_delay -ignore_clock_latency -from $test_mode_pin 10000
+
+# SCAN RATE
+# Shift runs at 10 ns, so the scan ports get seven clk periods in the flow, a
+# little less than shift mode leaves them. Sign-off times them at 10 ns.
+set_multicycle_path 7 -setup -from [get_ports {scan_en scan_in*}]
+set_multicycle_path 6 -hold -from [get_ports {scan_en scan_in*}]
+set_multicycle_path 7 -setup -to [get_ports scan_out*]
+set_multicycle_path 6 -hold -to [get_ports scan_out*]

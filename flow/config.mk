@@ -1,0 +1,87 @@
+# DESIGN
+export DESIGN_NAME = ptw_top
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export NUM_CONTEXTS ?= 13
+export NUM_CORES = 8
+
+# LIBRARIES
+LIB_NLDM = $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVORS = RVT LVT SLVT
+VT_TAGS = R L SL
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(foreach tag,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_32x46.lef
+export MACRO_LIB_FILES = $(LIB_NLDM)/fakeram_256x128.lib \
+                         $(LIB_NLDM)/fakeram7_128x64.lib \
+                         $(LIB_NLDM)/fakeram_32x46.lib
+corner_libs = $(foreach vt,$(VT_FLAVORS), \
+  $(LIB_NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+export SLOW_LIB_FILES = $(call corner_libs,SS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+# DFFHQx4 and the other flops without a rising-edge scan twin are barred, so
+# that every flop can later be swapped for SDFH. Scan flops and latches come
+# only from the flow. The smallest drives are barred against congestion, as the
+# platform does.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFLQN* DHL* DLL*
+export VERILOG_FILES = $(RTL_FILES)
+# Flops with an asynchronous clear, which no scan flop has: the reset
+# synchronizers and the TAP, which stay off the chains.
+export ASYNC_FLOPS = u_reset_*.u_stage_* u_tap.*
+
+# CONSTRAINTS
+# The flow times all modes at once; sign-off reads each mode's files.
+export FLOW_SDC_FILES = constraints/ptw_flow.sdc constraints/ptw_common.sdc \
+                        constraints/ptw_functional_ports.sdc constraints/ptw_scan_ports.sdc
+FUNCTIONAL_SDC = constraints/ptw_common.sdc constraints/ptw_functional_ports.sdc constraints/ptw_scan_held.sdc
+export func_SDC = constraints/ptw_func.sdc $(FUNCTIONAL_SDC)
+export capture_SDC = constraints/ptw_capture.sdc $(FUNCTIONAL_SDC)
+export mbist_SDC = constraints/ptw_mbist.sdc $(FUNCTIONAL_SDC)
+export shift_SDC = constraints/ptw_shift.sdc constraints/ptw_common.sdc constraints/ptw_scan_ports.sdc \
+                   constraints/ptw_functional_held.sdc
+
+# FLOORPLAN
+export CORE_UTILIZATION = 66
+export CORE_ASPECT_RATIO = 1.4
+# Taps, scan, port buffers and repair may add this many points by placement.
+export UTILIZATION_GROWTH = 10
+export PLACE_SITE = asap7sc7p5t
+export MACRO_CHANNEL_MIN = 14
+export MACRO_PLACE_HALO = 2
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TAPCELL_DISTANCE = 25
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# POWER GRID
+export PDN_TCL = flow/pdn.tcl
+export BUMP_PITCH = 50
+export BUMP_OFFSET = 25
+export BUMP_STRAP_WIDTH = 2.0
+export BUMP_STRAP_OFFSET = 12.5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.72
+export PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
+export SETUP_SLACK_MARGIN = 0
+export SCAN_CHAINS = 16
+# The TAP and reset synchronizer flops have asynchronous clears, so no scan
+# twin: they stay off the chains by cell. Further flops by name pattern:
+export SCAN_EXCLUDE =
+# Synchronizer first stages, which no chain may end on
+export SCAN_SYNC_FIRST = *.stage_0*
+export LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_BUFFER_CELL = BUFx4_ASAP7_75t_R
+export SCAN_ENABLE_FANOUT = 32
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
