@@ -8,19 +8,19 @@ gds = "build/flow/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/ptw_func.sdc"]
+sdc = ["constraints/ptw_func.sdc", "constraints/ptw_common.sdc", "constraints/ptw_functional_ports.sdc", "constraints/ptw_scan_held.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ptw_shift.sdc"]
+sdc = ["constraints/ptw_shift.sdc", "constraints/ptw_common.sdc", "constraints/ptw_scan_ports.sdc", "constraints/ptw_functional_held.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/ptw_capture.sdc"]
+sdc = ["constraints/ptw_capture.sdc", "constraints/ptw_common.sdc", "constraints/ptw_functional_ports.sdc", "constraints/ptw_scan_held.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/ptw_mbist.sdc"]
+sdc = ["constraints/ptw_mbist.sdc", "constraints/ptw_common.sdc", "constraints/ptw_functional_ports.sdc", "constraints/ptw_scan_held.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

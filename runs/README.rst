@@ -1,0 +1,17 @@
+Runs
+====
+
+Each row is one run of the flow or of a sign-off check that decided something. Timing is at SS with 5% derates and 25 ps uncertainty, ideal clocks before the tree. Records of the runs are beside this file.
+
+====  ======================  ==============  ===============  ==========  =========  ========  =====  ==========  ==========================
+Run   Design                  Stage reached   WNS func (ps)    TNS (ps)    Hold (ps)  Overflow  DRC    Cells       Record
+====  ======================  ==============  ===============  ==========  =========  ========  =====  ==========  ==========================
+1     RTL draft, 16 contexts  synthesis       n/a              n/a         n/a        n/a       n/a    89,385      trial_synthesis.rst
+2     RTL draft, 12 contexts  synthesis       n/a              n/a         n/a        n/a       n/a    78,530      trial_synthesis.rst
+2     RTL draft, 13 contexts  synthesis       n/a              n/a         n/a        n/a       n/a    81,124      trial_synthesis.rst
+3     RTL draft, 16 contexts  placement       -128.2           n/a         n/a        n/a       n/a    n/a         placement_first.rst
+4     ec3d836, 13 contexts    placement       -17.8            -17.8       +30.3      n/a       n/a    80,979      placement_first.rst
+5     ec3d836, bench 5291d8d  mutants         n/a              n/a         n/a        n/a       n/a    n/a         mutants.rst
+====  ======================  ==============  ===============  ==========  =========  ========  =====  ==========  ==========================
+
+Cells are synthesized cells. Placed area of run 4: cells 14,106 um2, macros 15,392 um2, 67.2% of a 247.97 x 177.12 um core. No run has reached the clock tree or routing, so overflow and DRC counts do not exist yet.
