@@ -3,7 +3,7 @@ Kilikiti-PTW design review
 
 Before design work started, the walker's plan was reviewed by working concrete cases through it step by step (area and pins against the floorplan, timing budgets across corners, clock and power plans, and the design's own hazards). The review recomputed the budgets and kept only faults that a failing case shows. Every fix below is part of the Kilikiti-PTW specification.
 
-Each row names the bench run (``test=NAME``) or the sign-off check that covers it. No row has been run yet, so every status is open until a run shows the case.
+Each row names the bench run (``test=NAME``) or the sign-off check that covers it. The status is that of the runs on commit f9fa28a.
 
 Plan review
 -----------
@@ -22,68 +22,68 @@ Plan review
      - Each slot of a request decides on its own. For a cold page the primary slot allocates context C0, and the secondary slot, whose merge match ran before C0 was live, allocates C1, so the id is answered twice. A cold primary with a cached secondary match answers at stage 8 and again from the walk.
      - high
      - A request is resolved once, at stage 8 of the primary slot if it matched and else at stage 8 of the secondary slot. The other slot is squashed, and the walk is told which groups held no match.
-     - ``test=hit`` and ``test=storm``, all nine pairs of primary and secondary outcome (tag miss, no match, match). The scoreboard fails a second response for one port and id, and a credit imbalance.
-     - open
+     - ``test=review``, all nine pairs of primary and secondary outcome (tag miss, no match, match). The scoreboard fails a second response for one port and id, and a credit imbalance.
+     - passes in ``make bench``
    * - R2
      - The merge match of stage 2 is stale by stage 7. Context C3 answers and is freed, a miss takes C3 for another page, and a slot that matched C3 merges onto it and gets the other page's translation or none. Two requests for one cold page two cycles apart each walk it.
      - high
      - The merge vector travels with the slot and is updated every cycle. Merges and allocations are committed at stage 8, and a merge goes ahead of a response in the same cycle.
-     - ``test=storm``, with the second request's issue swept over 0 to 12 cycles around the context's completion. The same case in the Murphi pipeline model.
-     - open
+     - ``test=review``, with the second request's issue swept over 0 to 12 cycles around the context's completion. The same case in the Murphi pipeline model.
+     - passes in ``make bench`` and ``make model``
    * - R3
      - Holding the input register until the miss is known lets a port issue once every 9 cycles, so four ports give 2.25 cycles a translation against 2. Releasing it at issue instead loses a request that misses after another lookup took the last context.
      - medium
      - A context and a response-queue slot are reserved at issue. The input register is released when the secondary slot issues, and each port's queue holds four entries.
-     - ``test=hit`` for the figure ``bench_hit_interval`` with four ports and mixed primary and secondary hits. ``test=storm`` with one free context and two consecutive misses.
-     - open
+     - ``test=hit`` for the interval with four ports and mixed primary and secondary hits; ``test=review`` with one free context and two consecutive misses.
+     - passes, hit_interval 2.00
    * - R4
      - Partition 5 maps a 16 MB guest page over 4 KB host pages. Core 1 asks for X+0x5000 after core 0 asked for X, merges on the virtual page, and both get the host page of X. A host cache indexed by the guest page returns the same wrong page on a hit.
      - high
      - The guest real address joins the entry's page with the virtual address bits below the guest page size. Host cache entries cover 4 KB, with the host page size in the tag. The merge key is partition, ``va[77:12]`` and page size.
-     - ``test=hit`` and ``test=storm``, with 64 KB and 16 MB guest pages over 4 KB host pages and two sub-pages from two ports in both orders, on a hit and on a miss.
-     - open
+     - ``test=review``, 64 KB and 16 MB guest pages over 4 KB host pages, two sub-pages from two ports in both orders, on a miss and on a hit.
+     - passes in ``make bench``
    * - R5
      - An invalidation accepted at cycle T marks only the contexts live at T. A slot issued at T-1 matches the old entry and allocates a context at T+6 that nothing marks, which answers after the acknowledgement with the removed translation. A fill queued before the sweep is written after it, and a response held by ``rsp_ready`` low leaves after the acknowledgement.
      - high
      - The victim is held until the acknowledgement and matched at every allocation, every result that a context takes and every fill at issue. The acknowledgement waits for every lookup issued before the last sweep slot and every response queued before then.
-     - ``test=inval`` with requests issued in each cycle around acceptance. ``test=backpressure`` with ``rsp_ready`` held low. The response queue and stages 5 to 8 in the Murphi pipeline model.
-     - open
+     - ``test=inval`` with requests issued in each cycle around acceptance and ``rsp_ready`` held low; ``test=review`` R5 section. The response queue and stages 5 to 8 in the Murphi pipeline model.
+     - passes in ``make bench`` and ``make model``
    * - R6
      - With every flip-flop reset synchronously, the TAP cannot be reset while ``tck`` is stopped. A gate-level run from all ones leaves test mode at 1, the collars bypass the macros, the valid outputs stay low and the functional run hangs.
      - high
      - The TAP's flip-flops are cleared asynchronously by ``trst_n`` and are kept off the chains. The clk and pclk reset synchronizers assert asynchronously, and every ready is ANDed with the release of its domain's reset.
-     - ``test=tap`` and ``test=reset``. The four-state reset simulation with ``tck`` never toggling, which must show test mode 0. ``signoff run --only gatesim`` (the run from all ones).
-     - open
+     - ``test=review`` R6 section (``trst_n`` with ``tck`` stopped, then traffic); ``make reset-xcheck`` on the placed netlist from X, zeros and ones.
+     - passes on RTL and the placed netlist; the bench's gate-level runs are not made yet
    * - R7
      - March C- ends with its background in every macro while the valid flip-flops stay set. A partition-0 request for a low guest page then hits a zero tag and gets host page 0. Traffic during a run reads March data or corrupts the march.
      - high
      - A start is taken only while the walker is idle, the core and invalidation readies are low during the run, and every valid bit is cleared at its end.
-     - ``test=bist_apb`` with traffic, a run from APB, then a partition-0 request for page 0x10, which must go to AXI. ``test=tap`` with the same sequence and the run started from the TAP.
-     - open
+     - ``test=bist_apb`` and ``test=tap``: traffic, BIST, then a partition-0 request for page 0x10, which must go to AXI.
+     - passes in ``make bench``
    * - R8
      - ``rst_n`` is asserted alone with four group fetches outstanding. The L2 still holds the beats, and the first walk after release takes an old group's first beat as its partition entry on ARID 0. An invalidation accepted before the reset is never acknowledged.
      - medium
      - ``rst_n`` is also the reset of the AXI and invalidation interfaces, so the L2 port and the fabric reset with it and an unacknowledged invalidation is dropped. The bench's L2 model drops its outstanding reads on ``rst_n``. The integration notes state the rule.
-     - ``test=reset``, with ``rst_n`` alone at each beat of a fetch and then a request in the first cycle after release.
-     - open
+     - ``test=reset``, ``rst_n`` alone at each beat of a group fetch, then a request in the first cycle after release.
+     - passes in ``make bench``
    * - R9
      - With one feed point a bump, a group-data pair tile draws about 5.7 mW in 4,049 um2 (1.41 W/mm2), which at 1.25 times gives 2.97% against 3%, and 3.3% with 10 um channels. The only sustained run planned was all-hit, which is lighter than the walk storm.
      - high
      - Full M7 straps over the north band, M8 and M9 straps of at least 1.6 um, and feed points on the M9 straps under each 16 um pad. The walk storm and BIST are workloads of their own, and power is taken from the heavier. The limit is 2.4% at the workload's own power.
      - ``signoff run --only power,ir`` on the first routed layout with both workloads (``test=storm``, ``test=bist_apb``), reading the drop of each rail and where the hot spot lies.
-     - open
+     - open: no routed grid yet
    * - R10
      - The early macro clock was given without a corner. A 40 ps offset at SS is 23 ps at FF, where hold binds, and a macro input then misses hold by 7 to 12 ps, over 2,258 macro inputs.
      - medium
      - The offset is at least 50 ps at the fast corner (about 86 ps at SS). The flop-to-macro paths are budgeted for the SS loss, and delay cells take what hold remains.
      - ``signoff run --only slack,clocks`` after CTS, with the minimum paths to every macro pin at FF and 8 ps uncertainty. The hold buffer count goes into the run record.
-     - open
+     - open: no clock tree yet
    * - R11
      - If trial synthesis at 16 contexts gives 100,000 cells, the rule "nearest 80,000" sets about 7 contexts for a design that fits the machine.
      - medium
      - Not adopted. The specification accepts 4 to 20 contexts and sets the size at about 80,000 cells, so the parameter is chosen within its range to come nearest that size. The machine's limit of about 110,000 synthesized cells for one sign-off run is added to the rule.
-     - ``signoff run --only size`` at 16 contexts and at the chosen value, with the synthesized and logic cell counts in the run record.
-     - open
+     - Trial synthesis at 16 and at the chosen count, recorded in runs/trial_synthesis.rst.
+     - closed: 89,385 cells at 16 contexts, 80,979 at 13
 
 Smaller points were taken into the plan without a row of their own:
 
@@ -114,28 +114,28 @@ These five cases go beyond the plan. Their fixes are stated in the Kilikiti-PTW 
      - high
      - A fill clears the victim way's valid bit before its first slice write and reserves the way until the tag is written or the fill is abandoned. Two fills never take one way, and nothing is installed when no way is free.
      - ``test=review``, case a
-     - open
+     - passes in ``make bench`` (review case a)
    * - 2
      - A walk takes cached groups without a match as proof of a missing page. The guest writes the missing entry and retries, the walker answers fault 1 from the stale groups again, and the repaired page fault repeats forever.
      - high
      - A walk answers "no match" only after it has read both groups from memory itself, and each read replaces the cached copy.
      - ``test=review``, case b
-     - open
+     - passes in ``make bench`` (review case b)
    * - 3
      - A context walking page A has a group read outstanding when an invalidation of page B in the same partition is accepted. The group also holds the old entry of B. The fill installs it after the sweep, and a request for B hits it after the acknowledgement.
      - high
      - At acceptance of an invalidation, every context of the victim's partition with a read outstanding or a fill pending restarts and installs nothing from that read.
      - ``test=review``, case c
-     - open
+     - passes in ``make bench`` (review case c)
    * - 4
      - A guest-page invalidation arrives after its partition entry has been evicted. The hash needs the table base and size, so the two groups of the page cannot be located and the old entry stays cached.
      - high
      - The command clears every cached group of that partition and restarts every context of that partition.
      - ``test=review``, case d
-     - open
+     - passes in ``make bench`` (review case d)
    * - 5
      - A 16 MB guest page over 4 KB host pages gives a response whose ``rpn`` holds only for the requested 4 KB piece. The response does not say so, and a core that installs it at the guest page size maps the rest of the page to the wrong host pages.
      - high
      - ``attr[11:10]`` gives the coverage, the smaller of the guest and the host page size, and ``rpn`` is the host page of the requested 4 KB piece.
      - ``test=review``, case e
-     - open
+     - passes in ``make bench`` (review case e)
