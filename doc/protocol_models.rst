@@ -1,0 +1,322 @@
+Protocol models
+===============
+
+The walker's invalidation, merge and response ordering rules are model-checked in Murphi before the context and invalidation RTL is written. We keep two models in ``formal/murphi``:
+
+- ``ptw_messages.m`` holds the walker as a set of agents that exchange messages with the L2, the hypervisor and the cores. A message that its receiver does not expect in its present state is an error.
+- ``ptw_pipeline.m`` holds lookup stages 2 to 8 cycle by cycle, with the response output registers, the merge vectors, the context array, the victim register and the sweep and fill slots.
+
+``make model`` runs both with rumur (Debian package ``rumur``), compiles the generated C with ``cc -O2 -mcx16`` and runs each verifier on 4 threads. It then runs a set of deliberately wrong variants of each model and expects every one of them to fail on a named check. The target runs outside CI and writes everything to ``build/model``, with one line for each run in ``build/model/summary.txt``.
+
+Both models use the smallest size at which requests collide: two ports with one request outstanding each, two contexts, two pages and two group-cache ways in one set. The two pages share their groups. Page A has its primary group in G0 and its secondary group in G1, page B the other way round, and each page's entry sits in the beat of its role. Both groups index the one set, so every fill competes for the same two ways. A second set would only hold an independent copy of the same behaviour. A group has two beats in the models instead of four.
+
+Data is tracked as a version number per page entry. The hypervisor increments the version of an entry whenever it changes it. When the hypervisor takes an acknowledgement, every version below the one that the command covered counts as removed.
+
+Messages model
+--------------
+
+The walker takes a request in one step, looks at both cached groups and answers on a match, or else merges onto the live context of the same key or allocates a reserved context. A context then walks by itself:
+
+- it reads the partition entry when it is not cached (one beat),
+- it reads the primary group and then the secondary group (two beats each), compares each beat as it arrives and keeps its own match,
+- it fills the group cache slice by slice and writes the tag after the last beat,
+- it answers its requesters one at a time.
+
+The L2 keeps one read per ARID. It returns beats of different reads in any order and with any delay, and each beat carries memory either as it was when the read was taken or as it is when the beat leaves. The hypervisor makes up to two changes per run: it remaps or removes an entry and then sends a guest-page or partition invalidation, or it adds an entry without any invalidation. It keeps up to two invalidations outstanding, so a second command can wait behind the first. The partition entry can be evicted at any time, standing in for another partition's fill.
+
+The invalidation unit accepts one command, marks the contexts to restart, sweeps the group cache, waits until every response that was queued at the end of the sweep has been taken, and acknowledges.
+
+Pipeline model
+--------------
+
+One rule is one ``clk`` cycle. In each cycle the model resolves stage 8, lets the contexts answer, performs the stage 3 and stage 4 accesses, advances the walks, starts the drain when the last sweep slot leaves stage 8, issues one slot into stage 2, accepts an invalidation when the unit is idle, shifts the pipeline and updates the merge vectors. The slots are:
+
+============================  ======================================================
+Slot                          Work in the model
+============================  ======================================================
+Primary and secondary lookup  Stage 2 merge vector, stage 3 tag and data compare, stage 7 host translation cache outcome, stage 8 resolution
+Slice                         Stage 4 write of one beat into the reserved way
+Tag                           Stage 3 tag write and valid bit set, or release of the way when cancelled
+Sweep                         Stage 3 clear of every valid way that holds the victim's group
+============================  ======================================================
+
+The arbiter issues, in order, the secondary slot due this cycle, sweep slots, fill slots and new primary slots. A request issues only with a context reserved for it, and its input register is released when its secondary slot issues. The cores, the L2 and the hypervisor act between clock edges. Four choices are left open and taken by rules of their own in the cycles where they matter: the way that LRU names, whether the host translation cache hits, and which port and which fill the arbiter prefers when two wait.
+
+A primary match with a host translation cache miss commits a walk that carries the guest match, and the new context reads only the host entry (one beat) before it answers. This is the path by which a lookup that read a group before an invalidation can answer after it.
+
+The pipeline model starts with both entries in G0 (A as primary, B as secondary), so primary and secondary hits both occur. The hypervisor makes one change (remap or remove, no adds) and sends one invalidation for it, or two back to back.
+
+Checks
+------
+
+=============  ===========================================================================  ======================
+Property       Check                                                                        Models
+=============  ===========================================================================  ======================
+Ownership      A response for a request that is not outstanding, a second response, a        both
+               port merged twice onto one context, a second read on one ARID, a walk
+               committed without a context, two fills in one way, a fill way that is not
+               reserved and invalid
+Ownership      At most one live context per key, at most one valid copy of a group          both
+Data           No response delivered after the acknowledgement carries a removed             both
+               translation, and no valid cache way holds one
+Data           A no-match response is given only if the entry was absent at some time      both
+               while the request was outstanding
+Order          Acknowledgements come in the order the commands were sent                    both
+Order          A response goes to the port and id of its request, through an output         pipeline
+               register that takes one response a cycle
+Progress       Deadlock detection (rumur's default, stuttering)                            both
+Progress       ``liveness``: from every state, a state is reachable where each port has     both
+               no request outstanding and every invalidation is acknowledged
+=============  ===========================================================================  ======================
+
+The liveness properties are rumur's (every reachable state can reach a state that satisfies them), so progress is checked on the models themselves and not with a bounded-progress invariant. Cover statements in both models must each be hit, or the run fails. They show that the runs reach two requesters on one context, a late requester, a restart with a read outstanding, an invalidation without the partition entry, two fills at once, a cancelled fill, a lookup behind a slice and ahead of a sweep slot, back-to-back invalidations and a response held across the drain.
+
+Runs
+----
+
+The figures below come from one ``make model`` on this machine (15 cores, shared, 4 verifier threads). The time is the verifier's own count, without generation and compilation.
+
+===============================  ===========  =====  ==================================
+Run                              States       Time   Result
+===============================  ===========  =====  ==================================
+messages                         4,109,848    209 s  no error, every cover hit
+pipeline (safety, deadlock)      8,051,618    75 s   no error, every cover hit
+pipeline_progress (liveness)     3,765,267    121 s  no error
+===============================  ===========  =====  ==================================
+
+The pipeline model with its liveness properties at full size took 221 to 254 s, so we split it. The ``pipeline`` run drops the liveness properties. The ``pipeline_progress`` run keeps them with one invalidation per change, so back-to-back invalidations are checked for safety and deadlock but not for liveness.
+
+Every wrong variant failed on the check that it targets:
+
+====================================  =======================================================  ===========  =====
+Variant (``BUG_`` constant)            Failed check                                             States       Time
+====================================  =======================================================  ===========  =====
+messages NO_ACCEPT_RESTART            no cache holds a removed translation                     164,509      1 s
+messages NO_PATE_SWEEP                no cache holds a removed translation                     66,250       0 s
+messages SKIP_KNOWN_GROUPS            no match while the entry was present                     264,971      2 s
+messages NO_LATE_REREAD               no match while the entry was present                     365,835      3 s
+messages NO_WAY_RESERVE               two fills never take one way                             11,743       0 s
+messages ACK_BEFORE_DRAIN             a removed translation delivered after the acknowledgement  61,162     0 s
+messages EARLY_REISSUE                a second read outstanding on one ARID                    1,651        0 s
+messages READY_AT_DRAIN               an acknowledgement out of order                          1,458        0 s
+messages RESTART_DROPS_MERGED         liveness, every request is answered (one change)         238,397      11 s
+messages HOLD_RESTART                 deadlock                                                 580          0 s
+pipeline NO_SQUASH                    a port merged twice onto one context                     47,293       0 s
+pipeline STALE_MERGE_VECTOR           one context per key                                      1,497        0 s
+pipeline ANSWER_BEFORE_MERGE          liveness, every request is answered (one invalidation)   3,844,667    128 s
+pipeline NO_ALLOCATION_MATCH          a removed translation delivered after the acknowledgement  2,792,322  25 s
+pipeline ACK_AT_SWEEP_ISSUE           no cache holds a removed translation                     1,371,976    13 s
+pipeline ACK_BEFORE_DRAIN             a removed translation delivered after the acknowledgement  685,304    6 s
+pipeline READY_AT_SWEEP_END           an acknowledgement out of order                          588          0 s
+pipeline NO_CONTEXT_RESERVE           a walk committed without a context (one context)         282          0 s
+pipeline RESERVATION_LEAK             deadlock                                                 107,248      1 s
+====================================  =======================================================  ===========  =====
+
+A variant is a ``BUG_`` constant set to true by a sed line in ``formal/model.mk``, and the runner fails when the edit changes nothing. The runs go one after the other, so the target never uses more than four threads, and the whole target took about 18 minutes.
+
+Decisions
+---------
+
+The plan and the interface leave the following open. The models hold them, and the RTL must follow them or the models must be changed first.
+
+- A requester that merges onto a context after that context issued a group read of its current pass is marked late. A context that found no match answers only its other requesters and then reads both groups again for the late ones. Without this, a request accepted after an entry was added can get fault 1 from reads made before the add (see the first counterexample). Translations need no such rule, because a changed entry is always followed by an invalidation, which restarts the context.
+- The walk reads the primary group and then the secondary one. It uses nothing that the lookup learnt from cached groups.
+- A fill takes its victim way when the first beat of its group arrives, before its first slice slot issues. The valid bit clears then. The victim is the way that already holds the group, else an invalid way, else the LRU way, and never a reserved way. When both ways are reserved the group is not installed and the context keeps only its own match. At the tag write any other valid copy of the group is cleared, so a read always replaces the cached copy.
+- A fill whose group the registered victim covers is not installed. At the first beat it takes no way, and at the end its tag slot is a cancel.
+- A marked context that holds a reserved way issues a cancel slot, a tag slot that releases the way without setting it valid. The cancel travels behind the context's slices, so no other fill can take the way while old slices are still in the pipeline. A tag slot whose context was marked after the slot issued also cancels.
+- A marked context with a read outstanding takes every beat, writes nothing and restarts after the last beat. A marked context without a read restarts at once. A restart drops the context's copy of the partition entry, because a partition invalidation may have changed it.
+- The drain starts in the cycle in which the last sweep slot leaves stage 8. It counts the responses then held for each port, and the acknowledgement goes out once the cores have taken that many.
+- Stage 8 and a context answer can write the same port's output in one cycle. Stage 8 goes first and the context waits a cycle.
+- A request takes a context reservation even when it later hits, as the plan states.
+
+Findings
+--------
+
+- A merged requester can get a stale fault 1, as described above. The interface rows "A merge meets the completion of its context" and "A page fault, with both groups cached" should state the late rule.
+- With the restart at acceptance of every context with a read outstanding, matching the victim at every result that a context takes adds nothing for results from AXI reads. A read that completes after acceptance was either outstanding at acceptance, so its context is marked, or issued after it, so it carries new memory. The match is still needed for results of re-entry lookups, which the models do not hold.
+- At two contexts and one request per port, the context reservation never binds, because each live context holds at least one of the two requests. The reservation variant fails only at one context.
+- No other counterexample was found in the correct models.
+
+Counterexamples
+---------------
+
+Each trace below is the shortest one that rumur found for a wrong variant, put in words, except the first, which is the finding. In the pipeline traces, cycle N is the N-th clock of the run, and a slot that issues in cycle N does its stage k work in cycle N + k - 1. Each trace can be written as a testbench case.
+
+No match from a merge after the entry was added (messages NO_LATE_REREAD, the finding):
+
+#. Page A is in G0. The partition entry is evicted. The hypervisor removes A and sends a guest-page invalidation, which waits in the fabric.
+#. Port 1 asks for A. Context C1 reads the partition entry, then G0 and G1. Both show no entry for A, so C1 will answer fault 1.
+#. The hypervisor adds A to G0 again, with no invalidation.
+#. Port 0 asks for A and merges onto C1, which is about to answer.
+#. C1 answers both ports with fault 1. Port 0's request came after the add, so fault 1 is wrong for it.
+
+Bench case: hold a walk for page A at its answer (or delay the secondary group's beats), write A's entry back, then send a second request for A from another port so that it merges. The second port must get the translation.
+
+Restart only on a key match (messages NO_ACCEPT_RESTART):
+
+#. The hypervisor adds B to G0 as secondary (version 1). Port 1 asks for A, and C1 issues a read of G0, which returns A version 0 in beat 0 and B version 1 in beat 1.
+#. Beat 0 arrives and C1 reserves a way and writes it.
+#. The hypervisor remaps B (version 2) and invalidates B. The walker accepts it. C1's key is A, so it is not marked. The sweep finds nothing valid, and the acknowledgement is taken.
+#. Beat 1 arrives with B version 1, and C1 writes the tag. The cache now holds B's removed translation.
+
+Bench case: a walk for A reads the group that holds B's entry. Invalidate B between the beats of that read, and check that the cache never answers B from the old data.
+
+Nothing swept without the partition entry (messages NO_PATE_SWEEP):
+
+#. The hypervisor remaps A (version 1) and invalidates it. Port 1 asks for A and C0 fills G0 with A version 1.
+#. The partition entry is evicted.
+#. The hypervisor remaps A (version 2) and sends a guest-page invalidation. Without the partition entry the unit cannot find A's groups, and in this variant it clears nothing.
+#. The acknowledgement is taken while G0 still holds A version 1.
+
+Bench case: evict the partition entry with requests from other partitions, then invalidate a cached page of the first partition, and check that a request for it goes to memory.
+
+Walk skips a group known from the cache (messages SKIP_KNOWN_GROUPS):
+
+#. C1 fills G0, which holds A and no entry for B.
+#. The hypervisor adds B to G0 as secondary, with no invalidation.
+#. Port 0 asks for B. G1 (B's primary) is not cached, and the cached G0 shows no B.
+#. C0 reads G1, finds nothing and, in this variant, skips G0. It answers fault 1 although B is in G0.
+
+Bench case: this is the interface row "A page fault, with both groups cached" with one group cached.
+
+Two fills in one way (messages NO_WAY_RESERVE):
+
+#. Port 1 asks for A and C1 starts reading G0. Port 0 asks for B and C0 starts reading G1.
+#. C1's first beat reserves way 1. C0's first beat takes way 0, and C0 completes G1 in way 0.
+#. C0 finds no B in G1 and reads G0. Its first beat arrives while C1 still fills way 1.
+#. Way 1 is the only invalid way. In this variant C0 takes it although C1 reserved it.
+
+Bench case: two contexts fetch the same group at once (A's primary and B's secondary) with their beats interleaved.
+
+Acknowledgement before the drain (messages ACK_BEFORE_DRAIN):
+
+#. The hypervisor remaps A (version 1) and the walker accepts the invalidation.
+#. Port 1 asks for A. C1 reads G0 and answers version 1. The core does not take the response.
+#. The sweep ends with port 1's response queued, and in this variant the acknowledgement goes out at once.
+#. The hypervisor remaps A again (version 2) and invalidates it. That acknowledgement also goes out at once and is taken.
+#. The core takes the response with version 1.
+
+Bench case: the interface row "An invalidation arrives with a response held by the core", with ``rsp_ready`` low for the whole invalidation.
+
+Restart that drops the read (messages EARLY_REISSUE):
+
+#. The partition entry is evicted. Port 1 asks for A, and C0 issues a read of the partition entry.
+#. A partition invalidation is accepted and marks C0.
+#. In this variant C0 restarts at once and issues a new read on the same ARID while the first is still outstanding.
+
+Bench case: an invalidation accepted while a context waits for the partition entry. The AXI monitor must see no second read on that ARID before the first one's last beat.
+
+Next invalidation taken during the drain (messages READY_AT_DRAIN):
+
+#. The hypervisor sends a partition invalidation and then a guest-page invalidation.
+#. The first is accepted, and its sweep ends.
+#. In this variant ``inv_req_ready`` rises during the drain, so the second is accepted and overwrites the victim.
+#. The acknowledgement that goes out is the second command's, while the hypervisor waits for the first.
+
+Bench case: back-to-back invalidations with a response held by the core.
+
+Restart that keeps one requester (messages RESTART_DROPS_MERGED):
+
+#. Port 1 and then port 0 ask for A. Port 0 merges onto C1.
+#. C1 is marked by an invalidation and restarts. In this variant it keeps only port 1.
+#. C1 answers port 1. Port 0 is never answered.
+
+Bench case: the interface row "An invalidation in each phase of a walk" with two merged requesters.
+
+Restart held until the acknowledgement (messages HOLD_RESTART):
+
+#. A partition invalidation is accepted and its sweep ends.
+#. Port 0 asks for A and a context is allocated. The victim covers A, so the context is marked.
+#. In this variant the marked context waits for the acknowledgement before it restarts, and the acknowledgement waits for marked contexts. Nothing moves again.
+
+Bench case: a request that allocates a context between acceptance and acknowledgement.
+
+Secondary slot not squashed (pipeline NO_SQUASH):
+
+#. Port 1's request for A misses and C0 fills G0 with A. The tag is written in cycle 17.
+#. Port 0's request for A issues its primary slot in cycle 16, right behind the tag slot, so it sees the new tag in cycle 18 and matches.
+#. At stage 8 in cycle 23 the host translation cache misses, and the primary commits a walk that carries the match. C0, free since cycle 18, is allocated.
+#. In this variant the secondary slot also resolves, in cycle 24. Its merge vector now names C0, so port 0 merges a second time onto its own walk.
+
+Bench case: a primary hit with a host translation cache miss, and a check of one walk and one response.
+
+Merge vector not updated (pipeline STALE_MERGE_VECTOR):
+
+#. Port 1 issues A in cycles 4 and 5, port 0 issues A in cycles 6 and 7. All four lookups miss.
+#. Port 1's secondary slot allocates C1 for A in cycle 12.
+#. Port 0's slots saw no live context at stage 2. In this variant C1 is not added to their vectors, and port 0's secondary slot allocates a second context for A in cycle 14.
+
+Bench case: design review row R2, two requests for one cold page two cycles apart. Expect one walk.
+
+Context answers before the merge (pipeline ANSWER_BEFORE_MERGE):
+
+#. Port 1's request for A allocates C1 in cycle 9. Port 0 issues A in cycles 8 and 9, and both lookups miss. Their merge vectors name C1.
+#. C1 finishes its fill and answers port 1 in cycle 16, the cycle in which port 0's secondary slot is at stage 8.
+#. In this variant C1 answers and is freed before the merge, and the merge lands on a free context. Port 0 is never answered.
+
+Bench case: the interface row "A merge meets the completion of its context". Sweep the second request's issue cycle around the context's answer, as design review row R2 asks.
+
+No victim match at allocation (pipeline NO_ALLOCATION_MATCH):
+
+#. G0 holds A version 0 in way 0.
+#. Port 1 sends a request for A, and in the same cycle the hypervisor remaps A (version 1) and sends an invalidation. The invalidation is accepted in cycle 20, the cycle in which port 1's primary slot issues.
+#. The sweep slots issue in cycles 22 and 23, behind the lookup. The lookup matches A version 0 at stage 3 in cycle 22.
+#. At stage 8 in cycle 27 the host translation cache misses, and a context is allocated with the carried match and reads the host entry. In this variant nothing marks it.
+#. The last sweep slot leaves stage 8 in cycle 30 with no response queued, and the acknowledgement goes out in the same cycle.
+#. The host beat arrives, the context answers version 0, the hypervisor takes the acknowledgement and then the core takes the removed translation.
+
+Bench case: design review row R5. Requests issued on each cycle around acceptance, with the host translation cache missing and the host read held past the acknowledgement.
+
+Drain counted from the sweep issue (pipeline ACK_AT_SWEEP_ISSUE):
+
+#. G0 holds A and B version 0 in way 0. The hypervisor remaps B and invalidates it in cycle 13.
+#. The sweep slots issue in cycles 15 and 16. In this variant the drain starts in cycle 16 and the acknowledgement goes out in cycle 17.
+#. The hypervisor takes the acknowledgement in cycle 17, while way 0 still holds B version 0. The second sweep slot would clear it in cycle 18.
+
+Bench case: an invalidation of a cached page with an otherwise idle pipeline, and a request for the page in the cycle after the acknowledgement. It must miss.
+
+Acknowledgement without waiting for queued responses (pipeline ACK_BEFORE_DRAIN):
+
+#. G0 holds A version 0. Port 0's primary slot for A reads it at stage 3 in cycle 17.
+#. The hypervisor remaps A in cycle 17. The invalidation is accepted in cycle 18, and the sweep slots issue in cycles 19 and 20.
+#. Port 0's response with version 0 reaches its output register in cycle 22, and the core holds ``rsp_ready`` low.
+#. The last sweep slot leaves stage 8 in cycle 27. In this variant the acknowledgement goes out in the same cycle and is taken, and then the core takes version 0.
+
+Bench case: design review row R5, a hit issued just before acceptance with ``rsp_ready`` held low.
+
+Invalidation ready at the end of the sweep (pipeline READY_AT_SWEEP_END):
+
+#. The hypervisor remaps A and sends two invalidations back to back.
+#. The first is accepted in cycle 1, and its sweep slots issue in cycles 2 and 3.
+#. In this variant the second is accepted in cycle 3 and overwrites the victim. Its sweep slots issue in cycles 4 and 5.
+#. The acknowledgement in cycle 10 is the second command's, and the first is never acknowledged.
+
+Bench case: back-to-back invalidations. Count acknowledgements against commands.
+
+No context reservation (pipeline NO_CONTEXT_RESERVE, one context):
+
+#. Port 1 issues B in cycle 4 and reserves the only context.
+#. In this variant port 0 issues A in cycle 6 without a reservation.
+#. Port 1's secondary slot takes the context in cycle 12, and port 0's secondary slot reaches stage 8 in cycle 14 with no context.
+
+Bench case: design review row R3, one free context and two consecutive misses.
+
+Reservation kept by a hit (pipeline RESERVATION_LEAK):
+
+#. Port 1's request for A walks and fills G0.
+#. Ports 0 and 1 each hit A (stage 8 in cycles 25 and 28). In this variant neither hit returns its reservation.
+#. Both contexts are now reserved but free. No request can issue again and both ports wait for ever.
+
+Bench case: the scoreboard's credit check after a run of hits.
+
+What the models leave out
+-------------------------
+
+- Host translations, the host translation cache and the walk cache. Host-page invalidations and the all-partitions kind are not modeled. The pipeline model takes the host translation cache outcome as a free choice and the host walk as one read.
+- Context re-entry lookups through the pipeline. Contexts read only the partition entry (messages model), groups and one host entry.
+- More than one request outstanding per port. The response queue is reduced to the output register, so the order of two responses on one port and two requesters of one context on one port are not checked.
+- More than one partition. Partition ID matching is taken as equal everywhere, and a partition entry eviction stands in for other partitions.
+- Faults other than fault 1, page sizes, attributes and the merge key's page-size and partition parts.
+- Resets (design review row R8), BIST and APB.
+- The pipeline model's hypervisor makes a single change, adds no entries and sends only guest-page invalidations. Adds, partition invalidations and the partition entry cache are checked in the messages model only.
+- The pipeline model reads the group data at stage 3 with the tag. This gives the same result as the stage 4 read only while the data macros are written solely by slices to a reserved, invalid way, which both models check.
