@@ -486,7 +486,9 @@ The invalidation, merge and response ordering is model-checked in Murphi before 
 Status
 ------
 
-RTL freeze is not declared yet. The outline and every estimate above stay open until then.
+RTL freeze is not declared yet. The outline and every estimate above stay open until then. The results below come from the runs on commit 88fc519 (README, section Targets and results).
+
+The protocol models found one rule that the RTL does not follow yet: a requester that merges onto a walk after the walk issued its group reads must not be answered with fault 1 from those reads, because the guest may have added the entry in between. The models' fix is that such a late requester makes the walk read both groups again before a fault is given.
 
 .. list-table::
    :header-rows: 1
@@ -496,37 +498,37 @@ RTL freeze is not declared yet. The outline and every estimate above stay open u
      - Result
    * - Synthesized cells at 16 contexts
      - about 80,000
-     - to be filled from the first synthesis
+     - 89,385 (trial synthesis)
    * - ``NUM_CONTEXTS`` chosen
      - 4 to 20
-     - to be filled from the first synthesis
+     - 13, giving 80,979 synthesized cells
    * - Cell area
      - about 12,000 um2
-     - to be filled from the first synthesis
+     - 14,106 um2 placed, with scan flops, taps and port buffers
    * - Core outline
      - 241 x 172 um
-     - to be filled from the first synthesis
+     - 247.97 x 177.12 um (not frozen)
    * - Starting utilization
      - 66%
-     - to be filled from the first placement
+     - 67.2% after detailed placement
    * - SLVT share of cells
      - at most 32%
-     - to be filled from the first synthesis
+     - 8.0% of placed cells
    * - Setup and hold slack, every mode
      - not negative
-     - to be filled from the first routed layout
+     - -17.8 ps setup in func, capture and mbist after placement (ideal clocks); no routed layout yet
    * - Static IR drop at the workload's power
      - at most 2.4%
-     - to be filled from the first routed layout
+     - no routed layout yet
    * - Cycles per translation, all hit
      - at most 2.0
-     - to be filled from the first bench run
+     - 2.00 (``test=hit``)
    * - Hit latency
      - at most 10 cycles
-     - to be filled from the first bench run
+     - 8 for a primary hit, 9 for a secondary hit (``test=hit``)
    * - Chain length spread
      - at most 1%
-     - to be filled from the first stitched layout
+     - 0.09% (1,152 to 1,153 flops, one lockup latch)
    * - BIST on the final netlist
      - passes
-     - to be filled from the first gate-level run
+     - passes on the RTL (``test=bist_apb``, ``test=tap``); no netlist run yet

@@ -8,7 +8,7 @@ The picture is the placed design of run 4: group data macros along the north edg
 
 ## Targets and results
 
-Figures come from runs on commit f9fa28a (RTL of commit ec3d836, `NUM_CONTEXTS` = 13). The design is **not signed off**: it has been taken through detailed placement, and no clock tree, routing, GDS or whole sign-off run exists yet.
+Figures come from `bash .ci/run` on a clean clone of commit 88fc519 (RTL of commit ec3d836, `NUM_CONTEXTS` = 13), which gave the same layout and timing as the first runs on f9fa28a. That CI run took 23 minutes. The design is **not signed off**: it has been taken through detailed placement, and no clock tree, routing, GDS or whole sign-off run exists yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
