@@ -57,7 +57,7 @@ AXI read master
 Invalidation
 ------------
 
-The hypervisor owns the invalidation port. A command is taken only while CTRL.ENABLE is 1 and no BIST run is pending or running. Commands are handled one at a time, so ``inv_req_ready`` stays low from acceptance until the acknowledgement is taken.
+The hypervisor owns the invalidation port. A command is taken only while CTRL.ENABLE is 1 and no BIST run is running. Commands are handled one at a time, so ``inv_req_ready`` stays low from acceptance until the acknowledgement is taken.
 
 .. list-table:: Invalidation sequence
    :header-rows: 1
@@ -144,7 +144,7 @@ Error log. ERR_INFO, ERR_VA_LO and ERR_VA_HI hold the first fault answered since
 BIST
 ----
 
-A BIST run is March C- on all 26 macros at clk and takes about 2,560 clk cycles (2.2 us). A start from either side is held until the walker is idle. While it is held and during the run, the core and invalidation readies are low. Every cache is empty after the run, so traffic resumes with misses. An ``rst_n`` during a run stops it without DONE.
+A BIST run is March C- on all 26 macros at clk and takes about 2,560 clk cycles (2.2 us). A start from either side is held until the walker is idle, and the readies stay high while it is held, so software stops traffic (CTRL.ENABLE to 0) before it starts BIST, or the start can wait behind steady traffic. During the run the core and invalidation readies are low. Every cache is empty after the run, so traffic resumes with misses. An ``rst_n`` during a run stops it without DONE.
 
 .. list-table:: BIST from APB
    :header-rows: 1

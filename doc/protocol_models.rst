@@ -6,7 +6,7 @@ The walker's invalidation, merge and response ordering rules are model-checked i
 - ``ptw_messages.m`` holds the walker as a set of agents that exchange messages with the L2, the hypervisor and the cores. A message that its receiver does not expect in its present state is an error.
 - ``ptw_pipeline.m`` holds lookup stages 2 to 8 cycle by cycle, with the response output registers, the merge vectors, the context array, the victim register and the sweep and fill slots.
 
-``make model`` runs both with rumur (Debian package ``rumur``), compiles the generated C with ``cc -O2 -mcx16`` and runs each verifier on 4 threads. It then runs a set of deliberately wrong variants of each model and expects every one of them to fail on a named check. The target runs outside CI and writes everything to ``build/model``, with one line for each run in ``build/model/summary.txt``.
+``make model`` runs both with rumur (Debian package ``rumur``), compiles the generated C with ``cc -O2 -mcx16`` and runs each verifier on 4 threads. It then runs a set of deliberately wrong variants of each model, one thread each, and expects every one of them to fail on a named check. The target runs outside CI and writes everything to ``build/model``, with one line for each run in ``build/model/summary.txt``.
 
 Both models use the smallest size at which requests collide: two ports with one request outstanding each, two contexts, two pages and two group-cache ways in one set. The two pages share their groups. Page A has its primary group in G0 and its secondary group in G1, page B the other way round, and each page's entry sits in the beat of its role. Both groups index the one set, so every fill competes for the same two ways. A second set would only hold an independent copy of the same behaviour. A group has two beats in the models instead of four.
 
@@ -49,70 +49,66 @@ The pipeline model starts with both entries in G0 (A as primary, B as secondary)
 Checks
 ------
 
-=============  ===========================================================================  ======================
-Property       Check                                                                        Models
-=============  ===========================================================================  ======================
-Ownership      A response for a request that is not outstanding, a second response, a        both
-               port merged twice onto one context, a second read on one ARID, a walk
-               committed without a context, two fills in one way, a fill way that is not
-               reserved and invalid
-Ownership      At most one live context per key, at most one valid copy of a group          both
-Data           No response delivered after the acknowledgement carries a removed             both
-               translation, and no valid cache way holds one
-Data           A no-match response is given only if the entry was absent at some time      both
-               while the request was outstanding
-Order          Acknowledgements come in the order the commands were sent                    both
-Order          A response goes to the port and id of its request, through an output         pipeline
-               register that takes one response a cycle
-Progress       Deadlock detection (rumur's default, stuttering)                            both
-Progress       ``liveness``: from every state, a state is reachable where each port has     both
-               no request outstanding and every invalidation is acknowledged
-=============  ===========================================================================  ======================
+=========  ==================================================================================  ========
+Property   Check                                                                               Models
+=========  ==================================================================================  ========
+Ownership  No response for a request that is not outstanding, and no second response           both
+Ownership  No port merged twice onto one context, and no second read on one ARID                both
+Ownership  No walk committed without a context                                                  both
+Ownership  Two fills never take one way, and a fill's way stays reserved and invalid            both
+Ownership  One live context per key, and one valid copy of a group                              both
+Data       No removed translation in a response taken after the acknowledgement, or in a way    both
+Data       Fault 1 only when the entry was absent at some time while the request was out        both
+Order      Acknowledgements in the order the commands were sent                                 both
+Order      One response a cycle through each port's output register                             pipeline
+Progress   Deadlock detection (rumur's default, stuttering)                                     both
+Progress   Liveness: from every state, each port and the hypervisor can reach nothing pending   both
+=========  ==================================================================================  ========
 
 The liveness properties are rumur's (every reachable state can reach a state that satisfies them), so progress is checked on the models themselves and not with a bounded-progress invariant. Cover statements in both models must each be hit, or the run fails. They show that the runs reach two requesters on one context, a late requester, a restart with a read outstanding, an invalidation without the partition entry, two fills at once, a cancelled fill, a lookup behind a slice and ahead of a sweep slot, back-to-back invalidations and a response held across the drain.
 
 Runs
 ----
 
-The figures below come from one ``make model`` on this machine (15 cores, shared, 4 verifier threads). The time is the verifier's own count, without generation and compilation.
+The figures below come from one ``make model`` on this machine (15 cores, shared). The correct models ran on 4 threads. The wrong variants ran on one thread, so that each reports the same trace in every run. The time is the verifier's own count, without generation and compilation.
 
 ===============================  ===========  =====  ==================================
 Run                              States       Time   Result
 ===============================  ===========  =====  ==================================
-messages                         4,109,848    209 s  no error, every cover hit
-pipeline (safety, deadlock)      8,051,618    75 s   no error, every cover hit
-pipeline_progress (liveness)     3,765,267    121 s  no error
+messages                         4,109,848    176 s  no error, every cover hit
+pipeline (safety, deadlock)      8,051,618    66 s   no error, every cover hit
+pipeline_progress (liveness)     3,765,267    100 s  no error
 ===============================  ===========  =====  ==================================
 
-The pipeline model with its liveness properties at full size took 221 to 254 s, so we split it. The ``pipeline`` run drops the liveness properties. The ``pipeline_progress`` run keeps them with one invalidation per change, so back-to-back invalidations are checked for safety and deadlock but not for liveness.
+The pipeline model with its liveness properties at full size took 221 to 254 s in trial runs, too close to the five-minute budget, so we split it. The ``pipeline`` run drops the liveness properties. The ``pipeline_progress`` run keeps them with one invalidation per change, so back-to-back invalidations are checked for safety and deadlock but not for liveness.
 
 Every wrong variant failed on the check that it targets:
 
-====================================  =======================================================  ===========  =====
-Variant (``BUG_`` constant)            Failed check                                             States       Time
-====================================  =======================================================  ===========  =====
-messages NO_ACCEPT_RESTART            no cache holds a removed translation                     164,509      1 s
-messages NO_PATE_SWEEP                no cache holds a removed translation                     66,250       0 s
-messages SKIP_KNOWN_GROUPS            no match while the entry was present                     264,971      2 s
-messages NO_LATE_REREAD               no match while the entry was present                     365,835      3 s
-messages NO_WAY_RESERVE               two fills never take one way                             11,743       0 s
-messages ACK_BEFORE_DRAIN             a removed translation delivered after the acknowledgement  61,162     0 s
-messages EARLY_REISSUE                a second read outstanding on one ARID                    1,651        0 s
-messages READY_AT_DRAIN               an acknowledgement out of order                          1,458        0 s
-messages RESTART_DROPS_MERGED         liveness, every request is answered (one change)         238,397      11 s
-messages HOLD_RESTART                 deadlock                                                 580          0 s
-pipeline NO_SQUASH                    a port merged twice onto one context                     47,293       0 s
-pipeline STALE_MERGE_VECTOR           one context per key                                      1,497        0 s
-pipeline ANSWER_BEFORE_MERGE          liveness, every request is answered (one invalidation)   3,844,667    128 s
-pipeline NO_ALLOCATION_MATCH          a removed translation delivered after the acknowledgement  2,792,322  25 s
-pipeline ACK_AT_SWEEP_ISSUE           no cache holds a removed translation                     1,371,976    13 s
-pipeline ACK_BEFORE_DRAIN             a removed translation delivered after the acknowledgement  685,304    6 s
-pipeline READY_AT_SWEEP_END           an acknowledgement out of order                          588          0 s
-pipeline NO_CONTEXT_RESERVE           a walk committed without a context (one context)         282          0 s
-pipeline RESERVATION_LEAK             deadlock                                                 107,248      1 s
-====================================  =======================================================  ===========  =====
+====================================  =========================================================  =========  =====
+Variant (``BUG_`` constant)            Failed check                                               States     Time
+====================================  =========================================================  =========  =====
+messages NO_ACCEPT_RESTART            no cache holds a removed translation                       82,999     2 s
+messages NO_PATE_SWEEP                no cache holds a removed translation                       87,779     2 s
+messages SKIP_KNOWN_GROUPS            no match while the entry was present                       291,708    7 s
+messages NO_LATE_REREAD               no match while the entry was present                       201,092    5 s
+messages NO_WAY_RESERVE               two fills never take one way                               66,964     2 s
+messages ACK_BEFORE_DRAIN             a removed translation delivered after the acknowledgement  134,443    3 s
+messages EARLY_REISSUE                a second read outstanding on one ARID                      2,834      1 s
+messages READY_AT_DRAIN               an acknowledgement out of order                            19,776     0 s
+messages RESTART_DROPS_MERGED         liveness, every request is answered (one change)           238,397    17 s
+messages HOLD_RESTART                 deadlock                                                   18,660     1 s
+pipeline NO_SQUASH                    a port merged twice onto one context                       409,102    11 s
+pipeline STALE_MERGE_VECTOR           one context per key                                        10,280     0 s
+pipeline ANSWER_BEFORE_MERGE          liveness, every request is answered (one invalidation)     3,844,667  162 s
+pipeline NO_ALLOCATION_MATCH          a removed translation delivered after the acknowledgement  1,496,134  43 s
+pipeline ACK_AT_SWEEP_ISSUE           no cache holds a removed translation                       368,919    11 s
+pipeline ACK_BEFORE_DRAIN             a removed translation delivered after the acknowledgement  864,060    23 s
+pipeline READY_AT_SWEEP_END           an acknowledgement out of order                            7,853      1 s
+pipeline NO_CONTEXT_RESERVE           a walk committed without a context (one context)           10,324     0 s
+pipeline RESERVATION_LEAK             deadlock                                                   2,742,581  80 s
+====================================  =========================================================  =========  =====
 
-A variant is a ``BUG_`` constant set to true by a sed line in ``formal/model.mk``, and the runner fails when the edit changes nothing. The runs go one after the other, so the target never uses more than four threads, and the whole target took about 18 minutes.
+A variant is a ``BUG_`` constant set to true by a sed line in ``formal/model.mk``, and the runner fails when the edit changes nothing. The runs go one after the other, so the target never uses more than four threads, and the whole target took 15 minutes.
 
 Decisions
 ---------
@@ -140,44 +136,46 @@ Findings
 Counterexamples
 ---------------
 
-Each trace below is the shortest one that rumur found for a wrong variant, put in words, except the first, which is the finding. In the pipeline traces, cycle N is the N-th clock of the run, and a slot that issues in cycle N does its stage k work in cycle N + k - 1. Each trace can be written as a testbench case.
+Each trace below is the one that rumur reports for a wrong variant, put in words, except the first, which is the finding. Page B is absent at the start of the messages model. In the pipeline traces, cycle N is the N-th clock of the run, and a slot that issues in cycle N does its stage k work in cycle N + k - 1. Each trace can be written as a testbench case.
 
 No match from a merge after the entry was added (messages NO_LATE_REREAD, the finding):
 
-#. Page A is in G0. The partition entry is evicted. The hypervisor removes A and sends a guest-page invalidation, which waits in the fabric.
-#. Port 1 asks for A. Context C1 reads the partition entry, then G0 and G1. Both show no entry for A, so C1 will answer fault 1.
-#. The hypervisor adds A to G0 again, with no invalidation.
-#. Port 0 asks for A and merges onto C1, which is about to answer.
-#. C1 answers both ports with fault 1. Port 0's request came after the add, so fault 1 is wrong for it.
+#. Ports 1 and 0 both send a request for page B, which is in neither group.
+#. The walker takes port 1's request. Context C1 reads G1 and then G0, finds no B and is ready to answer fault 1.
+#. The hypervisor adds B to G1 as primary, with no invalidation.
+#. The walker takes port 0's request, which merges onto C1 as a late requester.
+#. C1 answers port 0 with fault 1, although B was in memory for the whole time that port 0's request was outstanding.
 
-Bench case: hold a walk for page A at its answer (or delay the secondary group's beats), write A's entry back, then send a second request for A from another port so that it merges. The second port must get the translation.
+Bench case: hold a walk for B at its answer (delay the last beat of its secondary group), write B's entry, then let a request for B from another port merge. That port must get the translation.
 
 Restart only on a key match (messages NO_ACCEPT_RESTART):
 
-#. The hypervisor adds B to G0 as secondary (version 1). Port 1 asks for A, and C1 issues a read of G0, which returns A version 0 in beat 0 and B version 1 in beat 1.
-#. Beat 0 arrives and C1 reserves a way and writes it.
-#. The hypervisor remaps B (version 2) and invalidates B. The walker accepts it. C1's key is A, so it is not marked. The sweep finds nothing valid, and the acknowledgement is taken.
-#. Beat 1 arrives with B version 1, and C1 writes the tag. The cache now holds B's removed translation.
+#. Port 1 asks for A, and context C0 is allocated.
+#. The hypervisor adds B to G0 as secondary (version 1), with no invalidation.
+#. C0 issues its read of G0. The L2 takes the data now: A version 0 in beat 0 and B version 1 in beat 1.
+#. Beat 0 arrives. C0 reserves a way and writes the beat.
+#. The hypervisor remaps B (version 2) and invalidates B. The walker accepts it. C0's key is A and, in this variant, a read outstanding does not mark it. The sweep finds nothing valid, and the acknowledgement is taken.
+#. Beat 1 arrives with B version 1, and C0 writes the tag. The cache now holds B's removed translation.
 
-Bench case: a walk for A reads the group that holds B's entry. Invalidate B between the beats of that read, and check that the cache never answers B from the old data.
+Bench case: a walk for A reads the group that holds B's entry. Invalidate B between the beats of that read, with the L2 returning the old data, and check that a later request for B goes to memory.
 
 Nothing swept without the partition entry (messages NO_PATE_SWEEP):
 
-#. The hypervisor remaps A (version 1) and invalidates it. Port 1 asks for A and C0 fills G0 with A version 1.
+#. Port 1 asks for A, and C0 fills G0 with A version 0.
 #. The partition entry is evicted.
-#. The hypervisor remaps A (version 2) and sends a guest-page invalidation. Without the partition entry the unit cannot find A's groups, and in this variant it clears nothing.
-#. The acknowledgement is taken while G0 still holds A version 1.
+#. The hypervisor remaps A (version 1) and sends a guest-page invalidation. Without the partition entry the unit cannot find A's groups, and in this variant it clears nothing.
+#. The acknowledgement is taken while G0 still holds A version 0.
 
-Bench case: evict the partition entry with requests from other partitions, then invalidate a cached page of the first partition, and check that a request for it goes to memory.
+Bench case: evict the partition entry with requests from eight other partitions, then invalidate a cached page of the first partition and check that a request for it goes to memory.
 
 Walk skips a group known from the cache (messages SKIP_KNOWN_GROUPS):
 
-#. C1 fills G0, which holds A and no entry for B.
+#. Port 1 asks for A. C1 fills G0, which holds A and no entry for B.
 #. The hypervisor adds B to G0 as secondary, with no invalidation.
-#. Port 0 asks for B. G1 (B's primary) is not cached, and the cached G0 shows no B.
-#. C0 reads G1, finds nothing and, in this variant, skips G0. It answers fault 1 although B is in G0.
+#. Port 0 asks for B. G1, B's primary group, is not cached, and the cached G0 shows no B.
+#. C0 reads G1 and finds nothing. In this variant it skips G0 and answers fault 1 although B is in G0.
 
-Bench case: this is the interface row "A page fault, with both groups cached" with one group cached.
+Bench case: the interface row "A page fault, with both groups cached", here with one of the two groups cached.
 
 Two fills in one way (messages NO_WAY_RESERVE):
 
@@ -190,67 +188,66 @@ Bench case: two contexts fetch the same group at once (A's primary and B's secon
 
 Acknowledgement before the drain (messages ACK_BEFORE_DRAIN):
 
-#. The hypervisor remaps A (version 1) and the walker accepts the invalidation.
-#. Port 1 asks for A. C1 reads G0 and answers version 1. The core does not take the response.
-#. The sweep ends with port 1's response queued, and in this variant the acknowledgement goes out at once.
-#. The hypervisor remaps A again (version 2) and invalidates it. That acknowledgement also goes out at once and is taken.
-#. The core takes the response with version 1.
+#. Port 1 asks for A. C0 reads G0 and answers version 0. The core does not take the response.
+#. The hypervisor remaps A (version 1) and invalidates A. The walker accepts it and the sweep clears G0.
+#. In this variant the acknowledgement goes out at once and is taken.
+#. The core takes the response with version 0.
 
 Bench case: the interface row "An invalidation arrives with a response held by the core", with ``rsp_ready`` low for the whole invalidation.
 
 Restart that drops the read (messages EARLY_REISSUE):
 
-#. The partition entry is evicted. Port 1 asks for A, and C0 issues a read of the partition entry.
-#. A partition invalidation is accepted and marks C0.
-#. In this variant C0 restarts at once and issues a new read on the same ARID while the first is still outstanding.
+#. Port 1 asks for A, and C0 issues a read of G0.
+#. The hypervisor remaps A and invalidates it. The walker accepts it and marks C0.
+#. In this variant C0 restarts at once and issues a new read on the same ARID while the first one is still outstanding.
 
-Bench case: an invalidation accepted while a context waits for the partition entry. The AXI monitor must see no second read on that ARID before the first one's last beat.
+Bench case: an invalidation accepted while a group read is outstanding. The AXI monitor must see no second read on that ARID before the first one's last beat.
 
 Next invalidation taken during the drain (messages READY_AT_DRAIN):
 
-#. The hypervisor sends a partition invalidation and then a guest-page invalidation.
-#. The first is accepted, and its sweep ends.
-#. In this variant ``inv_req_ready`` rises during the drain, so the second is accepted and overwrites the victim.
-#. The acknowledgement that goes out is the second command's, while the hypervisor waits for the first.
+#. The hypervisor remaps A and invalidates it. The walker accepts it and the sweep ends.
+#. The hypervisor remaps A again and sends a second invalidation.
+#. In this variant ``inv_req_ready`` is high during the drain, so the second command is accepted and overwrites the victim.
+#. The acknowledgement that goes out belongs to the second command, while the hypervisor waits for the first.
 
-Bench case: back-to-back invalidations with a response held by the core.
+Bench case: back-to-back invalidations with a response held by the core. Count acknowledgements against commands.
 
 Restart that keeps one requester (messages RESTART_DROPS_MERGED):
 
-#. Port 1 and then port 0 ask for A. Port 0 merges onto C1.
-#. C1 is marked by an invalidation and restarts. In this variant it keeps only port 1.
-#. C1 answers port 1. Port 0 is never answered.
+#. Port 0 asks for B, and C0 is allocated. Port 1 asks for A, is answered by C1, then asks for B and merges onto C0 before C0 has issued a read.
+#. The partition entry is evicted. The hypervisor remaps A and sends a guest-page invalidation. With the partition entry missing, every context restarts.
+#. In this variant C0 keeps only port 1. It walks B and answers port 1 with fault 1. Port 0 is never answered.
 
-Bench case: the interface row "An invalidation in each phase of a walk" with two merged requesters.
+Bench case: the interface row "A guest-page invalidation with its partition entry evicted", with two requesters merged on a context of another page.
 
 Restart held until the acknowledgement (messages HOLD_RESTART):
 
-#. A partition invalidation is accepted and its sweep ends.
-#. Port 0 asks for A and a context is allocated. The victim covers A, so the context is marked.
-#. In this variant the marked context waits for the acknowledgement before it restarts, and the acknowledgement waits for marked contexts. Nothing moves again.
+#. Ports 1 and 0 ask for A. C1 is allocated and port 0 merges onto it.
+#. The hypervisor remaps A and sends a partition invalidation. The walker accepts it and marks C1, which has not yet issued a read.
+#. In this variant C1 waits for the acknowledgement before it restarts, and the acknowledgement waits for every marked context to restart. Nothing moves again.
 
-Bench case: a request that allocates a context between acceptance and acknowledgement.
+Bench case: an invalidation accepted while a context waits to issue its first read.
 
 Secondary slot not squashed (pipeline NO_SQUASH):
 
-#. Port 1's request for A misses and C0 fills G0 with A. The tag is written in cycle 17.
-#. Port 0's request for A issues its primary slot in cycle 16, right behind the tag slot, so it sees the new tag in cycle 18 and matches.
-#. At stage 8 in cycle 23 the host translation cache misses, and the primary commits a walk that carries the match. C0, free since cycle 18, is allocated.
-#. In this variant the secondary slot also resolves, in cycle 24. Its merge vector now names C0, so port 0 merges a second time onto its own walk.
+#. Port 1 issues A in cycles 1 and 2. Both lookups miss, and C0 is allocated in cycle 9 and fills G0. Its tag is written in cycle 14.
+#. Port 0 issues A in cycle 13, right behind the tag slot, so its primary lookup sees the new tag in cycle 15 and matches. C0 answers port 1 in cycle 15 and is freed.
+#. At stage 8 in cycle 20 the host translation cache misses, and port 0's primary slot commits a walk that carries the match. C0 is allocated again.
+#. In this variant port 0's secondary slot also resolves, in cycle 21. Its merge vector now names C0, so port 0 merges a second time onto its own walk.
 
-Bench case: a primary hit with a host translation cache miss, and a check of one walk and one response.
+Bench case: a primary hit with a host translation cache miss. Expect one walk and one response.
 
 Merge vector not updated (pipeline STALE_MERGE_VECTOR):
 
-#. Port 1 issues A in cycles 4 and 5, port 0 issues A in cycles 6 and 7. All four lookups miss.
-#. Port 1's secondary slot allocates C1 for A in cycle 12.
-#. Port 0's slots saw no live context at stage 2. In this variant C1 is not added to their vectors, and port 0's secondary slot allocates a second context for A in cycle 14.
+#. Port 1 issues A in cycles 1 and 2, and port 0 issues A in cycles 3 and 4. All four lookups miss.
+#. Port 1's secondary slot allocates C1 for A in cycle 9.
+#. Port 0's slots saw no live context at stage 2. In this variant C1 is not added to their vectors, and port 0's secondary slot allocates a second context for A in cycle 11.
 
 Bench case: design review row R2, two requests for one cold page two cycles apart. Expect one walk.
 
 Context answers before the merge (pipeline ANSWER_BEFORE_MERGE):
 
-#. Port 1's request for A allocates C1 in cycle 9. Port 0 issues A in cycles 8 and 9, and both lookups miss. Their merge vectors name C1.
+#. Port 1 issues A in cycles 1 and 2, and its secondary slot allocates C1 in cycle 9. Port 0 issues A in cycles 8 and 9, and both lookups miss. Their merge vectors name C1.
 #. C1 finishes its fill and answers port 1 in cycle 16, the cycle in which port 0's secondary slot is at stage 8.
 #. In this variant C1 answers and is freed before the merge, and the merge lands on a free context. Port 0 is never answered.
 
@@ -258,54 +255,55 @@ Bench case: the interface row "A merge meets the completion of its context". Swe
 
 No victim match at allocation (pipeline NO_ALLOCATION_MATCH):
 
-#. G0 holds A version 0 in way 0.
-#. Port 1 sends a request for A, and in the same cycle the hypervisor remaps A (version 1) and sends an invalidation. The invalidation is accepted in cycle 20, the cycle in which port 1's primary slot issues.
-#. The sweep slots issue in cycles 22 and 23, behind the lookup. The lookup matches A version 0 at stage 3 in cycle 22.
-#. At stage 8 in cycle 27 the host translation cache misses, and a context is allocated with the carried match and reads the host entry. In this variant nothing marks it.
-#. The last sweep slot leaves stage 8 in cycle 30 with no response queued, and the acknowledgement goes out in the same cycle.
-#. The host beat arrives, the context answers version 0, the hypervisor takes the acknowledgement and then the core takes the removed translation.
+#. Port 1 issues A in cycles 1 and 2. C0 is allocated in cycle 9 and fills G0 with A and B at version 0. The tag is written in cycle 14.
+#. Port 0 issues B in cycles 13 and 14. In cycle 13 the hypervisor remaps B (version 1) and sends an invalidation, which is accepted in cycle 14.
+#. The sweep slots issue in cycles 15 and 16, behind port 0's secondary slot. That slot reads G0 at stage 3 in cycle 16 and matches B version 0. The sweep clears G1 and G0 in cycles 17 and 18.
+#. At stage 8 in cycle 21 the host translation cache misses, and a context is allocated with the carried match and reads the host entry. In this variant nothing marks it.
+#. The last sweep slot leaves stage 8 in cycle 23. Port 1's response, queued then, is taken, and the acknowledgement goes out in cycle 24.
+#. The host beat has arrived, the context answers B version 0, the hypervisor takes the acknowledgement and then the core takes the removed translation.
 
 Bench case: design review row R5. Requests issued on each cycle around acceptance, with the host translation cache missing and the host read held past the acknowledgement.
 
 Drain counted from the sweep issue (pipeline ACK_AT_SWEEP_ISSUE):
 
-#. G0 holds A and B version 0 in way 0. The hypervisor remaps B and invalidates it in cycle 13.
-#. The sweep slots issue in cycles 15 and 16. In this variant the drain starts in cycle 16 and the acknowledgement goes out in cycle 17.
+#. Port 1 issues A. C0 fills G0 with A and B at version 0 in way 0, and the tag is written in cycle 14.
+#. In cycle 13 the hypervisor remaps B and invalidates it. The command is accepted in cycle 14.
+#. The sweep slots issue in cycles 15 and 16. In this variant the drain starts in cycle 16, and the acknowledgement goes out in cycle 17.
 #. The hypervisor takes the acknowledgement in cycle 17, while way 0 still holds B version 0. The second sweep slot would clear it in cycle 18.
 
 Bench case: an invalidation of a cached page with an otherwise idle pipeline, and a request for the page in the cycle after the acknowledgement. It must miss.
 
 Acknowledgement without waiting for queued responses (pipeline ACK_BEFORE_DRAIN):
 
-#. G0 holds A version 0. Port 0's primary slot for A reads it at stage 3 in cycle 17.
-#. The hypervisor remaps A in cycle 17. The invalidation is accepted in cycle 18, and the sweep slots issue in cycles 19 and 20.
-#. Port 0's response with version 0 reaches its output register in cycle 22, and the core holds ``rsp_ready`` low.
-#. The last sweep slot leaves stage 8 in cycle 27. In this variant the acknowledgement goes out in the same cycle and is taken, and then the core takes version 0.
+#. Port 1 issues A. C0 fills G0 with A version 0 and answers port 1 in cycle 15. The core holds ``rsp_ready`` low.
+#. In cycle 14 the hypervisor remaps A (version 1) and invalidates it. The command is accepted in cycle 15, and the sweep slots issue in cycles 16 and 17.
+#. The last sweep slot leaves stage 8 in cycle 24. In this variant the acknowledgement goes out in the same cycle without counting port 1's response, and it is taken.
+#. The core takes the response with version 0.
 
-Bench case: design review row R5, a hit issued just before acceptance with ``rsp_ready`` held low.
+Bench case: design review row R5, a response queued just before acceptance with ``rsp_ready`` held low until after the sweep.
 
 Invalidation ready at the end of the sweep (pipeline READY_AT_SWEEP_END):
 
 #. The hypervisor remaps A and sends two invalidations back to back.
 #. The first is accepted in cycle 1, and its sweep slots issue in cycles 2 and 3.
 #. In this variant the second is accepted in cycle 3 and overwrites the victim. Its sweep slots issue in cycles 4 and 5.
-#. The acknowledgement in cycle 10 is the second command's, and the first is never acknowledged.
+#. The acknowledgement in cycle 10 belongs to the second command, and the first is never acknowledged.
 
 Bench case: back-to-back invalidations. Count acknowledgements against commands.
 
 No context reservation (pipeline NO_CONTEXT_RESERVE, one context):
 
-#. Port 1 issues B in cycle 4 and reserves the only context.
-#. In this variant port 0 issues A in cycle 6 without a reservation.
-#. Port 1's secondary slot takes the context in cycle 12, and port 0's secondary slot reaches stage 8 in cycle 14 with no context.
+#. Port 1 issues A in cycles 1 and 2 and reserves the only context.
+#. In this variant port 0 issues B in cycles 3 and 4 without a reservation.
+#. Port 1's secondary slot takes the context in cycle 9, and port 0's secondary slot reaches stage 8 in cycle 11 with no context.
 
 Bench case: design review row R3, one free context and two consecutive misses.
 
 Reservation kept by a hit (pipeline RESERVATION_LEAK):
 
 #. Port 1's request for A walks and fills G0.
-#. Ports 0 and 1 each hit A (stage 8 in cycles 25 and 28). In this variant neither hit returns its reservation.
-#. Both contexts are now reserved but free. No request can issue again and both ports wait for ever.
+#. Port 0 and then port 1 hit A, at stage 8 in cycles 22 and 25. In this variant neither hit returns its reservation.
+#. Both contexts are free but reserved. No request can issue again, and both ports wait for ever.
 
 Bench case: the scoreboard's credit check after a run of hits.
 

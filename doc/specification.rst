@@ -324,7 +324,7 @@ BIST
 March C- runs on all 26 macros at once at clk. One sequencer walks 256 addresses, and a macro with fewer rows is enabled only inside its range. The background bit is written to every column. The group-data macros are compared from the group register, not from their pins.
 
 - A run is started from APB (BIST_CTRL.START) or from the TAP (Update-DR of BIST_CTRL with 1). Starts that meet make one run.
-- A start is taken only while the walker is idle. Idle means no lookup in the pipeline, no live context, no invalidation between acceptance and acknowledgement, and every response queue empty. While a start waits, the core and invalidation readies are low, so the walker drains.
+- A start is taken only while the walker is idle. Idle means no lookup in the pipeline, no live context, no invalidation between acceptance and acknowledgement, and every response queue empty. While a start waits, the readies stay as they are, so software clears CTRL.ENABLE first, or the start can wait behind steady traffic.
 - During a run the core and invalidation readies stay low.
 - At the end every valid bit of every cache is cleared, since March C- leaves the macros holding its background.
 - DONE and the 26 fail bits are read from BIST_STATUS and BIST_FAIL on APB and from the TAP's BIST_STATUS register. Both read the same held word.
