@@ -12,6 +12,7 @@ Run   Design                  Stage reached   WNS func (ps)    TNS (ps)    Hold 
 3     RTL draft, 16 contexts  placement       -128.2           n/a         n/a        n/a       n/a    n/a         placement_first.rst
 4     ec3d836, 13 contexts    placement       -17.8            -17.8       +30.3      n/a       n/a    80,979      placement_first.rst
 5     ec3d836, bench 5291d8d  mutants         n/a              n/a         n/a        n/a       n/a    n/a         mutants.rst
+6     88fc519, CI clone       early sign-off  -17.8            -17.8       +30.3      n/a       n/a    80,979      early_signoff.rst
 ====  ======================  ==============  ===============  ==========  =========  ========  =====  ==========  ==========================
 
 Cells are synthesized cells. Placed area of run 4: cells 14,106 um2, macros 15,392 um2, 67.2% of a 247.97 x 177.12 um core. No run has reached the clock tree or routing, so overflow and DRC counts do not exist yet.
