@@ -47,3 +47,9 @@ model:
 
 	@cat $(MODEL_DIR)/summary.txt
 	@! grep -q '^[a-z_]* *FAIL' $(MODEL_DIR)/summary.txt
+
+# The verifier is Debian's rumur; make model-tools installs it.
+.PHONY: model-tools
+model-tools:
+	apt-get update
+	apt-get install -y rumur

@@ -468,7 +468,7 @@ begin
       ctx[c].version := data.version;
     endif;
 
-    -- fill, slice by slice, valid bit cleared first
+    -- slice write into the reserved way
     if !ctx[c].restart then
       if ctx[c].filling then
         way[ctx[c].fill_way].beat[b] := data;
