@@ -14,8 +14,9 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
 # DETAILED PLACEMENT
+# improve_placement is left out: its swaps for wire length cost the repaired
+# paths up to 50 ps.
 detailed_placement
-improve_placement
 check_placement
 
 write_db $::env(RESULTS_DIR)/3_place.odb

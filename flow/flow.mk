@@ -7,10 +7,10 @@ export REPORTS_DIR = $(FLOW_DIR)/reports
 export SYNTH_NETLIST = $(FLOW_DIR)/1_synth.v
 export SYNTH_STAGES = $(FLOW_DIR)/1_synth_stages
 export PYTHON ?= python3
-FLOW_SETTINGS = flow/flow.mk tools/tools.mk
+FLOW_SETTINGS = flow/flow.mk
 
 # Settings that each stage reads, hashed with its files.
-LIBRARY_VARS = DESIGN_NAME NUM_CORES TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES MACRO_LIB_FILES
+LIBRARY_VARS = SYNTH_RUN PNR_RUN DESIGN_NAME NUM_CORES TECH_LEF SC_LEF ADDITIONAL_LEFS LIB_FILES MACRO_LIB_FILES
 SYNTH_VARS = $(LIBRARY_VARS) NUM_CONTEXTS DONT_USE_CELLS SYNTH_LEAK_PRICE
 FLOORPLAN_VARS = $(LIBRARY_VARS) CORE_UTILIZATION CORE_ASPECT_RATIO PLACE_SITE MACRO_CHANNEL_MIN \
   MACRO_PLACE_HALO TAP_CELL_NAME TAPCELL_DISTANCE IO_PLACER_H IO_PLACER_V BUMP_PITCH BUMP_OFFSET \
@@ -76,7 +76,7 @@ $(FLOW_DIR)/3_3_scan_stitch.odb: $(FLOW_DIR)/3_3_scan_stitch.hash
 $(eval $(call inputs_hash,3_place,$(FLOW_DIR)/3_3_scan_stitch.odb flow/load.tcl flow/detail_place.tcl $(FLOW_SDC) $(FLOW_SETTINGS),$(call values,$(PLACE_VARS))))
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.hash
 	$(call run_stage,3_place,$(PNR_RUN) flow/detail_place.tcl)
-$(FLOW_DIR)/3_place.def: $(FLOW_DIR)/3_place.odb
+$(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
 flow-place: $(FLOW_DIR)/3_place.odb
 
 # TIMING AFTER PLACEMENT

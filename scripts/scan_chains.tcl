@@ -38,6 +38,11 @@ proc clock_root {inst} {
 }
 
 # JSON
+# Names are written as the netlist spells them, without the database's escapes.
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
 proc json_string {text} {
   return "\"[string map {\\ \\\\ \" \\\"} $text]\""
 }
@@ -114,7 +119,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     }
     if {$kind eq "lockup"} {
       set latch_clock [clock_root $object]
-      lappend lockups [json_object cell [json_string [$object getName]] \
+      lappend lockups [json_object cell [json_string [plain_name $object]] \
         after [json_string $previous_name] clock [json_string $latch_clock]]
       set loads [scan_loads [[$object findITerm Q] getNet] 0]
       continue
@@ -123,10 +128,10 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     if {[llength $cells] > 100000} {
       error "CHAINS chain $chain does not end"
     }
-    lappend cells [json_object name [json_string [$object getName]] clock [json_string $clock]]
+    lappend cells [json_object name [json_string [plain_name $object]] clock [json_string $clock]]
     # Each SDFH stores the complement, since it drives only QN.
     incr inversions
-    set previous_name [$object getName]
+    set previous_name [plain_name $object]
     set previous_clock $clock
     set output [[$object findITerm QN] getNet]
     if {$output eq "NULL"} {
