@@ -1,7 +1,10 @@
 include tools/sim.mk
 
 # GATE-LEVEL CHECKS
-NETLIST ?= build/flow/3_place.v
+PLACED_NETLIST = $(FLOW_DIR)/3_place.v
+FINAL_NETLIST = $(FLOW_DIR)/6_final.v
+# The routed netlist once it exists, else the placed one
+NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(PLACED_NETLIST))
 GATE_DIR ?= build/gate
 PYTHON ?= python3
 GATE_TIMEOUT ?= 600
@@ -13,7 +16,7 @@ MACRO_MODELS = $(sort $(wildcard tb/models/*.sv))
 GATE_PACKAGES = rtl/ptw_pkg.sv tb/ptw_fault_pkg.sv
 GATE_MODELS = --kit-models $(KIT_MODELS) --macro-models $(MACRO_MODELS) --sources $(GATE_PACKAGES)
 
-.PHONY: scan-shift reset-xcheck
+.PHONY: scan-shift reset-xcheck bist-gate
 
 # SCAN SHIFT
 SCAN_DIR = $(GATE_DIR)/scan_shift
@@ -38,3 +41,17 @@ reset-xcheck:
 	$(RESET_SIM) $(GATE_SIM_FROM_ONES) > $(RESET_DIR)/from_ones.log 2>&1; from_ones=$$?; \
 	$(PYTHON) scripts/reset_xcheck.py check --work $(RESET_DIR) \
 	  --runs from_x=$$from_x from_zeros=$$from_zeros from_ones=$$from_ones
+
+# BIST ON THE NETLIST
+# March C- through APB and through the TAP, from X. BIST_FAULT=MACRO,ROW,COLUMN,VALUE
+# adds a stuck-at fault to the bench's list, which must make the check fail.
+BIST_DIR = $(GATE_DIR)/bist
+BIST_FAULT ?=
+BIST_SIM = timeout $(GATE_TIMEOUT) $(GATE_SIM_RUN) $(GATE_SIM_FILES) $(BIST_DIR)/files.f \
+  $(GATE_SIM_TOP) ptw_tb $(GATE_SIM_TOP) bist_monitor $(if $(BIST_FAULT),+bist_fault=$(BIST_FAULT))
+bist-gate:
+	$(PYTHON) scripts/bist_gate.py prepare --netlist $(NETLIST) --work $(BIST_DIR) --kit-models $(KIT_MODELS) \
+	  --design design.json --sources rtl/ptw_pkg.sv --monitor tests/gate/bist_monitor.sv
+	$(BIST_SIM) +test=bist_apb > $(BIST_DIR)/bist_apb.log 2>&1; apb=$$?; \
+	$(BIST_SIM) +test=tap > $(BIST_DIR)/tap.log 2>&1; tap=$$?; \
+	$(PYTHON) scripts/bist_gate.py check --work $(BIST_DIR) --run bist_apb apb $$apb --run tap tap $$tap
