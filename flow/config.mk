@@ -50,7 +50,13 @@ export shift_SDC = constraints/ptw_shift.sdc constraints/ptw_common.sdc constrai
 # FLOORPLAN
 export CORE_UTILIZATION = 66
 export CORE_ASPECT_RATIO = 1.4
-# Taps, scan, port buffers and repair may add this many points by placement.
+# Points that taps, scan, port buffers, the clock tree and repair may add by
+# the final layout; both own utilization checks fail above the start plus
+# these. The core is 43,920 um2 with 15,392 um2 of macros, so the start's
+# 66% leaves 13,600 um2 of cells and taps. Growth of 24% to routing, the most
+# that the sign-off command's closing notes give, makes 16,860 um2 (73.4%).
+# Legalization has cost timing from 65% of the area beside the macros, which
+# is 18,540 um2 of cells (77.4%). 10 points (76%) lies between the two.
 export UTILIZATION_GROWTH = 10
 export PLACE_SITE = asap7sc7p5t
 export MACRO_CHANNEL_MIN = 14
