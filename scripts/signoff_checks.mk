@@ -1,0 +1,53 @@
+# OWN LAYOUT CHECKS
+FINAL_DEF ?= $(FLOW_DIR)/6_final.def
+OWN_CHECK_DIR ?= build/own-checks
+define newline
+
+
+endef
+
+.PHONY: utilization slvt-share clock-slew
+
+# UTILIZATION
+utilization:
+	$(PYTHON) scripts/utilization.py $(FINAL_DEF) --placed $(FLOW_DIR)/3_place.def --config flow/config.mk \
+	  --lef $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# SLVT SHARE
+slvt-share:
+	$(PYTHON) scripts/slvt_share.py $(FINAL_DEF)
+
+# CLOCK-PIN SLEW
+# Every mode at the slow, typical and fast corner, each in a session of its
+# own, from one SPEF. Without a SPEF beside the DEF the routed DEF is
+# extracted first; SLEW_PARASITICS=placement serves a placed DEF.
+SLEW_DIR = $(OWN_CHECK_DIR)/clock_slew
+SLEW_MODES = func shift capture mbist
+SLEW_CORNERS = SS TT FF
+SLEW_TYPICAL = TT
+SLEW_PLAN_PS = 60
+SLEW_SPEF_FILE ?= $(wildcard $(FINAL_DEF:.def=.spef))
+SLEW_PARASITICS ?= $(if $(SLEW_SPEF_FILE),spef,extract)
+SLEW_SPEF = $(if $(SLEW_SPEF_FILE),$(SLEW_SPEF_FILE),$(SLEW_DIR)/extracted.spef)
+SLEW_ENV = SLEW_DEF=$(FINAL_DEF) SLEW_SPEF=$(SLEW_SPEF) SLEW_TYPICAL=$(SLEW_TYPICAL) SLEW_PLAN_PS=$(SLEW_PLAN_PS) \
+  SLEW_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+slew_session = env $(SLEW_ENV) SLEW_PARASITICS=$(if $(filter extract,$(SLEW_PARASITICS)),spef,$(SLEW_PARASITICS)) \
+  SLEW_MODE=$(1) SLEW_CORNER=$(2) SLEW_SDC="$($(1)_SDC)" SLEW_LIB_FILES="$(call corner_libs,$(2))" \
+  SLEW_REPORT=$(SLEW_DIR)/$(1)_$(2).txt $(PNR_RUN) scripts/clock_slew.tcl > $(SLEW_DIR)/$(1)_$(2).log 2>&1; \
+  grep -m 1 '^CLOCK SLEW' $(SLEW_DIR)/$(1)_$(2).txt 2> /dev/null || echo "CLOCK SLEW $(1) $(2): no report"
+
+clock-slew:
+	rm -rf $(SLEW_DIR) && mkdir -p $(SLEW_DIR)
+ifeq ($(SLEW_PARASITICS),extract)
+	env $(SLEW_ENV) SLEW_PARASITICS=extract SLEW_LIB_FILES="$(call corner_libs,$(SLEW_TYPICAL))" \
+	  $(PNR_RUN) scripts/clock_slew.tcl > $(SLEW_DIR)/extract.log 2>&1 || { tail -5 $(SLEW_DIR)/extract.log; exit 1; }
+endif
+	$(foreach mode,$(SLEW_MODES),$(foreach corner,$(SLEW_CORNERS),@$(call slew_session,$(mode),$(corner))$(newline)))
+	@failed=0; for mode in $(SLEW_MODES); do for corner in $(SLEW_CORNERS); do \
+	  report=$(SLEW_DIR)/$${mode}_$${corner}.txt; \
+	  if ! tail -1 $$report 2> /dev/null | grep -q "^CLOCK SLEW PASS"; then \
+	    failed=1; grep -h 'FAIL\|OVER' $$report 2> /dev/null | head -5; tail -3 $(SLEW_DIR)/$${mode}_$${corner}.log; \
+	  fi; \
+	done; done; \
+	echo "CLOCK SLEW $$( [ $$failed = 0 ] && echo PASS || echo FAIL ) over $(words $(SLEW_MODES)) modes and $(words $(SLEW_CORNERS)) corners"; \
+	exit $$failed
