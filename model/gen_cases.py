@@ -1003,8 +1003,48 @@ def backpressure_case():
 
 OUTCOMES = ("tag miss", "no match", "match")
 
+# PROTOCOL MODEL TRACES
+
+# Each trace takes a partition of its own, whose entry is read once before the trace starts.
+def trace_partition(case, lpid, warm=True):
+    world = case.world
+    if lpid in world.partitions:
+        return world.partitions[lpid]
+    partition = world.partition(lpid, htsize=0, rts=1)
+    if warm:
+        case.issue(0, partition.new_page(PSIZE_4K, SHIFT_4K).request())
+        case.quiet()
+    return partition
+
+
+def partner(partition, index):
+    return ~index & mask(11 + partition.htsize)
+
+
+def trace_no_late_reread(case):
+    case.section("trace messages NO_LATE_REREAD: a request merges after the walk read its groups, "
+                 "and the entry was added in between")
+    partition = trace_partition(case, 18)
+    index = SetBudget(case.rng).index(partition)
+    va = partition.random_va(PSIZE_4K, index=index)
+    page = partition.new_page(PSIZE_4K, SHIFT_4K, role=0, va=va, decoys=False, write=False)
+    descriptor = page.request()
+    secondary = partition.group_host(partner(partition, index))
+    case.hold(secondary, 3)
+    case.watch(0, secondary)
+    case.issue(1, descriptor)
+    case.wait_beat(0, 3)
+    case.update(lambda: partition.write_entry(page.index, page.slot, page.entry.pack()), immediate=True)
+    case.issue(0, descriptor)
+    case.wait(30)
+    case.release(secondary)
+    case.quiet()
+    case.issue(2, descriptor)
+    case.quiet()
+
+
 # Counterexample traces of the protocol models, each a function of the case.
-TRACES = []
+TRACES = [trace_no_late_reread]
 
 
 def review_case():

@@ -19,11 +19,11 @@ module ptw_context
   input  logic                    alloc_pate_hit,
   input  pate_t                   alloc_pate,
   input  logic                    alloc_restart,
+  input  logic                    merge_pending,  // a request at stage 8 names this context
 
   // STATUS
   output logic                    live,
   output key_t                    key,
-  output logic [NUM_QSLOTS-1:0]   requesters,
   output logic                    pate_install,
 
   // PIPELINE SLOTS
@@ -66,6 +66,9 @@ module ptw_context
   // ANSWER
   output logic                    answer_request,
   output result_t                 answer_result,
+  output logic [NUM_QSLOTS-1:0]   answer_slots,
+  output logic                    answer_no_match,
+  output logic                    reread,
   input  logic                    answer_grant,
 
   // INVALIDATION
@@ -116,6 +119,9 @@ module ptw_context
   logic [3:0]            beat_error;
   logic                  group_role;      // 1 while the secondary group is walked
   logic                  beat_done;
+  logic                  pass_read;       // a group read of this pass was granted
+  logic [NUM_QSLOTS-1:0] requesters;
+  logic [NUM_QSLOTS-1:0] late;            // merged after pass_read
 
   // WALK DATA
   logic [HASH_W-1:0]     hash;
@@ -144,7 +150,7 @@ module ptw_context
   assign page_match = key.lpid == inv_lpid && key.psize == inv_psize
                       && ((key.vpn ^ inv_vpn) & page_mask(inv_psize)) == '0;
   assign io_pending = state == PATE_WAIT || state == RADIX_WAIT || state == GROUP_WAIT || fill_active;
-  assign mark_accept = inv_mark && live && state != ANSWERED && part_match
+  assign mark_accept = inv_mark && live && (state != ANSWERED || reread) && part_match
                        && (inv_whole || page_match || io_pending);
   assign mark_result = result_valid && inv_active && !result_after_sweep && part_match && inv_whole;
   assign restart_set = mark_accept || mark_result;
@@ -232,7 +238,14 @@ module ptw_context
                         && !restart && !restart_set;
 
   // ANSWER
+  // A no match goes only to requesters that merged before a group read of
+  // this pass was granted, because the guest may have added the entry since.
+  // The context then reads both groups again for the others. It also stays
+  // while a request at stage 8 names it, which may merge as it would free.
   assign answer_request = state == ANSWER && !restart;
+  assign answer_no_match = fault == FAULT_NO_MATCH;
+  assign answer_slots = answer_no_match ? requesters & ~late : requesters;
+  assign reread = answer_no_match && (|late || merge_pending);
 
   always_comb begin
     answer_result = '0;
@@ -426,7 +439,13 @@ module ptw_context
       end
 
       ANSWERED: begin
-        state_next = FREE;
+        if (!reread) begin
+          state_next = FREE;
+        end else if (|late || merge) begin
+          state_next = GROUP;
+        end else begin
+          state_next = ANSWER;
+        end
       end
 
       default: begin
@@ -456,6 +475,7 @@ module ptw_context
       restart <= 1'b0;
       fill_active <= 1'b0;
       fill_ok <= 1'b0;
+      pass_read <= 1'b0;
     end else begin
       if (restart_now) begin
         state <= PATE_READ;
@@ -468,6 +488,12 @@ module ptw_context
       end
       if (alloc) begin
         restart <= 1'b0;
+      end
+      if (state == GROUP_READ && read_grant) begin
+        pass_read <= 1'b1;
+      end
+      if (alloc || restart_now || (state == ANSWERED && state_next == GROUP)) begin
+        pass_read <= 1'b0;
       end
       if (state == GROUP_PROBE && slot_grant) begin
         fill_active <= 1'b1;
@@ -491,7 +517,8 @@ module ptw_context
 
   // A coarse enable, kept off the next-state logic.
   assign data_load = alloc || merge || restart || inv_mark || beat_valid || result_valid
-                     || state == GROUP || state == FINAL || state == CHECK || state == TRANSLATED;
+                     || state == GROUP || state == FINAL || state == CHECK || state == TRANSLATED
+                     || state == ANSWERED;
 
   ptw_clock_gate u_data_gate (
     .clk         (clk),
@@ -505,6 +532,7 @@ module ptw_context
       key <= alloc_key;
       hash <= alloc_hash;
       requesters <= requester;
+      late <= '0;
       pate <= alloc_pate;
       match <= alloc_match && !alloc_restart;
       page <= alloc_page;
@@ -513,11 +541,26 @@ module ptw_context
       page_phase <= 1'b0;
       fault <= FAULT_NONE;
       beat_error_seen <= 1'b0;
+    end else if (state == ANSWERED && reread) begin
+      requesters <= late | (merge ? requester : '0);
+      late <= '0;
     end else if (merge) begin
       requesters <= requesters | requester;
+      if (pass_read) begin
+        late <= late | requester;
+      end
+    end
+
+    // READ AGAIN FOR LATE REQUESTERS
+    if (state == ANSWERED && state_next == GROUP) begin
+      match <= 1'b0;
+      group_role <= 1'b0;
+      fault <= FAULT_NONE;
+      beat_error_seen <= 1'b0;
     end
 
     if (restart_now) begin
+      late <= '0;
       match <= 1'b0;
       group_role <= 1'b0;
       page_phase <= 1'b0;

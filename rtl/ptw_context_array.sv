@@ -30,6 +30,7 @@ module ptw_context_array
   input  logic                           commit_pate_hit,
   input  pate_t                          commit_pate,
   input  logic                           commit_restart,
+  input  logic [NUM_CONTEXTS-1:0]        merge_pending,
 
   // PIPELINE SLOTS
   output logic                           context_request,
@@ -106,6 +107,8 @@ module ptw_context_array
   logic [N-1:0]                  live;
   key_t [N-1:0]                  key;
   logic [N-1:0][NUM_QSLOTS-1:0]  requesters;
+  logic [N-1:0]                  no_match;
+  logic [N-1:0]                  reread;
   logic [N-1:0]                  install;
   logic [N-1:0]                  slot_request;
   logic [N-1:0][2:0]             slot_kind;
@@ -138,9 +141,9 @@ module ptw_context_array
       .alloc_pate_hit     (commit_pate_hit),
       .alloc_pate         (commit_pate),
       .alloc_restart      (commit_restart),
+      .merge_pending      (merge_pending[index]),
       .live               (live[index]),
       .key                (key[index]),
-      .requesters         (requesters[index]),
       .pate_install       (install[index]),
       .slot_request       (slot_request[index]),
       .slot_kind          (slot_kind[index]),
@@ -175,6 +178,9 @@ module ptw_context_array
       .fill_drop          (fill_drop && fill_drop_ctx == CTX_W'(index)),
       .answer_request     (answer_request[index]),
       .answer_result      (result[index]),
+      .answer_slots       (requesters[index]),
+      .answer_no_match    (no_match[index]),
+      .reread             (reread[index]),
       .answer_grant       (answer_grant[index]),
       .inv_active         (inv_active),
       .inv_mark           (inv_mark),
@@ -317,7 +323,8 @@ module ptw_context_array
   // ANSWER ARBITER
   // The winner is registered, and its requesters and result are read in
   // the next cycle, so a merge committed in the grant cycle is answered
-  // too. A merge onto the context in the answer cycle is added here.
+  // too. A merge onto the context in the answer cycle is added here, except
+  // onto a no match, which keeps the context for another pass.
   logic [N-1:0]       answer_winner;
   logic               answer_valid;
   logic [N-1:0]       answer_context;
@@ -351,7 +358,7 @@ module ptw_context_array
       if (answer_context[index]) begin
         answer_result = answer_result | result[index];
         answer_slots = answer_slots | requesters[index];
-        if (commit_merge && commit_target[index]) begin
+        if (commit_merge && commit_target[index] && !no_match[index]) begin
           answer_slots = answer_slots | commit_requester;
         end
       end
@@ -361,7 +368,7 @@ module ptw_context_array
     end
   end
 
-  assign context_freeing = answer_valid ? answer_context : '0;
-  assign context_freed = answer_valid;
+  assign context_freeing = answer_valid ? answer_context & ~reread : '0;
+  assign context_freed = |context_freeing;
 
 endmodule

@@ -95,6 +95,7 @@ module ptw_lookup
   output logic                           commit_pate_hit,
   output pate_t                          commit_pate,
   output logic                           commit_restart,
+  output logic [NUM_CONTEXTS-1:0]        merge_pending,
 
   // STAGE 8: CONTEXT SLOT RESULTS
   output logic                           result_valid,
@@ -637,6 +638,7 @@ module ptw_lookup
   assign commit_pate_hit = p7_pate_hit;
   assign commit_pate = p7_pate;
   assign commit_restart = p7_restart;
+  assign merge_pending = is_request ? merge_vector[7] : '0;
 
   // RESPONSE
   always_comb begin

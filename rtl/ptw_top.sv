@@ -583,6 +583,7 @@ module ptw_top
   logic              commit_pate_hit;
   pate_t             commit_pate;
   logic              commit_restart;
+  logic [N-1:0]      merge_pending;
   logic              result_valid;
   logic [CTX_W-1:0]  result_ctx;
   logic              result_htc_hit;
@@ -678,6 +679,7 @@ module ptw_top
     .commit_pate_hit    (commit_pate_hit),
     .commit_pate        (commit_pate),
     .commit_restart     (commit_restart),
+    .merge_pending      (merge_pending),
     .result_valid       (result_valid),
     .result_ctx         (result_ctx),
     .result_htc_hit     (result_htc_hit),
@@ -771,6 +773,7 @@ module ptw_top
     .commit_pate_hit    (commit_pate_hit),
     .commit_pate        (commit_pate),
     .commit_restart     (commit_restart),
+    .merge_pending      (merge_pending),
     .context_request    (context_request),
     .context_kind       (context_kind),
     .context_ctx        (context_ctx),
