@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tests/gate/gate.mk
 include formal/model.mk
 

@@ -1,0 +1,38 @@
+set corner $::env(HANDOFF_CORNER)
+
+# LIBRARIES
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+foreach lib [concat $::env(HANDOFF_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+  read_liberty $lib
+}
+set_thread_count $::env(NUM_CORES)
+read_db $::env(HANDOFF_ODB)
+
+# CONSTRAINTS
+# The clock tree is built, so the port budgets count from the registers' mean
+# arrival. The SDC has no set_driving_cell, because the model would otherwise
+# carry the input driver's delay in every arc.
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# The kit has one set of extraction rules, so every corner gets the same RC.
+# The SPEF is read back after the SDC, whose loads it would otherwise miss.
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(HANDOFF_SPEF)
+read_spef $::env(HANDOFF_SPEF)
+
+# MODEL
+write_timing_model -library_name ptw_top_$corner -cell_name $::env(DESIGN_NAME) $::env(HANDOFF_LIB)
+
+# REPORT
+set report [open $::env(HANDOFF_REPORT) w]
+puts $report "corner $corner"
+puts $report "setup_wns_ps [format %.2f [sta::worst_slack -max]]"
+puts $report "hold_wns_ps [format %.2f [sta::worst_slack -min]]"
+close $report
