@@ -6,7 +6,7 @@ define newline
 
 endef
 
-.PHONY: utilization slvt-share clock-slew
+.PHONY: utilization slvt-share clock-slew power-sources sources-check
 
 # UTILIZATION
 utilization:
@@ -51,3 +51,12 @@ endif
 	done; done; \
 	echo "CLOCK SLEW $$( [ $$failed = 0 ] && echo PASS || echo FAIL ) over $(words $(SLEW_MODES)) modes and $(words $(SLEW_CORNERS)) corners"; \
 	exit $$failed
+
+# FEED POINTS
+# signoff/ptw.sources.toml is generated and committed; sources-check fails
+# when it no longer matches the bump settings or the final grid.
+SOURCES_FILE = signoff/ptw.sources.toml
+power-sources:
+	$(PYTHON) scripts/bump_sources.py --config flow/config.mk --def $(FLOW_DIR)/3_place.def --output $(SOURCES_FILE)
+sources-check:
+	$(PYTHON) scripts/bump_sources.py --config flow/config.mk --def $(FINAL_DEF) --output $(SOURCES_FILE) --check

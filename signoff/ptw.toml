@@ -1,4 +1,4 @@
-include = "signoff/ptw.limits.toml"
+include = ["signoff/ptw.limits.toml", "signoff/ptw.sources.toml"]
 design = "design.json"
 
 [files]
@@ -40,7 +40,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the sixteen chains stitched after placement"
 
-[power]
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that scan stitching places where a chain passes from one clock to the other"
+
+# The power workload: the walk storm by default, or BIST on all macros with
+# -D workload=test=bist_apb -D window_start=bist_start_ns -D window_end=bist_end_ns
+[vars]
 workload = "test=storm"
-from_ns = "storm_start_ns"
-to_ns = "storm_end_ns"
+window_start = "storm_start_ns"
+window_end = "storm_end_ns"
+
+# The feed points under the bumps are in signoff/ptw.sources.toml.
+[power]
+workload = "$workload"
+from_ns = "$window_start"
+to_ns = "$window_end"
