@@ -2,7 +2,7 @@ include tools/sim.mk
 
 # GATE-LEVEL CHECKS
 PLACED_NETLIST = $(FLOW_DIR)/3_place.v
-FINAL_NETLIST = $(FLOW_DIR)/6_final.v
+FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 # The routed netlist once it exists, else the placed one
 NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(PLACED_NETLIST))
 GATE_DIR ?= build/gate
