@@ -115,7 +115,7 @@ DECKS_CHECKS = drc,lvs,routing,antenna
 SIGNOFF_JOBS_HANDOFF ?= 2
 $(HANDOFF_DIR)/decks.toml: signoff/ptw.toml $(FINAL_DEF) $(FINAL_GDS)
 	@mkdir -p $(HANDOFF_DIR)
-	{ echo 'name = "ptw"'; sed -e 's|^def = .*|def = "$(FINAL_DEF)"|' -e 's|^gds = .*|gds = "$(FINAL_GDS)"|' \
-	  -e 's|^synth = .*|synth = "$(FLOW_DIR)/1_synth.v"|' signoff/ptw.toml; } > $@
+	{ echo 'name = "ptw"'; sed -e 's,^\(def\|odb\|synth\) = "build/flow/,\1 = "$(FLOW_DIR)/,' \
+	  -e 's|^gds = .*|gds = "$(FINAL_GDS)"|' signoff/ptw.toml; } > $@
 handoff-decks: $(HANDOFF_DIR)/decks.toml
 	$(SIGNOFF) run $< --only $(DECKS_CHECKS) -j $(SIGNOFF_JOBS_HANDOFF) --out $(HANDOFF_DIR)/signoff_decks
