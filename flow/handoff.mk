@@ -75,9 +75,17 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).v: $(FINAL_NETLIST)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/scan_chains.json: $(FLOW_DIR)/scan_chains.json
-	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+# The chains are traced again on the final database and must equal the
+# description from placement, which is handed off. The tracing script reads
+# 3_place.odb in RESULTS_DIR, so a link of that name leads it to the final one.
+CHAINS_DIR = $(HANDOFF_DIR)/chains
+$(HANDOFF_DIR)/scan_chains.json: $(FLOW_DIR)/scan_chains.json $(FINAL_ODB) scripts/scan_chains.tcl flow/handoff_chains.py
+	@mkdir -p $(CHAINS_DIR) $(HANDOFF_LOGS)
+	ln -sf $(abspath $(FINAL_ODB)) $(CHAINS_DIR)/3_place.odb
+	env RESULTS_DIR=$(CHAINS_DIR) $(PNR_RUN) scripts/scan_chains.tcl > $(HANDOFF_LOGS)/chains.log 2>&1 \
+	  || { tail -20 $(HANDOFF_LOGS)/chains.log; exit 1; }
+	$(PYTHON) flow/handoff_chains.py $(FLOW_DIR)/scan_chains.json $(CHAINS_DIR)/scan_chains.json
+	cp $(FLOW_DIR)/scan_chains.json $@
 
 BIST_SOURCES = rtl/ptw_pkg.sv rtl/ptw_top.sv rtl/ptw_apb_regs.sv rtl/ptw_mbist.sv \
   $(wildcard rtl/ptw_sram_*.sv) doc/interface.rst
