@@ -17,6 +17,7 @@ if {[string match *.odb $::env(SLEW_DEF)]} {
 # Extraction writes a SPEF once, and every corner and mode reads it.
 set parasitics $::env(SLEW_PARASITICS)
 if {$parasitics eq "extract"} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(SLEW_RCX_RULES)
   write_spef $::env(SLEW_SPEF)
   exit
