@@ -122,6 +122,7 @@ module ptw_context
   logic                  pass_read;       // a group read of this pass was granted
   logic [NUM_QSLOTS-1:0] requesters;
   logic [NUM_QSLOTS-1:0] late;            // merged after pass_read
+  logic                  late_any;        // late is not empty
 
   // WALK DATA
   logic [HASH_W-1:0]     hash;
@@ -245,7 +246,7 @@ module ptw_context
   assign answer_request = state == ANSWER && !restart;
   assign answer_no_match = fault == FAULT_NO_MATCH;
   assign answer_slots = answer_no_match ? requesters & ~late : requesters;
-  assign reread = answer_no_match && (|late || merge_pending);
+  assign reread = answer_no_match && (late_any || merge_pending);
 
   always_comb begin
     answer_result = '0;
@@ -441,7 +442,7 @@ module ptw_context
       ANSWERED: begin
         if (!reread) begin
           state_next = FREE;
-        end else if (|late || merge) begin
+        end else if (late_any) begin
           state_next = GROUP;
         end else begin
           state_next = ANSWER;
@@ -533,6 +534,7 @@ module ptw_context
       hash <= alloc_hash;
       requesters <= requester;
       late <= '0;
+      late_any <= 1'b0;
       pate <= alloc_pate;
       match <= alloc_match && !alloc_restart;
       page <= alloc_page;
@@ -542,12 +544,16 @@ module ptw_context
       fault <= FAULT_NONE;
       beat_error_seen <= 1'b0;
     end else if (state == ANSWERED && reread) begin
+      // A merge in this cycle is kept off the next state, which stays clear
+      // of the stage 8 outcome. Such a requester waits in ANSWER as late.
       requesters <= late | (merge ? requester : '0);
-      late <= '0;
+      late <= late_any ? '0 : (merge ? requester : '0);
+      late_any <= !late_any && merge;
     end else if (merge) begin
       requesters <= requesters | requester;
       if (pass_read) begin
         late <= late | requester;
+        late_any <= 1'b1;
       end
     end
 
@@ -561,6 +567,7 @@ module ptw_context
 
     if (restart_now) begin
       late <= '0;
+      late_any <= 1'b0;
       match <= 1'b0;
       group_role <= 1'b0;
       page_phase <= 1'b0;
