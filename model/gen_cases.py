@@ -1021,6 +1021,14 @@ def partner(partition, index):
     return ~index & mask(11 + partition.htsize)
 
 
+def cached_page(case, partition, port=3):
+    page = partition.new_page(PSIZE_4K, SHIFT_4K)
+    request = page.request()
+    case.issue(port, request)
+    case.quiet()
+    return page, request
+
+
 def trace_no_late_reread(case):
     case.section("trace messages NO_LATE_REREAD: a request merges after the walk read its groups, "
                  "and the entry was added in between")
@@ -1043,8 +1051,357 @@ def trace_no_late_reread(case):
     case.quiet()
 
 
+def trace_no_accept_restart(case):
+    case.section("trace messages NO_ACCEPT_RESTART: a page invalidated between the beats of a read for another page")
+    partition = trace_partition(case, 19)
+    index = SetBudget(case.rng).index(partition)
+    page_a = partition.new_page(PSIZE_4K, SHIFT_4K, index=index, slot=0, decoys=False)
+    page_b = partition.new_page(PSIZE_4K, SHIFT_4K, index=index, slot=3, decoys=False)
+    a_request, b_request = page_a.request(), page_b.request()
+    address = partition.group_host(index)
+    case.hold(address, 1)
+    case.watch(0, address)
+    case.issue(1, a_request)
+    case.wait_beat(0, 1)
+    epoch = move(case, page_b)
+    page_b.request()
+    case.invalidate(page_command(page_b, INV_GUEST_PAGE), settles=epoch)
+    case.wait_inv_accept()
+    case.wait(4)
+    case.release(address)
+    case.wait_ack()
+    case.issue(0, b_request)
+    case.quiet()
+
+
+def trace_no_pate_sweep(case):
+    case.section("trace messages NO_PATE_SWEEP: a cached page invalidated after its partition entry was evicted")
+    partition = trace_partition(case, 20)
+    page, request = cached_page(case, partition, port=1)
+    for lpid in range(7, 15):
+        other = case.world.partitions[lpid]
+        case.issue(lpid % 4, other.new_page(PSIZE_4K, SHIFT_4K).request())
+        case.quiet()
+    epoch = move(case, page)
+    page.request()
+    case.invalidate(page_command(page, INV_GUEST_PAGE), settles=epoch)
+    case.wait_ack()
+    case.issue(2, request)
+    case.quiet()
+
+
+def trace_skip_known_groups(case):
+    case.section("trace messages SKIP_KNOWN_GROUPS: an entry added to a group cached without it")
+    partition = trace_partition(case, 21)
+    index = SetBudget(case.rng).index(partition)
+    page_a = partition.new_page(PSIZE_4K, SHIFT_4K, role=0, index=index, decoys=False)
+    case.issue(1, page_a.request())
+    case.quiet()
+    va = partition.random_va(PSIZE_4K, index=index, role=1)
+    page_b = partition.new_page(PSIZE_4K, SHIFT_4K, role=1, va=va, decoys=False, write=False)
+    descriptor = page_b.request()
+    case.update(lambda: partition.write_entry(page_b.index, page_b.slot, page_b.entry.pack()), immediate=True)
+    case.issue(0, descriptor)
+    case.quiet()
+    case.issue(2, descriptor)
+    case.quiet()
+
+
+def trace_no_way_reserve(case):
+    case.section("trace messages NO_WAY_RESERVE: two contexts fetch one group with their beats interleaved")
+    partition = trace_partition(case, 22)
+    index = SetBudget(case.rng).index(partition)
+    page_a = partition.new_page(PSIZE_4K, SHIFT_4K, role=0, index=index, decoys=False)
+    page_b = partition.new_page(PSIZE_4K, SHIFT_4K, role=1, index=index, decoys=False)
+    requests = [page_a.request(), page_b.request()]
+    address = partition.group_host(index)
+    case.axi(6, 12, gap=2, flags=AXI_SHUFFLE)
+    case.hold(address, 1)
+    case.watch(0, address)
+    case.issue(0, requests[1])
+    case.wait(20)
+    case.issue(1, requests[0])
+    case.wait_ar(0, 2)
+    case.wait_beat(0, 2)
+    case.release(address)
+    case.quiet()
+    case.axi()
+    case.mark_reads()
+    case.issue_together([(2, requests[0]), (3, requests[1])])
+    case.quiet()
+    case.check_reads(0)
+
+
+def trace_ack_before_drain_messages(case):
+    case.section("trace messages ACK_BEFORE_DRAIN: an invalidation while the core holds the walk's response")
+    partition = trace_partition(case, 23)
+    page = partition.new_page(PSIZE_4K, SHIFT_4K)
+    request = page.request()
+    case.rsp_ready(1 << 1, READY_LOW)
+    case.issue(1, request)
+    case.wait(300)
+    epoch = move(case, page)
+    page.request()
+    case.invalidate(page_command(page, INV_GUEST_PAGE), settles=epoch)
+    case.wait(60)
+    case.rsp_ready(1 << 1, READY_HIGH)
+    case.wait_ack()
+    case.issue(2, request)
+    case.quiet()
+
+
+def trace_early_reissue(case):
+    case.section("trace messages EARLY_REISSUE: an invalidation accepted with a group read outstanding")
+    partition = trace_partition(case, 24)
+    page = partition.new_page(PSIZE_4K, SHIFT_4K, role=0, va=fresh_group_va(partition, PSIZE_4K))
+    request = page.request()
+    address = partition.group_host(page.index)
+    case.hold(address)
+    case.watch(0, address)
+    case.issue(1, request)
+    case.wait_ar(0)
+    epoch = move(case, page)
+    page.request()
+    case.invalidate(page_command(page, INV_GUEST_PAGE), settles=epoch)
+    case.wait_inv_accept()
+    case.wait(40)
+    case.check_ar(0, 1)
+    case.release(address)
+    case.wait_ack()
+    case.quiet()
+    case.check_ar(0, 2)
+
+
+def trace_ready_at_drain(case):
+    case.section("trace messages READY_AT_DRAIN: back-to-back invalidations with a response held by the core")
+    partition = trace_partition(case, 25)
+    page, request = cached_page(case, partition, port=1)
+    case.rsp_ready(1 << 1, READY_LOW)
+    case.issue(1, request)
+    case.wait(20)
+    for _ in range(2):
+        epoch = move(case, page)
+        page.request()
+        case.invalidate(page_command(page, INV_GUEST_PAGE), settles=epoch)
+    case.wait(60)
+    case.rsp_ready(1 << 1, READY_HIGH)
+    case.wait_ack()
+    case.issue(2, request)
+    case.quiet()
+
+
+def trace_restart_drops_merged(case):
+    case.section("trace messages RESTART_DROPS_MERGED: a guest-page invalidation without the partition entry, "
+                 "two requesters merged on a context of another page")
+    world = case.world
+    partition = trace_partition(case, 26, warm=False)
+    page_a = partition.new_page(PSIZE_4K, SHIFT_4K)
+    page_b = partition.new_page(PSIZE_4K, SHIFT_4K)
+    a_request, b_request = page_a.request(), page_b.request()
+    address = world.ptab_base + 16 * partition.lpid
+    case.hold(address)
+    case.watch(0, address)
+    case.issue(0, b_request)
+    case.wait_ar(0)
+    case.issue(1, b_request)
+    case.wait(20)
+    epoch = move(case, page_a)
+    page_a.request()
+    case.invalidate(page_command(page_a, INV_GUEST_PAGE), settles=epoch)
+    case.wait_inv_accept()
+    case.wait(4)
+    case.release(address)
+    case.wait_ack()
+    case.quiet()
+    case.issue(2, a_request)
+    case.quiet()
+
+
+def trace_hold_restart(case):
+    case.section("trace messages HOLD_RESTART: a partition invalidation while two merged requesters wait "
+                 "for their context's first read")
+    partition = trace_partition(case, 28)
+    case.axi(4, 4, flags=AXI_STALL_AR)
+    for delay in range(4, 28, 2):
+        page = partition.new_page(PSIZE_4K, SHIFT_4K)
+        request = page.request()
+        case.issue_together([(1, request), (0, request)])
+        case.wait(delay)
+        epoch = move(case, page)
+        page.request()
+        case.invalidate(invalidation(INV_PARTITION, partition.lpid), settles=epoch)
+        case.wait_ack()
+        case.quiet()
+    case.axi()
+
+
+def trace_no_squash(case):
+    case.section("trace pipeline NO_SQUASH: a primary hit with a host translation cache miss, one walk, one response")
+    partition = trace_partition(case, 29)
+    index = SetBudget(case.rng).index(partition)
+    first = partition.new_page(PSIZE_4K, SHIFT_4K, role=0, index=index)
+    seconds = [partition.new_page(PSIZE_4K, SHIFT_4K, role=0, index=index) for _ in range(2)]
+    case.issue(1, first.request())
+    case.quiet()
+    case.watch(0, partition.group_host(index))
+    case.watch(1, partition.group_host(partner(partition, index)))
+    case.issue(0, seconds[0].request())
+    case.quiet()
+    case.issue_together([(2, seconds[1].request()), (3, seconds[1].request())])
+    case.quiet()
+    case.check_ar(0, 0)
+    case.check_ar(1, 0)
+
+
+def trace_stale_merge_vector(case):
+    case.section("trace pipeline STALE_MERGE_VECTOR: two requests for one cold page two cycles apart, one walk")
+    partition = trace_partition(case, 29)
+    page = partition.new_page(PSIZE_4K, SHIFT_4K, role=0, va=fresh_group_va(partition, PSIZE_4K))
+    request = page.request()
+    case.watch(0, partition.group_host(page.index))
+    case.issue(1, request)
+    case.wait(2)
+    case.issue(0, request)
+    case.quiet()
+    case.check_ar(0, 1)
+
+
+def trace_answer_before_merge(case):
+    case.section("trace pipeline ANSWER_BEFORE_MERGE: a second request swept around the answer of a walk "
+                 "with a translation and of one with no match")
+    world = case.world
+    partition = trace_partition(case, 30)
+    first_index = SetBudget(case.rng).index(partition) & ~0x1F
+    for present in (True, False):
+        descriptors = []
+        for index in range(first_index + 16 * (not present), first_index + 16 * (2 - present)):
+            partition.group_host(partner(partition, index))
+            if present:
+                descriptors.append(partition.new_page(PSIZE_4K, SHIFT_4K, role=0, index=index, decoys=False).request())
+            else:
+                descriptors.append(world.descriptor(partition.lpid, partition.random_va(PSIZE_4K, index=index),
+                                                    PSIZE_4K))
+        for descriptor in descriptors[:2]:
+            calibration = case.issue(0, descriptor)
+            case.quiet()
+        for offset, descriptor in zip(range(-12, 2), descriptors[2:]):
+            ticket = case.issue(0, descriptor)
+            case.wait_relative(ticket, calibration, offset)
+            case.issue(1, descriptor)
+            case.quiet()
+
+
+def trace_no_allocation_match(case):
+    case.section("trace pipeline NO_ALLOCATION_MATCH: requests on each cycle around acceptance, "
+                 "with the host translation missing and its read held past the acknowledgement")
+    partition = trace_partition(case, 31)
+    budget = SetBudget(case.rng)
+    for offset in range(-3, 4):
+        index = budget.index(partition)
+        page_a = partition.new_page(PSIZE_4K, SHIFT_4K, role=0, index=index, decoys=False)
+        page_b = partition.new_page(PSIZE_4K, SHIFT_4K, role=0, index=index, decoys=False)
+        b_request = page_b.request()
+        case.issue(1, page_a.request())
+        case.quiet()
+        leaf = partition.entry_address(page_b.gra, 4)
+        case.hold(leaf)
+        epoch = move(case, page_b)
+        page_b.request()
+        command = page_command(page_b, INV_GUEST_PAGE)
+        if offset < 0:
+            case.issue(0, b_request)
+            case.wait(-offset)
+            case.invalidate(command, settles=epoch)
+        else:
+            case.invalidate(command, settles=epoch)
+            case.wait(offset)
+            case.issue(0, b_request)
+        case.wait_ack()
+        case.wait(10)
+        case.release(leaf)
+        case.quiet()
+        case.issue(2, b_request)
+        case.quiet()
+
+
+def trace_ack_at_sweep_issue(case):
+    case.section("trace pipeline ACK_AT_SWEEP_ISSUE: a request for an invalidated page in the cycle after the "
+                 "acknowledgement")
+    partition = trace_partition(case, 31)
+    page, request = cached_page(case, partition, port=1)
+    epoch = move(case, page)
+    page.request()
+    case.invalidate(page_command(page, INV_GUEST_PAGE), settles=epoch)
+    case.wait_ack()
+    case.issue(0, request)
+    case.quiet()
+
+
+def trace_ack_before_drain_pipeline(case):
+    case.section("trace pipeline ACK_BEFORE_DRAIN: a hit queued just before acceptance, rsp_ready low past the sweep")
+    partition = trace_partition(case, 0)
+    for delay in range(2, 14, 2):
+        page, request = cached_page(case, partition, port=1)
+        case.rsp_ready(1 << 1, READY_LOW)
+        case.issue(1, request)
+        case.wait(delay)
+        epoch = move(case, page)
+        page.request()
+        case.invalidate(page_command(page, INV_GUEST_PAGE), settles=epoch)
+        case.wait(40)
+        case.rsp_ready(1 << 1, READY_HIGH)
+        case.wait_ack()
+        case.issue(2, request)
+        case.quiet()
+
+
+def trace_ready_at_sweep_end(case):
+    case.section("trace pipeline READY_AT_SWEEP_END: back-to-back invalidations on an idle walker")
+    partition = trace_partition(case, 0)
+    page, request = cached_page(case, partition, port=1)
+    for _ in range(2):
+        epoch = move(case, page)
+        page.request()
+        case.invalidate(page_command(page, INV_GUEST_PAGE), settles=epoch)
+    case.wait_ack()
+    case.issue(0, request)
+    case.quiet()
+
+
+def trace_no_context_reserve(case):
+    case.section("trace pipeline NO_CONTEXT_RESERVE: one free context and two consecutive misses")
+    partition = trace_partition(case, 0)
+    held = [partition.new_page(PSIZE_4K, SHIFT_4K, va=fresh_group_va(partition, PSIZE_4K)) for _ in range(12)]
+    misses = [partition.new_page(PSIZE_4K, SHIFT_4K).request() for _ in range(2)]
+    for page in held:
+        case.hold(partition.group_host(page.index))
+    for number, page in enumerate(held):
+        case.issue(number % 4, page.request())
+    case.wait(300)
+    case.issue_together([(0, misses[0]), (1, misses[1])])
+    case.wait(200)
+    case.release()
+    case.quiet()
+
+
+def trace_reservation_leak(case):
+    case.section("trace pipeline RESERVATION_LEAK: the credit check after a run of hits from two ports")
+    partition = trace_partition(case, 0)
+    _, request = cached_page(case, partition)
+    for _ in range(24):
+        case.issue_together([(0, request), (1, request)])
+    case.quiet()
+    case.credit_probe(probe_descriptor(case))
+
+
 # Counterexample traces of the protocol models, each a function of the case.
-TRACES = [trace_no_late_reread]
+TRACES = [
+    trace_no_late_reread, trace_no_accept_restart, trace_no_pate_sweep, trace_skip_known_groups,
+    trace_no_way_reserve, trace_ack_before_drain_messages, trace_early_reissue, trace_ready_at_drain,
+    trace_restart_drops_merged, trace_hold_restart, trace_no_squash, trace_stale_merge_vector,
+    trace_answer_before_merge, trace_no_allocation_match, trace_ack_at_sweep_issue,
+    trace_ack_before_drain_pipeline, trace_ready_at_sweep_end, trace_no_context_reserve, trace_reservation_leak,
+]
 
 
 def review_case():
