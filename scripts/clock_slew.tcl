@@ -17,6 +17,16 @@ if {[string match *.odb $::env(SLEW_DEF)]} {
 # Extraction writes a SPEF once, and every corner and mode reads it.
 set parasitics $::env(SLEW_PARASITICS)
 if {$parasitics eq "extract"} {
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr routed
+    }
+  }
+  if {$routed == 0} {
+    puts "CLOCK SLEW FAIL no routed net in $::env(SLEW_DEF) to extract"
+    exit 1
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(SLEW_RCX_RULES)
   write_spef $::env(SLEW_SPEF)
