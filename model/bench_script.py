@@ -44,6 +44,7 @@ OP_WAIT_ISSUED = 0x2B
 OP_ISSUE_TOGETHER = 0x2C
 OP_READS_MARK = 0x2D
 OP_CHECK_READS = 0x2E
+OP_CHECK_SPAN = 0x2F
 
 # WINDOW KINDS
 WINDOW_HIT_OPEN = 0
@@ -174,6 +175,10 @@ class Case:
         """AXI reads since the last mark must number exactly count."""
         self.op(OP_CHECK_READS, field32=count, note=f"{count} reads since the mark")
 
+    def check_span(self, first, count, cycles):
+        """Tickets first to first + count - 1 must all be answered within cycles of each other."""
+        self.op(OP_CHECK_SPAN, 0, count, first, cycles, note=f"{count} answers within {cycles} cycles")
+
     def wait_ticket(self, ticket, timeout=8000):
         self.op(OP_WAIT_TICKET, 0, 0, ticket, timeout)
 
@@ -215,8 +220,8 @@ class Case:
 
     # TEST ACCESS PORT
 
-    def tap_idcode(self, trst=False, pulse_in_shift=False):
-        self.op(OP_TAP_IDCODE, int(trst) | (int(pulse_in_shift) << 1), note="tap idcode")
+    def tap_idcode(self, trst=False, pulse_in_shift=False, pauses=False):
+        self.op(OP_TAP_IDCODE, int(trst) | (int(pulse_in_shift) << 1) | (int(pauses) << 2), note="tap idcode")
 
     def tap_bypass(self, code):
         self.op(OP_TAP_BYPASS, field32=code, note=f"tap bypass with code {code:04b}")

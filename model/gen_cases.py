@@ -243,6 +243,28 @@ def hit_case():
     for slot in range(len(regions)):
         case.check_ar(slot, 1)
 
+    # Each of the 13 walks has two lookups left after its group read, the host translation and the fill from a
+    # cached 2 MB directory entry, and no read. A sweep of another partition holds them, and afterwards the issue
+    # arbiter gives them one slot a cycle, so 26 slots and the 9 stages of the pipeline bound the answers' spread.
+    case.section("thirteen walks held back by a sweep take their lookups one a cycle")
+    busy = world.partition(17, htsize=0, rts=1)
+    region = busy.space.allocate(SHIFT_2M, SHIFT_2M)
+    walk_budget = SetBudget(case.rng)
+    pages = [busy.new_page(PSIZE_4K, SHIFT_2M, role=0, index=walk_budget.index(busy), gra=region + (number << 12),
+                           decoys=False) for number in range(14)]
+    case.issue(0, pages[0].request())
+    case.quiet()
+    for page in pages[1:]:
+        case.hold(busy.group_host(page.index))
+    tickets = [case.issue(number % 4, page.request()) for number, page in enumerate(pages[1:])]
+    case.wait(400)
+    case.invalidate(invalidation(INV_PARTITION, partition.lpid))
+    case.wait_inv_accept()
+    case.release()
+    case.check_span(tickets[0], len(tickets), 2 * len(tickets) + 12)
+    case.wait_ack()
+    case.quiet()
+
     case.credit_probe(probe)
     case.finish()
     return case
@@ -397,6 +419,10 @@ def tap_case():
     case.tap_idcode(trst=True)
     case.tap_bypass(0b1111)
     case.tap_bypass(0b0101)
+    case.expect_test_mode(0)
+
+    case.section("scans through pause, and an instruction scan of no bits, which loads IDCODE")
+    case.tap_idcode(pauses=True)
     case.expect_test_mode(0)
 
     case.section("scan mode entry and exit")
@@ -943,6 +969,17 @@ def errors_case():
     every_context(case, requests, holds)
     hit_again(case, requests)
 
+    # A context that keeps a no match for another pass stays live, so the idle bit shows one that never frees.
+    case.section("no match in every context, then STATUS shows the walker idle")
+    requests, holds = [], []
+    for number in range(BURST):
+        index = budget.index(faulting)
+        faulting.group_host(~index & mask(11 + faulting.htsize))
+        requests.append(world.descriptor(faulting.lpid, faulting.random_va(PSIZE_4K, index=index), PSIZE_4K))
+        holds.append(faulting.group_host(index))
+    every_context(case, requests, holds)
+    case.apb_poll(REG_STATUS, 3, 3)
+
     case.credit_probe(probe)
     case.apb_write(REG_ERR_STATUS, 3)
     case.finish()
@@ -1268,19 +1305,22 @@ def trace_stale_merge_vector(case):
 
 def trace_answer_before_merge(case):
     case.section("trace pipeline ANSWER_BEFORE_MERGE: a second request swept around the answer of a walk "
-                 "with a translation and of one with no match")
+                 "with a translation, with no match and with a bus error")
     world = case.world
     partition = trace_partition(case, 30)
     first_index = SetBudget(case.rng).index(partition) & ~0x1F
-    for present in (True, False):
+    pieces = {"translation": first_index, "no match": first_index + 16,
+              "bus error": (first_index + 32) & mask(11 + partition.htsize)}
+    for outcome, start in pieces.items():
         descriptors = []
-        for index in range(first_index + 16 * (not present), first_index + 16 * (2 - present)):
+        for index in range(start, start + 16):
             partition.group_host(partner(partition, index))
-            if present:
+            if outcome == "translation":
                 descriptors.append(partition.new_page(PSIZE_4K, SHIFT_4K, role=0, index=index, decoys=False).request())
-            else:
-                descriptors.append(world.descriptor(partition.lpid, partition.random_va(PSIZE_4K, index=index),
-                                                    PSIZE_4K))
+                continue
+            if outcome == "bus error":
+                world.set_error(partition.group_host(index) + 32, RESP_SLVERR)
+            descriptors.append(world.descriptor(partition.lpid, partition.random_va(PSIZE_4K, index=index), PSIZE_4K))
         for descriptor in descriptors[:2]:
             calibration = case.issue(0, descriptor)
             case.quiet()
@@ -1737,6 +1777,7 @@ def review_case():
     case.section("counterexample traces of the protocol models")
     for trace in TRACES:
         trace(case)
+    case.apb_poll(REG_STATUS, 3, 3)
 
     case.credit_probe(probe)
     case.finish()

@@ -621,15 +621,16 @@ module ptw_tb;
   event tap_update;
 
   // A scan starts and ends in Run-Test/Idle, and tap_update fires as it passes Update-DR or Update-IR.
+  // With pause_after, the scan passes Pause after that bit. A scan of no bits goes from Capture to Exit1.
   task automatic tap_scan(input bit instruction, input int bits, input logic [63:0] data_in,
-                          output logic [63:0] data_out, input int trst_after = -1);
+                          output logic [63:0] data_out, input int trst_after = -1, input int pause_after = -1);
     bit out_bit;
     data_out = '0;
     if (!tap_at_idle) tap_idle();
     tap_step(1, 0, out_bit);
     if (instruction) tap_step(1, 0, out_bit);
     tap_step(0, 0, out_bit);
-    tap_step(0, 0, out_bit);
+    tap_step(bits == 0, 0, out_bit);
     for (int k = 0; k < bits; k++) begin
       if (k == trst_after) begin
         trst_n = 0;
@@ -640,8 +641,14 @@ module ptw_tb;
         tap_at_idle = 0;
         return;
       end
-      tap_step(k == bits - 1, data_in[k], out_bit);
+      tap_step(k == bits - 1 || k == pause_after, data_in[k], out_bit);
       data_out[k] = out_bit;
+      if (k == pause_after) begin
+        tap_step(0, 0, out_bit);
+        tap_step(0, 0, out_bit);
+        tap_step(1, 0, out_bit);
+        if (k != bits - 1) tap_step(0, 0, out_bit);
+      end
     end
     tap_step(1, 0, out_bit);
     -> tap_update;
@@ -1108,6 +1115,16 @@ module ptw_tb;
             tap_idle();
           end
           tap_at_idle = 1;
+          // PAUSES AND AN EMPTY INSTRUCTION SCAN
+          if (field8[2]) begin
+            tap_scan(1, 4, 64'h2, out, -1, 1);
+            if (out[3:0] != 4'b0001) fail($sformatf("the paused instruction scan captures %b", out[3:0]));
+            tap_scan(1, 0, 64'h0, out);
+            tap_scan(0, 32, 64'h0, out, -1, 12);
+            if (out[31:0] != 32'h1A7E_C0D3) fail($sformatf("IDCODE paused after bit 12 reads %h", out[31:0]));
+            tap_scan(0, 32, 64'h0, out, -1, 31);
+            if (out[31:0] != 32'h1A7E_C0D3) fail($sformatf("IDCODE paused after its last bit reads %h", out[31:0]));
+          end
           if (field8[1]) begin
             tap_scan(0, 32, 64'h0, out, 10);
             tap_step(0, 0, out[0]);
@@ -1167,6 +1184,21 @@ module ptw_tb;
           @(negedge clk);
         end
         OP_READS_MARK: reads_mark = u_l2.reads_total;
+        OP_CHECK_SPAN: begin
+          longint first_answer;
+          longint last_answer;
+          first_answer = -1;
+          last_answer = -1;
+          for (int ticket = int'(field32); ticket < int'(field32) + int'(field16); ticket++) begin
+            wait_ticket(ticket, 2, 8000);
+            if (first_answer < 0 || ticket_answer[ticket] < first_answer) first_answer = ticket_answer[ticket];
+            if (ticket_answer[ticket] > last_answer) last_answer = ticket_answer[ticket];
+          end
+          if (last_answer - first_answer > longint'(field64)) begin
+            fail($sformatf("%0d answers took %0d cycles, at most %0d expected", field16, last_answer - first_answer,
+                           field64));
+          end
+        end
         OP_CHECK_READS: begin
           if (u_l2.reads_total - reads_mark != int'(field32)) begin
             fail($sformatf("%0d AXI reads since the mark, expected %0d", u_l2.reads_total - reads_mark, field32));

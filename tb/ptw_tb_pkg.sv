@@ -40,6 +40,7 @@ package ptw_tb_pkg;
   localparam int OP_WAIT_ISSUED = 'h2B;
   localparam int OP_READS_MARK = 'h2D;
   localparam int OP_CHECK_READS = 'h2E;
+  localparam int OP_CHECK_SPAN = 'h2F;
 
   // WINDOW KINDS
   localparam int WINDOW_HIT_OPEN = 0;
