@@ -138,6 +138,8 @@ while {[llength $nets] > 0} {
 # SLEWS
 set worst 0.0
 set worst_pin none
+set worst_sink 0.0
+set worst_sink_pin none
 set over {}
 set sinks 0
 set unread 0
@@ -151,6 +153,10 @@ foreach pin $tree_pins {
   set slew [expr {max($rise, $fall)}]
   if {[get_property $pin is_register_clock]} {
     incr sinks
+    if {$slew > $worst_sink} {
+      set worst_sink $slew
+      set worst_sink_pin [get_full_name $pin]
+    }
   }
   if {$slew > $worst} {
     set worst $slew
@@ -164,7 +170,8 @@ foreach pin $tree_pins {
 # REPORT
 set report [open $::env(SLEW_REPORT) w]
 set limit_text [expr {$limit eq "" ? "none" : "$limit ps"}]
-set line "CLOCK SLEW $mode $corner: worst [format %.1f $worst] ps at $worst_pin, limit $limit_text ($source),\
+set line "CLOCK SLEW $mode $corner: worst [format %.1f $worst] ps at $worst_pin,\
+ at register and macro clock pins [format %.1f $worst_sink] ps at $worst_sink_pin, limit $limit_text ($source),\
  [llength $tree_pins] tree pins of which $sinks register and macro clock pins, [llength $over] over"
 puts $line
 puts $report $line
