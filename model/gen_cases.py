@@ -244,8 +244,9 @@ def hit_case():
         case.check_ar(slot, 1)
 
     # Each of the 13 walks has two lookups left after its group read, the host translation and the fill from a
-    # cached 2 MB directory entry, and no read. A sweep of another partition holds them, and afterwards the issue
-    # arbiter gives them one slot a cycle, so 26 slots and the 9 stages of the pipeline bound the answers' spread.
+    # cached 2 MB directory entry, and no read. A sweep of another partition holds them back. With one slot a cycle
+    # the 26 lookups fill cycles 0 to 25 after the sweep, and a walk's second lookup issues at least 9 cycles after
+    # its first, so the second lookups, and the answers that follow them, spread over at most 16 cycles.
     case.section("thirteen walks held back by a sweep take their lookups one a cycle")
     busy = world.partition(17, htsize=0, rts=1)
     region = busy.space.allocate(SHIFT_2M, SHIFT_2M)
@@ -261,7 +262,7 @@ def hit_case():
     case.invalidate(invalidation(INV_PARTITION, partition.lpid))
     case.wait_inv_accept()
     case.release()
-    case.check_span(tickets[0], len(tickets), 2 * len(tickets) + 12)
+    case.check_span(tickets[0], len(tickets), 2 * len(tickets) - 10)
     case.wait_ack()
     case.quiet()
 
