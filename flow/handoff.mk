@@ -58,12 +58,17 @@ $(HANDOFF_DIR)/model.sdc: $(func_SDC) flow/handoff.mk
 # One session for each corner: with several loaded, every model gets the slow
 # corner's clock to output.
 HANDOFF_CORNERS ?= SS FF TT
+# Extraction stops on a short or open. A layout with known faults can still
+# be given views by setting this to -allow_connection_faults, and the faulty
+# nets are then listed in the corner's log.
+HANDOFF_EXTRACT_ARGS ?=
 HANDOFF_CORNER_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib \
   $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
 
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(FINAL_ODB) $(HANDOFF_DIR)/model.sdc flow/handoff_corner.tcl
 	@mkdir -p $(HANDOFF_LOGS)
 	env HANDOFF_CORNER=$* HANDOFF_LIB_FILES="$(call corner_libs,$*)" HANDOFF_ODB=$(FINAL_ODB) \
+	  HANDOFF_EXTRACT_ARGS="$(HANDOFF_EXTRACT_ARGS)" \
 	  HANDOFF_SDC=$(HANDOFF_DIR)/model.sdc HANDOFF_LIB=$(HANDOFF_DIR)/$(DESIGN_NAME)_$*.lib \
 	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$*.spef HANDOFF_REPORT=$(HANDOFF_DIR)/corner_$*.txt \
 	  $(PNR_RUN) flow/handoff_corner.tcl > $(HANDOFF_LOGS)/corner_$*.log 2>&1 \

@@ -23,7 +23,7 @@ set_propagated_clock [all_clocks]
 # The kit has one set of extraction rules, so every corner gets the same RC.
 # The SPEF is read back after the SDC, whose loads it would otherwise miss.
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(HANDOFF_EXTRACT_ARGS)
 write_spef $::env(HANDOFF_SPEF)
 read_spef $::env(HANDOFF_SPEF)
 

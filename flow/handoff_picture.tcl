@@ -4,10 +4,17 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-proc save_view {file hidden} {
+# Display options stay set from one image to the next, so every view sets
+# each control that any view changes.
+set controls {Nets/Signal Nets/Clock Nets/Power Nets/Ground Instances/Physical/Endcap
+  Instances/Physical/Welltap {Instances/Physical/Fill cell} Misc/Instances/Names}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend controls Layers/$layer
+}
+proc save_view {file shown} {
   set options {}
-  foreach control $hidden {
-    lappend options -display_option [list $control false]
+  foreach control $::controls {
+    lappend options -display_option [list $control [expr {$control in $shown}]]
   }
   save_image -width $::env(PICTURE_WIDTH) {*}$options $file
 }
@@ -15,16 +22,36 @@ proc save_view {file hidden} {
 # BASE
 # Cells, macros and the M7 to M9 straps. Signal wires, the rails and the dense
 # M5 and M6 straps would cover everything at this size.
-set lower {Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/V1 Layers/V2
-  Layers/V3 Layers/V4 Layers/V5 Layers/V6 Layers/V7 Layers/V8}
-set physical {Instances/Physical/Endcap Instances/Physical/Welltap {Instances/Physical/Fill cell}
-  Misc/Instances/Names}
-save_view $::env(PICTURE_BASE) [concat $lower $physical Nets/Signal Nets/Clock]
+save_view $::env(PICTURE_BASE) {Nets/Power Nets/Ground Layers/M7 Layers/M8 Layers/M9}
 
 # CLOCK TREE
-# The router draws no net in a colour of its own, so the clock wires are found
-# as the difference of two views of M2 to M7 with and without the clock nets.
-set upper {Layers/M1 Layers/M8 Layers/M9 Layers/V1 Layers/V8}
-set quiet [concat $upper $physical Nets/Signal Nets/Power Nets/Ground]
-save_view $::env(PICTURE_CLOCK) $quiet
-save_view $::env(PICTURE_NO_CLOCK) [concat $quiet Nets/Clock]
+# No net can be drawn in a colour of its own here, so the clock wires are
+# found as the difference of two views of M2 to M7, with and without the
+# clock nets.
+# Only the tree down to its last buffers is drawn: the leaf nets to the
+# registers are counted as signal nets here, since they would hide the cells.
+set trunks 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string equal -nocase [[$iterm getMTerm] getName] clk]} {
+      set leaf 1
+    }
+  }
+  if {$leaf} {
+    $net setSigType SIGNAL
+  } else {
+    incr trunks
+  }
+}
+if {$trunks == 0} {
+  error "PICTURE the DEF has no clock tree"
+}
+puts "clock_tree_nets $trunks"
+set routing {Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M6 Layers/M7 Layers/V2 Layers/V3
+  Layers/V4 Layers/V5 Layers/V6}
+save_view $::env(PICTURE_CLOCK) [concat $routing Nets/Clock]
+save_view $::env(PICTURE_NO_CLOCK) $routing
