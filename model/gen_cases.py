@@ -981,6 +981,19 @@ def errors_case():
     every_context(case, requests, holds)
     case.apb_poll(REG_STATUS, 3, 3)
 
+    case.section("host faults of the guest page and translations answered in one burst")
+    budget.clear()
+    requests, holds = [], []
+    for number in range(BURST):
+        page = faulting.new_page(PSIZE_4K, SHIFT_4K, role=0, index=budget.index(faulting))
+        requests.append(page.request())
+        if number % 2:
+            world.write(faulting.entry_address(page.gra, 4), 8, radix_entry(1, 0, 0x1000, 7))
+        holds.append(faulting.group_host(page.index))
+    case.axi(4, 12, gap=1, flags=AXI_SHUFFLE)
+    every_context(case, requests, holds)
+    case.axi(4, 12)
+
     case.credit_probe(probe)
     case.apb_write(REG_ERR_STATUS, 3)
     case.finish()

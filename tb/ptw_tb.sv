@@ -1120,6 +1120,7 @@ module ptw_tb;
             tap_scan(1, 4, 64'h2, out, -1, 1);
             if (out[3:0] != 4'b0001) fail($sformatf("the paused instruction scan captures %b", out[3:0]));
             tap_scan(1, 0, 64'h0, out);
+            tap_scan(0, 0, 64'h0, out);
             tap_scan(0, 32, 64'h0, out, -1, 12);
             if (out[31:0] != 32'h1A7E_C0D3) fail($sformatf("IDCODE paused after bit 12 reads %h", out[31:0]));
             tap_scan(0, 32, 64'h0, out, -1, 31);
