@@ -19,10 +19,13 @@ set_output_delay {*}$tck_outside -min 0 [get_ports tdo]
 # RESETS
 # The three resets are asynchronous to every clock and reach only the reset
 # synchronizers and, in test mode, their bypass. Each is bounded by its own
-# clock's period, from its pin, over the delay given at the pin.
-set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-set_input_delay {*}$pclk_outside 0 [get_ports presetn]
-set_input_delay {*}$tck_outside 0 [get_ports trst_n]
+# clock's period, from its pin, over the delay given at the pin. Their delays
+# name the clock alone: the bounds ignore clock latency, and a reference pin
+# would add the tree's insertion delay to the start of each reset path, which
+# cost the paths from rst_n to the output ports about 300 ps at SS.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
+set_input_delay -clock tck 0 [get_ports trst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] [get_property [get_clocks clk] period]
 set_max_delay -ignore_clock_latency -from [get_ports presetn] [get_property [get_clocks pclk] period]
 set_max_delay -ignore_clock_latency -from [get_ports trst_n] [get_property [get_clocks tck] period]

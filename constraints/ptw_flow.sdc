@@ -11,10 +11,15 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # CROSSINGS
 # The three clocks are asynchronous. Each crossing is a synchronizer or a held word,
-# bounded to the faster period, with no hold relation. With test mode free, the
-# TAP's SCAN_MODE register also reaches the pclk domain.
+# bounded to the faster period. With test mode free, the TAP's SCAN_MODE register
+# also reaches the pclk domain.
 foreach {launch capture bound} {clk pclk 851 pclk clk 851 tck clk 851 clk tck 851 tck pclk 4000 pclk tck 4000} {
   set_max_delay -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture] $bound
+}
+# Hold is cut between tck and the others only. In shift mode the tester drives
+# clk and pclk from one source, so their crossings have a hold check there,
+# which the flow's repair must meet.
+foreach {launch capture} {tck clk clk tck tck pclk pclk tck} {
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
@@ -32,3 +37,7 @@ set_multicycle_path 7 -setup -from [get_ports {scan_en scan_in*}]
 set_multicycle_path 6 -hold -from [get_ports {scan_en scan_in*}]
 set_multicycle_path 7 -setup -to [get_ports scan_out*]
 set_multicycle_path 6 -hold -to [get_ports scan_out*]
+# scan_en and scan_in are timed on clk, whose 851 ps share no common period
+# with pclk's 4 ns in the flow, so their hold into pclk registers is cut here.
+# Sign-off's shift mode times them at 10 ns, with both clocks alike.
+set_false_path -hold -from [get_ports {scan_en scan_in*}] -to [get_clocks pclk]
