@@ -210,30 +210,48 @@ The block's M8 and M9 straps are pitched to the die's bumps. VDD and VSS bumps a
 Hand-off views
 --------------
 
+``make handoff`` writes every view into ``build/handoff`` from the final layout of the flow folder (``FLOW_DIR``). Each view is made again when the layout or its script changes. The views are not committed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 18 24 58
 
    * - View
+     - File
      - Contents
    * - GDS
-     - Layout of the block
+     - ``ptw_top.gds``
+     - Layout of the block, merged from the routed DEF and the kit's cell layouts of the three threshold flavors. The memory macros are empty cells, see below.
    * - LEF
-     - Abstract with the outline, signal pins, obstructions on M1 to M7 and the power pins on M9
+     - ``ptw_top.lef``
+     - Abstract with the outline, the signal pins on M4 and M5, the power pins on M9, and every layer from M1 to M9 blocked over the whole die
    * - Liberty
-     - Timing model of the block at the slow and the fast corner
+     - ``ptw_top_SS.lib``, ``ptw_top_FF.lib``, ``ptw_top_TT.lib``
+     - Timing model of the block in mode ``func``, one file for each corner
    * - Netlist
-     - Final Verilog netlist, scan stitched
+     - ``ptw_top.v``
+     - Final Verilog netlist, scan stitched, without fill and tap cells
    * - SPEF
-     - Parasitics extracted from the final layout, at each corner
+     - ``ptw_top_SS.spef``, ``ptw_top_FF.spef``, ``ptw_top_TT.spef``
+     - Parasitics extracted from the final layout
    * - SDC
-     - Constraints of each mode (``func``, ``shift``, ``capture``, ``mbist``)
+     - ``ptw_top_func.sdc`` and one file for each other mode
+     - The mode's constraint files joined in the order that sign-off reads them, in ps and fF
    * - Chain description
+     - ``scan_chains.json``
      - As in section Test mode and scan
    * - BIST description
-     - Fail-bit order and the run sequences above
+     - ``bist.json``
+     - Macros in fail-bit order with their masters and sizes, the March C- elements, the BIST registers and the TAP instructions
 
-Every view is to be built by the Makefile from a clean checkout, and none has been built yet.
+Note the following when the views are used:
+
+- The kit ships no layout for the fakeram macros, so their cells in the GDS are empty and sign-off checks them as black boxes. The integrator must merge the memories' own layouts under the same cell names (``fakeram_256x128``, ``fakeram7_128x64``, ``fakeram_32x46``).
+- Each timing model is written in a session that loads only its own corner, because with several corners loaded every model gets the slow corner's clock-to-output times. The constraints used for them have no ``set_driving_cell``, because the model would otherwise carry the input driver's delay in every arc. The top must give its own drivers.
+- Path exceptions with ``-through`` or ``-to`` are left out of the models, so the models can be tighter than the block's own timing.
+- The kit has one set of extraction rules, so the three SPEF files carry the same resistance and capacitance.
+- The SDC files source the sign-off command's helper for the clock arrival (``at_mean_arrival``), which places the port budgets at the mean arrival of the clock at the registers.
+- The chain description is written when the chains are stitched, after placement. ``make handoff`` traces the final database again and stops unless it gives the same chains, flip-flops, order, clocks and lockup latches.
 
 IDCODE
 ------
