@@ -11,6 +11,8 @@ export SYNTH_LEAK_PRICE ?= 0.1
 # COMMANDS
 SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
 PNR_RUN = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
+# Extraction option that keeps the parasitics of a layout with shorts or opens
+PNR_EXTRACT_KEEP_FAULTS = -allow_connection_faults
 # Settings of the router's own, sourced by every stage from the clock tree on
 export PNR_SETTINGS = tools/pnr_settings.tcl
 
