@@ -58,10 +58,11 @@ $(HANDOFF_DIR)/model.sdc: $(func_SDC) flow/handoff.mk
 # One session for each corner: with several loaded, every model gets the slow
 # corner's clock to output.
 HANDOFF_CORNERS ?= SS FF TT
-# Extraction stops on a short or open. A layout with known faults can still
-# be given views by setting this to -allow_connection_faults, and the faulty
-# nets are then listed in the corner's log.
-HANDOFF_EXTRACT_ARGS ?=
+# Extraction stops on a short or open. HANDOFF_KEEP_FAULTS=1 still gives views
+# of a layout with known faults, and the faulty nets are then listed in the
+# corner's log.
+HANDOFF_KEEP_FAULTS ?= 0
+HANDOFF_EXTRACT_ARGS = $(if $(filter 1,$(HANDOFF_KEEP_FAULTS)),$(PNR_EXTRACT_KEEP_FAULTS))
 HANDOFF_CORNER_VIEWS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib \
   $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
 
