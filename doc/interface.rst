@@ -90,7 +90,7 @@ Fault codes:
 Code  Name                Cause
 ====  ==================  ======================================================================
 0     none                translation
-1     no match            neither group, read from memory by this walk, holds a matching valid entry
+1     no match            neither group, read from memory by this walk after the request joined it, holds a matching valid entry
 2     partition invalid   ``lpid`` at or above the partition table size, or the entry has V = 0 or a bad size field
 3     page size           ``psize`` is 3
 4     host group          a host entry on the way to a group address is invalid, or the leaf forbids reads
@@ -238,11 +238,11 @@ Case                                                        Outcome
 ==========================================================  =====================================================================
 Two ports ask for one page                                  Both get the same translation. If the second request reaches the end of the pipeline while the first walk is live, it merges onto that walk. The order of the two responses is free.
 Two requests of one port for one page                        As above; the two responses leave the port's queue on two cycles, in either order.
-A merge meets the completion of its context                 A merge committed in the cycle that the context answers is answered by that context. A request never merges onto a context that is answering another page.
+A merge meets the completion of its context                 A merge committed in the cycle that the context answers with a translation or a fault other than 1 is answered by that context. If the answer is fault 1, the merged request is not given it, and the context reads both groups again for that request. A request never merges onto a context that is answering another page.
 A cold page, two requests two cycles apart                   One walk; the second merges.
 Primary and secondary outcomes of one request                Exactly one response. A primary match answers at the primary slot, else a secondary match at the secondary slot, else the request walks.
 A request misses with no context free                       It never issues: a request issues only with a context and a queue slot reserved.
-A page fault, with both groups cached                        The walk reads both groups from memory before it answers with fault 1, and each read replaces the cached copy. An entry written since the groups were cached is found.
+A page fault, with both groups cached                        The walk reads both groups from memory before it answers with fault 1, and each read replaces the cached copy. An entry written since the groups were cached is found. A request that merges onto the walk after its first group read is not answered from those reads, because the walk reads both groups again for it.
 An invalidation in each phase of a walk                     The walk is restarted and its requesters stay with it. Data from a read that was outstanding at acceptance is used by nobody. After the acknowledgement, no response carries a removed translation.
 An invalidation arrives with a response held by the core     The acknowledgement waits until that response has been taken.
 An invalidation of a page that a context reads for another   The context restarts and installs nothing from that read.

@@ -128,7 +128,7 @@ The plan and the interface leave the following open. The models hold them, and t
 Findings
 --------
 
-- A merged requester can get a stale fault 1, as described above. The interface rows "A merge meets the completion of its context" and "A page fault, with both groups cached" should state the late rule.
+- A merged requester could get a stale fault 1, as described above. The RTL now follows the late rule, and the interface rows "A merge meets the completion of its context" and "A page fault, with both groups cached" state it.
 - With the restart at acceptance of every context with a read outstanding, matching the victim at every result that a context takes adds nothing for results from AXI reads. A read that completes after acceptance was either outstanding at acceptance, so its context is marked, or issued after it, so it carries new memory. The match is still needed for results of re-entry lookups, which the models do not hold.
 - At two contexts and one request per port, the context reservation never binds, because each live context holds at least one of the two requests. The reservation variant fails only at one context.
 - No other counterexample was found in the correct models.
@@ -136,7 +136,7 @@ Findings
 Counterexamples
 ---------------
 
-Each trace below is the one that rumur reports for a wrong variant, put in words, except the first, which is the finding. Page B is absent at the start of the messages model. In the pipeline traces, cycle N is the N-th clock of the run, and a slot that issues in cycle N does its stage k work in cycle N + k - 1. Each trace can be written as a testbench case.
+Each trace below is the one that rumur reports for a wrong variant, put in words, except the first, which is the finding. Page B is absent at the start of the messages model. In the pipeline traces, cycle N is the N-th clock of the run, and a slot that issues in cycle N does its stage k work in cycle N + k - 1. Each trace runs as a bench case, listed in the section Bench cases below.
 
 No match from a merge after the entry was added (messages NO_LATE_REREAD, the finding):
 
@@ -306,6 +306,29 @@ Reservation kept by a hit (pipeline RESERVATION_LEAK):
 #. Both contexts are free but reserved. No request can issue again, and both ports wait for ever.
 
 Bench case: the scoreboard's credit check after a run of hits.
+
+Bench cases
+-----------
+
+Every trace above is a section of ``test=review``, titled "trace", the model and the variant (for example "trace messages NO_LATE_REREAD"). The generator builds them in its list of traces, and the scoreboard, the L2 model's read checks and the watchdog judge them like any other section. The finding's case failed on the RTL before the late rule was added (port 0 was answered with fault 1 in section 30), and every case passes with it. The other variants are wrong only in the models, so their cases pass on both.
+
+The RTL differs from the models in a few places, so some cases reach the trace's situation by another route:
+
+==============================  ===============================================================================
+Variant                         Bench case where it differs from the trace
+==============================  ===============================================================================
+messages NO_LATE_REREAD         The secondary group's read is held from its last beat while B is written and port 0 merges.
+messages NO_ACCEPT_RESTART      B's entry sits in beat 1 of A's primary group, and the read is held from beat 1.
+messages NO_WAY_RESERVE         The two groups of a page lie in different sets in the RTL, so B has its entry in its secondary group, which is A's primary. Both reads of that group are held after their first beat and released with AXI beats shuffled, and both pages must then hit without a read.
+messages RESTART_DROPS_MERGED   The partition entry has never been read, and the context of B holds its read, so the command finds no cached partition entry.
+messages HOLD_RESTART           The bench cannot stop a context just before its first read, so a partition invalidation follows two merged requests by 4 to 26 cycles, with AR stalls.
+pipeline NO_SQUASH              The primary hit with a host translation cache miss comes from a second page in the cached group, once from one port and once from two at the same time. Neither group is read again.
+pipeline ANSWER_BEFORE_MERGE    The second request is swept over 14 issue cycles around the answer, for a page with a translation, for an absent page, whose merges in the answer cycle take the late rule, and for a page whose primary group read returns SLVERR.
+pipeline NO_ALLOCATION_MATCH    B is requested 3 cycles before to 3 cycles after the command, and the read of B's old host entry is held until 10 cycles after the acknowledgement.
+pipeline ACK_BEFORE_DRAIN       The hit is issued 2 to 12 cycles before the command.
+pipeline NO_CONTEXT_RESERVE     Twelve walks are held at their group reads, so that one of the 13 contexts is free for the two misses.
+pipeline RESERVATION_LEAK       After 48 hits from two ports, the credit probe must find every port taking as many requests as at the start.
+==============================  ===============================================================================
 
 What the models leave out
 -------------------------

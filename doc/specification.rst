@@ -108,7 +108,7 @@ Slot rules:
 - A match in either cached group answers, since a valid table never holds a match in both groups. Where both match, the primary wins.
 - Resolution either responds or commits a walk, which is told which groups were cached without a match. A committed walk merges onto a live context with the same key (partition, ``va[77:12]`` and page size, 80 bits) or turns its reservation into a new context. Otherwise the reservation is returned.
 - The merge vector found at stage 2 travels with the slot and is updated every cycle. A context that answers or is freed drops out of it, and a context allocated later with an equal key is added.
-- Merges and allocations are committed only at stage 8. A merge is taken ahead of a response in the same cycle, so it is answered by that response.
+- Merges and allocations are committed only at stage 8. A merge is taken ahead of a response in the same cycle, so it is answered by that response, unless that response is a no match (see Walks).
 
 A primary hit reaches the output register 8 cycles after the input register and a secondary hit 9 cycles after it. Two slots a request give one translation every two cycles when every lookup hits.
 
@@ -134,6 +134,8 @@ Group fills take a way by these rules:
 - Two fills never take one way. The victim is the LRU way among those not reserved, and when no way of the set is free the group is not installed. The context still answers from its own match.
 
 A walk answers "no match" (fault 1) only after it has read both groups from memory itself. Cached groups that held no match are never taken as proof, because the guest may have written a valid entry since they were cached. The walk fetches first the groups whose tags missed, and then those that were cached without a match. Every group it reads replaces the cached copy.
+
+A no match is given only to requesters that were on the context before the first group read of its current pass was granted. A requester that merges later is marked late, because the guest may have added its entry after those reads. A walk that ends with no match answers the other requesters and then reads both groups again for the late ones, and so does a walk onto which a request merges in its answer cycle. A walk with a translation or any other fault answers every requester. While a context that found no match is answering, it is not freed in a cycle in which a request at stage 8 names it, so that a merge in that cycle lands on a live context.
 
 The response's ``attr[11:10]`` gives the coverage, which is the smaller of the guest and the host page size. The ``rpn`` is the host page of the requested 4 KB piece. A core can therefore install the translation at the coverage size, and never at the guest page size where a smaller host page lies beneath it.
 
@@ -488,7 +490,7 @@ Status
 
 RTL freeze is not declared yet. The outline and every estimate above stay open until then. The results below come from the runs on commit 88fc519 (README, section Targets and results).
 
-The protocol models found one rule that the RTL does not follow yet: a requester that merges onto a walk after the walk issued its group reads must not be answered with fault 1 from those reads, because the guest may have added the entry in between. The models' fix is that such a late requester makes the walk read both groups again before a fault is given.
+The protocol models found one rule that the first RTL did not follow. A requester that merged onto a walk after the walk issued its group reads could be answered with fault 1 from those reads, although the guest had added the entry in between. The RTL now has the models' fix (section Walks), and the counterexample of the finding and of every wrong variant of the models runs as a bench case in ``test=review``.
 
 .. list-table::
    :header-rows: 1

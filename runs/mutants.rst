@@ -1,23 +1,38 @@
 Mutants
 =======
 
-The sign-off command's mutant check (``make mutants``) drew 30 mutants over all modules and 20 in control logic from the RTL of commit ec3d836.
+The sign-off command's mutant check (``make mutants``) draws 30 mutants over all modules and 20 in control logic. The draw comes from each expression's own text, so it moved when the late rule of 84f8371 added logic to the contexts.
 
-==================  =========================  =========================
-Draw                First run (bench dd02f1e)  After better tests (5291d8d)
-==================  =========================  =========================
-All modules         26 of 30 (bar 26)          30 of 30
-Control logic       12 of 20 (bar 14)          18 of 20
-Run time, -j 6      464 s                      310 s
-==================  =========================  =========================
+===================  =========================  =========================  ==========================  ==========================
+Draw                 First run (bench dd02f1e)  After better tests         Late rule (bench 9f6ccc8)   After better tests
+                                                (5291d8d)                                              (72c7f42)
+===================  =========================  =========================  ==========================  ==========================
+RTL                  ec3d836                    ec3d836                    02a72c7                     02a72c7
+All modules          26 of 30 (bar 26)          30 of 30                   28 of 30                    29 of 30
+Control logic        12 of 20 (bar 14)          18 of 20                   18 of 20                    19 of 20
+Run time             464 s, -j 6                310 s, -j 6                405 s, -j 4                 423 s, -j 4
+===================  =========================  =========================  ==========================  ==========================
+
+The last two runs are in ``build/rtl-core/signoff_mutants_1`` and ``build/rtl-core/signoff_mutants``. In both, one mutant of each draw was proved to change no output and was replaced.
+
+First round
+-----------
 
 The first run's survivors fell into two kinds. Four only lost performance (a partition entry slot, a group cache way reservation, a walk cache way and one context's group installs were never used), which no check saw because every answer stayed right. Others sat in one context out of 13, which the cases never reached with the fault or refill that shows them, or in the error log's choice of queue slot.
 
 The testbench now counts AXI reads between marks, and the interface's new Caching section states what it holds the design to: a walked page, its partition entry and its walk cache directory entry are each read once where nothing evicts them. Faults (bus errors on each beat, a level-4 entry without L), refills and re-requests run as bursts of 16 walks, so every context carries each one. ERR_INFO is checked at every response queue position. Partition invalidations hold reads outstanding past the acknowledgement with partition IDs that differ in every bit, and the root index is exercised with RTS 13.
 
-Two control mutants survive:
+Late rule
+---------
 
-- ``rtl/ptw_context_array.sv:211``, ``grant_context`` stuck at 0 in the context slot pick. Its effect seen so far is on the issue rate of context lookups, for which the specification gives no figure.
-- ``rtl/ptw_context.sv:150``, ``mark_result`` stuck at 0. The added R5 case (old-frame reads held past the acknowledgement on every context) did not show a stale answer, because a restarted walk re-reads its partition entry. One delay of that case was tuned on an instrumented copy of the RTL, not from the specification alone.
+The run on the RTL with the late rule left four survivors. Two were answered with new cases:
 
-Both bars pass with margin. The survivors are listed here, not removed.
+- ``rtl/ptw_context.sv:249``, ``merge_pending`` stuck at 1 in ``reread`` of context 3. Such a context never frees after a no match and keeps the walker busy, which no answer showed. ``test=errors`` now ends with a no-match walk in every context and then polls STATUS for the idle bit, which the mutant never sets (``apb 014 never read 00000003``).
+- ``rtl/ptw_context_array.sv:217``, ``grant_context`` stuck at 0 in the context slot pick, the survivor of the first round. The pick then waits a cycle after every grant, so context lookups take one slot in two. The specification gives the issue arbiter one lookup slot a cycle for new requests, context re-entries, fills and sweeps. ``test=hit`` now holds 13 walks back behind the sweep of another partition. Each has two lookups left and no read, so their answers must spread over at most 16 cycles. The design gives 12 and the mutant 24 (``13 answers took 24 cycles``). A first bound of 38 cycles let the mutant pass, and was tightened from the slot count, not from a run of the RTL.
+
+Two survivors stay. We found no input that shows them:
+
+- ``rtl/ptw_context_array.sv:178``, ``fill_drop_ctx == CTX_W'(index)`` stuck at 1, so that every fill drop also reaches context 7. A drop happens only when a group beat finds the AXI master's three-entry fill buffer full. Fills take every issue slot but a secondary one, and beats arrive at most one a cycle, so the buffer never holds more than two beats and the drop is never raised.
+- ``rtl/ptw_context.sv:157``, ``mark_result`` stuck at 0, the other survivor of the first round. For a partition or an all command, the mark two cycles after acceptance reaches every live context of the victim's partition, and every context allocated later starts with the restart, so the result match changes only the cycle in which such a context restarts. For a guest-page command it acts in the one cycle before the partition entry lookup resolves, where it restarts contexts that need no restart. Either way only the number and timing of AXI reads differ, and the specification fixes neither.
+
+Both bars pass with margin. The two survivors are listed here, not removed.
