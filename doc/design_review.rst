@@ -29,13 +29,13 @@ Plan review
      - high
      - The merge vector travels with the slot and is updated every cycle. Merges and allocations are committed at stage 8, and a merge goes ahead of a response in the same cycle.
      - ``test=review``, with the second request's issue swept over 0 to 12 cycles around the context's completion. The same case in the Murphi pipeline model.
-     - passes in the bench run on 29fb34d, with the traces STALE_MERGE_VECTOR and ANSWER_BEFORE_MERGE; ``make model`` as recorded in the protocol models note, not rerun, since the models did not change
+     - passes in the bench run on 72c7f42, with the traces STALE_MERGE_VECTOR and ANSWER_BEFORE_MERGE; ``make model`` as recorded in the protocol models note, not rerun, since the models did not change
    * - R3
      - Holding the input register until the miss is known lets a port issue once every 9 cycles, so four ports give 2.25 cycles a translation against 2. Releasing it at issue instead loses a request that misses after another lookup took the last context.
      - medium
      - A context and a response-queue slot are reserved at issue. The input register is released when the secondary slot issues, and each port's queue holds four entries.
      - ``test=hit`` for the interval with four ports and mixed primary and secondary hits; ``test=review`` with one free context and two consecutive misses.
-     - passes, hit_interval 2.00; the trace NO_CONTEXT_RESERVE passes in the bench run on 29fb34d
+     - passes, hit_interval 2.00; the trace NO_CONTEXT_RESERVE passes in the bench run on 72c7f42
    * - R4
      - Partition 5 maps a 16 MB guest page over 4 KB host pages. Core 1 asks for X+0x5000 after core 0 asked for X, merges on the virtual page, and both get the host page of X. A host cache indexed by the guest page returns the same wrong page on a hit.
      - high
@@ -47,7 +47,7 @@ Plan review
      - high
      - The victim is held until the acknowledgement and matched at every allocation, every result that a context takes and every fill at issue. The acknowledgement waits for every lookup issued before the last sweep slot and every response queued before then.
      - ``test=inval`` with requests issued in each cycle around acceptance and ``rsp_ready`` held low; ``test=review`` R5 section. The response queue and stages 5 to 8 in the Murphi pipeline model.
-     - passes in the bench run on 29fb34d, with the traces NO_ALLOCATION_MATCH and both ACK_BEFORE_DRAIN; ``make model`` as recorded in the protocol models note, not rerun
+     - passes in the bench run on 72c7f42, with the traces NO_ALLOCATION_MATCH and both ACK_BEFORE_DRAIN; ``make model`` as recorded in the protocol models note, not rerun
    * - R6
      - With every flip-flop reset synchronously, the TAP cannot be reset while ``tck`` is stopped. A gate-level run from all ones leaves test mode at 1, the collars bypass the macros, the valid outputs stay low and the functional run hangs.
      - high
@@ -114,25 +114,25 @@ These five cases go beyond the plan. Their fixes are stated in the Kilikiti-PTW 
      - high
      - A fill clears the victim way's valid bit before its first slice write and reserves the way until the tag is written or the fill is abandoned. Two fills never take one way, and nothing is installed when no way is free.
      - ``test=review``, case a
-     - passes in the bench run on 29fb34d (review case a and the trace NO_WAY_RESERVE)
+     - passes in the bench run on 72c7f42 (review case a and the trace NO_WAY_RESERVE)
    * - 2
      - A walk takes cached groups without a match as proof of a missing page. The guest writes the missing entry and retries, the walker answers fault 1 from the stale groups again, and the repaired page fault repeats forever.
      - high
      - A walk answers "no match" only after it has read both groups from memory itself, and each read replaces the cached copy.
      - ``test=review``, case b
-     - passes in the bench run on 29fb34d (review case b and the traces SKIP_KNOWN_GROUPS and NO_LATE_REREAD; the latter failed before the late rule of 84f8371)
+     - passes in the bench run on 72c7f42 (review case b and the traces SKIP_KNOWN_GROUPS and NO_LATE_REREAD; the latter failed before the late rule of 84f8371)
    * - 3
      - A context walking page A has a group read outstanding when an invalidation of page B in the same partition is accepted. The group also holds the old entry of B. The fill installs it after the sweep, and a request for B hits it after the acknowledgement.
      - high
      - At acceptance of an invalidation, every context of the victim's partition with a read outstanding or a fill pending restarts and installs nothing from that read.
      - ``test=review``, case c
-     - passes in the bench run on 29fb34d (review case c and the trace NO_ACCEPT_RESTART)
+     - passes in the bench run on 72c7f42 (review case c and the trace NO_ACCEPT_RESTART)
    * - 4
      - A guest-page invalidation arrives after its partition entry has been evicted. The hash needs the table base and size, so the two groups of the page cannot be located and the old entry stays cached.
      - high
      - The command clears every cached group of that partition and restarts every context of that partition.
      - ``test=review``, case d
-     - passes in the bench run on 29fb34d (review case d and the traces NO_PATE_SWEEP and RESTART_DROPS_MERGED)
+     - passes in the bench run on 72c7f42 (review case d and the traces NO_PATE_SWEEP and RESTART_DROPS_MERGED)
    * - 5
      - A 16 MB guest page over 4 KB host pages gives a response whose ``rpn`` holds only for the requested 4 KB piece. The response does not say so, and a core that installs it at the guest page size maps the rest of the page to the wrong host pages.
      - high
