@@ -191,23 +191,23 @@ Registers
 
 APB offsets, 32-bit registers. A read of an unlisted offset returns zero with ``pslverr`` high. Writes to read-only fields are ignored.
 
-======  ===============  ====  ========  ============================================================
-Offset  Name             Type  Reset     Fields
-======  ===============  ====  ========  ============================================================
+======  ===============  ====  ==========  ============================================================
+Offset  Name             Type  Reset       Fields
+======  ===============  ====  ==========  ============================================================
 0x000   ID               RO    0x50540001  [31:16] "PT", [15:0] version 1
-0x004   CTRL             RW    0         [0] ENABLE: take requests and invalidations
-0x008   PTAB_BASE_LO     RW    0         [31:16] partition table base bits 31:16
-0x00C   PTAB_BASE_HI     RW    0         [19:0] partition table base bits 51:32
-0x010   PTAB_SIZE        RW    0         [3:0] the table holds 2^n entries, n at most 12
-0x014   STATUS           RO    0         [0] walker idle, [1] ENABLE as seen at clk, [2] BIST running
-0x020   ERR_STATUS       W1C   0         [0] an error was logged, [1] an error was lost while one was held
-0x024   ERR_INFO         RO    0         [3:0] fault code, [5:4] port, [9:6] id, [21:10] partition ID, [23:22] va bits 77:76
-0x028   ERR_VA_LO        RO    0         va bits 43:12
-0x02C   ERR_VA_HI        RO    0         va bits 75:44
-0x040   BIST_CTRL        WO    0         [0] START: writing 1 requests a March C- run
-0x044   BIST_STATUS      RO    0         [0] DONE, [1] RUNNING, [2] any fail
-0x048   BIST_FAIL        RO    0         [25:0] fail bit of each macro
-======  ===============  ====  ========  ============================================================
+0x004   CTRL             RW    0           [0] ENABLE: take requests and invalidations
+0x008   PTAB_BASE_LO     RW    0           [31:16] partition table base bits 31:16
+0x00C   PTAB_BASE_HI     RW    0           [19:0] partition table base bits 51:32
+0x010   PTAB_SIZE        RW    0           [3:0] the table holds 2^n entries, n at most 12
+0x014   STATUS           RO    0           [0] walker idle, [1] ENABLE as seen at clk, [2] BIST running
+0x020   ERR_STATUS       W1C   0           [0] an error was logged, [1] an error was lost while one was held
+0x024   ERR_INFO         RO    0           [3:0] fault code, [5:4] port, [9:6] id, [21:10] partition ID, [23:22] va bits 77:76
+0x028   ERR_VA_LO        RO    0           va bits 43:12
+0x02C   ERR_VA_HI        RO    0           va bits 75:44
+0x040   BIST_CTRL        WO    0           [0] START: writing 1 requests a March C- run
+0x044   BIST_STATUS      RO    0           [0] DONE, [1] RUNNING, [2] any fail
+0x048   BIST_FAIL        RO    0           [25:0] fail bit of each macro
+======  ===============  ====  ==========  ============================================================
 
 Software writes PTAB_BASE and PTAB_SIZE only while ENABLE is 0. The clk side copies them while it sees ENABLE low. ERR_INFO and the ERR_VA words hold the first fault answered after ERR_STATUS[0] was last cleared. BIST_STATUS and BIST_FAIL are valid once DONE is 1 and stay until the next run starts.
 

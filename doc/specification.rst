@@ -133,7 +133,7 @@ Group fills take a way by these rules:
 - The way stays reserved from then until the tag is written or the fill is abandoned. An abandoned fill leaves the way invalid.
 - Two fills never take one way. The victim is the LRU way among those not reserved, and when no way of the set is free the group is not installed. The context still answers from its own match.
 
-A walk answers "no match" (fault 1) only after it has read both groups from memory itself. Cached groups that held no match are never taken as proof, because the guest may have written a valid entry since they were cached. The walk fetches first the groups whose tags missed, and then those that were cached without a match. Every group it reads replaces the cached copy.
+A walk answers "no match" (fault 1) only after it has read both groups from memory itself. Cached groups that held no match are never taken as proof, because the guest may have written a valid entry since they were cached. The walk fetches the primary group and then, if the primary holds no match, the secondary group, whether their tags missed or they were cached without a match. Every group it reads replaces the cached copy.
 
 A no match is given only to requesters that were on the context before the first group read of its current pass was granted. A requester that merges later is marked late, because the guest may have added its entry after those reads. A walk that ends with no match answers the other requesters and then reads both groups again for the late ones, and so does a walk onto which a request merges in its answer cycle. A walk with a translation or any other fault answers every requester. While a context that found no match is answering, it is not freed in a cycle in which a request at stage 8 names it, so that a merge in that cycle lands on a live context.
 
