@@ -23,6 +23,8 @@ corner_libs = $(foreach vt,$(VT_FLAVORS), \
   $(LIB_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 export SLOW_LIB_FILES = $(call corner_libs,SS)
+export FAST_LIB_FILES = $(call corner_libs,FF)
+export TYPICAL_LIB_FILES = $(call corner_libs,TT)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # SYNTHESIS
@@ -91,3 +93,44 @@ export SCAN_ENABLE_FANOUT = 32
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+# Corners of the repair stages, slow first. Each corner reads its own
+# $(CORNER)_LIB_FILES.
+export FLOW_CORNERS = slow fast
+export CTS_WIRE_LAYER = M5
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SLEW = 50
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Macros hang on the register tree MACRO_CLOCK_LEAD ahead of the register
+# mean at FF, through one buffer each. The allowance covers that buffer and
+# its wire, and earliness beyond it is priced at this many um per ps.
+export MACRO_CLOCK_PIN = clk
+export MACRO_CLOCK_LEAD = 50
+export MACRO_CLOCK_ALLOWANCE = 20
+export MACRO_CLOCK_EARLY_COST = 2
+export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING STAGES
+# Pin access takes M2 and M3, so they keep the platform's 0.25. At 0.25 the
+# horizontal M4 and M6 overflowed by 5,020 tracks in the middle of the core,
+# and the detailed router still found room there, so the layers above keep
+# 0.10.
+export ROUTING_LAYER_ADJUSTMENTS = M2-M3 0.25 M4-M7 0.10
+export ANTENNA_RATIO_MARGIN = 10
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+# Rows take the fill of their cells' threshold flavor.
+FILL_MASTERS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+export FILL_CELLS = $(foreach tag,$(VT_TAGS),$(foreach master,$(FILL_MASTERS),$(master)_ASAP7_75t_$(tag)))
+
+# ECO
+# On extracted wires hold repair mends only what fails. With the clock tree's
+# 10 ps of hold margin it padded 2,402 ends that met hold and cost 14 ps of
+# setup. Setup keeps 20 ps, since the mode constraints of sign-off read up to
+# 12 ps worse than the flow's on the first routed runs.
+export ECO_SETUP_MARGIN = 20
+export ECO_HOLD_MARGIN = 0
+# Hand edits, sourced after the ECO's timing repair
+export ECO_EDITS ?= flow/eco_edits.tcl
+export ECO_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R

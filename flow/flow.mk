@@ -122,3 +122,79 @@ flow: flow-check flow-picture
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
+
+# CLOCK TREE AND ROUTING
+# Each stage's wall time and peak memory end its log.
+STAGE_TIME = /usr/bin/time -f "STAGE wall_s %e peak_kb %M"
+ROUTE_VARS = $(LIBRARY_VARS) FLOW_CORNERS FAST_LIB_FILES DONT_USE_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+  MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
+CTS_VARS = $(ROUTE_VARS) CTS_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW CTS_BUF_LIST MACRO_CLOCK_PIN MACRO_CLOCK_LEAD \
+  MACRO_CLOCK_ALLOWANCE MACRO_CLOCK_EARLY_COST MACRO_CLOCK_BUFFER
+ROUTE_SCRIPTS = flow/corners.tcl $(PNR_SETTINGS) $(FLOW_SDC) $(FLOW_SETTINGS)
+
+$(eval $(call inputs_hash,4_cts,$(FLOW_DIR)/3_place.odb flow/clock_tree.tcl $(ROUTE_SCRIPTS),$(call values,$(CTS_VARS))))
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.hash
+	$(call run_stage,4_cts,$(STAGE_TIME) $(PNR_RUN) flow/clock_tree.tcl)
+
+$(eval $(call inputs_hash,5_1_grt,$(FLOW_DIR)/4_cts.odb flow/global_route.tcl $(ROUTE_SCRIPTS),$(call values,$(ROUTE_VARS) ROUTING_LAYER_ADJUSTMENTS ANTENNA_RATIO_MARGIN)))
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.hash
+	$(call run_stage,5_1_grt,$(STAGE_TIME) $(PNR_RUN) flow/global_route.tcl)
+
+$(eval $(call inputs_hash,5_2_route,$(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl $(ROUTE_SCRIPTS),$(call values,$(ROUTE_VARS))))
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.hash
+	$(call run_stage,5_2_route,$(STAGE_TIME) $(PNR_RUN) flow/detail_route.tcl)
+
+$(eval $(call inputs_hash,5_3_fill,$(FLOW_DIR)/5_2_route.odb flow/fill.tcl $(ROUTE_SCRIPTS),$(call values,$(LIBRARY_VARS) FILL_CELLS)))
+$(FLOW_DIR)/5_3_fill.odb: $(FLOW_DIR)/5_3_fill.hash
+	$(call run_stage,5_3_fill,$(STAGE_TIME) $(PNR_RUN) flow/fill.tcl)
+
+# ECO
+# Timing repair and hand edits (ECO_EDITS) on the routed database. The stage
+# is part of every flow, also with nothing to mend.
+ECO_FILES = $(FLOW_DIR)/5_3_fill.odb flow/eco.tcl $(ECO_EDITS) $(ROUTE_SCRIPTS)
+ECO_VARS = $(ROUTE_VARS) FILL_CELLS RCX_RULES ECO_EDITS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SCAN_OUT_BUFFER
+$(eval $(call inputs_hash,5_4_eco,$(ECO_FILES),$(call values,$(ECO_VARS))))
+$(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_4_eco.hash
+	$(call run_stage,5_4_eco,$(STAGE_TIME) $(PNR_RUN) flow/eco.tcl)
+
+# FINAL
+$(eval $(call inputs_hash,6_final,$(FLOW_DIR)/5_4_eco.odb flow/final.tcl $(ROUTE_SCRIPTS),$(call values,$(LIBRARY_VARS) FILL_CELLS RCX_RULES TAP_CELL_NAME)))
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.hash
+	$(call run_stage,6_final,$(STAGE_TIME) env FLOW_CORNERS=slow $(PNR_RUN) flow/final.tcl)
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb
+
+# Each mode and corner is timed in a session of its own.
+FINAL_CORNERS = slow fast
+define final_timing
+$(eval $(call inputs_hash,6_timing_$(1)_$(2),$(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef flow/final_timing.tcl flow/corners.tcl $($(1)_SDC) $(FLOW_SETTINGS),$(call values,$(LIBRARY_VARS) FAST_LIB_FILES)))
+$(FLOW_DIR)/reports/6_timing_$(1)_$(2).txt: $(FLOW_DIR)/6_timing_$(1)_$(2).hash
+	$$(call run_stage,6_timing_$(1)_$(2),env FLOW_CORNERS=$(2) TIMING_MODE=$(1) TIMING_SDC="$($(1)_SDC)" $$(PNR_RUN) flow/final_timing.tcl)
+endef
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(FINAL_CORNERS),$(eval $(call final_timing,$(mode),$(corner)))))
+
+# Clock figures of the tree and of the final layout, a corner a session.
+CLOCK_CORNERS = typical slow fast
+# $(call clock_report,stage,corner,parasitics)
+define clock_report
+$(eval $(call inputs_hash,$(1)_clock_$(2),$(FLOW_DIR)/$(1).odb $(3) flow/clock_report.tcl flow/corners.tcl $(FLOW_SDC) $(FLOW_SETTINGS),$(call values,$(LIBRARY_VARS) CTS_WIRE_LAYER)))
+$(FLOW_DIR)/reports/$(1)_clock_$(2).txt: $(FLOW_DIR)/$(1)_clock_$(2).hash
+	$$(call run_stage,$(1)_clock_$(2),env FLOW_CORNERS=$(2) CLOCK_REPORT_STAGE=$(1) $(if $(3),CLOCK_REPORT_SPEF=$(3)) $$(PNR_RUN) flow/clock_report.tcl)
+endef
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_report,4_cts,$(corner),)))
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_report,6_final,$(corner),$(FLOW_DIR)/6_final.spef)))
+
+FINAL_REPORTS = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(FINAL_CORNERS),$(FLOW_DIR)/reports/6_timing_$(mode)_$(corner).txt)) \
+  $(foreach stage,4_cts 6_final,$(foreach corner,$(CLOCK_CORNERS),$(FLOW_DIR)/reports/$(stage)_clock_$(corner).txt))
+.PHONY: flow-cts flow-route flow-final flow-routed-check
+flow-cts: $(FLOW_DIR)/4_cts.odb $(foreach corner,$(CLOCK_CORNERS),$(FLOW_DIR)/reports/4_cts_clock_$(corner).txt)
+flow-route: $(FLOW_DIR)/5_2_route.odb
+flow-final: $(FLOW_DIR)/6_final.odb $(FINAL_REPORTS)
+
+# ROUTED CHECKS
+# A miss passes only where signoff/pending lists its key.
+ROUTED_CHECKS = router_drc routed_slack routed_overflow unrouted_nets
+flow-routed-check: flow-final
+	@status=0; for check in $(ROUTED_CHECKS); do \
+	  scripts/listed_miss.sh $$check $(PYTHON) scripts/routed_check.py $$check \
+	    --flow-dir $(FLOW_DIR) --modes $(TIMING_MODES) --corners $(FINAL_CORNERS) || status=1; \
+	done; exit $$status

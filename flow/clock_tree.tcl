@@ -1,0 +1,162 @@
+source flow/corners.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+source $::env(PNR_SETTINGS)
+foreach sdc $::env(FLOW_SDC_FILES) {
+  read_sdc $sdc
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MACRO CLOCK PINS OFF
+# The tree builder would balance the macros' clock pins with the registers,
+# so they are taken off before it runs and hung on the tree early after it.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm $::env(MACRO_CLOCK_PIN)]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    error "CTS macro [$inst getName] has no clock on $::env(MACRO_CLOCK_PIN)"
+  }
+  if {[[$pin getNet] getName] ne "clk"} {
+    error "CTS macro [$inst getName] is clocked by [[$pin getNet] getName], not clk"
+  }
+  lappend macro_pins $pin
+  $pin disconnect
+}
+puts "CTS [llength $macro_pins] macro clock pins taken off the tree"
+
+# CLOCK TREES
+clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
+  -buf_list $::env(CTS_BUF_LIST) -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ARRIVALS
+# Late rising arrival of clk at a pin at FF, as report_arrival gives it.
+set fast [lindex $::env(FLOW_CORNERS) 1]
+proc late_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene $::fast -digits 3 $pin}
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return $late
+}
+proc register_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set late [late_arrival $pin]
+    if {$late eq ""} {
+      error "CTS no arrival of clk at [get_full_name $pin]"
+    }
+    set sum [expr {$sum + $late}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# MACRO CLOCK PINS ON
+# Each macro gets a clock buffer beside its pin, fed from a clk tree net whose
+# late arrival at FF is MACRO_CLOCK_LEAD and an allowance for that buffer and
+# its wire ahead of the register mean. Of those nets the nearest is taken,
+# with earliness beyond the allowance priced as distance, since a tap much
+# earlier than needed costs setup on the macro inputs.
+set latest [expr {[register_mean] - $::env(MACRO_CLOCK_LEAD) - $::env(MACRO_CLOCK_ALLOWANCE)}]
+set taps {}
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {[[$inst getMaster] isBlock] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/Y]
+  if {![sta::is_clock $pin]} {
+    continue
+  }
+  set late [late_arrival $pin]
+  if {$late eq "" || $late > $latest} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend taps [list [$output getNet] $late $x $y]
+}
+if {![llength $taps]} {
+  error "CTS no clk tree net arrives by [format %.1f $latest] ps for the macros"
+}
+set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set tapped {}
+foreach pin $macro_pins {
+  set macro [$pin getInst]
+  set box [$pin getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_cost 1e30
+  foreach tap $taps {
+    lassign $tap net late x y
+    set cost [expr {abs($x - $px) + abs($y - $py) + ($latest - $late) * $::env(MACRO_CLOCK_EARLY_COST) * $dbu}]
+    if {$cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+  lassign $best net late x y
+  set name [string map {. _} [$macro getName]]_clock
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  # The buffer stands beside the macro edge that carries the pin and is
+  # legalized below.
+  set edge [$macro getBBox]
+  if {$px - [$edge xMin] < [$edge xMax] - $px} {
+    $buffer setLocation [expr {[$edge xMin] - [$buffer_master getWidth]}] $py
+  } else {
+    $buffer setLocation [$edge xMax] $py
+  }
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set macro_net [odb::dbNet_create $block ${name}_net]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm Y] connect $macro_net
+  $pin connect $macro_net
+  lappend tapped [format "macro_tap %s %s %.1f %.1f" [$macro getName] [$net getName] $late \
+    [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# The port budgets count from the mean clock arrival, so the SDC is read again
+# with the tree in place.
+set ::clock_tree_built 1
+foreach sdc $::env(FLOW_SDC_FILES) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# REPORT
+set report [open $::env(REPORTS_DIR)/4_cts.txt w]
+puts $report "hold_buffers $hold_buffers"
+puts $report "macro_clock_taps [llength $taps]"
+puts $report [join $tapped \n]
+close $report
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
