@@ -127,8 +127,8 @@ export FILL_CELLS = $(foreach tag,$(VT_TAGS),$(foreach master,$(FILL_MASTERS),$(
 # ECO
 # On extracted wires hold repair mends only what fails. With the clock tree's
 # 10 ps of hold margin it padded 2,402 ends that met hold and cost 14 ps of
-# setup. Setup keeps 20 ps, since the mode constraints of sign-off read up to
-# 12 ps worse than the flow's on the first routed runs.
+# setup. Setup keeps 20 ps, since the final timing read 12 ps below what the
+# ECO's own repair saw on the first routed runs.
 export ECO_SETUP_MARGIN = 20
 export ECO_HOLD_MARGIN = 0
 # Hand edits, sourced after the ECO's timing repair

@@ -1,0 +1,130 @@
+First routed layouts
+====================
+
+We took the placed database through the clock trees, global and detailed routing, fill, the ECO stage and the final database with ``make flow-final FLOW_DIR=build/flow_route`` on 8 threads. The runs were made in ``build/flow_route`` between 03:00 and 04:16 UTC on 2026-12-24. The final figures come from the last run, 04:09 to 04:15, on the files of commit 42edf6f (RTL of bb85a25, 84,296 synthesized cells). The run before it, with the same inputs, gave the same figures to the last digit. Timing is at SS for setup and FF for hold, on the extracted final layout, each mode and corner in a session of its own.
+
+Final state
+-----------
+
+==============================  ==========================================================
+Figure                          Value
+==============================  ==========================================================
+Setup, func, capture, mbist     +7.77 ps at SS, TNS 0
+Setup, shift                    +3,808.9 ps at SS
+Hold, func, capture, mbist      +11.29 ps at FF
+Hold, shift                     +10.34 ps at FF
+Overflow after global route     45 tracks on 45 gcell edges (65 before its repair)
+Router violations               17 after detailed route and after the ECO, 23 after fill
+Unrouted nets, wiring faults    0, 0
+Cells                           103,551 placed (fill and taps left out), 15,063 um2
+Utilization                     69.3% (cells and macros over the core)
+SLVT share                      11.1% of the cells
+Whole flow                      6 min 33 s, at most 3.2 GB
+==============================  ==========================================================
+
+==============  ==========  ===========  ==============================================
+Stage           Wall (s)    Peak (GB)    Log line
+==============  ==========  ===========  ==============================================
+4_cts           105         2.41         ``STAGE wall_s 104.66 peak_kb 2411472``
+5_1_grt         52          2.35         ``STAGE wall_s 51.51 peak_kb 2350756``
+5_2_route       41          3.19         ``STAGE wall_s 40.88 peak_kb 3191396``
+5_3_fill        2           0.95
+5_4_eco         33          3.17
+6_final         7           0.99
+==============  ==========  ===========  ==============================================
+
+Synthesis through detailed placement took 53 s of the 6 min 33 s, and the eight timing sessions and six clock reports about 6 s each.
+
+Clock trees
+-----------
+
+The tree builder makes the clk, pclk and tck trees from their pins, with the clock wire RC of M5, a skew bound of 30 ps and a slew aim of 50 ps. The 26 macro clock pins are taken off clk before it runs. After it, each macro gets a BUFx4 beside its clock pin, fed from the nearest clk tree net that arrives at FF at least 70 ps before the register mean (the 50 ps lead and 20 ps for the buffer and its wire). The builder's own report:
+
+::
+
+    [INFO CTS-0901]  Latency 270.5 - 287.9 ps, skew 17.4 ps, largest slew at a register 50.0 ps, wire 39823 um
+    [INFO CTS-0901]  Latency 119.6 - 129.0 ps, skew 9.4 ps, largest slew at a register 48.1 ps, wire 529 um
+    [INFO CTS-0901]  Latency 116.1 - 117.0 ps, skew 0.9 ps, largest slew at a register 17.8 ps, wire 259 um
+
+On the final layout, with extracted parasitics (``reports/6_final_clock_CORNER.txt``):
+
+=====================================  ===============  ===============  ===============
+Figure                                 TT               SS               FF
+=====================================  ===============  ===============  ===============
+clk insertion, register mean           214.9 ps         287.2 ps         175.2 ps
+clk register arrivals                  199.0 to 240.3   267.2 to 322.4   159.7 to 199.8
+pclk insertion, mean                   79.4 ps          112.8 ps         61.2 ps
+tck insertion, mean                    77.1 ps          106.0 ps         61.1 ps
+Register clock-pin slew, worst         40.0 ps          51.4 ps          35.3 ps
+Macro clock-pin slew, worst            44.9 ps          66.8 ps          33.7 ps
+Macro lead on the register mean        2.7 to 47.5 ps   8.1 to 61.1 ps   0.1 to 40.7 ps
+Hold at the 2,258 macro inputs         +50.1 ps         +94.8 ps         +21.9 ps, none under 0
+=====================================  ===============  ===============  ===============
+
+The clk registers spread over 40 ps at FF and 55 ps at SS, against the builder's 17.4 ps before repair and routing. Hold repair added 3,711 buffers at the tree, 3,374 at global route and 100 in the ECO.
+
+The macros do not get the planned lead of 50 ps at FF: it ranges from 0.1 to 40.7 ps. The clk pin is on the west edge, and the north-east macros lie about 340 um from it. Over that distance a clock path takes about as long as the registers' own tree, so no tap of the tree arrives early enough near them. We tried a trunk of its own for the macros from the clk pin. The tree builder, given that net, delayed it to the registers' latency (193 to 228 ps at SS). A trunk built by hand reached the far macros at 205 ps at FF, later than the registers' mean of 173 ps. Balancing the macro groups and delaying the registers' tree root by eight BUFx2 gave a lead of 60 to 96 ps at FF, but over 300 ps at SS, since the trunk's delay is mostly wire and the root delay is all cells. Setup at global route fell to -360 ps on the paths into the macros, so we went back to the taps. The plan's 86 ps at SS for 50 ps at FF assumes that both paths scale alike between corners, and ours do not.
+
+What each run showed
+--------------------
+
+The first complete route (03:33 to 03:39) missed setup by 235 ps in func mode and hold by 86 ps in shift mode:
+
+::
+
+    axi_rready (output)                   426.00  661.22 -235.22 (VIOLATED)
+    inv_req_ready (output)                426.00  519.20  -93.20 (VIOLATED)
+    u_apb_regs.u_err_ack_sync.stage_0$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  180.71  110.24  -70.47 (VIOLATED)
+
+The setup paths start at rst_n, whose input delay named the reference pin of the mean arrival. The reset's bound ignores clock latency, but the reference pin still put the tree's insertion delay (307 ps at SS) at the start of the path, and the output's required time of 426 ps did not move. The timer does not see that the bypass in front of axi_rready is blocked in func mode, so the path stands there too. The three reset delays now name the clock alone, as the other bounds of the reset assume. The shift misses are clk to pclk crossings. The flow constraints cut hold between the two clocks, while in shift mode the tester drives both from one source and sign-off checks it. The flow now keeps that hold relation, and cuts only the scan ports' hold into pclk, which has no common period with clk there.
+
+The next run met setup within 6.5 ps, but global routing left 5,020 tracks over the adjusted capacity, most on the horizontal M6 and M4, in the middle of the core, while M5 and M7 were used at 23 to 27%. The platform's adjustment takes a quarter of every layer's capacity away. Pin access needs that only on M2 and M3, so the upper layers now keep 0.10, and overflow fell to 65 tracks. At 50 congestion rounds the router stops after two equal rounds, and 150 rounds left the same 65.
+
+In the ECO stage, hold repair with the tree's margin of 10 ps padded 2,402 ends that met hold, and setup fell to -10.5 ps. Without the margin it still added 100 buffers, and the ECO's own timing read +3.3 ps of setup where the final timing read -8.6 ps. The ECO now repairs hold without margin first, then setup with 20 ps in hand. That left -0.48 ps in func mode and -0.67 ps of hold at ``scan_out[15]`` in shift mode. The chain of that port ends on a pclk register, and the flow cannot time hold from pclk to a clk port (no common period). The ECO's edit file gives each such scan output one more buffer.
+
+The runs in order, each the whole flow in ``build/flow_route``:
+
+=========================  ===================  ===============  ================  ===============  ===================
+Change                     Setup SS, func       Hold FF, func    Hold FF, shift    Overflow         Router violations
+=========================  ===================  ===============  ================  ===============  ===================
+First route (03:33)        -235.22 (TNS -388)   +10.32           -70.47            4,289            17
+Reset delays (03:42)       -6.49 (TNS -18)      +13.82           +5.73             5,020            17
+Layer adjustment (03:48)   -10.49 (TNS -54)     +14.01           -0.25             65, then 45      17
+ECO margins at 0 (03:54)   -8.58 (TNS -30)      +11.29           -0.67             65, then 45      17
+ECO hold first, setup 10   -0.48 (TNS -0.5)     +11.29           -0.67             65, then 45      17
+Scan output edit (04:09)   +7.77                +11.29           +10.34            65, then 45      17 (23 after fill)
+=========================  ===================  ===============  ================  ===============  ===================
+
+Router violations
+-----------------
+
+Every violation is on M4 at macros that the floorplan stacks. The walk cache's upper row stands 32 nm above the lower one, since the floorplan raises each macro to the next M4 pitch, and the obstructions and supply bars of the two rows come closer than the spacing rule. The host cache and the group tag macros abut exactly, and signal pins at the shared edge cannot be reached without touching the neighbour's obstruction. From ``reports/6_drc.rpt``:
+
+::
+
+    violation type: Metal Spacing
+            srcs: inst:u_wc_tag_0.u_macro inst:u_wc_tag_1.u_macro
+            bbox = (197.8080, 13.3600) - (203.8880, 13.3920) on Layer M4
+    violation type: Short
+            srcs: net:_018922_ inst:u_htc_data_1.u_macro
+            bbox = (93.6480, 23.8080) - (93.7210, 23.8320) on Layer M4
+
+The router says of them ``17 violations are left after 6 rounds; this layout does not close`` and ``move what is fixed at the places above``. Fill adds six markers between the VSS bars in the same 32 nm gap. The fix lies in the floorplan (stacked rows that abut on the M4 pitch or leave at least the spacing, and pins kept off abutted edges), so ``router_drc`` stands in ``signoff/pending``. The two shorts also stop extraction, so the ECO and final stages extract with ``-allow_connection_faults``.
+
+Overflow
+--------
+
+The 45 tracks left after the repair's incremental route are each one track over the adjusted capacity, all with free tracks below it (``GRT-9010 ... all have free tracks``), mostly on the horizontal layers in the gcell column from x = 109.4 to 110.6 um over the whole height of the core. We have not found what narrows that column. ``routed_overflow`` stands in ``signoff/pending``.
+
+Routed checks
+-------------
+
+``make flow-routed-check`` runs ``scripts/routed_check.py`` once for each key, under ``scripts/listed_miss.sh``. On this layout ``routed_slack`` and ``unrouted_nets`` pass, and ``router_drc`` and ``routed_overflow`` fail as listed misses. On copies of the reports in ``build/flow_route/scratch/bad``, each check failed on a bad input: a shift hold slack set to -3.50 ps (``FAIL routed_slack shift fast: hold slack -3.50 ps``, exit 1), two unrouted nets (exit 1), a timing report without its ``setup_tns_ps`` line, a violation report with a line it could not read and a missing ECO log (each ``cannot run``, exit 2).
+
+Not run or not checked
+----------------------
+
+- No sign-off run was made on these layouts. Sign-off reads ``build/flow/6_final.def``, and our runs stay in ``build/flow_route``.
+- Antennas were checked by the router only: ASAP7's LEF has no antenna rules, so ``check_antennas`` found 0 and nothing was repaired.
+- The final netlist was not checked for equivalence, and the scan chains were not traced again after the ECO's edits.
+- IR drop and power were not run.
