@@ -1,6 +1,6 @@
 # OWN LAYOUT CHECKS
 FINAL_DEF ?= $(FLOW_DIR)/6_final.def
-OWN_CHECK_DIR ?= build/own-checks
+OWN_CHECK_DIR ?= build/checks
 define newline
 
 
