@@ -1,10 +1,5 @@
 source flow/corners.tcl
 read_db $::env(RESULTS_DIR)/$::env(CLOCK_REPORT_STAGE).odb
-set ::clock_tree_built 1
-foreach sdc $::env(FLOW_SDC_FILES) {
-  read_sdc $sdc
-}
-set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
@@ -12,6 +7,11 @@ if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
 } else {
   estimate_parasitics -placement
 }
+set ::clock_tree_built 1
+foreach sdc $::env(FLOW_SDC_FILES) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
 set corner $::env(FLOW_CORNERS)
 set report [open $::env(REPORTS_DIR)/$::env(CLOCK_REPORT_STAGE)_clock_$corner.txt w]
 puts $report "corner $corner"
@@ -96,10 +96,12 @@ puts $report "macro_input_pins_timed $count"
 puts $report [format "macro_input_hold_wns_ps %.1f" $worst]
 puts $report "macro_input_hold_failing $failing"
 
-# SKEW AND LATENCY
+# SLACK
 puts $report "setup_wns_ps [format %.2f [sta::worst_slack -max]]"
 puts $report "hold_wns_ps [format %.2f [sta::worst_slack -min]]"
 close $report
+
+# SKEW AND LATENCY
 report_clock_skew >> $::env(REPORTS_DIR)/$::env(CLOCK_REPORT_STAGE)_clock_$corner.txt
 report_clock_skew -hold >> $::env(REPORTS_DIR)/$::env(CLOCK_REPORT_STAGE)_clock_$corner.txt
 report_clock_latency >> $::env(REPORTS_DIR)/$::env(CLOCK_REPORT_STAGE)_clock_$corner.txt

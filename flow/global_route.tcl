@@ -41,9 +41,6 @@ estimate_parasitics -global_routing
 # REPORT
 set report [open $::env(REPORTS_DIR)/5_1_grt.txt w]
 puts $report "antenna_violations $antennas"
-foreach corner $::env(FLOW_CORNERS) {
-  puts $report "corner $corner"
-}
 puts $report "setup_wns_ps [format %.2f [sta::worst_slack -max]]"
 puts $report "setup_tns_ps [format %.2f [sta::total_negative_slack -max]]"
 puts $report "hold_wns_ps [format %.2f [sta::worst_slack -min]]"
