@@ -109,7 +109,7 @@ Every violation is on M4 at macros that the floorplan stacks. The walk cache's u
             srcs: net:_018922_ inst:u_htc_data_1.u_macro
             bbox = (93.6480, 23.8080) - (93.7210, 23.8320) on Layer M4
 
-The router says of them ``17 violations are left after 6 rounds; this layout does not close`` and ``move what is fixed at the places above``. Fill adds six markers between the VSS bars in the same 32 nm gap. The fix lies in the floorplan (stacked rows that abut on the M4 pitch or leave at least the spacing, and pins kept off abutted edges), so ``router_drc`` stands in ``signoff/pending``. The two shorts also stop extraction, so the ECO and final stages extract with ``-allow_connection_faults``.
+The router says of them ``17 violations are left after 6 rounds; this layout does not close`` and ``move what is fixed at the places above``. Fill adds six markers between the VSS bars in the same 32 nm gap. To test that, we ran a copy of the floorplan script that leaves 0.2 um (less than a row) between each pair of stacked macros, the walk cache rows, the host cache rows and the two group tag macros, and took it through detailed route in ``build/flow_route/fp_trial`` (04:24 to 04:28, same files otherwise). The router then ended with no violation, and global routing left 49 tracks of overflow. The floorplan is not part of these stages, so the committed flow still has the violations, and ``router_drc`` stands in ``signoff/pending`` until the floorplan leaves such a gap. The two shorts also stop extraction, so the ECO and final stages extract with ``-allow_connection_faults``.
 
 Overflow
 --------
