@@ -61,7 +61,9 @@ Macro lead on the register mean        2.7 to 47.5 ps   8.1 to 61.1 ps   0.1 to 
 Hold at the 2,258 macro inputs         +50.1 ps         +94.8 ps         +21.9 ps, none under 0
 =====================================  ===============  ===============  ===============
 
-The clk registers spread over 40 ps at FF and 55 ps at SS, against the builder's 17.4 ps before repair and routing. Hold repair added 3,711 buffers at the tree, 3,374 at global route and 100 in the ECO.
+The clk registers spread over 40 ps at FF and 55 ps at SS, against the builder's 17.4 ps before repair and routing. Hold repair added 3,711 buffers at the tree, 3,374 at global route and 100 in the ECO. Of the 7,205 hold buffers in the final layout, 3,978 lead to scan inputs, 3,056 to data inputs, 153 to other pins and 18 to macro inputs, so the macros' early clock leaves little hold repair at their inputs even short of the plan.
+
+A hold margin of 5 ps in place of 10 (04:30 to 04:35, otherwise the same files) gave 6,063 hold buffers, setup +13.88 ps at SS and hold +9.61 ps at FF, but only +0.81 ps of hold in shift mode, with 598 of the buffers left to the ECO and 55 tracks of overflow. We kept 10 ps.
 
 The macros do not get the planned lead of 50 ps at FF: it ranges from 0.1 to 40.7 ps. The clk pin is on the west edge, and the north-east macros lie about 340 um from it. Over that distance a clock path takes about as long as the registers' own tree, so no tap of the tree arrives early enough near them. We tried a trunk of its own for the macros from the clk pin. The tree builder, given that net, delayed it to the registers' latency (193 to 228 ps at SS). A trunk built by hand reached the far macros at 205 ps at FF, later than the registers' mean of 173 ps. Balancing the macro groups and delaying the registers' tree root by eight BUFx2 gave a lead of 60 to 96 ps at FF, but over 300 ps at SS, since the trunk's delay is mostly wire and the root delay is all cells. Setup at global route fell to -360 ps on the paths into the macros, so we went back to the taps. The plan's 86 ps at SS for 50 ps at FF assumes that both paths scale alike between corners, and ours do not.
 
