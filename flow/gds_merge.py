@@ -71,12 +71,7 @@ def main():
             masters.add(cell.name)
 
     # CELL LAYOUTS
-    provided = {}
     for path in args.gds:
-        library = db.Layout()
-        library.read(path)
-        for cell in library.each_cell():
-            provided.setdefault(cell.name, path)
         layout.read(path)
 
     # TOP ONLY
@@ -96,14 +91,15 @@ def main():
     for cell in merged.each_cell():
         if cell.cell_index() == merged_top.cell_index():
             continue
-        if cell.name not in masters:
-            vias += placed.get(cell.name, 0)
-            continue
+        # A master that no LEF defines also comes out empty, and counts as
+        # missing.
         if cell.is_empty() or cell.bbox().empty():
             if any(pattern.fullmatch(cell.name) for pattern in black_box):
                 empty.append(cell.name)
             else:
                 missing.append(cell.name)
+        elif cell.name not in masters:
+            vias += placed.get(cell.name, 0)
     masters_used = [name for name in placed if name in masters]
 
     lines = [

@@ -126,10 +126,10 @@ handoff-picture: $(HANDOFF_DIR)/layout.png
 # Sign-off reads its paths from [files], so a copy of the configuration points
 # them at this flow folder and this GDS.
 DECKS_CHECKS = drc,lvs,routing,antenna
-SIGNOFF_JOBS_HANDOFF ?= 2
+DECKS_JOBS ?= 2
 $(HANDOFF_DIR)/decks.toml: signoff/ptw.toml $(FINAL_DEF) $(FINAL_GDS)
 	@mkdir -p $(HANDOFF_DIR)
 	{ echo 'name = "ptw"'; sed -e 's,^\(def\|odb\|synth\) = "build/flow/,\1 = "$(FLOW_DIR)/,' \
 	  -e 's|^gds = .*|gds = "$(FINAL_GDS)"|' signoff/ptw.toml; } > $@
 handoff-decks: $(HANDOFF_DIR)/decks.toml
-	$(SIGNOFF) run $< --only $(DECKS_CHECKS) -j $(SIGNOFF_JOBS_HANDOFF) --out $(HANDOFF_DIR)/signoff_decks
+	$(SIGNOFF) run $< --only $(DECKS_CHECKS) -j $(DECKS_JOBS) --out $(HANDOFF_DIR)/signoff_decks
