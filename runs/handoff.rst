@@ -3,11 +3,11 @@ Hand-off views from the first routed layout
 
 We built the hand-off views from the first routed layout of the block. The layout is the one that the routing flow wrote into ``build/flow_route`` between 03:33 and 03:39 UTC on 2026-12-24, from the working tree on commit 35f2870 with the clock tree and routing stages not yet committed. Its final files (``6_final.odb``, ``6_final.def``, ``6_final.v``, ``3_place.odb``, ``1_synth.v``) were copied to ``build/handoff/route`` at 03:40, so that a later routing run could not change them under the views. Every figure below comes from that copy. The views were made by::
 
-    make handoff FLOW_DIR=build/handoff/route NUM_CORES=2 HANDOFF_EXTRACT_ARGS=-allow_connection_faults
+    make handoff FLOW_DIR=build/handoff/route NUM_CORES=2 HANDOFF_KEEP_FAULTS=1
     make handoff-picture FLOW_DIR=build/handoff/route
     make handoff-decks FLOW_DIR=build/handoff/route
 
-with ``-o`` on the copied files, so that make did not try to rebuild them. The whole of ``make handoff`` took 111 s and at most 1.4 GB.
+with ``-o`` on the copied files, so that make did not try to rebuild them. The whole of ``make handoff`` took 136 s and at most 1.4 GB on two threads.
 
 Views
 -----
@@ -39,7 +39,7 @@ The merge reads the DEF with the technology LEF, the cell LEFs of the three thre
     black_box fakeram7_128x64 10
     black_box fakeram_256x128 8
     black_box fakeram_32x46 8
-    written build/handoff/route/6_final.gds in 15 s
+    written build/handoff/route/6_final.gds in 18 s
 
 The kit has no GDS for the fakeram macros. They stay empty cells, which sign-off takes as black boxes (their pins are compared and spacing to their metal is checked). They are named one by one, so any other master without a layout stops the merge. We saw that on the placed DEF, with the SLVT cell GDS left out of ``CELL_GDS``::
 
@@ -47,7 +47,7 @@ The kit has no GDS for the fakeram macros. They stay empty cells, which sign-off
     error: 81 masters have no layout in the GDS files given
     make: *** [flow/handoff.mk:22: build/handoff/dev/6_final.gds] Error 1
 
-and no GDS was written. The merge also stops when the DEF gives no via at all, which is what a lost LEF looks like. That case was not provoked.
+and no GDS was written. Leaving out the SLVT cell LEF as well gave the same 81 missing masters, since a master that no LEF defines comes out empty. The merge also stops when the DEF gives no via at all, which is what a lost LEF looks like. That case was not provoked.
 
 On ASAP7 the platform's layer map writes pin shapes on datatype 251 beside the drawn metal on datatype 0, so no pin copy to another datatype is made. The datatype 16 to 20 copy in the sign-off notes is for sky130.
 
@@ -72,7 +72,7 @@ Extraction first refused the layout::
     [WARNING RCX-0572] Net _019178_ touches metal of another net.
     [ERROR RCX-0577] 2 faults of the layout; no parasitics are kept.
 
-The router's own check (``6_drc.rpt`` of the routing run) lists both nets with metal spacing faults against ``u_htc_data_0.u_macro`` and ``u_htc_data_2.u_macro`` on M4, among 23 markers (17 metal spacing, 4 shorts, 2 corner spacing), most of them between the abutted walk-cache macros. The corner views now stop on such faults unless ``HANDOFF_EXTRACT_ARGS=-allow_connection_faults`` is given, and this run gave it, so the SPEF and Liberty files of this run come from a layout with two known faulty nets. The kit has one set of extraction rules, so the three SPEF files have the same resistance and capacitance.
+The router's own check (``6_drc.rpt`` of the routing run) lists both nets with metal spacing faults against ``u_htc_data_0.u_macro`` and ``u_htc_data_2.u_macro`` on M4, among 23 markers (17 metal spacing, 4 shorts, 2 corner spacing), most of them between the abutted walk-cache macros. The corner views now stop on such faults unless ``HANDOFF_KEEP_FAULTS=1`` is given, and this run gave it, so the SPEF and Liberty files of this run come from a layout with two known faulty nets. The kit has one set of extraction rules, so the three SPEF files have the same resistance and capacitance.
 
 Other views
 -----------
@@ -103,12 +103,31 @@ Size                               placed picture of run 4   98 KB, 900 x 663 pi
 Layout decks
 ------------
 
-Not yet recorded.
+``make handoff-decks`` writes ``build/handoff/decks.toml``, a copy of ``signoff/ptw.toml`` whose ``[files]`` point at ``build/handoff/route``, and runs the sign-off command's layout checks on it with two jobs. It ran on the first merge of the GDS, whose figures equal those above. It took 56 minutes and 7.5 GB, nearly all of it in drc::
+
+    N/A   antenna      the kit has no antenna rules
+    FAIL  lvs          6 of 7 items passed, 242 s
+            fail shorts: 1 shorts: VSS to _018922_ to _019178_
+    FAIL  routing      4 of 7 items passed, 1714 s
+            fail rules/Metal_Spacing/M4: 5 in .../signoff_decks/routing/violations.txt: _018858_ and
+                 inst:u_htc_tag_0.u_macro at 79.636 23.784 um, _018922_ and inst:u_htc_data_0.u_macro ...
+            fail rules/Short/M4: 4 in .../signoff_decks/routing/violations.txt: VSS and _018922_ at
+                 93.709 23.820 um, VSS and _019178_ at 161.149 23.820 um ...
+            fail shorts: 2 shorts: VSS to _018922_ on M4 at 93.709 23.820 um, VSS to _019178_ on M4
+                 at 161.149 23.820 um
+    PASS  drc          3 of 3 items passed, 3332 s
+            note: the deck ran on 99 of the die's 494 windows; --seed draws others
+            note: 58239 markers lie in 14 rules that stock blocks break too, and are not judged
+    SIGNOFF FAIL ptw (not signed off): 1 passed; failed: routing, lvs; not applicable: antenna
+
+Both failures are the two nets that extraction refused. Each reaches a pin on the top edge of a host translation data macro (``u_htc_data_0`` and ``u_htc_data_2``) at y = 23.76 um, where the macro above abuts it with no gap, and its M4 touches that macro's VSS. The router's other markers are at the same edges and between the abutted walk-cache macros. The fix belongs to the floorplan and routing stages, and the views of this record are to be made again once the layout is clean. The merge itself agrees with the database: in drc and lvs alike, ``gds/wires`` found no wire, via or pin of the database missing from the GDS and ``gds/cells`` no cell that differs. In lvs, every one of the 1,240 ports has its label, no net of 108,642 is open, and every n-well reaches a tap. The deck found nothing outside the stock rules in the 99 windows drawn, and the other 395 windows were not checked.
 
 Open
 ----
 
-- The two faulty nets and the router's 23 markers belong to the routing run, and the views have to be made again once that layout is clean.
+- The two shorted nets and the router's other markers belong to the routing run. The SPEF and Liberty files of this run were made with ``HANDOFF_KEEP_FAULTS=1`` and are not fit to hand off.
 - The fakeram macros have no layout, so the GDS is not complete for tape-out.
-- The Liberty models leave out exceptions with ``-through`` or ``-to`` (``LPN-0006``), so they can be tighter than the block.
+- The Liberty models leave out exceptions with ``-through`` or ``-to`` (``LPN-0006``), so they can be tighter than the block. They were not compared with flat timing of the block.
+- The abstract blocks M9 over the whole die, with the supply pins inside that blockage. Whether a top's grid tools reach such pins was not tried.
 - The SDC files source the sign-off command's clock-arrival helper from its install folder.
+- The views were not read by any top-level flow, and the GDS was not opened in a viewer.
