@@ -250,6 +250,7 @@ Note the following when the views are used:
 - Each timing model is written in a session that loads only its own corner, because with several corners loaded every model gets the slow corner's clock-to-output times. The constraints used for them have no ``set_driving_cell``, because the model would otherwise carry the input driver's delay in every arc. The top must give its own drivers.
 - Path exceptions with ``-through`` or ``-to`` are left out of the models, so the models can be tighter than the block's own timing.
 - The kit has one set of extraction rules, so the three SPEF files carry the same resistance and capacitance.
+- The abstract's M9 blockage covers the supply pins too, so the top's bumps and grid must be allowed to land on the pins inside it.
 - The SDC files source the sign-off command's helper for the clock arrival (``at_mean_arrival``), which places the port budgets at the mean arrival of the clock at the registers.
 - The chain description is written when the chains are stitched, after placement. ``make handoff`` traces the final database again and stops unless it gives the same chains, flip-flops, order, clocks and lockup latches.
 

@@ -12,18 +12,18 @@ with ``-o`` on the copied files, so that make did not try to rebuild them. The w
 Views
 -----
 
-=====================  ========================================  ===============================================================
-View                   File in ``build/handoff``                 Made by
-=====================  ========================================  ===============================================================
-GDS                    ``ptw_top.gds`` (copy of ``6_final.gds``)   ``flow/gds_merge.py`` in KLayout's Python, from the DEF
-LEF abstract           ``ptw_top.lef``                           ``write_abstract_lef -bloat_occupied_layers`` in the router
-Liberty, SS FF TT      ``ptw_top_SS.lib`` and so on              ``write_timing_model``, one router session per corner
-SPEF, SS FF TT         ``ptw_top_SS.spef`` and so on             ``extract_parasitics`` in the same session
-Netlist                ``ptw_top.v``                             copy of ``6_final.v`` (no fill or tap cells)
-SDC by mode            ``ptw_top_func.sdc`` and three more       the mode's files of ``flow/config.mk``, joined in order
-Chain description      ``scan_chains.json``                      ``scripts/scan_chains.tcl``, checked again on the final database
-BIST description       ``bist.json``                             ``scripts/bist_description.py``
-=====================  ========================================  ===============================================================
+=====================  ===========================================  ===============================================================
+View                   File in ``build/handoff``                    Made by
+=====================  ===========================================  ===============================================================
+GDS                    ``ptw_top.gds`` (copy of ``6_final.gds``)    ``flow/gds_merge.py`` in KLayout's Python, from the DEF
+LEF abstract           ``ptw_top.lef``                              ``write_abstract_lef -bloat_occupied_layers`` in the router
+Liberty, SS FF TT      ``ptw_top_SS.lib`` and so on                 ``write_timing_model``, one router session per corner
+SPEF, SS FF TT         ``ptw_top_SS.spef`` and so on                ``extract_parasitics`` in the same session
+Netlist                ``ptw_top.v``                                copy of ``6_final.v`` (no fill or tap cells)
+SDC by mode            ``ptw_top_func.sdc`` and three more          the mode's files of ``flow/config.mk``, joined in order
+Chain description      ``scan_chains.json``                         ``scripts/scan_chains.tcl``, checked again on the final database
+BIST description       ``bist.json``                                ``scripts/bist_description.py``
+=====================  ===========================================  ===============================================================
 
 GDS merge
 ---------
@@ -66,13 +66,7 @@ TT      308.0            setup +125.18, hold +17.85
 
 The slacks are those of ``func`` in each session, with the extracted SPEF and without input drivers. They are not sign-off figures.
 
-Extraction first refused the layout::
-
-    [WARNING RCX-0572] Net _018922_ touches metal of another net.
-    [WARNING RCX-0572] Net _019178_ touches metal of another net.
-    [ERROR RCX-0577] 2 faults of the layout; no parasitics are kept.
-
-The router's own check (``6_drc.rpt`` of the routing run) lists both nets with metal spacing faults against ``u_htc_data_0.u_macro`` and ``u_htc_data_2.u_macro`` on M4, among 23 markers (17 metal spacing, 4 shorts, 2 corner spacing), most of them between the abutted walk-cache macros. The corner views now stop on such faults unless ``HANDOFF_KEEP_FAULTS=1`` is given, and this run gave it, so the SPEF and Liberty files of this run come from a layout with two known faulty nets. The kit has one set of extraction rules, so the three SPEF files have the same resistance and capacitance.
+Extraction first refused the layout and kept no parasitics, because two nets, ``_018922_`` and ``_019178_``, touch metal of another net. The lines are kept in the tool notes' log excerpts. The router's own check (``6_drc.rpt`` of the routing run) lists both nets with metal spacing faults against ``u_htc_data_0.u_macro`` and ``u_htc_data_2.u_macro`` on M4, among 23 markers (17 metal spacing, 4 shorts, 2 corner spacing), most of them between the abutted walk-cache macros. The corner views now stop on such faults unless ``HANDOFF_KEEP_FAULTS=1`` is given, and this run gave it, so the SPEF and Liberty files of this run come from a layout with two known faulty nets. The kit has one set of extraction rules, so the three SPEF files have the same resistance and capacitance.
 
 Other views
 -----------
@@ -127,7 +121,7 @@ Open
 
 - The two shorted nets and the router's other markers belong to the routing run. The SPEF and Liberty files of this run were made with ``HANDOFF_KEEP_FAULTS=1`` and are not fit to hand off.
 - The fakeram macros have no layout, so the GDS is not complete for tape-out.
-- The Liberty models leave out exceptions with ``-through`` or ``-to`` (``LPN-0006``), so they can be tighter than the block. They were not compared with flat timing of the block.
+- The Liberty models leave out exceptions with ``-through`` or ``-to``, as the router warns, so they can be tighter than the block. They were not compared with flat timing of the block.
 - The abstract blocks M9 over the whole die, with the supply pins inside that blockage. Whether a top's grid tools reach such pins was not tried.
 - The SDC files source the sign-off command's clock-arrival helper from its install folder.
 - The views were not read by any top-level flow, and the GDS was not opened in a viewer.
