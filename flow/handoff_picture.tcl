@@ -27,9 +27,9 @@ save_view $::env(PICTURE_BASE) {Nets/Power Nets/Ground Layers/M7 Layers/M8 Layer
 # CLOCK TREE
 # No net can be drawn in a colour of its own here, so the clock wires are
 # found as the difference of two views of M2 to M7, with and without the
-# clock nets.
-# Only the tree down to its last buffers is drawn: the leaf nets to the
-# registers are counted as signal nets here, since they would hide the cells.
+# clock nets. The leaf nets to the registers would hide the cells, so they
+# are counted as signal nets and only the tree down to its last buffers is
+# drawn.
 set trunks 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} {
