@@ -36,7 +36,7 @@ puts "CTS [llength $macro_pins] macro clock pins taken off the tree"
 
 # CLOCK TREES
 clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
-  -buf_list $::env(CTS_BUF_LIST) -apply_ndr none
+  -buf_list $::env(CTS_BUF_LIST) -apply_ndr none -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -122,7 +122,30 @@ foreach pin $macro_pins {
     $buffer setLocation [$edge xMax] $py
   }
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
+  # Repeaters every MACRO_CLOCK_STEP on the way from the tap, first along x
+  # and then along y, keep the slew of the long wire low.
+  lassign [$buffer getLocation] bx by
+  set length [expr {abs($bx - $x) + abs($by - $y)}]
+  set repeaters [expr {int($length / ($::env(MACRO_CLOCK_STEP) * $dbu))}]
+  set feed $net
+  for {set step 1} {$step <= $repeaters} {incr step} {
+    set along [expr {$length * $step / ($repeaters + 1.0)}]
+    if {$along <= abs($bx - $x)} {
+      set rx [expr {round($x + ($bx > $x ? $along : -$along))}]
+      set ry $y
+    } else {
+      set rx $bx
+      set ry [expr {round($y + ($by > $y ? 1 : -1) * ($along - abs($bx - $x)))}]
+    }
+    set repeater [odb::dbInst_create $block $buffer_master ${name}_repeater_$step]
+    $repeater setLocation $rx $ry
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $feed
+    set feed [odb::dbNet_create $block ${name}_repeater_${step}_net]
+    $feed setSigType CLOCK
+    [$repeater findITerm Y] connect $feed
+  }
+  [$buffer findITerm A] connect $feed
   set macro_net [odb::dbNet_create $block ${name}_net]
   $macro_net setSigType CLOCK
   [$buffer findITerm Y] connect $macro_net

@@ -102,6 +102,10 @@ export CTS_WIRE_LAYER = M5
 export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 50
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# The builder aims its slew at the register pins only. Without a bound on the
+# wire between its buffers, inner pins of the tree reached 90 ps at TT. At
+# 80 um the worst inner pin read 66 ps at SS, for 45 ps more insertion.
+export CTS_BUFFER_DISTANCE = 80
 # Macros hang on the register tree MACRO_CLOCK_LEAD ahead of the register
 # mean at FF, through one buffer each. The allowance covers that buffer and
 # its wire, and earliness beyond it is priced at this many um per ps.
@@ -110,6 +114,8 @@ export MACRO_CLOCK_LEAD = 50
 export MACRO_CLOCK_ALLOWANCE = 20
 export MACRO_CLOCK_EARLY_COST = 2
 export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+# Repeaters of the same cell on the way from the tap, one every this many um
+export MACRO_CLOCK_STEP = 40
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING STAGES
