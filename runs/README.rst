@@ -15,7 +15,7 @@ Run   Design                  Stage reached   WNS func (ps)    TNS (ps)    Hold 
 6     88fc519, CI clone       early sign-off  -17.8            -17.8       +30.3      n/a       n/a    80,979      early_signoff.rst
 7     35f2870, working tree   final           -235.2           -388.1      +10.3      4,289     17     n/a         route_first.rst
 8     42edf6f, RTL bb85a25    final, ECO      +7.8             0           +11.3      45        17     84,296      route_first.rst
-9     tree slew bounds        final, ECO      +13.9            0           +11.5      47        17     84,296      route_first.rst
+9     21a7c60, RTL bb85a25    final, ECO      +13.9            0           +11.5      47        17     84,296      route_first.rst
 ====  ======================  ==============  ===============  ==========  =========  ========  =====  ==========  ==========================
 
 Cells are synthesized cells. Placed area of run 4: cells 14,106 um2, macros 15,392 um2, 67.2% of a 247.97 x 177.12 um core. Runs 7 to 9 are timed with propagated clocks on the extracted layout, hold at FF. Their overflow is in tracks over the global router's adjusted capacity, and DRC counts the router's violations after detailed routing (runs 8 and 9 have 23 after fill). Area of run 9: cells 15,117 um2 and macros 15,392 um2, 69.5% of the core.

@@ -136,4 +136,4 @@ Not run or not checked
 - No sign-off run was made on these layouts. Sign-off reads ``build/flow/6_final.def``, and our runs stay in ``build/flow_route``.
 - Antennas were checked by the router only: ASAP7's LEF has no antenna rules, so ``check_antennas`` found 0 and nothing was repaired.
 - The final netlist was not checked for equivalence, and the scan chains were not traced again after the ECO's edits.
-- IR drop and power were not run.
+- We ran neither power nor IR drop on these layouts.
