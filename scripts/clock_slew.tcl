@@ -51,8 +51,9 @@ if {$parasitics eq "spef"} {
 }
 
 # LIMIT
-# The SDC's clock-path transition limit where one is set, else the plan's at
-# the typical corner. Other corners without one are reported, not judged.
+# The SDC's clock-path transition limit where one is set, else the
+# specification's at the typical corner. Other corners without one are
+# reported, not judged.
 set limit {}
 foreach sdc $::env(SLEW_SDC) {
   set file [open $sdc]
@@ -72,8 +73,8 @@ foreach sdc $::env(SLEW_SDC) {
 if {$limit ne ""} {
   set source "the SDC's set_max_transition -clock_path"
 } elseif {$corner eq $::env(SLEW_TYPICAL)} {
-  set limit $::env(SLEW_PLAN_PS)
-  set source "the plan's limit at the typical corner"
+  set limit $::env(SLEW_LIMIT_PS)
+  set source "the specification's limit at the typical corner"
 } else {
   set source "none at this corner"
 }
