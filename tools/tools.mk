@@ -15,6 +15,9 @@ PNR_RUN = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
 PNR_EXTRACT_KEEP_FAULTS = -allow_connection_faults
 # Settings of the router's own, sourced by every stage from the clock tree on
 export PNR_SETTINGS = tools/pnr_settings.tcl
+# The router's tree builder spends skew on timing unless its own -max_skew
+# bounds it, and aims at register pins by its own -max_slew.
+export PNR_CTS_OPTIONS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 
 # EQUIVALENCE
 # The checker refuses inputs behind a symbolic link or in its own folder, so it
