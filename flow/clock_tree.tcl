@@ -35,8 +35,8 @@ foreach inst [$block getInsts] {
 puts "CTS [llength $macro_pins] macro clock pins taken off the tree"
 
 # CLOCK TREES
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
-  -buf_list $::env(CTS_BUF_LIST) -apply_ndr none -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -apply_ndr none \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) {*}$::env(PNR_CTS_OPTIONS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

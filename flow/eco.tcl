@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 # PARASITICS
 # Shorts left by the router would stop the extraction. They are kept, so that
 # timing is still reported, and the routed checks fail on them.
-extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_KEEP_FAULTS)
 write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 set before_setup [sta::worst_slack -max]

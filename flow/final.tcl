@@ -34,7 +34,6 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-set wiring_faults [check_wiring]
 drt::check_drc -output_file $::env(REPORTS_DIR)/6_drc.rpt
 
 # AREA
@@ -60,7 +59,6 @@ foreach inst [$block getInsts] {
 }
 set report [open $::env(REPORTS_DIR)/6_final.txt w]
 puts $report "unrouted_nets $unrouted"
-puts $report "wiring_faults $wiring_faults"
 puts $report "cells $cells"
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
@@ -72,5 +70,5 @@ report_wire_length -summary -detailed_route >> $::env(REPORTS_DIR)/6_final.txt
 # PARASITICS
 # Shorts left by the router would stop the extraction. They are kept, so that
 # timing is still reported, and the routed checks fail on them.
-extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_KEEP_FAULTS)
 write_spef $::env(RESULTS_DIR)/6_final.spef

@@ -128,7 +128,7 @@ flow-clean:
 STAGE_TIME = /usr/bin/time -f "STAGE wall_s %e peak_kb %M"
 ROUTE_VARS = $(LIBRARY_VARS) FLOW_CORNERS FAST_LIB_FILES DONT_USE_CELLS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
   MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
-CTS_VARS = $(ROUTE_VARS) CTS_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW CTS_BUF_LIST MACRO_CLOCK_PIN MACRO_CLOCK_LEAD \
+CTS_VARS = $(ROUTE_VARS) PNR_CTS_OPTIONS CTS_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLEW CTS_BUF_LIST MACRO_CLOCK_PIN MACRO_CLOCK_LEAD \
   MACRO_CLOCK_ALLOWANCE MACRO_CLOCK_EARLY_COST MACRO_CLOCK_BUFFER MACRO_CLOCK_STEP CTS_BUFFER_DISTANCE
 ROUTE_SCRIPTS = flow/corners.tcl $(PNR_SETTINGS) $(FLOW_SDC) $(FLOW_SETTINGS)
 
@@ -152,15 +152,15 @@ $(FLOW_DIR)/5_3_fill.odb: $(FLOW_DIR)/5_3_fill.hash
 # Timing repair and hand edits (ECO_EDITS) on the routed database. The stage
 # is part of every flow, also with nothing to mend.
 ECO_FILES = $(FLOW_DIR)/5_3_fill.odb flow/eco.tcl $(ECO_EDITS) $(ROUTE_SCRIPTS)
-ECO_VARS = $(ROUTE_VARS) FILL_CELLS RCX_RULES ECO_EDITS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SCAN_OUT_BUFFER
+ECO_VARS = $(ROUTE_VARS) PNR_EXTRACT_KEEP_FAULTS FILL_CELLS RCX_RULES ECO_EDITS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SCAN_OUT_BUFFER
 $(eval $(call inputs_hash,5_4_eco,$(ECO_FILES),$(call values,$(ECO_VARS))))
 $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_4_eco.hash
-	$(call run_stage,5_4_eco,$(STAGE_TIME) $(PNR_RUN) flow/eco.tcl)
+	$(call run_stage,5_4_eco,$(STAGE_TIME) env EXTRACT_KEEP_FAULTS="$(PNR_EXTRACT_KEEP_FAULTS)" $(PNR_RUN) flow/eco.tcl)
 
 # FINAL
-$(eval $(call inputs_hash,6_final,$(FLOW_DIR)/5_4_eco.odb flow/final.tcl $(ROUTE_SCRIPTS),$(call values,$(LIBRARY_VARS) FILL_CELLS RCX_RULES TAP_CELL_NAME)))
+$(eval $(call inputs_hash,6_final,$(FLOW_DIR)/5_4_eco.odb flow/final.tcl $(ROUTE_SCRIPTS),$(call values,$(LIBRARY_VARS) PNR_EXTRACT_KEEP_FAULTS FILL_CELLS RCX_RULES TAP_CELL_NAME)))
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.hash
-	$(call run_stage,6_final,$(STAGE_TIME) env FLOW_CORNERS=slow $(PNR_RUN) flow/final.tcl)
+	$(call run_stage,6_final,$(STAGE_TIME) env FLOW_CORNERS=slow EXTRACT_KEEP_FAULTS="$(PNR_EXTRACT_KEEP_FAULTS)" $(PNR_RUN) flow/final.tcl)
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb
 
 # Each mode and corner is timed in a session of its own.

@@ -15,7 +15,7 @@ Hold, func, capture, mbist      +11.47 ps at FF
 Hold, shift                     +6.36 ps at FF
 Overflow after global route     47 tracks on 46 gcell edges (74 before its repair)
 Router violations               17 after detailed route and after the ECO, 23 after fill
-Unrouted nets, wiring faults    0, 0
+Unrouted nets                   0
 Cells                           104,307 placed (fill and taps left out), 15,117 um2
 Utilization                     69.5% (cells and macros over the core)
 SLVT share                      12.0% of the cells

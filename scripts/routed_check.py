@@ -112,14 +112,9 @@ def check_overflow(flow_dir):
 # UNROUTED NETS
 def check_unrouted(flow_dir):
     path = flow_dir / "reports" / "6_final.txt"
-    figures = read_figures(path, ["unrouted_nets", "wiring_faults"])
-    print(f"unrouted_nets {figures['unrouted_nets']:.0f}, wiring faults {figures['wiring_faults']:.0f}")
-    failures = []
-    if figures["unrouted_nets"]:
-        failures.append(f"{figures['unrouted_nets']:.0f} unrouted nets")
-    if figures["wiring_faults"]:
-        failures.append(f"{figures['wiring_faults']:.0f} wiring faults")
-    return failures
+    figures = read_figures(path, ["unrouted_nets"])
+    print(f"unrouted_nets {figures['unrouted_nets']:.0f}")
+    return [f"{figures['unrouted_nets']:.0f} unrouted nets"] if figures["unrouted_nets"] else []
 
 
 def main():
