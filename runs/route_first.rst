@@ -1,7 +1,7 @@
 First routed layouts
 ====================
 
-We took the placed database through the clock trees, global and detailed routing, fill, the ECO stage and the final database with ``make flow-final FLOW_DIR=build/flow_route`` on 8 threads. The runs were made in ``build/flow_route`` between 03:00 and 04:52 UTC on 2026-12-24. The final figures come from the last run, 04:45 to 04:51, with the clock tree settings of the section Clock slew inside the tree below, on the RTL of bb85a25 (84,296 synthesized cells). Two runs at 04:09 and 04:35 with equal inputs gave equal figures to the last digit, so the flow repeats at a fixed thread count. Timing is at SS for setup and FF for hold, on the extracted final layout, each mode and corner in a session of its own.
+We took the placed database through the clock trees, global and detailed routing, fill, the ECO stage and the final database with ``make flow-final FLOW_DIR=build/flow_route`` on 8 threads. The runs were made in ``build/flow_route`` between 03:00 and 04:52 UTC on 2026-12-24. The final figures come from the last run, 04:45 to 04:51, with the clock tree settings of the section Clock slew inside the tree below, on the RTL of bb85a25 (84,296 synthesized cells). Two runs at 04:09 and 04:35 with equal inputs gave equal figures to the last digit, so the flow repeats at a fixed thread count. A run from 04:56 to 05:07 on commit 39b2cad, with the tree builder's bounds and the extraction option moved into the tool layer, gave the same layout and figures again. Timing is at SS for setup and FF for hold, on the extracted final layout, each mode and corner in a session of its own.
 
 Final state
 -----------
