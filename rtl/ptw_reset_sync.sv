@@ -30,6 +30,28 @@ module ptw_reset_sync (
   );
 
   // TEST MODE BYPASS
-  assign rst = test_mode ? !rst_n_in : reset_held;
+  // The select is built from kit cells, so that synthesis cannot fold the pin
+  // into the registers' reset logic. Folded, it left consensus terms through
+  // which the pin reached some registers with test mode held at 0.
+  logic test_mode_n;
+  logic pin_reset;
+
+  INVx1_ASAP7_75t_R u_test_mode_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  INVx1_ASAP7_75t_R u_pin_inv (
+    .A (rst_n_in),
+    .Y (pin_reset)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (pin_reset),
+    .B1 (test_mode_n),
+    .B2 (reset_held),
+    .Y  (rst)
+  );
 
 endmodule
