@@ -156,6 +156,11 @@ if {$open_width < -1e-6} {
 }
 puts "FLOORPLAN north channels [join [lmap width $widths {format %.2f $width}] { }] um"
 
+# Stacked macros stand a little apart. Abutted, their M4 obstructions and
+# supply bars broke the spacing rules, and pins on the shared edge could not
+# be reached. The gap is under a row, so no cells land in it.
+set stack_gap 0.2
+
 set x $core_lx
 set last [lindex $north_groups end 1 end]
 foreach group $north_groups width $widths {
@@ -173,10 +178,10 @@ foreach group $north_groups width $widths {
     set x [expr {$x + $east_width}]
   } else {
     set x [expr {$x + $width}]
-    set y $core_uy
+    set y [expr {$core_uy + $stack_gap}]
     foreach inst $macros {
       lassign [macro_size $inst] stack_width height
-      set y [expr {$y - $height}]
+      set y [expr {$y - $height - $stack_gap}]
       put_macro $inst $x $y R0
     }
     set x [expr {$x + $stack_width}]
@@ -197,7 +202,7 @@ foreach column {0 1} {
   set column_lx [expr {$walk_lx + $column * $walk_pair_width}]
   foreach row {0 1} {
     set way [expr {2 * $column + $row}]
-    set y [expr {$core_ly + $row * $walk_height}]
+    set y [expr {$core_ly + $row * ($walk_height + $stack_gap)}]
     put_macro [lindex $walk_tags $way] $column_lx $y MY
     set data_x [expr {$column_lx + $walk_width + $minimum}]
     if {$column == 1} {
@@ -215,13 +220,13 @@ foreach column {0 1} {
   set column_lx [expr {$host_lx + $column * ($host_pair_width + $south_gap)}]
   foreach row {0 1} {
     set way [expr {2 * $column + $row}]
-    set y [expr {$core_ly + $row * $host_height}]
+    set y [expr {$core_ly + $row * ($host_height + $stack_gap)}]
     put_macro [lindex $host_tags $way] $column_lx $y MY
     put_macro [lindex $host_data $way] [expr {$column_lx + $host_width + $minimum}] $y R0
   }
   lappend south_pin_gaps [list [expr {$column_lx + $host_pair_width}] [expr {$column_lx + $host_pair_width + $south_gap}]]
 }
-set walk_uy [expr {$core_ly + 2 * $walk_height}]
+set walk_uy [expr {$core_ly + 2 * $walk_height + $stack_gap}]
 
 # PINS
 # West: core ports in core order, core 0 at the north, with clk and rst_n in
