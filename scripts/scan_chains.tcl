@@ -58,7 +58,7 @@ proc json_array {args} {
 }
 
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
 
 # The next scan element behind a net: an SI pin, a lockup latch or a scan
@@ -84,7 +84,7 @@ proc scan_loads {net inverted} {
     } elseif {[is_repeater $inst]} {
       set output [$inst findITerm Y]
       if {[$output getNet] ne "NULL"} {
-        set flip [string match INV* $master]
+        set flip [regexp {^(INV|CKINV)} $master]
         lappend found {*}[scan_loads [$output getNet] [expr {$inverted ^ $flip}]]
       }
     }

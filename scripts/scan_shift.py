@@ -239,7 +239,7 @@ def write_cell_variants(netlist_path, kit_files, macro_files, output, generator)
 
 # CHAIN TRACE
 def is_repeater(master):
-    return re.match(r"(BUF|INV|HB)", master) is not None
+    return re.match(r"(BUF|INV|HB|CKINV)", master) is not None
 
 
 def scan_loads(netlist, net, inverted, depth=0):
@@ -257,7 +257,7 @@ def scan_loads(netlist, net, inverted, depth=0):
         elif pin == "A" and is_repeater(master):
             output = netlist.pin_net(instance, "Y")
             if output is not None:
-                flip = master.startswith("INV")
+                flip = master.startswith(("INV", "CKINV"))
                 found += scan_loads(netlist, output, inverted ^ flip, depth + 1)
     return found
 
