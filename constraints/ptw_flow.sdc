@@ -41,3 +41,8 @@ set_multicycle_path 6 -hold -to [get_ports scan_out*]
 # with pclk's 4 ns in the flow, so their hold into pclk registers is cut here.
 # Sign-off's shift mode times them at 10 ns, with both clocks alike.
 set_false_path -hold -from [get_ports {scan_en scan_in*}] -to [get_clocks pclk]
+# The crossing bound above would also give scan_en and scan_in 851 ps into
+# the pclk registers, and pclk chain ends 851 ps to scan_out. Those paths
+# move only in shift, so they get the same seven clk periods as the rest.
+set_max_delay -from [get_ports {scan_en scan_in*}] -to [get_clocks pclk] [expr {7 * 851}]
+set_max_delay -from [get_clocks pclk] -to [get_ports scan_out*] [expr {7 * 851}]
