@@ -35,14 +35,15 @@ coverage:
 early: $(FLOW_DIR)/3_place.def
 	$(SIGNOFF) run signoff/ptw.toml --early $(FLOW_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
-check: flow-check
+# The gate-level checks and the equivalence proof take the final netlist.
+check: flow-check flow-routed-check
 	$(LISTED) placed_slack $(PYTHON) scripts/placed_slack.py $(FLOW_DIR)/reports func capture mbist shift
-	$(LISTED) equivalence $(MAKE) equivalence
-	$(LISTED) scan_shift $(MAKE) scan-shift
-	$(LISTED) reset_xcheck $(MAKE) reset-xcheck
+	$(LISTED) equivalence $(MAKE) equivalence EQUIV_NETLIST=$(FLOW_DIR)/6_final.v
+	$(LISTED) scan_shift $(MAKE) scan-shift NETLIST=$(FLOW_DIR)/6_final.v
+	$(LISTED) reset_xcheck $(MAKE) reset-xcheck NETLIST=$(FLOW_DIR)/6_final.v
 
 # CONTINUOUS INTEGRATION
-ci: model-selftest bench mutants flow early check
+ci: model-selftest bench mutants coverage flow early check
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then every own check on it. All
