@@ -73,10 +73,38 @@ proc register_mean {} {
 # with earliness beyond the allowance priced as distance, since a tap much
 # earlier than needed costs setup on the macro inputs.
 set latest [expr {[register_mean] - $::env(MACRO_CLOCK_LEAD) - $::env(MACRO_CLOCK_ALLOWANCE)}]
+
+# Taps are taken only ahead of every clock gate and inverter: from nets that
+# the clk port reaches through buffers alone. A tap behind a gate would stop
+# the macro's clock with that gate's enable.
+set ungated [dict create]
+set queue [list [$block findNet clk]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[dict exists $ungated [$net getName]]} {
+    continue
+  }
+  dict set ungated [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend queue [$output getNet]
+    }
+  }
+}
+
 set taps {}
 foreach inst [$block getInsts] {
   set output [$inst findITerm Y]
   if {[[$inst getMaster] isBlock] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  if {![dict exists $ungated [[$output getNet] getName]]} {
     continue
   }
   set pin [get_pins [$inst getName]/Y]
