@@ -52,6 +52,10 @@ export shift_SDC = constraints/ptw_shift.sdc constraints/ptw_common.sdc constrai
 # FLOORPLAN
 export CORE_UTILIZATION = 66
 export CORE_ASPECT_RATIO = 1.4
+# The outline fixed at RTL freeze: the core that 66% gave on the frozen RTL,
+# inside a die of 252.288 x 181.440 um.
+export CORE_WIDTH = 247.968
+export CORE_HEIGHT = 177.120
 # Points that taps, scan, port buffers, the clock tree and repair may add by
 # the final layout; both own utilization checks fail above the start plus
 # these. The core is 43,920 um2 with 15,392 um2 of macros, so the start's

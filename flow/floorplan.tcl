@@ -34,6 +34,12 @@ set row_height 0.270
 # with the north edge has its pins on M4 tracks.
 set core_height [expr {4.32 * round(sqrt($core_area / $::env(CORE_ASPECT_RATIO)) / 4.32)}]
 set core_width [expr {$site_width * round($core_height * $::env(CORE_ASPECT_RATIO) / $site_width)}]
+# Since RTL freeze the outline is fixed, and the utilization above only reports.
+if {[info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne ""} {
+  puts [format "FLOORPLAN utilization sizing gives %.3f x %.3f um; the fixed outline is used" $core_width $core_height]
+  set core_width $::env(CORE_WIDTH)
+  set core_height $::env(CORE_HEIGHT)
+}
 set margin 2.16                  ;# die to core, 8 rows and 45 M4 tracks
 set core_lx $margin
 set core_ly $margin

@@ -182,6 +182,10 @@ def main():
     target_aspect = float(settings["CORE_ASPECT_RATIO"])
     results.check("aspect ratio", abs(aspect / target_aspect - 1) <= 0.01 and core_width > core_height,
                   f"{core_width:.2f} x {core_height:.2f} um, {aspect:.3f} against {target_aspect}")
+    if settings.get("CORE_WIDTH"):
+        frozen = (float(settings["CORE_WIDTH"]), float(settings["CORE_HEIGHT"]))
+        results.check("frozen outline", abs(core_width - frozen[0]) < 0.001 and abs(core_height - frozen[1]) < 0.001,
+                      f"core {core_width:.3f} x {core_height:.3f} um against {frozen[0]:.3f} x {frozen[1]:.3f}")
     placed = [c for c in layout["components"] if c["master"]]
     unknown = sorted({c["master"] for c in placed if c["master"] not in sizes})
     results.check("masters known", not unknown, f"{len(unknown)} masters without a LEF size {unknown[:5]}")
