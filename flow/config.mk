@@ -69,6 +69,9 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # POWER GRID
+# Bumps of each net on BUMP_PITCH, VDD BUMP_OFFSET from VSS in x and y, VSS
+# BUMP_STRAP_OFFSET from the core origin. The M8 and M9 mesh straps are
+# BUMP_STRAP_WIDTH wide, the layers' maximum.
 export PDN_TCL = flow/pdn.tcl
 export BUMP_PITCH = 50
 export BUMP_OFFSET = 25

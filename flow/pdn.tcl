@@ -5,20 +5,31 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1 and M2, straps on M5 and M6 as the cells need them, M7 straps
-# at 10.8 um, and M8 and M9 straps under the bumps: VDD and VSS bumps each on a
-# 50 um pitch, 25 um apart.
+# M7 straps at 5.4 um carry current north and south to the bump rows, and
+# cover the channels between macros.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-set bump_spacing [expr {$::env(BUMP_OFFSET) - $::env(BUMP_STRAP_WIDTH)}]
-add_pdn_stripe -grid core -layer M8 -width $::env(BUMP_STRAP_WIDTH) -spacing $bump_spacing \
-  -pitch $::env(BUMP_PITCH) -offset $::env(BUMP_STRAP_OFFSET)
-add_pdn_stripe -grid core -layer M9 -width $::env(BUMP_STRAP_WIDTH) -spacing $bump_spacing \
-  -pitch $::env(BUMP_PITCH) -offset $::env(BUMP_STRAP_OFFSET)
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35 -extend_to_boundary
+
+# TOP MESH
+# M8 and M9 carry power only, so they are filled as far as their 2 um maximum
+# width and 1 um wide-metal spacing allow. Seven pairs of straps span each bump
+# pitch. With an odd count the VDD straps fall half a pitch from the VSS ones,
+# which puts a strap of each net under the centre of each of its bumps. The
+# mesh starts with VDD, so that the first VDD straps lie within 4 um of the
+# south and west edges, where macros sit.
+set mesh_pitch [expr {$::env(BUMP_PITCH) / 7.0}]
+set mesh_width $::env(BUMP_STRAP_WIDTH)
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
+set mesh_offset [expr {fmod($::env(BUMP_STRAP_OFFSET) - $mesh_pitch / 2, $mesh_pitch)}]
+foreach layer {M8 M9} {
+  add_pdn_stripe -grid core -layer $layer -width $mesh_width -spacing $mesh_spacing \
+    -pitch $mesh_pitch -offset $mesh_offset -starts_with POWER -extend_to_boundary
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -27,25 +38,35 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# NORTH BAND
-# The group-data band is the hot spot, so its macros carry M7 straps at twice
-# the core's density. pdngen keeps a macro grid off the rows, so the channels
-# keep the core's straps.
-set north_band {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock] && [string match u_gc_*.u_macro [$inst getName]]} {
-    lappend north_band [$inst getName]
+# MACRO GRIDS
+# Supply pins are M4 bars across each macro. M5 straps tap every bar, and M6
+# and M7 straps carry the current up to the mesh. Over the large macros M6
+# keeps the core's pitch, because signals cross them on M6. The eight
+# walk-cache macros draw about 40 mA in the south-east corner, where one M6
+# strap a rail over each left too few M5 to M6 vias, so they get M5 and M6 at
+# 1.08 um and M7 at 2.7 um. The straps of each macro size are offset to stay
+# inside its outline, and the outer M5 straps keep 0.4 um off the signal pins.
+# The halo keeps the core's straps 2 um off the pin edge only. A halo on the
+# other edges would trim the grids of macros that abut there, such as the
+# walk-cache pairs, which left them one or two M5 straps.
+proc macro_grid {cell m5_pitch m5_offset m6_pitch m6_offset m7_pitch m7_offset} {
+  foreach {orient halo} {R0 {2.0 0 0 0} MY {0 0 2.0 0}} {
+    set grid ${cell}_$orient
+    define_pdn_grid -name $grid -voltage_domains CORE -macro -cells $cell -orient $orient -halo $halo
+    add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing [expr {$m5_pitch / 2 - 0.12}] \
+      -pitch $m5_pitch -offset $m5_offset
+    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing [expr {$m6_pitch / 2 - 0.288}] \
+      -pitch $m6_pitch -offset $m6_offset
+    add_pdn_stripe -grid $grid -layer M7 -width 1.0 -spacing [expr {$m7_pitch / 2 - 1.0}] \
+      -pitch $m7_pitch -offset $m7_offset
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid $grid -layers {M7 M8}
   }
 }
-define_pdn_grid -name north_band -voltage_domains CORE -macro -instances $north_band -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
-add_pdn_stripe -grid north_band -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.35
-add_pdn_connect -grid north_band -layers {M4 M5}
-add_pdn_connect -grid north_band -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid north_band -layers {M7 M8}
-
-# MACRO GRIDS
-# Macro supply pins are horizontal M4 bars, joined by the core's M5 straps.
-define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -default
-add_pdn_connect -grid macros -layers {M4 M5}
+macro_grid fakeram_256x128 2.16 0.8 5.4 1.5 5.4 1.61
+macro_grid fakeram7_128x64 2.16 0.8 5.4 1.35 5.4 1.61
+macro_grid fakeram_32x46 1.08 0.74 1.08 0.544 2.7 1.18
 
 pdngen
