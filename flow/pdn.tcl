@@ -42,10 +42,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Supply pins are M4 bars across each macro. M5 straps tap every bar, and M6
 # and M7 straps carry the current up to the mesh. Over the large macros M6
 # keeps the core's pitch, because signals cross them on M6. The eight
-# walk-cache macros draw about 40 mA in the south-east corner, where one M6
-# strap a rail over each left too few M5 to M6 vias, so they get M5 and M6 at
-# 1.08 um and M7 at 2.7 um. The straps of each macro size are offset to stay
-# inside its outline, and the outer M5 straps keep 0.4 um off the signal pins.
+# walk-cache macros draw about 45 mA in the south-east corner, and at those
+# pitches each had two M6 straps a net and too few M5 to M6 vias, so they get
+# M5 and M6 at 1.08 um and M7 at 2.7 um. The straps of each macro size are
+# offset to stay inside its outline, and the outer M5 straps keep 0.4 um off
+# the signal pins.
 # The halo keeps the core's straps 2 um off the pin edge only. A halo on the
 # other edges would trim the grids of macros that abut there, such as the
 # walk-cache pairs, which left them one or two M5 straps.
