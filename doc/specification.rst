@@ -402,16 +402,97 @@ Keep-outs and placement rules:
 Power grid
 ----------
 
-Signal routing uses M1 to M7. M8 and M9 carry power.
+Signal routing uses M1 to M7. M8 and M9 carry power only. Every strap layer alternates VDD and VSS, ground first except on M8 and M9, and the pitch below is that of one net.
 
-- M1 and M2 rails follow the rows.
-- M5 and M6 straps cover the core.
-- M7 straps are full over the north band and sparse elsewhere.
-- M8 (horizontal) and M9 (vertical) straps are at least 1.6 um wide and pitched to the bumps.
+.. list-table::
+   :header-rows: 1
 
-VDD and VSS bumps are each on a 50 um pitch over the whole block, and the VSS array is the VDD array shifted by 25 um in x and in y. We choose bump pads 16 um square. An M9 strap of the pad's own net runs through the centre of every pad, and likewise an M8 strap. In the IR analysis each bump feeds the grid at every node of its M9 strap that lies under its pad, not at one point.
+   * - Layer
+     - Direction
+     - Width
+     - Pitch
+     - Where
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - rows
+     - rails on the cell rows
+   * - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - core
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - core and large macros
+   * - M7
+     - vertical
+     - 0.544 um
+     - 5.4 um
+     - core, to the die edges
+   * - M5 over macros
+     - vertical
+     - 0.12 um
+     - 2.16 um (1.08 um over 32x46)
+     - every macro, joined to its M4 supply bars
+   * - M6 over 32x46
+     - horizontal
+     - 0.288 um
+     - 1.08 um
+     - walk-cache macros
+   * - M7 over macros
+     - vertical
+     - 1.0 um
+     - 5.4 um (2.7 um over 32x46)
+     - every macro
+   * - M8
+     - horizontal
+     - 2.0 um
+     - 7.143 um (50/7)
+     - whole die, to the edges
+   * - M9
+     - vertical
+     - 2.0 um
+     - 7.143 um (50/7)
+     - whole die, to the edges
 
-The group-data band is the hot spot. A pair tile draws about 5.7 mW (two data macros at 2.5 mW and about 0.7 mW of channel logic) in 4,049 um2, which is 1.41 W/mm2. With one feed point at each bump this was estimated at 2.97% at 1.25 times the power, against 3% (the Kilikiti-PTW design review, row R9). The full M7 straps, the wide M8 and M9 straps and the spread feed points are there to win margin back.
+VDD and VSS bumps are each on a 50 um pitch over the whole block, and the VSS array is the VDD array shifted by 25 um in x and in y. The VSS bumps lie 12.5 um from the core origin in x and y. We choose bump pads 16 um square. An M9 strap and an M8 strap of the pad's own net run through the centre of every pad. In the IR analysis each bump feeds the grid at the nodes of every M9 strap of its net whose centre line passes under its pad, every 1 um along the pad. At the pitch above these are the centre strap and the two straps 7.143 um to either side, whose centre lines lie 0.86 um inside the pad's edge.
+
+Sizing
+~~~~~~
+
+The heavier workload draws about 144 mW, so each rail carries about 206 mA, and the specification's 2.4% is 16.8 mV. Sign-off reads 0.38 to 0.46 ohm a square on M5 to M9, so the top layers are no better than M7 and the mesh must win by area.
+
+- M8 and M9 straps are at most 2.0 um wide, and straps over 1 um wide need 1.0 um of spacing. Straps of the two nets must then be at least 3 um apart.
+- A VDD bump lies 25 um from a VSS bump, so a strap of each net falls under every bump only if an odd number of strap pairs spans the 50 um bump pitch. Seven pairs give 7.143 um, 3.571 um between the nets and 1.571 um of spacing. Each net then covers 28% of each layer, about 1.4 ohm a square, against 10 ohm a square for a single 2 um strap a bump pitch.
+- The mesh starts with VDD 1.79 um from the core edge, so that a VDD strap of each layer lies within 4 um of the south and west edges, where macros sit.
+- Macro supply pins are M4 bars 0.096 um high on a 0.768 um pitch across the macro. The macro grids put an M5 strap of each net over every bar at least every 2.16 um. On the small walk-cache macros the M5 to M6 and M6 to M7 vias limited the drop, so those get M5 and M6 at 1.08 um and M7 at 2.7 um.
+- Over the large macros M6 keeps the core's 5.4 um, because signals cross the macros on M6. The first trial with M6 at 1.08 um over every macro took a quarter of the M6 tracks and left 41,499 tracks of global-route overflow.
+- The core's straps stay 2 um off each macro's pin edge. Macros that abut get no halo between them, so that their grids reach the macro edges.
+
+The walk-cache corner is the hot spot. Sign-off charges each 32x46 macro its Liberty power (3.3 mW) and 0.6 mW more, so the eight of them draw about 31 mW (45 mA) in 52 x 22 um at the south-east corner. That corner lies 32 um from the nearest VDD bump row and 33 um east of the last VSS bump column.
+
+On the routed layout of the power-grid run (the run record Power grid, 2026-12-24) sign-off read the following. Both workloads pass with 0.06 points of margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - power_mw
+     - VDD
+     - VSS
+   * - Walk storm
+     - 144.75
+     - 2.344%
+     - 2.336%
+   * - BIST on all macros
+     - 138.81
+     - 2.341%
+     - 2.330%
+
+The worst point of both rails is ``u_wc_data_2.u_macro`` (16.4 mV). The margin rests on the feed under the whole pad. With one strap a bump the drop would be near 3%.
 
 Clocking
 --------

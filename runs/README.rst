@@ -15,6 +15,7 @@ Run   Design                  Stage reached   WNS func (ps)    TNS (ps)    Hold 
 6     88fc519, CI clone       early sign-off  -17.8            -17.8       +30.3      n/a       n/a    80,979      early_signoff.rst
 7     35f2870, working tree   final           -235.2           -388.1      +10.3      4,289     17     n/a         route_first.rst
 8     42edf6f, RTL bb85a25    final, ECO      +7.8             0           +11.3      45        17     84,296      route_first.rst
+9     f378426, power grid     final, IR drop  +4.7             0           +10.5      53        17     84,296      power_grid.rst
 ====  ======================  ==============  ===============  ==========  =========  ========  =====  ==========  ==========================
 
-Cells are synthesized cells. Placed area of run 4: cells 14,106 um2, macros 15,392 um2, 67.2% of a 247.97 x 177.12 um core. Runs 7 and 8 are timed with propagated clocks on the extracted layout, hold at FF. Their overflow is in tracks over the global router's adjusted capacity, and DRC counts the router's violations after detailed routing (run 8 has 23 after fill). Area of run 8: cells 15,063 um2 and macros 15,392 um2, 69.3% of the core.
+Cells are synthesized cells. Placed area of run 4: cells 14,106 um2, macros 15,392 um2, 67.2% of a 247.97 x 177.12 um core. Runs 7 to 9 are timed with propagated clocks on the extracted layout, hold at FF. Run 9 has the new power grid, whose static drop on the walk storm is 2.34% on VDD and 2.34% on VSS. Their overflow is in tracks over the global router's adjusted capacity, and DRC counts the router's violations after detailed routing (run 8 has 23 after fill). Area of run 8: cells 15,063 um2 and macros 15,392 um2, 69.3% of the core.
