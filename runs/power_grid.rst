@@ -107,6 +107,22 @@ Results
      - 2.341 (16.4 mV at ``u_wc_data_2.u_macro``)
      - 2.330 (16.3 mV at ``u_wc_data_2.u_macro``)
 
+   * - ``build/signoff_ir_storm_one``, new grid, one strap a bump
+     - walk storm
+     - 144.75
+     - 2.834 (19.8 mV at ``u_wc_data_2.u_macro``)
+     - 3.237 (22.7 mV at ``u_wc_data_2.u_macro``)
+
+The last run used a configuration copy, ``build/cfg_one/ptw.toml``, whose sources were written by the generator of 4a78e26 on the final DEF: 255 and 340 points on the centre strap of each bump. It failed:
+
+::
+
+    FAIL  ir           0 of 2 items passed, 1000 s
+            fail drop/VDD: 2.8337 % (at most 2.4), 19.8 mV at u_wc_data_2.u_macro (247.088, 7.584)
+            fail drop/VSS: 3.2371 % (at most 2.4), 22.7 mV at u_wc_data_2.u_macro (247.088, 7.584)
+
+The runs with the committed feed passed:
+
 ::
 
     PASS  ir           2 of 2 items passed, 944 s
@@ -166,6 +182,6 @@ The same command on the committed configuration passed (``SOURCES PASS signoff/p
 Open
 ----
 
-- The margin is 0.06 points on the storm. It rests on the feed under the whole pad: with one strap a bump, the trial analysis read 2.46% and 2.80% on the final layout, which sign-off would put near 2.9% and 3.3%. Sign-off was not run with that feed.
+- The margin is 0.06 points on both workloads, and it rests on the feed under the whole pad. Fed on the centre strap alone, the same layout fails at 2.83% and 3.24%. If the pad's joint to the straps beside its centre is not accepted, the grid does not meet the specification.
 - The walk-cache corner draws 27 W/mm2 under the command's macro power. Its VDD comes 32 um south over M9 from the bump row at y = 39.66 um, and the VSS of ``u_wc_data_2.u_macro`` comes 33 um east over M8 from the last bump column at x = 214.66 um (``u_wc_data_0.u_macro``, nearer that column, reads 2.6 mV on VSS). Both layers are at their maximum width and densest pitch, so more margin must come from M6 or M7 over the corner, which signals use, from walk-cache macros placed nearer a bump, or from the macro power figure.
 - No check was run on the grid's own spacing beyond the router's checker, and no whole sign-off run (drc, lvs) was made on this layout.
