@@ -294,9 +294,10 @@ def main():
     results.check("pin layers", all(layer in SIGNAL_LAYERS for layer in pin_layers), f"{pin_layers}")
     signal_above = sorted(layer for layer in layout["routed_layers"] if layer not in SIGNAL_LAYERS)
     results.check("signal wires", not signal_above, f"signal wiring on {signal_above}" if signal_above else "none above M7")
-    pdn_text = open(args.pdn).read()
-    pdn_layers = set(re.findall(r"add_pdn_stripe\s.*-layer\s+(M\d+)", pdn_text))
-    results.check("supply layers in the grid script", set(SUPPLY_ONLY_LAYERS) <= pdn_layers, f"straps on {sorted(pdn_layers)}")
+    # Straps are read from the placed DEF, since the grid script may build them in loops.
+    missing = [f"{net} {layer}" for net in ("VDD", "VSS") for layer in SUPPLY_ONLY_LAYERS
+               if layer not in layout["special_layers"].get(net, set())]
+    results.check("supply straps on M8 and M9", not missing, f"missing {missing}" if missing else "VDD and VSS on both")
     special_nets = {name for name, layers in layout["special_layers"].items() if layers & set(SUPPLY_ONLY_LAYERS)}
     supply_on_top = {"VDD", "VSS"} <= special_nets and special_nets <= {"VDD", "VSS"}
     results.check("M8 and M9 supply only", supply_on_top, f"nets on M8 and M9: {sorted(special_nets)}")
