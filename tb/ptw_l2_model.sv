@@ -84,7 +84,8 @@ module ptw_l2_model
 
   function automatic void write_line(longint unsigned line, logic [31:0] byte_mask, logic [255:0] data);
     logic [255:0] value;
-    value = lines.exists(line) ? lines[line] : '0;
+    value = '0;
+    if (lines.exists(line)) value = lines[line];
     for (int b = 0; b < 32; b++) begin
       if (byte_mask[b]) value[8*b +: 8] = data[8*b +: 8];
     end
@@ -170,9 +171,14 @@ module ptw_l2_model
       longint unsigned line;
       logic [255:0] value;
       line = read.line + beat;
-      value = lines.exists(line) ? lines[line] : '0;
+      // Test exists() before reading, never in a ?:, because the simulator may
+      // read the element first, which adds the line with the array's default
+      // value, and a random start fills that default with noise.
+      value = '0;
+      if (lines.exists(line)) value = lines[line];
       read.data[beat] = (read.beats == 1) ? lanes(value, int'(address[4:0]), size) : value;
-      read.resp[beat] = line_resp.exists(line) ? line_resp[line] : 2'b00;
+      read.resp[beat] = 2'b00;
+      if (line_resp.exists(line)) read.resp[beat] = line_resp[line];
       if (exokay && read.resp[beat] == 2'b00 && $urandom_range(1) == 1) read.resp[beat] = 2'b01;
     end
     reads.push_back(read);
