@@ -20,9 +20,10 @@ proc save_view {file shown} {
 }
 
 # BASE
-# Cells, macros and the M7 to M9 straps. Signal wires, the rails and the dense
-# M5 and M6 straps would cover everything at this size.
-save_view $::env(PICTURE_BASE) {Nets/Power Nets/Ground Layers/M7 Layers/M8 Layers/M9}
+# Cells, macros and the M7 straps. Signal wires, the rails, the dense M5 and
+# M6 straps and the M8 and M9 meshes, which cover most of the die, would hide
+# everything at this size.
+save_view $::env(PICTURE_BASE) {Nets/Power Nets/Ground Layers/M7}
 
 # CLOCK TREE
 # No net can be drawn in a colour of its own here, so the clock wires are
