@@ -71,13 +71,13 @@ Plan review
      - high
      - Full M7 straps over the north band, M8 and M9 straps of at least 1.6 um, and feed points on the M9 straps under each 16 um pad. The walk storm and BIST are workloads of their own, and power is taken from the heavier. The limit is 2.4% at the workload's own power.
      - ``signoff run --only power,ir`` on the first routed layout with both workloads (``test=storm``, ``test=bist_apb``), reading the drop of each rail and where the hot spot lies.
-     - open: no routed grid yet
+     - met on the routed layout: 2.34% on VDD and 2.34% on VSS on the walk storm, the heavier workload by 4% of power, with the hot spot at the south-east walk cache macros (runs/power_grid.rst)
    * - R10
      - The early macro clock was given without a corner. A 40 ps offset at SS is 23 ps at FF, where hold binds, and a macro input then misses hold by 7 to 12 ps, over 2,258 macro inputs.
      - medium
      - The offset is at least 50 ps at the fast corner (about 86 ps at SS). The flop-to-macro paths are budgeted for the SS loss, and delay cells take what hold remains.
      - ``signoff run --only slack,clocks`` after CTS, with the minimum paths to every macro pin at FF and 8 ps uncertainty. The hold buffer count goes into the run record.
-     - open: no clock tree yet
+     - open: at FF the macros' clocks arrive between 40 ps late and 26 ps early against the register mean, not 50 ps early; hold at all 2,284 macro inputs is met with 119 hold buffers there (runs/route_first.rst)
    * - R11
      - If trial synthesis at 16 contexts gives 100,000 cells, the rule "nearest 80,000" sets about 7 contexts for a design that fits the machine.
      - medium

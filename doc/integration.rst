@@ -3,7 +3,7 @@ Kilikiti-PTW integration notes
 
 Kilikiti-PTW is the guest hashed-page-table walker of one four-core cluster, so the die carries one instance per cluster. It is a flat hard block on ASAP7 with a single supply (VDD, VSS), bumped directly on M9. The cores connect on the west edge, the L2 and the fabric on the east edge, and control, JTAG and scan on the south edge.
 
-The ports, memory formats, registers and ordering outcomes are given in the Kilikiti-PTW interface. These notes add what an integrator must arrange around the block. No hand-off view has been built yet, and every physical figure below is an estimate until the first routed layout.
+The ports, memory formats, registers and ordering outcomes are given in the Kilikiti-PTW interface. These notes add what an integrator must arrange around the block. The hand-off views are built by ``make handoff`` from the final layout (section Hand-off views). Figures that rest on the macros' typical-only views are estimates.
 
 Clocks
 ------

@@ -569,9 +569,13 @@ The invalidation, merge and response ordering is model-checked in Murphi before 
 Status
 ------
 
-RTL freeze is not declared yet. The outline and every estimate above stay open until then. The results below come from the runs on commit 88fc519 (README, section Targets and results).
+RTL freeze is declared at commit a0f04f6. From then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed with it: the core is 247.968 x 177.120 um inside a die of 252.288 x 181.440 um (45,775 um2), the outline that 66% starting utilization gave on the frozen RTL at 1.4:1. The layout figures below come from ``make flow-routed-check`` on commit a38b46c and the IR figures from the power grid run (section Power grid).
 
 The protocol models found one rule that the first RTL did not follow. A requester that merged onto a walk after the walk issued its group reads could be answered with fault 1 from those reads, although the guest had added the entry in between. The RTL now has the models' fix (section Walks), and the counterexample of the finding and of every wrong variant of the models runs as a bench case in ``test=review``.
+
+We keep ``NUM_CONTEXTS`` at 13. It was chosen at trial synthesis (80,979 cells). The late-merge rule then grew the design to 84,156 cells, and 12 contexts would now give about 81,400, which is nearer 80,000. We did not shrink the context array after the choice, since the count is an estimate and the design fits the machine's limit of about 110,000 cells.
+
+The plan's macro clock lead is not met. The tree stage hangs each macro on an ungated clk net early enough for it, but the macros in the north-east lie about 340 um of wire from the west clk pin, and at FF the macros' clocks arrive between 40 ps late and 26 ps early against the register mean, not 50 ps early. Hold at every macro input is still met at FF, with 119 hold buffers at macro inputs out of 6,070 in the layout (run record route_first).
 
 .. list-table::
    :header-rows: 1
@@ -584,25 +588,31 @@ The protocol models found one rule that the first RTL did not follow. A requeste
      - 89,385 (trial synthesis)
    * - ``NUM_CONTEXTS`` chosen
      - 4 to 20
-     - 13, giving 80,979 synthesized cells
+     - 13, giving 84,156 synthesized cells on the frozen RTL
    * - Cell area
      - about 12,000 um2
-     - 14,106 um2 placed, with scan flops, taps and port buffers
+     - 15,173 um2 in the final layout, with scan flops, taps, the clock trees and hold buffers
    * - Core outline
      - 241 x 172 um
-     - 247.97 x 177.12 um (not frozen)
+     - 247.968 x 177.120 um, fixed at RTL freeze
    * - Starting utilization
      - 66%
-     - 67.2% after detailed placement
+     - 68.0% after detailed placement, 69.6% final
    * - SLVT share of cells
      - at most 32%
-     - 8.0% of placed cells
-   * - Setup and hold slack, every mode
+     - 13.5% of final cells
+   * - Setup slack at SS, every mode
      - not negative
-     - -17.8 ps setup in func, capture and mbist after placement (ideal clocks); no routed layout yet
+     - +37.6 ps in func, capture and mbist, +3,812 ps in shift, routed and extracted
+   * - Hold slack at FF, every mode
+     - not negative
+     - +11.6 ps, routed and extracted
+   * - Router violations
+     - none
+     - 0
    * - Static IR drop at the workload's power
      - at most 2.4%
-     - no routed layout yet
+     - 2.34% on VDD and 2.34% on VSS on the walk storm (power grid run)
    * - Cycles per translation, all hit
      - at most 2.0
      - 2.00 (``test=hit``)
@@ -611,7 +621,7 @@ The protocol models found one rule that the first RTL did not follow. A requeste
      - 8 for a primary hit, 9 for a secondary hit (``test=hit``)
    * - Chain length spread
      - at most 1%
-     - 0.09% (1,152 to 1,153 flops, one lockup latch)
+     - 0.09% (1,167 to 1,168 flops, one lockup latch)
    * - BIST on the final netlist
      - passes
-     - passes on the RTL (``test=bist_apb``, ``test=tap``); no netlist run yet
+     - passes through APB and the TAP in four states from X (``make bist-gate``)
