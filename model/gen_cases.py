@@ -429,8 +429,11 @@ def tap_case():
     case.section("scan mode entry and exit")
     case.tap_scan(1)
     case.expect_test_mode(1)
+    case.reset(pclk_cycles=4)
     case.tap_scan(0)
     case.expect_test_mode(0)
+    case.reset(clk_cycles=16, pclk_cycles=4)
+    case.program()
     for number, descriptor in enumerate([low] + traffic):
         case.issue(number % 4, descriptor)
     case.quiet()

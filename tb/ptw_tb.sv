@@ -804,6 +804,11 @@ module ptw_tb;
           @(negedge pclk);
           presetn = 1;
           fast_apb_check = 1;
+          // In test mode the pin bypasses the synchronizer, so apb_pready must follow it before any pclk edge.
+          if (test_mode_expected) begin
+            #0.01;
+            if (!apb_pready) fail("apb_pready still low after presetn rose in test mode");
+          end
         end
       end
       begin
