@@ -275,4 +275,4 @@ Reset          Minimum    Effect of this reset alone
 ``trst_n``     1 ns low   Clears the TAP and test mode at once. A TAP BIST request not yet seen at clk is dropped.
 =============  =========  ===================================================================================
 
-The lengths count cycles of a running clock with the reset low. ``rst_n`` must be low for at least 16 clk cycles, which covers the two-flop synchronizer, the deepest pipeline (9 stages) and the APB copy. ``presetn`` must be low for 4 pclk cycles. Each reset may start in any cycle, in mid-transfer on any port. After the reset is released, a port's ready rises within three cycles of its clock, and a request in the first cycle of ready is taken.
+The lengths count cycles of a running clock with the reset low. ``rst_n`` must be low for at least 16 clk cycles, which covers the two-flop synchronizer, the deepest pipeline (9 stages) and the APB copy. ``presetn`` must be low for 4 pclk cycles. Each reset may start in any cycle, in mid-transfer on any port. After the reset is released, a port's ready rises within three cycles of its clock, and a request in the first cycle of ready is taken. In test mode the reset synchronizers are bypassed, so ``apb_pready`` rises with ``presetn`` and no pclk edge in between.
