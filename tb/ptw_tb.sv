@@ -807,7 +807,7 @@ module ptw_tb;
           // In test mode the pin bypasses the synchronizer, so apb_pready must follow it before any pclk edge.
           if (test_mode_expected) begin
             #0.01;
-            if (!apb_pready) fail("apb_pready still low after presetn rose in test mode");
+            if (apb_pready !== 1'b1) fail("apb_pready still low after presetn rose in test mode");
           end
         end
       end
