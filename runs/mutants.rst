@@ -36,3 +36,33 @@ Two survivors stay. We found no input that shows them:
 - ``rtl/ptw_context.sv:157``, ``mark_result`` stuck at 0, the other survivor of the first round. For a partition or an all command, the mark two cycles after acceptance reaches every live context of the victim's partition, and every context allocated later starts with the restart, so the result match changes only the cycle in which such a context restarts. For a guest-page command it acts in the one cycle before the partition entry lookup resolves, where it restarts contexts that need no restart. Either way only the number and timing of AXI reads differ, and the specification fixes neither.
 
 Both bars pass with margin. The two survivors are listed here, not removed.
+
+Reset bypass in test mode
+-------------------------
+
+A later run left ``rtl/ptw_reset_sync.sv:39``, ``u_tap.test_mode`` stuck at 0 at pin A of ``u_reset_pclk.u_test_mode_inv``. The AO22 select then takes the synchronized reset in test mode, so the pclk domain leaves reset two pclk edges after ``presetn`` rises instead of with it. No run reset a domain while SCAN_MODE was set, so nothing saw it.
+
+The specification says that in test mode the pin drives the domain reset directly, and a port's ready is the AND of its register and the release of that reset. The interface's Resets section now states what this gives at the ports: ``apb_pready`` rises with ``presetn`` and no pclk edge in between. In ``test=tap`` we now hold ``presetn`` low for 4 pclk cycles after entering SCAN_MODE, and the testbench fails if ``apb_pready`` is still low 10 ps after the release. The case then leaves test mode, asserts ``rst_n`` and ``presetn`` as the specification requires before functional use, and programs the registers again.
+
+We saw the check fail on the mutant. A scratch copy of ``ptw_top.sv`` in ``build/mutant_rtl`` instantiates, for ``u_reset_pclk`` only, a copy of the synchronizer with that pin tied to ``1'b0``. The bench was built with the bench log's own Verilator command and these two files in place of ``ptw_top.sv``:
+
+- ``test=tap`` fails with ``BENCH FAIL 13951.3 ns section 3: apb_pready still low after presetn rose in test mode``.
+- The other eight runs pass on the mutant, as before.
+- The previous ``tap`` case (from commit a38b46c) passes on the mutant, which is why it survived.
+
+====================  ======================  ======================
+Run ``test=tap``      Before (a38b46c case)   After (b3105c6)
+====================  ======================  ======================
+Simulated time        29 us                   30 us
+Result on the RTL     BENCH PASS              BENCH PASS
+Result on the mutant  BENCH PASS              BENCH FAIL
+====================  ======================  ======================
+
+``signoff run signoff/ptw.toml --only lock,design,bench -j 3`` passes on b3105c6 in ``build/signoff_bench`` (9 runs, 1.6 s of simulation, 45 s with the build). The mutant check ran on 46a76cf, whose test-mode check differs from b3105c6 only in failing on 0 but not on an unknown level, in ``build/signoff_mutants`` (440 s, ``-j 3``):
+
+- All modules: 30 of 30 caught, with 2 others proved to change no output. The reset bypass mutant is now drawn there and caught by ``test=tap``.
+- Control logic: 19 of 20 caught, with 1 proved. The one survivor is ``rtl/ptw_context.sv:157``, ``mark_result`` stuck at 0, now in context 8. It is the same case as the one listed above.
+
+The mutant build on b3105c6 gave the same results as on 46a76cf: ``test=tap`` fails and the other eight runs pass.
+
+We found no port that would show the same mutant on ``u_reset_clk`` within the two clk edges it adds. In test mode ``axi_rready`` is held low, and the core and invalidation readies also wait for the clk copy of ENABLE, which ``rst_n`` clears. That counterpart is not checked by the bench, and it was not in this draw.
