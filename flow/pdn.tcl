@@ -44,7 +44,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # keeps the core's pitch, because signals cross them on M6. The eight
 # walk-cache macros draw about 45 mA in the south-east corner, and at those
 # pitches each had two M6 straps a net and too few M5 to M6 vias, so they get
-# M5 and M6 at 1.08 um and M7 at 2.7 um. The straps of each macro size are
+# M5 and M6 at 1.08 um and M7 at 1.35 um. M7 straps stay at 0.544 um, under the
+# layer's 0.64 um maximum width, at twice the core's density. The straps of each macro size are
 # offset to stay inside its outline, and the outer M5 straps keep 0.4 um off
 # the signal pins.
 # The halo keeps the core's straps 2 um off the pin edge only. A halo on the
@@ -58,7 +59,7 @@ proc macro_grid {cell m5_pitch m5_offset m6_pitch m6_offset m7_pitch m7_offset} 
       -pitch $m5_pitch -offset $m5_offset
     add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing [expr {$m6_pitch / 2 - 0.288}] \
       -pitch $m6_pitch -offset $m6_offset
-    add_pdn_stripe -grid $grid -layer M7 -width 1.0 -spacing [expr {$m7_pitch / 2 - 1.0}] \
+    add_pdn_stripe -grid $grid -layer M7 -width 0.544 -spacing [expr {$m7_pitch / 2 - 0.544}] \
       -pitch $m7_pitch -offset $m7_offset
     add_pdn_connect -grid $grid -layers {M4 M5}
     add_pdn_connect -grid $grid -layers {M5 M6}
@@ -66,8 +67,8 @@ proc macro_grid {cell m5_pitch m5_offset m6_pitch m6_offset m7_pitch m7_offset} 
     add_pdn_connect -grid $grid -layers {M7 M8}
   }
 }
-macro_grid fakeram_256x128 2.16 0.8 5.4 1.5 5.4 1.61
-macro_grid fakeram7_128x64 2.16 0.8 5.4 1.35 5.4 1.61
-macro_grid fakeram_32x46 1.08 0.74 1.08 0.544 2.7 1.18
+macro_grid fakeram_256x128 2.16 0.8 5.4 1.5 2.7 1.61
+macro_grid fakeram7_128x64 2.16 0.8 5.4 1.35 2.7 1.61
+macro_grid fakeram_32x46 1.08 0.74 1.08 0.544 1.35 1.18
 
 pdngen
