@@ -444,9 +444,9 @@ Signal routing uses M1 to M7. M8 and M9 carry power only. Every strap layer alte
      - walk-cache macros
    * - M7 over macros
      - vertical
-     - 1.0 um
-     - 5.4 um (2.7 um over 32x46)
-     - every macro
+     - 0.544 um
+     - 2.7 um (1.35 um over 32x46)
+     - every macro; 0.64 um is the layer's maximum width
    * - M8
      - horizontal
      - 2.0 um
@@ -468,7 +468,7 @@ The heavier workload draws about 144 mW, so each rail carries about 206 mA, and 
 - M8 and M9 straps are at most 2.0 um wide, and straps over 1 um wide need 1.0 um of spacing. Straps of the two nets must then be at least 3 um apart.
 - A VDD bump lies 25 um from a VSS bump, so a strap of each net falls under every bump only if an odd number of strap pairs spans the 50 um bump pitch. Seven pairs give 7.143 um, 3.571 um between the nets and 1.571 um of spacing. Each net then covers 28% of each layer, about 1.4 ohm a square, against 10 ohm a square for a single 2 um strap a bump pitch.
 - The mesh starts with VDD 1.79 um from the core edge, so that a VDD strap of each layer lies within 4 um of the south and west edges, where macros sit.
-- Macro supply pins are M4 bars 0.096 um high on a 0.768 um pitch across the macro. The macro grids put an M5 strap of each net over every bar at least every 2.16 um. On the small walk-cache macros the M5 to M6 and M6 to M7 vias limited the drop, so those get M5 and M6 at 1.08 um and M7 at 2.7 um.
+- Macro supply pins are M4 bars 0.096 um high on a 0.768 um pitch across the macro. The macro grids put an M5 strap of each net over every bar at least every 2.16 um. On the small walk-cache macros the M5 to M6 and M6 to M7 vias limited the drop, so those get M5 and M6 at 1.08 um and M7 at 1.35 um.
 - Over the large macros M6 keeps the core's 5.4 um, because signals cross the macros on M6. The first trial with M6 at 1.08 um over every macro took a quarter of the M6 tracks and left 41,499 tracks of global-route overflow.
 - The core's straps stay 2 um off each macro's pin edge. Macros that abut get no halo between them, so that their grids reach the macro edges.
 
@@ -569,7 +569,7 @@ The invalidation, merge and response ordering is model-checked in Murphi before 
 Status
 ------
 
-RTL freeze is declared at commit a0f04f6. From then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed with it: the core is 247.968 x 177.120 um inside a die of 252.288 x 181.440 um (45,775 um2), the outline that 66% starting utilization gave on the frozen RTL at 1.4:1. The layout figures below come from ``make flow-routed-check`` on commit a38b46c and the IR figures from the power grid run (section Power grid).
+RTL freeze is declared at commit a0f04f6. From then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed with it: the core is 247.968 x 177.120 um inside a die of 252.288 x 181.440 um (45,775 um2), the outline that 66% starting utilization gave on the frozen RTL at 1.4:1. The layout figures below come from ``make flow-routed-check`` on commit ce26dcb and the IR figures from sign-off's power and ir checks on that layout.
 
 The protocol models found one rule that the first RTL did not follow. A requester that merged onto a walk after the walk issued its group reads could be answered with fault 1 from those reads, although the guest had added the entry in between. The RTL now has the models' fix (section Walks), and the counterexample of the finding and of every wrong variant of the models runs as a bench case in ``test=review``.
 
@@ -591,28 +591,28 @@ The plan's macro clock lead is not met. The tree stage hangs each macro on an un
      - 13, giving 84,156 synthesized cells on the frozen RTL
    * - Cell area
      - about 12,000 um2
-     - 15,173 um2 in the final layout, with scan flops, taps, the clock trees and hold buffers
+     - 15,183 um2 in the final layout, with scan flops, taps, the clock trees and hold buffers
    * - Core outline
      - 241 x 172 um
      - 247.968 x 177.120 um, fixed at RTL freeze
    * - Starting utilization
      - 66%
-     - 68.0% after detailed placement, 69.6% final
+     - 68.0% after detailed placement, 70.1% final
    * - SLVT share of cells
      - at most 32%
-     - 13.5% of final cells
+     - 11.9% of final cells
    * - Setup slack at SS, every mode
      - not negative
-     - +37.6 ps in func, capture and mbist, +3,812 ps in shift, routed and extracted
+     - +8.2 ps in func, capture and mbist, +3,802 ps in shift, routed and extracted
    * - Hold slack at FF, every mode
      - not negative
-     - +11.6 ps, routed and extracted
+     - +10.2 ps, routed and extracted
    * - Router violations
      - none
      - 0
    * - Static IR drop at the workload's power
      - at most 2.4%
-     - 2.34% on VDD and 2.34% on VSS on the walk storm (power grid run)
+     - 2.31% on VDD and 2.37% on VSS on the walk storm
    * - Cycles per translation, all hit
      - at most 2.0
      - 2.00 (``test=hit``)

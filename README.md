@@ -8,23 +8,23 @@ The picture shows the routed layout: group data macros along the north edge, hos
 
 ## Targets and results
 
-The design is **not signed off**. Layout figures come from `make flow-routed-check` on commit a38b46c (RTL frozen at a0f04f6, `NUM_CONTEXTS` = 13), the sign-off figures from the whole run on commit 09e97e6 (runs/signoff_final.rst), and the IR figures from runs/power_grid.rst. Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks.
+The design is **not signed off**. Layout figures come from `make flow-routed-check` on commit ce26dcb (run 14; RTL frozen at a0f04f6, `NUM_CONTEXTS` = 13), which the clean-clone CI run of commit 9243cbd reproduces. The only whole sign-off run that reported (on run 13, the layout before the last grid change) passed every check that reported except drc, whose M7 width fault run 14 fixes; `signoff run --only power,ir,drc` passes on run 14 (runs/signoff_final.rst). Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Size | about 80,000 cells | 84,156 synthesized cells (89,385 at 16 contexts) | `make flow-synth` |
 | Throughput, all hits | at most 2 cycles a translation | 2.00 | bench `test=hit` |
 | Hit latency | at most 10 cycles | 9 (primary 8, secondary 9) | bench `test=hit` |
-| Setup at SS, func, capture, mbist | closed | +37.6 ps routed (TNS 0) | `make flow-routed-check` |
-| Setup at SS, shift | closed | +3,812 ps routed | `make flow-routed-check` |
-| Hold at FF, every mode | closed | +11.6 ps routed | `make flow-routed-check` |
-| Router DRC | none | 0 | `make flow-routed-check` |
-| SLVT share | at most 32% | 13.5% of final cells | `make flow-routed-check` |
-| Starting utilization | 66% | 68.0% placed, 69.6% final (cells, taps and macros over the core) | `make flow-check`, `make utilization` |
+| Setup at SS, func, capture, mbist | closed | +8.2 ps routed (TNS 0); +45.3 ps in sign-off's slack check on run 13 | `make flow-routed-check` |
+| Setup at SS, shift | closed | +3,802 ps routed | `make flow-routed-check` |
+| Hold at FF, every mode | closed | +10.2 ps routed; +10.9 ps in sign-off on run 13 | `make flow-routed-check` |
+| Router DRC, sign-off drc | none | 0 router violations; drc passes on run 14 | `make flow-routed-check`, `signoff run --only drc` |
+| SLVT share | at most 32% | 11.9% of final cells | `make slvt-share` |
+| Starting utilization | 66% | 68.0% placed, 70.1% final (cells, taps and macros over the core) | `make flow-check`, `make utilization` |
 | Outline | 1.4:1, east-west, fixed at RTL freeze | core 247.968 x 177.120 um, die 252.288 x 181.440 um (45,775 um2) | `make flow-check` |
 | Scan chains | 16, within 1%, lockup where clocks change | 1,167 to 1,168 flops (0.09%), one lockup latch | `make scan-shift` |
 | March C- on 26 macros, APB and TAP | passes on the final netlist | passes in four states from X through both paths | `make bist-gate` |
-| Static IR drop | at most 2.4% per rail at the heavier workload's power | see runs/signoff_final.rst; 2.34% VDD and 2.34% VSS on the storm in runs/power_grid.rst | `signoff run --only power,ir` |
+| Static IR drop | at most 2.4% per rail at the heavier workload's power | 2.31% VDD, 2.37% VSS on the walk storm (144.9 mW), hot spot at the south-east walk cache | `signoff run --only power,ir` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (runs/mutants.rst, bench of 46a76cf) | `make mutants` |
 | Coverage | 90% of lines and branches | 99.87% of lines, 99.73% of branches | `make coverage` |
 | Equivalence | final netlist equal to the RTL | EQUIVALENT (scan_en held at 0) | `make equivalence` |
@@ -36,15 +36,16 @@ Closed:
 - the specification, interface, integration notes, design-review table and protocol models in `doc/`;
 - the RTL, frozen at commit a0f04f6: every unit at full size, with the protocol models' late-merge rule; the testbench's nine runs pass, from a zero start and from random and all-ones starts;
 - coverage, the mutant bars, the reference model and its self-test, and a bench case for every Murphi counterexample;
-- the flow to GDS: floorplan, pins, grid, scan, clock trees, routing with no router violation, fill, a routed ECO stage, extraction and timing in every mode at SS and FF, the GDS merge and the hand-off views (`make handoff`);
+- the flow to GDS: floorplan, pins, grid, scan, clock trees, routing with no router violation, fill, a routed ECO stage, extraction and timing in every mode at SS and FF, the GDS merge and the hand-off views (`make handoff`, last built on the layout of run 9 and not yet rebuilt);
 - the own checks: floorplan and outline, chains and scan shift, four-state reset, BIST on the final netlist through APB and the TAP, SLVT share, utilization, clock-pin slew and the bump feed points.
 
 Open (`signoff/pending` lists each miss that a check reports):
 
-- the whole sign-off run's verdict and its items, in runs/signoff_final.rst;
-- 42 tracks of overflow after global route (`routed_overflow`); detailed routing ends clean;
+- a whole sign-off run on the final layout (run 14): the run on run 13 passed every check that reported except drc, and its timing group had not reported after more than an hour (runs/signoff_final.rst);
+- clock-pin slew inside the tree: 8 tree pins over 60 ps at TT, worst 83.9 ps, while every register and macro clock pin is at most 42.9 ps (`final_clock_slew`);
+- 43 tracks of overflow after global route (`routed_overflow`); detailed routing ends clean;
 - the plan's macro clock lead (review row R10): the macros' clocks arrive between 40 ps late and 26 ps early against the register mean at FF, not 50 ps early; hold at every macro input is met with 119 hold buffers there (runs/route_first.rst);
-- the IR drop margin is 0.06 points, and sign-off charges each macro its Liberty power on top of the specification's macro power (runs/power_grid.rst);
+- the IR drop margin is 0.03 points on VSS, and sign-off charges each macro its Liberty power on top of the specification's macro power (runs/power_grid.rst);
 - one surviving control mutant (`mark_result` in a context), for which no input that changes an output has been found, and the fill-drop survivor of earlier draws (runs/mutants.rst);
 - the fakeram macros have no layout in the kit, so the GDS holds them as empty cells.
 
