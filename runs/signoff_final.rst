@@ -1,7 +1,7 @@
 Whole sign-off run on the routed layout
 =======================================
 
-``signoff run signoff/ptw.toml -j 8`` ran on the layout of commit a38b46c (run 13 in the table, RTL a0f04f6, the power grid of runs/power_grid.rst), started at 06:28 on 24 December from commit 09e97e6. A clean-clone CI run and other jobs ran beside it. Its lines, notes shortened:
+``signoff run signoff/ptw.toml -j 8`` ran on the layout of commit a38b46c (run 13 in the table, RTL a0f04f6, the power grid of runs/power_grid.rst), started at 06:28 on 24 December from commit 09e97e6. A clean-clone CI run and other jobs ran beside it. It ended SIGNOFF FAIL, with 27 checks passed and drc and record failed. Its lines, notes shortened:
 
 ::
 
@@ -48,7 +48,21 @@ shift                 +3,824.4 ps     +10.9 ps
 
 Hold at SS is +29.0 ps in every mode, and setup at FF +208.9 ps (shift +3,905.8 ps).
 
-The timing group (port budgets and skew at port registers), with sdc, constrained, exceptions, clocks, levels, goals and record, had not reported at 07:40, after its audits of func, capture and shift at SS had run for more than 60 minutes each. The same audits ran for over 25 minutes in the first whole run. The verdict of this run is therefore not in this record.
+The run finished at 08:20 after 6,678 s, most of it in the SS audits behind the clocks check:
+
+::
+
+    PASS  clocks       44 of 44 items passed, 6676 s
+    PASS  constrained  33 of 33 items passed, 6676 s
+            note: timed by set_max_delay alone, with no port budget: presetn, rst_n, trst_n
+    PASS  exceptions   3 of 3 items passed, 6676 s
+    PASS  sdc          40 of 40 items passed, 6678 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    ERROR record       runs/signoff.csv has no row for ptw: run once with --record, and commit it
+    SIGNOFF FAIL ptw (not signed off): 27 passed; failed: drc, record
+
+``record`` needs a whole run with ``--record``, which we leave to the first whole run on run 14.
 
 M7 width
 --------

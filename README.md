@@ -8,7 +8,7 @@ The picture shows the routed layout: group data macros along the north edge, hos
 
 ## Targets and results
 
-The design is **not signed off**. Layout figures come from `make flow-routed-check` on commit ce26dcb (run 14; RTL frozen at a0f04f6, `NUM_CONTEXTS` = 13), which the clean-clone CI run of commit 9243cbd reproduces. The only whole sign-off run that reported (on run 13, the layout before the last grid change) passed every check that reported except drc, whose M7 width fault run 14 fixes; `signoff run --only power,ir,drc` passes on run 14 (runs/signoff_final.rst). Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks.
+The design is **not signed off**. Layout figures come from `make flow-routed-check` on commit ce26dcb (run 14; RTL frozen at a0f04f6, `NUM_CONTEXTS` = 13), which the clean-clone CI run of commit 9243cbd reproduces. The whole sign-off run on run 13, the layout before the last grid change, ended SIGNOFF FAIL with 27 checks passed and two failed: drc (M7 wider than allowed in the macro grids, fixed in run 14, where `signoff run --only power,ir,drc` passes) and record (no `--record` run yet). See runs/signoff_final.rst. Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,7 +41,7 @@ Closed:
 
 Open (`signoff/pending` lists each miss that a check reports):
 
-- a whole sign-off run on the final layout (run 14): the run on run 13 passed every check that reported except drc, and its timing group had not reported after more than an hour (runs/signoff_final.rst);
+- a whole sign-off run with `--record` on the final layout (run 14); the run on run 13 failed only drc and record (`ptw:record`);
 - clock-pin slew inside the tree: 8 tree pins over 60 ps at TT, worst 83.9 ps, while every register and macro clock pin is at most 42.9 ps (`final_clock_slew`);
 - 43 tracks of overflow after global route (`routed_overflow`); detailed routing ends clean;
 - the plan's macro clock lead (review row R10): the macros' clocks arrive between 40 ps late and 26 ps early against the register mean at FF, not 50 ps early; hold at every macro input is met with 119 hold buffers there (runs/route_first.rst);
