@@ -134,7 +134,7 @@ def render_pins(source, die, pins, rows):
         if not edge_rows:
             continue
         count = sum(row["width"] for row in edge_rows)
-        lines += [f"{edge} edge", "~" * len(f"{edge} edge"), "",
+        lines += [f"{edge} edge", "^" * len(f"{edge} edge"), "",
                   f"{count} pins, listed {'north to south' if edge in ('West', 'East') else 'west to east'}."
                   " Coordinates are pin centres in um from the die's lower left corner.", ""]
         table = []
