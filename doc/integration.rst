@@ -1,9 +1,56 @@
 Kilikiti-PTW integration notes
 ==============================
 
-Kilikiti-PTW is the guest hashed-page-table walker of one four-core cluster, so the die carries one instance per cluster. It is a flat hard block on ASAP7 with a single supply (VDD, VSS), bumped directly on M9. The cores connect on the west edge, the L2 and the fabric on the east edge, and control, JTAG and scan on the south edge.
+Kilikiti-PTW is the guest hashed-page-table walker of one four-core cluster, and the die carries one instance per cluster. It is a flat hard block on ASAP7 with one supply (VDD, VSS), bumped directly on M9. The cores connect on the west edge, the L2 and the fabric on the east edge, and APB, JTAG and scan on the south edge.
 
-The ports, memory formats, registers and ordering outcomes are given in the Kilikiti-PTW interface. These notes add what an integrator must arrange around the block. The hand-off views are built by ``make handoff`` from the final layout (section Hand-off views). Figures that rest on the macros' typical-only views are estimates.
+The ports, memory formats, registers and ordering outcomes are given in the Kilikiti-PTW interface, and scan and BIST in the Kilikiti-PTW test notes. These notes give what the integrator must arrange around the block. The tables under ``doc/tables`` are generated from a layout and its hand-off views, and each names the run it came from. Figures that rest on the macros' typical-only views are estimates.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view into ``build/handoff`` from the final layout of the flow folder (``FLOW_DIR``). The views are not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``ptw_top.gds``
+     - Layout of the block with the kit's cell layouts of the three threshold flavors. The memory macros are empty cells.
+   * - LEF
+     - ``ptw_top.lef``
+     - Outline, signal pins on M4 and M5, supply pins on M9, every layer from M1 to M9 blocked over the die
+   * - Liberty
+     - ``ptw_top_SS.lib``, ``ptw_top_TT.lib``, ``ptw_top_FF.lib``
+     - Timing model of mode ``func``, one file for each corner
+   * - Netlist
+     - ``ptw_top.v``
+     - Final Verilog netlist, scan stitched, without fill and tap cells
+   * - SPEF
+     - ``ptw_top_SS.spef``, ``ptw_top_TT.spef``, ``ptw_top_FF.spef``
+     - Parasitics of the final layout
+   * - SDC
+     - ``ptw_top_func.sdc``, ``ptw_top_shift.sdc``, ``ptw_top_capture.sdc``, ``ptw_top_mbist.sdc``
+     - Each mode's constraint files joined in the order that sign-off reads them, in ps and fF
+   * - Chain description
+     - ``scan_chains.json``
+     - Chains with their ports, ordered flip-flops, clocks and lockup latches
+   * - BIST description
+     - ``bist.json``
+     - Macros in fail-bit order, March C- elements, BIST registers and TAP instructions
+
+Notes on the views:
+
+- Each timing model is written in a session that loads only its own corner, because with several corners loaded every model gets the slow corner's clock-to-output times.
+- The models are written from ``func`` without ``set_driving_cell``, so the top must give its own drivers. They carry the 5% OCV derate and the macros' 10% derate of the block's constraints.
+- Path exceptions with ``-through`` or ``-to`` are left out of the models, so the models can be tighter than the block's own timing.
+- The kit has one set of extraction rules, so the three SPEF files carry the same resistance and capacitance.
+- The abstract's M9 blockage covers the supply pins as well, so the top's bumps and grid must be allowed to land on the pins inside it.
+- The SDC files source the sign-off command's helper for the clock arrival (``at_mean_arrival``), which places the port budgets at the mean arrival of the clock at the registers.
+- ``make handoff`` traces the chains again on the final database and stops unless they equal the flow's chain description. Run 14 (layout of ce26dcb) fails this comparison, because its chain description was traced from an earlier placement. The description must be traced again (``make $(FLOW_DIR)/scan_chains.json``) before the hand-off of a layout.
 
 Clocks
 ------
@@ -28,31 +75,62 @@ Clocks
      - 25 MHz
      - TAP
 
-The three clocks are asynchronous to each other, and no phase or frequency relation between them is needed. Every crossing is synchronized inside the block. ``clk`` must run for a reset of the walker and for a BIST run, including one started from the TAP. ``tck`` may be stopped whenever the TAP is not in use.
+The three clocks are asynchronous to each other, and every crossing is synchronized inside the block. ``clk`` must run for a reset of the walker and for every BIST run, including one started from the TAP. ``tck`` may be stopped whenever the TAP is not in use. Uncertainty inside the block is 25 ps for setup and 8 ps for hold.
 
-Resets
-------
+Insertion delay
+~~~~~~~~~~~~~~~
 
-The minimum lengths and the effect of each reset alone are in the Kilikiti-PTW interface, section Resets. Any reset may be asserted in any cycle.
+The table gives the propagated clock arrival from each clock pin to the block's registers on the extracted final layout. The port budgets of the block count from the mean arrival, so the top balances its clock tree to the mean. Macros and clock gates are left out of the table. The macro clock pins of run 14 arrive between 24 ps earlier and 51 ps later than the register mean at FF, and between 28 ps earlier and 106 ps later at SS.
 
-- At power-on, assert all three resets together with ``clk`` and ``pclk`` running. Hold ``rst_n`` for at least 16 clk cycles and ``presetn`` for at least 4 pclk cycles. Where ``pclk`` runs slower than 250 MHz, ``rst_n`` must also last at least one clk period plus three pclk periods.
-- ``trst_n`` must be asserted at power-on. The TAP holds test mode, and without ``trst_n`` it can start with test mode set while ``tck`` is stopped. Where no JTAG controller drives ``trst_n``, tie it to the power-on reset.
-- The releases can come in any order. Software programs the APB registers after ``presetn`` is released, and requests are taken only once ENABLE is set.
+.. include:: tables/clock_insertion.rst
+
+The Liberty models give the clock tree path at each clock pin over every sink, macros included, in section Port timing. Those ranges are wider than the register range above and must not be used as the balancing target.
+
+Resets and start-up
+-------------------
+
+The minimum lengths and the effect of each reset alone are in the Kilikiti-PTW interface, section Resets.
+
+.. list-table:: Power-on sequence
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Step
+     - Action
+   * - 1
+     - With ``clk`` and ``pclk`` running, assert ``rst_n``, ``presetn`` and ``trst_n`` together.
+   * - 2
+     - Hold ``trst_n`` low for at least 1 ns, ``presetn`` for at least 4 pclk cycles and ``rst_n`` for at least 16 clk cycles. Where ``pclk`` runs slower than 250 MHz, ``rst_n`` must also last at least one clk period plus three pclk periods.
+   * - 3
+     - Release the three resets in any order.
+   * - 4
+     - Program the APB registers (section APB programming) once ``presetn`` is released. Requests are taken only once ENABLE is set.
+
+``trst_n`` must go low at power-on and must not be released later than ``rst_n`` and ``presetn``. The TAP holds test mode, and it can start with test mode set. A change of test mode leaves the clk and pclk state arbitrary until ``rst_n`` and ``presetn`` are asserted again, so test mode must already be clear when those resets end. Where no JTAG controller drives ``trst_n``, tie it to the power-on reset.
+
+Other rules:
+
+- Any reset may be asserted in any cycle, in mid-transfer on any port.
 - ``rst_n`` is also the reset of the AXI and invalidation interfaces. The L2 port and the fabric must be reset with it, asserted and released together. The walker drops its outstanding reads at ``rst_n``, and beats of an old read would otherwise reach a new walk that uses the same ARID.
 - An invalidation not acknowledged when ``rst_n`` is asserted is dropped. Its source must not wait for that acknowledgement. Every cache is empty after the reset, so the command need not be sent again.
-- In test mode the ``rst_n`` and ``presetn`` pins drive the domain resets directly.
+- In test mode the ``rst_n`` and ``presetn`` pins drive the domain resets directly, without the synchronizers.
+
+Test mode
+---------
+
+Test mode is entered only through the TAP, by instruction 0010 (SCAN_MODE) with a 1 in its data register. In functional use ``scan_en`` must be tied or driven to 0, because it is also the test enable of every clock gate, and the scan pins must be reachable from the die's test access. Test mode holds while ``tck`` is stopped, and ``trst_n`` clears it at once. To return to functional use after a test, assert ``trst_n`` (or load SCAN_MODE with 0) and then ``rst_n`` and ``presetn``. The protocol is in the Kilikiti-PTW test notes, section Test protocol.
 
 AXI read master
 ---------------
 
 - The walker only reads. It has no write channels and never writes memory.
-- ARID is the number of the walk context that issues the read, and ``AXI_ID_W`` is ceil(log2(``NUM_CONTEXTS``)), 4 bits at 16 contexts. Each context has at most one read outstanding, so at most ``NUM_CONTEXTS`` reads are outstanding.
-- There are three kinds of read. A group is one 128-byte INCR burst of four 256-bit beats. A partition entry (16 bytes) and a radix entry (8 bytes) are single narrow beats, whose bytes come on the lanes of ``araddr[4:0]``. Every read is aligned to its size, so none crosses a 4 KB boundary. The AR field values are in the interface, section Ports.
+- ARID is the number of the walk context that issues the read. ``AXI_ID_W`` is ceil(log2(``NUM_CONTEXTS``)), which is 4 bits at the 13 contexts of this release. Each context has at most one read outstanding, so at most 13 reads are outstanding.
+- A group is one 128-byte INCR burst of four 256-bit beats. A partition entry (16 bytes) and a radix entry (8 bytes) are single narrow beats, whose bytes come on the lanes of ``araddr[4:0]``. Every read is aligned to its size, so none crosses a 4 KB boundary.
 - Beats of different IDs may interleave and arrive in any order between IDs. Beats of one ID come in order, as AXI4 requires.
-- ``axi_rready`` is held high outside reset and test mode, so the walker never stalls the R channel. Beats of a read whose context was restarted are taken and discarded.
+- ``axi_rready`` is held high outside reset and test mode, so the walker never stalls the R channel.
 - SLVERR and DECERR end the walk with faults 6 and 7. EXOKAY is taken as OKAY.
 - The walker has no time-out. The L2 must answer every read, or the context that issued it waits forever.
-- The reads must see the stores that the hypervisor and the guests made visible before them, so the L2 port must be coherent with the cores' stores to the page tables.
+- The L2 port must be coherent with the cores' stores to the page tables, because the reads must see the stores that the hypervisor and the guests made visible before them.
 
 Invalidation
 ------------
@@ -96,7 +174,7 @@ The hypervisor owns the invalidation port. A command is taken only while CTRL.EN
      - 3, all
      - None
 
-The acknowledgement also waits until every response queued before the sweep ended has been taken. A core that holds its ``rsp_ready`` low therefore delays the acknowledgement.
+The acknowledgement also waits until every response queued before the sweep ended has been taken, so a core that holds its ``rsp_ready`` low delays it.
 
 APB programming
 ---------------
@@ -137,129 +215,93 @@ While ENABLE is 0 the core and invalidation readies are low, so requests wait ra
    * - 6
      - Send an invalidation of kind all and wait for its acknowledgement, then let the cores resume.
 
-Note that a change of the PTAB registers does not clear the partition entry cache. Entries cached from the old table stay until an invalidation removes them, which is why step 6 is needed.
+A change of the PTAB registers does not clear the partition entry cache, which is why step 6 is needed.
 
-Error log. ERR_INFO, ERR_VA_LO and ERR_VA_HI hold the first fault answered since ERR_STATUS bit 0 was last cleared. Software reads them and then writes 1 to ERR_STATUS bit 0. ERR_STATUS bit 1 shows that a later fault was lost while one was held.
+ERR_INFO, ERR_VA_LO and ERR_VA_HI hold the first fault answered since ERR_STATUS bit 0 was last cleared. Software reads them and then writes 1 to ERR_STATUS bit 0. ERR_STATUS bit 1 shows that a later fault was lost while one was held.
 
-BIST
-----
+BIST is started and read through APB or the TAP as the Kilikiti-PTW test notes describe in section BIST. Software clears CTRL.ENABLE before it starts a run, because a start waits until the walker is idle.
 
-A BIST run is March C- on all 26 macros at clk and takes about 2,560 clk cycles (2.2 us). A start from either side is held until the walker is idle, and the readies stay high while it is held, so software stops traffic (CTRL.ENABLE to 0) before it starts BIST, or the start can wait behind steady traffic. During the run the core and invalidation readies are low. Every cache is empty after the run, so traffic resumes with misses. An ``rst_n`` during a run stops it without DONE.
+Port timing
+-----------
 
-.. list-table:: BIST from APB
-   :header-rows: 1
-   :widths: 10 90
+The tables below summarize the Liberty models by port group and corner. Setup and hold are the requirements at the block's pin against the clock at the block's clock pin, so the top adds its own clock skew between the two. A negative setup means the data may arrive after the clock edge. The ports of the four cores are folded into one ``coreN`` group.
 
-   * - Step
-     - Action
-   * - 1
-     - Write 1 to BIST_CTRL bit 0 (START).
-   * - 2
-     - Read BIST_STATUS until bit 0 (DONE) is 1.
-   * - 3
-     - Read BIST_STATUS bit 2 (any fail) and BIST_FAIL[25:0].
+.. include:: tables/port_timing.rst
 
-.. list-table:: BIST from the TAP
-   :header-rows: 1
-   :widths: 10 90
+Notes on the figures:
 
-   * - Step
-     - Action
-   * - 1
-     - Keep ``clk`` running and ``rst_n`` released, since the run is at clk.
-   * - 2
-     - Load instruction 0011 (BIST_CTRL), shift a 1 into the 1-bit data register and pass Update-DR.
-   * - 3
-     - Load instruction 0100 (BIST_STATUS) and shift out 28 bits. Bits 0 to 25 are the fail bits, bit 26 is DONE and bit 27 is RUNNING, with bit 0 first.
-   * - 4
-     - Repeat the shift until DONE is 1.
-
-The order of the fail bits is in the interface, section Registers. APB and the TAP read the same result, and starts from both sides that meet make one run.
-
-Test mode and scan
-------------------
-
-- Test mode is entered through the TAP. Load instruction 0010 (SCAN_MODE), shift a 1 and pass Update-DR. Test mode holds while ``tck`` is stopped, and ``trst_n`` must stay high for the whole test because it clears test mode.
-- Sixteen chains run from ``scan_in[n]`` to ``scan_out[n]`` and hold every clk and pclk flip-flop. Their lengths are within 1% of each other, and a lockup latch sits wherever a chain changes clock. The TAP and the reset synchronizers are not on the chains.
-- ``scan_en`` at 1 shifts, with ``clk`` and ``pclk`` driven at 100 MHz. Capture is at speed with ``scan_en`` at 0, ``clk`` at 0.851 ns and ``pclk`` at 4 ns.
-- In test mode the macros' read data follow their write-data inputs, so scan does not test the macros (BIST does). The core-port valid outputs, ``axi_arvalid``, ``axi_rready`` and ``inv_ack_valid`` are held low, so the neighbours see no transfer.
-- To leave test mode, load SCAN_MODE with 0 or assert ``trst_n``. Then assert ``rst_n`` and ``presetn`` before functional use, because the scan load leaves arbitrary state.
-- In functional use ``scan_en`` must be 0. It is also the test enable of every clock gate.
-
-The hand-off includes a chain description, generated by the stitching step from the final layout. For each chain it gives the scan-in and scan-out ports, the length, the ordered scan flip-flop instances with their clocks, and the lockup latches.
+- ``scan_en`` is held at 0 in ``func`` and is untimed in the models. Shift is timed by the block's own ``shift`` mode at 100 MHz.
+- ``axi_arburst``, ``axi_arcache`` and ``axi_arprot`` are constants, and the clock pins themselves carry no setup or hold.
+- The core request inputs need negative setup and up to about 240 ps of hold at SS, so the top must hold them that long after the clock edge at the block's pin.
+- In the session that wrote the models of run 14, with no input drivers, ``func`` read +1.5 ps of setup at SS and -7.4 ps of hold at FF. These are not sign-off figures, but the hold path at FF was not examined.
 
 Physical
 --------
 
-The outline is estimated at 241 x 172 um and is fixed at RTL freeze. The block routes signals on M1 to M7, and its M8 and M9 carry the power straps, so the top routes no signal over it.
+The die is 252.288 x 181.440 um with a core of 247.968 x 177.120 um, fixed at RTL freeze. The block routes signals on M1 to M7. Its M8 and M9 carry only the power mesh, so the top routes no signal over it.
 
-.. list-table:: Pin edges
-   :header-rows: 1
+Pins
+~~~~
 
-   * - Edge
-     - Ports
-   * - West
-     - ``core0_*`` to ``core3_*`` in core order, core 0 at the north, with ``clk`` and ``rst_n`` at the middle
-   * - East
-     - ``axi_*`` and ``inv_*``
-   * - South
-     - APB (with ``pclk`` and ``presetn``), JTAG and scan
+Signal pins lie on M4 on the west and east edges and on M5 on the south edge. The north edge has none. Core 0 is the northernmost port on the west edge, and ``clk`` and ``rst_n`` lie between core 1 and core 2.
 
-The block's M8 and M9 straps are pitched to the die's bumps. VDD and VSS bumps are each on a 50 um pitch, and the VSS array is the VDD array shifted by 25 um in x and in y. The pads are 16 um square, each over an M9 strap of its own net. The block must be placed so that its straps lie under the die's bumps of the same net, at the offset that its LEF gives.
+.. include:: tables/pin_map.rst
 
-Hand-off views
---------------
+Bumps
+~~~~~
 
-``make handoff`` writes every view into ``build/handoff`` from the final layout of the flow folder (``FLOW_DIR``). Each view is made again when the layout or its script changes. The views are not committed.
+VDD and VSS bumps are each on a 50 um pitch, and the VSS array is the VDD array shifted by 25 um in x and in y. The pads are 16 um square. The block's M8 and M9 straps are 2 um wide on a 7.143 um pitch a net (seven pairs a bump pitch), so an M9 and an M8 strap of the pad's own net run through the centre of every pad, with one more M9 strap of the net 7.143 um to either side under the pad. The block must be placed so that its straps lie under the die's bumps of the same net at the positions below. The IR figures of section Power count each bump as feeding all three straps under its pad.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 24 58
-
-   * - View
-     - File
-     - Contents
-   * - GDS
-     - ``ptw_top.gds``
-     - Layout of the block, merged from the routed DEF and the kit's cell layouts of the three threshold flavors. The memory macros are empty cells, see below.
-   * - LEF
-     - ``ptw_top.lef``
-     - Abstract with the outline, the signal pins on M4 and M5, the power pins on M9, and every layer from M1 to M9 blocked over the whole die
-   * - Liberty
-     - ``ptw_top_SS.lib``, ``ptw_top_FF.lib``, ``ptw_top_TT.lib``
-     - Timing model of the block in mode ``func``, one file for each corner
-   * - Netlist
-     - ``ptw_top.v``
-     - Final Verilog netlist, scan stitched, without fill and tap cells
-   * - SPEF
-     - ``ptw_top_SS.spef``, ``ptw_top_FF.spef``, ``ptw_top_TT.spef``
-     - Parasitics extracted from the final layout
-   * - SDC
-     - ``ptw_top_func.sdc`` and one file for each other mode
-     - The mode's constraint files joined in the order that sign-off reads them, in ps and fF
-   * - Chain description
-     - ``scan_chains.json``
-     - As in section Test mode and scan
-   * - BIST description
-     - ``bist.json``
-     - Macros in fail-bit order with their masters and sizes, the March C- elements, the BIST registers and the TAP instructions
-
-Note the following when the views are used:
-
-- The kit ships no layout for the fakeram macros, so their cells in the GDS are empty and sign-off checks them as black boxes. The integrator must merge the memories' own layouts under the same cell names (``fakeram_256x128``, ``fakeram7_128x64``, ``fakeram_32x46``).
-- Each timing model is written in a session that loads only its own corner, because with several corners loaded every model gets the slow corner's clock-to-output times. The constraints used for them have no ``set_driving_cell``, because the model would otherwise carry the input driver's delay in every arc. The top must give its own drivers.
-- Path exceptions with ``-through`` or ``-to`` are left out of the models, so the models can be tighter than the block's own timing.
-- The kit has one set of extraction rules, so the three SPEF files carry the same resistance and capacitance.
-- The abstract's M9 blockage covers the supply pins too, so the top's bumps and grid must be allowed to land on the pins inside it.
-- The SDC files source the sign-off command's helper for the clock arrival (``at_mean_arrival``), which places the port budgets at the mean arrival of the clock at the registers.
-- The chain description is written when the chains are stitched, after placement. ``make handoff`` traces the final database again and stops unless it gives the same chains, flip-flops, order, clocks and lockup latches.
-
-IDCODE
-------
-
-The IDCODE register reads 0x1A7EC0D3. That is version 0x1 in bits 31:28, part number 0xA7EC in bits 27:12, a placeholder manufacturer code of 0x069 in bits 11:1, and the mandatory 1 in bit 0. The manufacturer field must be set to the integrator's JEDEC identity code at integration. The value is ``IDCODE_VALUE`` in ``rtl/ptw_pkg.sv``, and a change takes a new synthesis and layout run.
+.. include:: tables/bumps.rst
 
 Power
 -----
 
-The power of the block will be given from the first power run on the routed layout, for both peak workloads (the walk storm and BIST on every macro). The macros alone draw 36.8 mW at clk when every one is active. Static IR drop inside the block is held to 2.4% per rail at the heavier workload's power, and the drop of the die's grid adds to it.
+The figures below are copied from the run records and are not generated. They are to be replaced with those of the final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 18 18 28
+
+   * - Workload
+     - Power
+     - VDD drop
+     - VSS drop
+     - Run
+   * - Walk storm
+     - 144.89 mW
+     - 2.31%
+     - 2.37%
+     - run 14 (layout of ce26dcb), sign-off power, ir and drc checks
+   * - Walk storm
+     - 144.75 mW
+     - 2.344%
+     - 2.336%
+     - run 10, power grid run (commit f378426)
+   * - BIST on all macros
+     - 138.81 mW
+     - 2.341%
+     - 2.330%
+     - run 10, power grid run (commit f378426)
+
+The specification's limit is 2.4% of static drop per rail at the heavier workload's own power. Each rail carries about 207 mA at the walk storm's power with the 0.7 V supply, and the worst point on both rails is the walk-cache macro ``u_wc_data_2.u_macro`` at the south-east corner (16.6 mV on VSS in run 14). The macros draw 122.6 mW of the storm's power in run 10, because sign-off charges each macro its Liberty power and the specification's macro power on top. BIST was not run again on run 14.
+
+The drop of the die's grid and bumps adds to the block's own. The margin on VSS is 0.03 points in run 14, and it rests on each bump feeding all three M9 straps under its pad. Fed on the centre strap alone, the layout of run 10 read 2.83% on VDD and 3.24% on VSS.
+
+Kit limits
+----------
+
+- The fakeram macros (``fakeram_256x128``, ``fakeram7_128x64``, ``fakeram_32x46``) have a typical Liberty view only. Every corner times them with that view and a 10% cell derate in place of the 5% OCV of the cells, so SS and FF figures that pass through a macro are estimates.
+- The kit ships no layout for these macros, so their cells in the GDS are empty and sign-off checks them as black boxes. The memories' own layouts must be merged under the same cell names before tape-out.
+- The kit has one set of extraction rules for all corners.
+- ASAP7 has no scan flip-flop with an asynchronous reset, so the clk and pclk flip-flops reset synchronously and the resets need running clocks.
+
+IDCODE
+------
+
+The IDCODE register reads 0x1A7EC0D3: version 0x1 in bits 31:28, part number 0xA7EC in bits 27:12, a placeholder manufacturer code of 0x069 in bits 11:1, and the mandatory 1 in bit 0. The manufacturer field must be set to the integrator's JEDEC identity code, which is ``IDCODE_VALUE`` in the RTL package and takes a new synthesis and layout run.
+
+Regenerating the tables
+-----------------------
+
+``make integration-tables`` writes every table in ``doc/tables`` from the final layout in ``FLOW_DIR`` and the views in ``HANDOFF_DIR``, after the flow and ``make handoff`` have run. It reads those files as they are and runs no flow stage. ``TABLES_LAYOUT`` names the layout in each table's header. The tables in this release were made on run 14 (layout of ce26dcb), with Liberty models built by ``make handoff`` from that layout and a chain description traced from its final database.

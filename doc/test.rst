@@ -1,0 +1,158 @@
+Kilikiti-PTW test notes
+=======================
+
+Kilikiti-PTW is tested through sixteen scan chains, which hold every clk and pclk flip-flop, and a March C- BIST, which covers all 26 SRAM macros. Both are reached through an IEEE 1149.1 TAP on ``tck``. Test mode is a register of the TAP, not a pin, so every test starts with a short TAP sequence. These notes give the test protocol, the chains, what pattern generation needs and how BIST is run and read. Ports and registers are defined in the Kilikiti-PTW interface.
+
+Test protocol
+-------------
+
+Entering test mode
+~~~~~~~~~~~~~~~~~~
+
+The TAP has a 4-bit instruction register that captures 0001, and every data register shifts bit 0 first. ``tdo`` changes on the falling edge of ``tck``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Step
+     - Action
+   * - 1
+     - Pulse ``trst_n`` low for at least 1 ns, or clock five ``tck`` cycles with ``tms`` at 1. The TAP is then in Test-Logic-Reset with test mode clear.
+   * - 2
+     - One cycle with ``tms`` at 0 to Run-Test/Idle.
+   * - 3
+     - Load instruction 0010 (SCAN_MODE) through Select-DR, Select-IR, Capture-IR and Shift-IR, shifting 0, 1, 0, 0 on ``tdi``, then Exit1-IR and Update-IR.
+   * - 4
+     - Go to Shift-DR, shift a single 1 with ``tms`` at 1 (Exit1-DR), and pass Update-DR. Test mode is set at Update-DR.
+   * - 5
+     - Return to Run-Test/Idle. ``tck`` may now be stopped, and ``trst_n`` must stay high until the test ends.
+
+A second pass through the SCAN_MODE data register captures the current value at Capture-DR, so the tester can read test mode back on ``tdo`` while it writes 1 again. The gate-level scan testbench does so.
+
+In test mode:
+
+- the reset synchronizers are bypassed, and ``rst_n`` and ``presetn`` drive the clk and pclk domain resets directly,
+- each macro's read data follow its write-data inputs through the collar, so no X from a macro reaches a scan flip-flop,
+- the core-port valid outputs, ``axi_arvalid``, ``axi_rready`` and ``inv_ack_valid`` are held low, so the neighbours see no transfer,
+- ``scan_en`` is also the test enable of every clock gate.
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - ``scan_en``
+     - ``clk``
+     - ``pclk``
+     - ``tck``
+   * - Test-mode set-up
+     - 0
+     - free
+     - free
+     - 25 MHz, TAP sequence
+   * - Shift
+     - 1
+     - 100 MHz
+     - 100 MHz, the same edges as ``clk``
+     - stopped or idle
+   * - Capture
+     - 0
+     - at speed, 0.851 ns
+     - 4 ns
+     - stopped or idle
+   * - BIST (functional)
+     - 0
+     - 0.851 ns
+     - 4 ns for APB
+     - 40 ns when the TAP starts or reads the run
+
+The tester drives ``clk`` and ``pclk`` from one 100 MHz source while shifting, and the block's ``shift`` mode times the two as one clock, so the chain's crossings between them are checked. Capture pulses ``clk`` at its functional period and ``pclk`` at 4 ns. ``rst_n`` and ``presetn`` are held high during shift, and a pattern may drive them in capture because they reach the domain resets directly.
+
+To leave test mode, load SCAN_MODE with 0 or assert ``trst_n``. Then assert ``rst_n`` and ``presetn`` before functional use, because the scan load leaves arbitrary state.
+
+Scan chains
+-----------
+
+Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` on the south edge. A load takes 1,168 shift cycles, 11.7 us at 100 MHz. The TAP's flip-flops and the reset synchronizers' flip-flops are off the chains, because they are cleared asynchronously and ASAP7 has no scan flip-flop with an asynchronous clear.
+
+Chains 4 to 15 pass an odd number of inverting scan connections, so their ``scan_out`` is the complement of the bit shifted in. Chain 15 crosses from ``clk`` to ``pclk`` and holds the block's one lockup latch (``DLLx1_ASAP7_75t_R``), which holds the last ``clk`` bit for half a cycle.
+
+.. include:: tables/scan_chains.rst
+
+The chain description is ``scan_chains.json`` of the hand-off views. The stitching step writes it after placement, and ``make handoff`` traces the chains again on the final database and stops unless it finds the same chains, flip-flops, order, clocks and lockup latches. For each chain it gives the scan ports, the length, the number of inversions, the ordered flip-flop instances with their clocks and the lockup latches.
+
+Pattern generation
+------------------
+
+Stuck-at and transition patterns are not part of this release, and no fault coverage has been measured. The netlist has been checked only by the gate-level scan shift testbench, in which every chain shifts with its traced length and polarity. An ATPG tool needs the following from the hand-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Source
+   * - Netlist
+     - ``ptw_top.v``, the final netlist with the chains stitched and without fill and tap cells
+   * - Chains
+     - ``scan_chains.json``: order, polarity and lockup latches of every chain
+   * - Test set-up procedure
+     - The TAP sequence of section Entering test mode, applied once before the first load
+   * - Scan protocol
+     - ``scan_en`` at 1 to shift, ``clk`` and ``pclk`` pulsed together at 100 MHz, capture with ``scan_en`` at 0 (section Shift and capture)
+   * - Cell models
+     - The kit's ASAP7 cell Verilog and Liberty of the three threshold flavors, including the scan flip-flops (``SDF*``) and the lockup latch
+   * - Macros
+     - Black boxes. In test mode their read data are bypassed inside the block's collars, which are in the netlist.
+   * - Constraints
+     - ``ptw_top_shift.sdc`` and ``ptw_top_capture.sdc`` for the timing of shift and at-speed capture
+
+The TAP's flip-flops are not scanned and hold test mode throughout, so the tool must treat the SCAN_MODE register as a constant 1 and ``trst_n`` as held high. The macros are tested only by BIST.
+
+BIST
+----
+
+One March C- sequencer at ``clk`` runs over all 26 macros at once. It walks 256 addresses, and a macro with fewer rows is enabled only inside its range. Every bit of a word is written with the element's value. The group-data macros are compared from the group register, not at their pins.
+
+The run takes 10 operations an address over 256 addresses, one operation a clock, so the march lasts 2,560 clk cycles. Four more cycles let the last read through the compare, so DONE rises about 2,565 clk cycles after the run starts, 2.18 us at 0.851 ns. The start waits for the walker to be idle and crosses from ``pclk`` or ``tck`` in a handshake of a few clk cycles. We counted these cycles from the RTL. The gate-level BIST bench (``make bist-gate``) passes on the final netlist through APB and the TAP, but it does not measure the length, and it was not run for these notes.
+
+A run is started only while the walker is idle, with no lookup in the pipeline, no live context, no invalidation between acceptance and acknowledgement and every response queue empty. During the run the core and invalidation readies stay low, and at the end every valid bit of every cache is cleared. Starts from APB and the TAP that meet make one run. ``rst_n`` during a run stops it without DONE.
+
+.. list-table:: BIST from APB
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Step
+     - Action
+   * - 1
+     - Write 0 to CTRL (0x004), so that no new request keeps the walker busy.
+   * - 2
+     - Write 1 to BIST_CTRL (0x040) bit 0, START.
+   * - 3
+     - Read BIST_STATUS (0x044) until bit 0, DONE, is 1. Bit 1 is RUNNING.
+   * - 4
+     - Read BIST_STATUS bit 2 (any fail) and BIST_FAIL (0x048) bits 25:0.
+
+.. list-table:: BIST from the TAP
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Step
+     - Action
+   * - 1
+     - Keep ``clk`` running and ``rst_n`` released, since the run is at clk.
+   * - 2
+     - Load instruction 0011 (BIST_CTRL), shift a 1 into its 1-bit data register and pass Update-DR.
+   * - 3
+     - Load instruction 0100 (BIST_STATUS) and shift out 28 bits, bit 0 first. Bits 0 to 25 are the fail bits, bit 26 is DONE and bit 27 is RUNNING.
+   * - 4
+     - Repeat the shift until DONE is 1. The fail bits are valid from the same shift.
+
+APB and the TAP read the same held word. DONE and the fail bits stay until the next run starts. A fail bit at 1 means that some read of that macro returned a value other than the one expected.
+
+.. include:: tables/bist_fail_bits.rst
+
+The BIST description ``bist.json`` of the hand-off holds the same list with the March elements, the registers and the TAP instructions, and it is generated from the RTL and the Kilikiti-PTW interface.
