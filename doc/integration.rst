@@ -5,53 +5,6 @@ Kilikiti-PTW is the guest hashed-page-table walker of one four-core cluster, and
 
 The ports, memory formats, registers and ordering outcomes are given in the Kilikiti-PTW interface, and scan and BIST in the Kilikiti-PTW test notes. These notes give what the integrator must arrange around the block. The tables under ``doc/tables`` are generated from a layout and its hand-off views, and each names the run it came from. Figures that rest on the macros' typical-only views are estimates.
 
-Hand-off views
---------------
-
-``make handoff`` writes every view into ``build/handoff`` from the final layout of the flow folder (``FLOW_DIR``). The views are not committed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 30 52
-
-   * - View
-     - File
-     - Contents
-   * - GDS
-     - ``ptw_top.gds``
-     - Layout of the block with the kit's cell layouts of the three threshold flavors. The memory macros are empty cells.
-   * - LEF
-     - ``ptw_top.lef``
-     - Outline, signal pins on M4 and M5, supply pins on M9, every layer from M1 to M9 blocked over the die
-   * - Liberty
-     - ``ptw_top_SS.lib``, ``ptw_top_TT.lib``, ``ptw_top_FF.lib``
-     - Timing model of mode ``func``, one file for each corner
-   * - Netlist
-     - ``ptw_top.v``
-     - Final Verilog netlist, scan stitched, without fill and tap cells
-   * - SPEF
-     - ``ptw_top_SS.spef``, ``ptw_top_TT.spef``, ``ptw_top_FF.spef``
-     - Parasitics of the final layout
-   * - SDC
-     - ``ptw_top_func.sdc``, ``ptw_top_shift.sdc``, ``ptw_top_capture.sdc``, ``ptw_top_mbist.sdc``
-     - Each mode's constraint files joined in the order that sign-off reads them, in ps and fF
-   * - Chain description
-     - ``scan_chains.json``
-     - Chains with their ports, ordered flip-flops, clocks and lockup latches
-   * - BIST description
-     - ``bist.json``
-     - Macros in fail-bit order, March C- elements, BIST registers and TAP instructions
-
-Notes on the views:
-
-- Each timing model is written in a session that loads only its own corner, because with several corners loaded every model gets the slow corner's clock-to-output times.
-- The models are written from ``func`` without ``set_driving_cell``, so the top must give its own drivers. They carry the 5% OCV derate and the macros' 10% derate of the block's constraints.
-- Path exceptions with ``-through`` or ``-to`` are left out of the models, so the models can be tighter than the block's own timing.
-- The kit has one set of extraction rules, so the three SPEF files carry the same resistance and capacitance.
-- The abstract's M9 blockage covers the supply pins as well, so the top's bumps and grid must be allowed to land on the pins inside it.
-- The SDC files source the sign-off command's helper for the clock arrival (``at_mean_arrival``), which places the port budgets at the mean arrival of the clock at the registers.
-- ``make handoff`` traces the chains again on the final database and stops unless they equal the flow's chain description. Run 14 (layout of ce26dcb) fails this comparison, because its chain description was traced from an earlier placement. The description must be traced again (``make $(FLOW_DIR)/scan_chains.json``) before the hand-off of a layout.
-
 Clocks
 ------
 
@@ -106,7 +59,7 @@ The minimum lengths and the effect of each reset alone are in the Kilikiti-PTW i
    * - 4
      - Program the APB registers (section APB programming) once ``presetn`` is released. Requests are taken only once ENABLE is set.
 
-``trst_n`` must go low at power-on and must not be released later than ``rst_n`` and ``presetn``. The TAP holds test mode, and it can start with test mode set. A change of test mode leaves the clk and pclk state arbitrary until ``rst_n`` and ``presetn`` are asserted again, so test mode must already be clear when those resets end. Where no JTAG controller drives ``trst_n``, tie it to the power-on reset.
+``trst_n`` must go low at power-on, before ``rst_n`` and ``presetn`` are released. The TAP holds test mode and can start with it set, and ``trst_n`` clears it at once. A change of test mode leaves the clk and pclk state arbitrary until ``rst_n`` and ``presetn`` are asserted again, so test mode must already be clear when those resets end. Once that holds, the order of the releases does not matter. Where no JTAG controller drives ``trst_n``, tie it to the power-on reset.
 
 Other rules:
 
@@ -296,6 +249,53 @@ Kit limits
 - The kit has one set of extraction rules for all corners.
 - ASAP7 has no scan flip-flop with an asynchronous reset, so the clk and pclk flip-flops reset synchronously and the resets need running clocks.
 
+Hand-off views
+--------------
+
+``make handoff`` writes every view into ``build/handoff`` from the final layout of the flow folder (``FLOW_DIR``). The views are not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``ptw_top.gds``
+     - Layout of the block with the kit's cell layouts of the three threshold flavors. The memory macros are empty cells.
+   * - LEF
+     - ``ptw_top.lef``
+     - Outline, signal pins on M4 and M5, supply pins on M9, every layer from M1 to M9 blocked over the die
+   * - Liberty
+     - ``ptw_top_SS.lib``, ``ptw_top_TT.lib``, ``ptw_top_FF.lib``
+     - Timing model of mode ``func``, one file for each corner
+   * - Netlist
+     - ``ptw_top.v``
+     - Final Verilog netlist, scan stitched, without fill and tap cells
+   * - SPEF
+     - ``ptw_top_SS.spef``, ``ptw_top_TT.spef``, ``ptw_top_FF.spef``
+     - Parasitics of the final layout
+   * - SDC
+     - ``ptw_top_func.sdc``, ``ptw_top_shift.sdc``, ``ptw_top_capture.sdc``, ``ptw_top_mbist.sdc``
+     - Each mode's constraint files joined in the order that sign-off reads them, in ps and fF
+   * - Chain description
+     - ``scan_chains.json``
+     - Chains with their ports, ordered flip-flops, clocks and lockup latches
+   * - BIST description
+     - ``bist.json``
+     - Macros in fail-bit order, March C- elements, BIST registers and TAP instructions
+
+Notes on the views:
+
+- Each timing model is written in a session that loads only its own corner, because with several corners loaded every model gets the slow corner's clock-to-output times.
+- The models are written from ``func`` without ``set_driving_cell``, so the top must give its own drivers. They carry the 5% OCV derate and the macros' 10% derate of the block's constraints.
+- Path exceptions with ``-through`` or ``-to`` are left out of the models, so the models can be tighter than the block's own timing.
+- The kit has one set of extraction rules, so the three SPEF files carry the same resistance and capacitance.
+- The abstract's M9 blockage covers the supply pins as well, so the top's bumps and grid must be allowed to land on the pins inside it.
+- The SDC files source the sign-off command's helper for the clock arrival (``at_mean_arrival``), which places the port budgets at the mean arrival of the clock at the registers.
+- ``make handoff`` traces the chains again on the final database and stops unless they equal the flow's chain description. Run 14 (layout of ce26dcb) fails this comparison, because its chain description was traced from an earlier placement. The description must be traced again (``make $(FLOW_DIR)/scan_chains.json``) before the hand-off of a layout.
+
 IDCODE
 ------
 
@@ -305,3 +305,20 @@ Regenerating the tables
 -----------------------
 
 ``make integration-tables`` writes every table in ``doc/tables`` from the final layout in ``FLOW_DIR`` and the views in ``HANDOFF_DIR``, after the flow and ``make handoff`` have run. It reads those files as they are and runs no flow stage. ``TABLES_LAYOUT`` names the layout in each table's header. The tables in this release were made on run 14 (layout of ce26dcb), with Liberty models built by ``make handoff`` from that layout and a chain description traced from its final database.
+
+Each generator stops and writes nothing when an input is missing or cannot be read. The pin map also stops when a pin lies off the edge that section Pins gives for it, and the chain table when a chain's length differs from the flip-flops it lists. Each of these was seen to fail once on a broken copy of the run 14 inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Broken input
+     - Message
+   * - Final DEF with ``clk`` moved to the east edge
+     - ``PINS FAIL pin clk is on the East edge, the notes give West``
+   * - FF clock report without its ``tck_insertion_mean_ps`` line
+     - ``CLOCKS FAIL ... 6_final_clock_fast.txt has no tck_insertion_mean_ps with 1 value(s)``
+   * - TT Liberty model cut off after 2 MB
+     - ``PORTS FAIL file ends inside a group``
+   * - Chain description with chain 7 given a length of 1,170
+     - ``TEST TABLES FAIL chain 7 gives length 1170 and lists 1167 flops``
