@@ -6,6 +6,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include tests/gate/gate.mk
 include formal/model.mk
+include doc/tables.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
