@@ -55,3 +55,55 @@ bist-gate:
 	$(BIST_SIM) +test=bist_apb > $(BIST_DIR)/bist_apb.log 2>&1; apb=$$?; \
 	$(BIST_SIM) +test=tap > $(BIST_DIR)/tap.log 2>&1; tap=$$?; \
 	$(PYTHON) scripts/bist_gate.py check --work $(BIST_DIR) --run bist_apb apb $$apb --run tap tap $$tap
+
+# SCAN CAPTURE AT SPEED
+# SDF of the netlist at one corner, then a load, one capture on clk at its
+# period and an unload, with the SDF and in zero delay.
+# CAPTURE_BAD_CHAIN=N simulates a copy of the netlist with scan_in[N] and
+# scan_in[N+1] exchanged, which must make the check fail.
+CAPTURE_DIR = $(GATE_DIR)/scan_capture
+CAPTURE_SPEF ?= $(dir $(NETLIST))6_final.spef
+CAPTURE_SDF_DIR ?= $(CAPTURE_DIR)/sdf
+CAPTURE_SEED ?= 20261224
+# A shorter period must make the check fail.
+CAPTURE_PERIOD_PS ?= 851
+CAPTURE_BAD_CHAIN ?=
+
+$(CAPTURE_SDF_DIR)/$(DESIGN_NAME)_%.sdf: $(NETLIST) $(CAPTURE_SPEF) scripts/scan_capture_sdf.tcl
+	@mkdir -p $(CAPTURE_SDF_DIR)
+	env SDF_LIB_FILES="$(call corner_libs,$*)" SDF_NETLIST=$(NETLIST) SDF_SPEF=$(CAPTURE_SPEF) SDF_OUT=$@.new \
+	  $(PNR_RUN) scripts/scan_capture_sdf.tcl > $(CAPTURE_SDF_DIR)/sdf_$*.log 2>&1 \
+	  || { rm -f $@.new; tail -20 $(CAPTURE_SDF_DIR)/sdf_$*.log; exit 1; }
+	mv $@.new $@
+
+# SS is run with the SDF's maximum delays and FF with its minimum.
+CAPTURE_DELAY_SS = max
+CAPTURE_DELAY_FF = min
+CAPTURE_FILES = $(CAPTURE_WORK)/files.f
+CAPTURE_ARGS = $(GATE_SIM_TOP) scan_capture_tb +shift_cycles=$$(cat $(CAPTURE_WORK)/shift_cycles) \
+  +flush_cycles=$$(cat $(CAPTURE_WORK)/flush_cycles) +seed=$(CAPTURE_SEED) \
+  +capture_period_ps=$(CAPTURE_PERIOD_PS)
+CAPTURE_PREPARE = $(PYTHON) scripts/scan_capture.py prepare --netlist $(NETLIST) --work $(CAPTURE_WORK) \
+  --kit-models $(KIT_MODELS) --macro-models $(MACRO_MODELS) --sources $(GATE_PACKAGES) \
+  --bench tests/gate/scan_capture_tb.sv --description $(CHAIN_DESCRIPTION) \
+  $(if $(CAPTURE_BAD_CHAIN),--bad-chain $(CAPTURE_BAD_CHAIN))
+
+.PHONY: scan-capture-ss scan-capture-ff scan-capture-sdf
+scan-capture-sdf: $(CAPTURE_SDF_DIR)/$(DESIGN_NAME)_SS.sdf $(CAPTURE_SDF_DIR)/$(DESIGN_NAME)_FF.sdf
+
+# $(call scan_capture,target,corner)
+define scan_capture
+$(1): CAPTURE_WORK = $(CAPTURE_DIR)/$(2)
+$(1): $(CAPTURE_SDF_DIR)/$(DESIGN_NAME)_$(2).sdf
+	$$(CAPTURE_PREPARE)
+	timeout $$(GATE_TIMEOUT) $$(GATE_SIM_RUN) $$(GATE_SIM_FILES) $$(CAPTURE_FILES) $$(CAPTURE_ARGS) \
+	  +streams=$$(CAPTURE_WORK)/zero_delay.streams > $$(CAPTURE_WORK)/zero_delay.log 2>&1; zero=$$$$?; \
+	timeout $$(GATE_TIMEOUT) $$(GATE_SIM_TIMED_RUN) $$(GATE_SIM_FILES) $$(CAPTURE_FILES) $$(CAPTURE_ARGS) \
+	  $$(call gate_sim_sdf,$$(CAPTURE_DELAY_$(2)),scan_capture_tb.dut,$$<) \
+	  $$(call gate_sim_timing_report,$$(CAPTURE_WORK)/$(2).tchk) \
+	  +streams=$$(CAPTURE_WORK)/$(2).streams > $$(CAPTURE_WORK)/$(2).log 2>&1; timed=$$$$?; \
+	$$(PYTHON) scripts/scan_capture.py check --work $$(CAPTURE_WORK) --description $$(CHAIN_DESCRIPTION) \
+	  --run zero_delay $$$$zero --run $(2) $$$$timed
+endef
+$(eval $(call scan_capture,scan-capture-ss,SS))
+$(eval $(call scan_capture,scan-capture-ff,FF))
