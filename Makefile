@@ -53,8 +53,11 @@ include scripts/signoff_checks.mk
 SIGNOFF_LAYOUT = $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
 SIGNOFF_NETLIST = $(FLOW_DIR)/6_final.v
 OWN_CHECKS = final_scan_shift final_bist final_reset_xcheck final_slvt_share final_utilization \
-  final_clock_slew floorplan final_sources
+  final_clock_slew floorplan final_sources final_capture_ss final_capture_ff
 final_scan_shift = $(MAKE) scan-shift NETLIST=$(SIGNOFF_NETLIST)
+# At-speed capture with the SDF of FLOW_DIR's netlist and SPEF at each corner
+final_capture_ss = $(MAKE) scan-capture-ss NETLIST=$(SIGNOFF_NETLIST)
+final_capture_ff = $(MAKE) scan-capture-ff NETLIST=$(SIGNOFF_NETLIST)
 final_bist = $(MAKE) bist-gate NETLIST=$(SIGNOFF_NETLIST)
 final_reset_xcheck = $(MAKE) reset-xcheck NETLIST=$(SIGNOFF_NETLIST)
 final_slvt_share = $(MAKE) slvt-share FINAL_DEF=$(FLOW_DIR)/6_final.def
