@@ -53,7 +53,7 @@ include scripts/signoff_checks.mk
 SIGNOFF_LAYOUT = $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
 SIGNOFF_NETLIST = $(FLOW_DIR)/6_final.v
 OWN_CHECKS = final_scan_shift final_bist final_reset_xcheck final_slvt_share final_utilization \
-  final_clock_slew floorplan final_sources
+  final_clock_slew floorplan final_sources final_liberty
 final_scan_shift = $(MAKE) scan-shift NETLIST=$(SIGNOFF_NETLIST)
 final_bist = $(MAKE) bist-gate NETLIST=$(SIGNOFF_NETLIST)
 final_reset_xcheck = $(MAKE) reset-xcheck NETLIST=$(SIGNOFF_NETLIST)
@@ -61,11 +61,13 @@ final_slvt_share = $(MAKE) slvt-share FINAL_DEF=$(FLOW_DIR)/6_final.def
 final_utilization = $(MAKE) utilization FINAL_DEF=$(FLOW_DIR)/6_final.def
 final_clock_slew = $(MAKE) clock-slew FINAL_DEF=$(FLOW_DIR)/6_final.def
 final_sources = $(MAKE) sources-check FINAL_DEF=$(FLOW_DIR)/6_final.def
+final_liberty = $(MAKE) liberty-check
 # Fill cells fill the final rows, so the floorplan rules are read on the placed DEF.
 floorplan = $(PYTHON) scripts/check_floorplan.py --flow-dir $(FLOW_DIR) --config flow/config.mk --pdn $(PDN_TCL) \
   --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
-signoff: $(SIGNOFF_LAYOUT) flow-timing
+# The rebuilt check compares handoff/ with these views.
+signoff: $(SIGNOFF_LAYOUT) flow-timing $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
 	@status=0; \
 	$(SIGNOFF) run signoff/ptw.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ptw || status=1; \
 	$(foreach check,$(OWN_CHECKS),echo "OWN CHECK $(check)"; $(LISTED) $(check) $($(check)) || status=1; ) \

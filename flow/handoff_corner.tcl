@@ -28,7 +28,15 @@ write_spef $::env(HANDOFF_SPEF)
 read_spef $::env(HANDOFF_SPEF)
 
 # MODEL
+# The first line of the model is replaced by one that names its make target,
+# so that the committed copy equals the built one.
 write_timing_model -library_name ptw_top_$corner -cell_name $::env(DESIGN_NAME) $::env(HANDOFF_LIB)
+set file [open $::env(HANDOFF_LIB)]
+set text [regsub {^/\*[^\n]*\*/\n} [read $file] ""]
+close $file
+set file [open $::env(HANDOFF_LIB) w]
+puts -nonewline $file "/* $::env(HANDOFF_HEADER) */\n$text"
+close $file
 
 # REPORT
 set report [open $::env(HANDOFF_REPORT) w]
