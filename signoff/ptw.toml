@@ -143,3 +143,12 @@ window_end = "storm_end_ns"
 workload = "$workload"
 from_ns = "$window_start"
 to_ns = "$window_end"
+
+# Hand-off views: make handoff builds them, make handoff-commit copies them.
+[[rebuilt]]
+committed = "handoff/ptw_top.lef"
+built = "build/handoff/ptw_top.lef"
+
+[[rebuilt]]
+committed = "handoff/ptw_top_*.lib"
+built = "build/handoff/ptw_top_*.lib"
