@@ -38,6 +38,8 @@ puts "CTS [llength $macro_pins] macro clock pins taken off the tree"
 clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -apply_ndr none \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) {*}$::env(PNR_CTS_OPTIONS)
 set_propagated_clock [all_clocks]
+source flow/scan_reorder.tcl
+global_connect
 estimate_parasitics -placement
 
 # ARRIVALS
@@ -151,12 +153,14 @@ foreach pin $macro_pins {
   }
   $buffer setPlacementStatus PLACED
   # Repeaters every MACRO_CLOCK_STEP on the way from the tap, first along x
-  # and then along y, keep the slew of the long wire low.
+  # and then along y, keep the slew of the long wire low. The first one stands
+  # at the tap's driver: a long stub there loads a tree net that may feed a
+  # dozen macros, and its slew reached 84 ps at TT.
   lassign [$buffer getLocation] bx by
   set length [expr {abs($bx - $x) + abs($by - $y)}]
   set repeaters [expr {int($length / ($::env(MACRO_CLOCK_STEP) * $dbu))}]
   set feed $net
-  for {set step 1} {$step <= $repeaters} {incr step} {
+  for {set step 0} {$step <= $repeaters} {incr step} {
     set along [expr {$length * $step / ($repeaters + 1.0)}]
     if {$along <= abs($bx - $x)} {
       set rx [expr {round($x + ($bx > $x ? $along : -$along))}]
@@ -206,6 +210,9 @@ estimate_parasitics -placement
 # REPORT
 set report [open $::env(REPORTS_DIR)/4_cts.txt w]
 puts $report "hold_buffers $hold_buffers"
+puts $report "scan_links_one_leaf [lindex $scan_reorder_summary 0] [lindex $scan_reorder_summary 1]"
+puts $report "scan_inputs_moved [lindex $scan_reorder_summary 2]"
+puts $report "scan_buffers_removed [lindex $scan_reorder_summary 3]"
 puts $report "macro_clock_taps [llength $taps]"
 puts $report [join $tapped \n]
 close $report

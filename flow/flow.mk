@@ -93,7 +93,7 @@ $(FLOW_DIR)/reports/3_path_groups_%.txt: $(FLOW_DIR)/reports/3_timing_%.txt scri
 	$(PYTHON) scripts/path_groups.py $(FLOW_DIR)/reports/3_paths_full_$*.txt --mode $* > $@
 
 # SCAN CHAIN DESCRIPTION
-$(eval $(call inputs_hash,3_scan_chains,$(FLOW_DIR)/3_place.odb flow/load.tcl scripts/scan_chains.tcl $(FLOW_SETTINGS),$(call values,$(SCAN_VARS))))
+$(eval $(call inputs_hash,3_scan_chains,$(FLOW_DIR)/4_cts.odb flow/load.tcl scripts/scan_chains.tcl $(FLOW_SETTINGS),$(call values,$(SCAN_VARS))))
 $(FLOW_DIR)/scan_chains.json: $(FLOW_DIR)/3_scan_chains.hash
 	$(call run_stage,3_scan_chains,$(PNR_RUN) scripts/scan_chains.tcl)
 
@@ -132,7 +132,7 @@ CTS_VARS = $(ROUTE_VARS) PNR_CTS_OPTIONS CTS_WIRE_LAYER CTS_MAX_SKEW CTS_MAX_SLE
   MACRO_CLOCK_ALLOWANCE MACRO_CLOCK_EARLY_COST MACRO_CLOCK_BUFFER MACRO_CLOCK_STEP CTS_BUFFER_DISTANCE
 ROUTE_SCRIPTS = flow/corners.tcl $(PNR_SETTINGS) $(FLOW_SDC) $(FLOW_SETTINGS)
 
-$(eval $(call inputs_hash,4_cts,$(FLOW_DIR)/3_place.odb flow/clock_tree.tcl $(ROUTE_SCRIPTS),$(call values,$(CTS_VARS))))
+$(eval $(call inputs_hash,4_cts,$(FLOW_DIR)/3_place.odb flow/clock_tree.tcl flow/scan_reorder.tcl $(ROUTE_SCRIPTS),$(call values,$(CTS_VARS))))
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.hash
 	$(call run_stage,4_cts,$(STAGE_TIME) $(PNR_RUN) flow/clock_tree.tcl)
 

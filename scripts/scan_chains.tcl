@@ -1,5 +1,8 @@
 source flow/load.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+# Chains are put in order again once the tree is built, so they are traced
+# from the tree's database unless CHAINS_ODB names another.
+set chains_odb [expr {[info exists ::env(CHAINS_ODB)] ? $::env(CHAINS_ODB) : "$::env(RESULTS_DIR)/4_cts.odb"}]
+read_db $chains_odb
 
 set block [ord::get_db_block]
 
@@ -157,11 +160,11 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 # WRITE
 set file [open $::env(RESULTS_DIR)/scan_chains.json w]
 puts $file [json_object \
-  generated_by [json_string "scripts/scan_chains.tcl from 3_place.odb"] \
+  generated_by [json_string "scripts/scan_chains.tcl from [file tail $chains_odb]"] \
   chains [json_array {*}$chains]]
 close $file
 set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
-puts $file "Scan chains traced from 3_place.odb by scripts/scan_chains.tcl, generated file."
+puts $file "Scan chains traced from [file tail $chains_odb] by scripts/scan_chains.tcl, generated file."
 puts $file [format "%-6s %-14s %-14s %7s %7s %10s" chain in out flops lockups polarity]
 puts $file [join $lines \n]
 close $file
