@@ -40,8 +40,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRIDS
 # Supply pins are M4 bars across each macro. M5 straps tap every bar, and M6
-# and M7 straps carry the current up to the mesh. Over the large macros M6
-# keeps the core's pitch, because signals cross them on M6. The eight
+# and M7 straps carry the current up to the mesh. Over the large macros M6 is
+# the only horizontal signal layer, and global routing overflowed there at the
+# core's pitch, so their M6 straps stand at 10.8 um. The eight
 # walk-cache macros draw about 45 mA in the south-east corner, and at those
 # pitches each had two M6 straps a net and too few M5 to M6 vias, so they get
 # M5 and M6 at 1.08 um and M7 at 1.35 um. M7 straps stay at 0.544 um, under the
@@ -67,8 +68,8 @@ proc macro_grid {cell m5_pitch m5_offset m6_pitch m6_offset m7_pitch m7_offset} 
     add_pdn_connect -grid $grid -layers {M7 M8}
   }
 }
-macro_grid fakeram_256x128 2.16 0.8 5.4 1.5 2.7 1.61
-macro_grid fakeram7_128x64 2.16 0.8 5.4 1.35 2.7 1.61
+macro_grid fakeram_256x128 2.16 0.8 10.8 1.5 2.7 1.61
+macro_grid fakeram7_128x64 2.16 0.8 10.8 1.35 2.7 1.61
 macro_grid fakeram_32x46 1.08 0.74 1.08 0.544 1.35 1.18
 
 pdngen
