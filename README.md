@@ -8,23 +8,23 @@ The picture shows the routed layout: group data macros along the north edge, hos
 
 ## Targets and results
 
-The design is **not signed off**. Layout figures come from `make flow-routed-check` on commit ce26dcb (run 14; RTL frozen at a0f04f6, `NUM_CONTEXTS` = 13), which the clean-clone CI run of commit 9243cbd reproduces. The whole sign-off run on run 13, the layout before the last grid change, ended SIGNOFF FAIL with 27 checks passed and two failed: drc (M7 wider than allowed in the macro grids, fixed in run 14, where `signoff run --only power,ir,drc` passes) and record (no `--record` run yet). See runs/signoff_final.rst. Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks.
+The design is **not signed off**. Layout figures come from `make flow-routed-check` on commit af508f2 (run 15; RTL frozen at a0f04f6, `NUM_CONTEXTS` = 13), which adds the scan reorder after the clock tree, the repeater at each macro clock tap and the large macros' 10.8 um M6 straps (runs/closure.rst). No whole sign-off run has been made on run 15. The last whole run, on run 13, ended SIGNOFF FAIL with 27 checks passed, drc (fixed in run 14) and record failed (runs/signoff_final.rst). On run 14, sign-off's slack tables and the flow's own timing agree within 0.4 ps at the worst endpoints (runs/timing_correlation.rst). Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Size | about 80,000 cells | 84,156 synthesized cells (89,385 at 16 contexts) | `make flow-synth` |
 | Throughput, all hits | at most 2 cycles a translation | 2.00 | bench `test=hit` |
 | Hit latency | at most 10 cycles | 9 (primary 8, secondary 9) | bench `test=hit` |
-| Setup at SS, func, capture, mbist | closed | +8.2 ps routed (TNS 0); +45.3 ps in sign-off's slack check on run 13 | `make flow-routed-check` |
-| Setup at SS, shift | closed | +3,802 ps routed | `make flow-routed-check` |
-| Hold at FF, every mode | closed | +10.2 ps routed; +10.9 ps in sign-off on run 13 | `make flow-routed-check` |
-| Router DRC, sign-off drc | none | 0 router violations; drc passes on run 14 | `make flow-routed-check`, `signoff run --only drc` |
-| SLVT share | at most 32% | 11.9% of final cells | `make slvt-share` |
-| Starting utilization | 66% | 68.0% placed, 70.1% final (cells, taps and macros over the core) | `make flow-check`, `make utilization` |
+| Setup at SS, func, capture, mbist | closed | +25.6 ps routed in func, +37.6 in capture, +34.9 in mbist (TNS 0), run 15; sign-off +8.5 ps on run 14 | `make flow-routed-check` |
+| Setup at SS, shift | closed | +3,811.6 ps routed, run 15 | `make flow-routed-check` |
+| Hold at FF, every mode | closed | +8.95 ps routed (shift +12.1 ps), run 15; sign-off +9.8 ps on run 14 | `make flow-routed-check` |
+| Router DRC, sign-off drc | none | 0 router violations, run 15; drc passes on run 14, not run on run 15 | `make flow-routed-check`, `signoff run --only drc` |
+| SLVT share | at most 32% | 13.5% of final cells, run 15 | `make slvt-share` |
+| Starting utilization | 66% | 67.9% placed, 69.4% final (cells, taps and macros over the core), run 15 | `make flow-check`, `make utilization` |
 | Outline | 1.4:1, east-west, fixed at RTL freeze | core 247.968 x 177.120 um, die 252.288 x 181.440 um (45,775 um2) | `make flow-check` |
-| Scan chains | 16, within 1%, lockup where clocks change | 1,167 to 1,168 flops (0.09%), one lockup latch | `make scan-shift` |
+| Scan chains | 16, within 1%, lockup where clocks change | 1,167 to 1,168 flops (0.09%), one lockup latch, run 15 | `make scan-shift` |
 | March C- on 26 macros, APB and TAP | passes on the final netlist | passes in four states from X through both paths | `make bist-gate` |
-| Static IR drop | at most 2.4% per rail at the heavier workload's power | 2.31% VDD, 2.37% VSS on the walk storm (144.9 mW), hot spot at the south-east walk cache | `signoff run --only power,ir` |
+| Static IR drop | at most 2.4% per rail at the heavier workload's power | 2.31% VDD, 2.37% VSS on the walk storm (144.9 mW; BIST 139.1 mW, 2.30/2.36%), hot spot at the south-east walk cache, run 14; not measured on run 15 | `signoff run --only power,ir` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (runs/mutants.rst, bench of 46a76cf) | `make mutants` |
 | Coverage | 90% of lines and branches | 99.87% of lines, 99.73% of branches | `make coverage` |
 | Equivalence | final netlist equal to the RTL | EQUIVALENT (scan_en held at 0) | `make equivalence` |
@@ -36,17 +36,21 @@ Closed:
 - the specification, interface, integration notes, design-review table and protocol models in `doc/`;
 - the RTL, frozen at commit a0f04f6: every unit at full size, with the protocol models' late-merge rule; the testbench's nine runs pass, from a zero start and from random and all-ones starts;
 - coverage, the mutant bars, the reference model and its self-test, and a bench case for every Murphi counterexample;
-- the flow to GDS: floorplan, pins, grid, scan, clock trees, routing with no router violation, fill, a routed ECO stage, extraction and timing in every mode at SS and FF, the GDS merge and the hand-off views (`make handoff`, last built on the layout of run 9 and not yet rebuilt);
-- the own checks: floorplan and outline, chains and scan shift, four-state reset, BIST on the final netlist through APB and the TAP, SLVT share, utilization, clock-pin slew and the bump feed points.
+- the flow to GDS: floorplan, pins, grid, scan, clock trees, routing with no router violation, fill, a routed ECO stage, extraction and timing in every mode at SS and FF, the GDS merge and the hand-off views (`make handoff`, built from run 15, with the LEF and Liberty models committed in `handoff/` under sign-off's rebuilt check);
+- the own checks: floorplan and outline, chains and scan shift, an at-speed scan capture with SDF at SS and FF (runs/scan_capture.rst), four-state reset, BIST on the final netlist through APB and the TAP, SLVT share, utilization, clock-pin slew, the bump feed points and the Liberty models against flat timing;
+- the integration and test notes (`doc/integration.rst`, `doc/test.rst`) with tables generated from the layout (`make integration-tables`).
 
 Open (`signoff/pending` lists each miss that a check reports):
 
-- a whole sign-off run with `--record` on the final layout (run 14); the run on run 13 failed only drc and record (`ptw:record`);
-- clock-pin slew inside the tree: 8 tree pins over 60 ps at TT, worst 83.9 ps, while every register and macro clock pin is at most 42.9 ps (`final_clock_slew`);
-- 43 tracks of overflow after global route (`routed_overflow`); detailed routing ends clean;
-- the plan's macro clock lead (review row R10): the macros' clocks arrive between 40 ps late and 26 ps early against the register mean at FF, not 50 ps early; hold at every macro input is met with 119 hold buffers there (runs/route_first.rst);
-- the IR drop margin is 0.03 points on VSS, and sign-off charges each macro its Liberty power on top of the specification's macro power (runs/power_grid.rst);
-- one surviving control mutant (`mark_result` in a context), for which no input that changes an output has been found, and the fill-drop survivor of earlier draws (runs/mutants.rst);
+- no whole sign-off run on run 15, with or without `--record`, and no `--release` run: release 1.0 has not been made (`ptw:record`);
+- clock-pin slew inside the tree: 3 tree pins over 60 ps at TT, worst 62.4 ps (8 pins and 83.9 ps on run 14), while every register and macro clock pin is at most 42.7 ps (`final_clock_slew`);
+- 22 tracks of overflow after global route, after three attempts (`routed_overflow`); detailed routing ends clean;
+- the Liberty models leave out the `set_max_delay` bounds of scan_in, scan_out, rst_n, presetn and trst_n, so 66 arcs a corner differ from flat timing (`final_liberty`, runs/handoff.rst);
+- the own checks of `make signoff` (capture at SS and FF, BIST, reset X check, Liberty check) ran on run 14, not on run 15;
+- the IR drop margin on VSS: 0.03 points on run 14, not measured on run 15; a denser M7 grid gave 0.08 points but doubled the overflow and was not taken (runs/ir_drop.rst); sign-off charges each macro its Liberty power on top of the specification's macro power;
+- the flow's extraction has no via resistance, so at single endpoints it reads up to 14 ps more hold slack than sign-off (runs/timing_correlation.rst);
+- the plan's macro clock lead (review row R10): the macros' clocks arrive between 40 ps late and 26 ps early against the register mean at FF on run 13, not 50 ps early; hold at every macro input is met;
+- one surviving control mutant (`mark_result` in a context), for which no input that changes an output has been found (runs/mutants.rst);
 - the fakeram macros have no layout in the kit, so the GDS holds them as empty cells.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
