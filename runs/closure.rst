@@ -108,5 +108,9 @@ Not run
 -------
 
 No whole sign-off run, with or without ``--record``, was made on run 15, and
-no ``--release`` run. IR drop was not measured on run 15's grid. The own
-checks of ``make signoff`` were not run on it except the clock-slew check.
+no ``--release`` run. IR drop was not measured on run 15's grid. Of the own
+checks of ``make signoff``, the clock-slew check (3 pins over, listed), BIST
+through APB and the TAP (``make bist-gate``, pass) and the scan capture with
+SDF (``make scan-capture-ss`` and ``scan-capture-ff``, pass, 3,669 of 18,676
+flops changed by the capture) ran on run 15. The Liberty check, the reset X
+check and the scan shift were not run by hand on it; CI runs the last two.

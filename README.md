@@ -46,7 +46,7 @@ Open (`signoff/pending` lists each miss that a check reports):
 - clock-pin slew inside the tree: 3 tree pins over 60 ps at TT, worst 62.4 ps (8 pins and 83.9 ps on run 14), while every register and macro clock pin is at most 42.7 ps (`final_clock_slew`);
 - 22 tracks of overflow after global route, after three attempts (`routed_overflow`); detailed routing ends clean;
 - the Liberty models leave out the `set_max_delay` bounds of scan_in, scan_out, rst_n, presetn and trst_n, so 66 arcs a corner differ from flat timing (`final_liberty`, runs/handoff.rst);
-- the own checks of `make signoff` (capture at SS and FF, BIST, reset X check, Liberty check) ran on run 14, not on run 15;
+- `make signoff` has not been run on run 15; of its own checks, BIST through APB and the TAP and the scan capture with SDF at SS and FF pass on run 15, the Liberty check ran on run 14 only;
 - the IR drop margin on VSS: 0.03 points on run 14, not measured on run 15; a denser M7 grid gave 0.08 points but doubled the overflow and was not taken (runs/ir_drop.rst); sign-off charges each macro its Liberty power on top of the specification's macro power;
 - the flow's extraction has no via resistance, so at single endpoints it reads up to 14 ps more hold slack than sign-off (runs/timing_correlation.rst);
 - the plan's macro clock lead (review row R10): the macros' clocks arrive between 40 ps late and 26 ps early against the register mean at FF on run 13, not 50 ps early; hold at every macro input is met;
