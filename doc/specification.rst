@@ -500,7 +500,7 @@ Clocking
 - The ``clk`` tree is built from the west-edge pin at the middle to a central trunk, and branches from there to the bands.
 - The macros' clock pins are taken off the tree and hung on it after CTS, at least 50 ps ahead of the register mean at the fast corner, where hold binds. At SS this is about 86 ps. It meets most of the macros' 50 ps input hold without hundreds of buffers, and gives the read paths the same time back.
 - The flop-to-macro paths (set index, host cache index, fill data, collars) are budgeted for the SS loss. Delay cells take what hold remains.
-- Clock-pin slew must stay under 60 ps at the typical corner. The tree is built to meet 60 ps at the slow corner, and our own script reads the slew at every pin of the tree at every corner and mode.
+- Clock-pin slew must stay under 60 ps at the typical corner. The tree is built to meet 60 ps at the slow corner: once it stands, every driver in the ``clk``, ``pclk`` and ``tck`` trees whose pins read over 45 ps at SS from placement parasitics steps up a size, a clock gate at its largest size gets a buffer at its output, a buffer at its largest size has its loads split between two, and a clock port whose first net is over gets a buffer at its pin (``flow/clock_sizing.tcl``). Our own script reads the slew at every pin of the tree at every corner and mode and judges each corner against 60 ps.
 - ``pclk`` and ``tck`` get small trees of their own from their south-edge pins.
 
 Sizes and margins

@@ -188,6 +188,7 @@ foreach pin $macro_pins {
 global_connect
 detailed_placement
 estimate_parasitics -placement
+source flow/clock_sizing.tcl
 
 # TIMING REPAIR
 # The port budgets count from the mean clock arrival, so the SDC is read again
@@ -214,6 +215,11 @@ puts $report "scan_links_one_leaf [lindex $scan_reorder_summary 0] [lindex $scan
 puts $report "scan_inputs_moved [lindex $scan_reorder_summary 2]"
 puts $report "scan_buffers_removed [lindex $scan_reorder_summary 3]"
 puts $report "macro_clock_taps [llength $taps]"
+lassign $sizing_summary before after ports changes
+puts $report [format "clock_sizing_slew_before_ps %.1f %s" {*}$before]
+puts $report [format "clock_sizing_slew_after_ps %.1f %s" {*}$after]
+puts $report "clock_port_buffers $ports"
+puts $report "clock_sizing_changes $changes"
 puts $report [join $tapped \n]
 close $report
 

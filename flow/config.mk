@@ -123,6 +123,13 @@ export MACRO_CLOCK_EARLY_COST = 2
 export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 # Repeaters of the same cell on the way from the tap, one every this many um
 export MACRO_CLOCK_STEP = 40
+# Drivers in the trees whose pins read more than this at the slow corner from
+# placement parasitics step up a size, or split their loads at the largest
+# size (flow/clock_sizing.tcl). Routing added up to 16 ps to that estimate on
+# the longest tree nets of run 15, so 45 ps leaves the specification's 60 ps.
+export CLOCK_SIZING_SLEW = 45
+export CLOCK_PORT_BUFFER = BUFx12f_ASAP7_75t_L
+export CLOCK_SPLIT_BUFFER = BUFx24_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING STAGES
