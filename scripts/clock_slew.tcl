@@ -52,8 +52,9 @@ if {$parasitics eq "spef"} {
 
 # LIMIT
 # The SDC's clock-path transition limit where one is set, else the
-# specification's at the typical corner. Other corners without one are
-# reported, not judged.
+# specification's. The specification sets it at the typical corner and has the
+# tree built to meet it at the slow one, so it is judged at every corner in
+# SLEW_JUDGED; other corners are reported, not judged.
 set limit {}
 foreach sdc $::env(SLEW_SDC) {
   set file [open $sdc]
@@ -72,9 +73,10 @@ foreach sdc $::env(SLEW_SDC) {
 }
 if {$limit ne ""} {
   set source "the SDC's set_max_transition -clock_path"
-} elseif {$corner eq $::env(SLEW_TYPICAL)} {
+} elseif {[lsearch -exact $::env(SLEW_JUDGED) $corner] >= 0} {
   set limit $::env(SLEW_LIMIT_PS)
-  set source "the specification's limit at the typical corner"
+  set source [expr {$corner eq $::env(SLEW_TYPICAL) ? "the specification's limit at the typical corner" \
+    : "the specification's limit, which the tree is built to meet at the slow corner"}]
 } else {
   set source "none at this corner"
 }

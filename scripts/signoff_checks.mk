@@ -19,17 +19,19 @@ slvt-share:
 
 # CLOCK-PIN SLEW
 # Every mode at the slow, typical and fast corner, each in a session of its
-# own, from one SPEF. Without a SPEF beside the DEF the routed DEF is
+# own, from one SPEF, judged at each against the specification's 60 ps. Without a SPEF beside the DEF the routed DEF is
 # extracted first; SLEW_PARASITICS=placement serves a placed DEF.
 SLEW_DIR = $(OWN_CHECK_DIR)/clock_slew
 SLEW_MODES = func shift capture mbist
 SLEW_CORNERS = SS TT FF
 SLEW_TYPICAL = TT
+# Corners judged against the specification's limit where the SDC sets none
+SLEW_JUDGED = SS TT FF
 SLEW_LIMIT_PS = 60
 SLEW_SPEF_FILE ?= $(wildcard $(FINAL_DEF:.def=.spef))
 SLEW_PARASITICS ?= $(if $(SLEW_SPEF_FILE),spef,extract)
 SLEW_SPEF = $(if $(SLEW_SPEF_FILE),$(SLEW_SPEF_FILE),$(SLEW_DIR)/extracted.spef)
-SLEW_ENV = SLEW_DEF=$(FINAL_DEF) SLEW_SPEF=$(SLEW_SPEF) SLEW_TYPICAL=$(SLEW_TYPICAL) SLEW_LIMIT_PS=$(SLEW_LIMIT_PS) \
+SLEW_ENV = SLEW_DEF=$(FINAL_DEF) SLEW_SPEF=$(SLEW_SPEF) SLEW_TYPICAL=$(SLEW_TYPICAL) SLEW_JUDGED="$(SLEW_JUDGED)" SLEW_LIMIT_PS=$(SLEW_LIMIT_PS) \
   SLEW_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
 slew_session = env $(SLEW_ENV) SLEW_PARASITICS=$(if $(filter extract,$(SLEW_PARASITICS)),spef,$(SLEW_PARASITICS)) \
   SLEW_MODE=$(1) SLEW_CORNER=$(2) SLEW_SDC="$($(1)_SDC)" SLEW_LIB_FILES="$(call corner_libs,$(2))" \
