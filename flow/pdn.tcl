@@ -73,3 +73,61 @@ macro_grid fakeram7_128x64 2.16 0.8 10.8 1.35 2.7 1.61
 macro_grid fakeram_32x46 1.08 0.74 1.08 0.544 1.35 1.18
 
 pdngen
+
+# WALK-CACHE BRIDGES
+# The walk-cache macros stand in columns of two, 0.224 um apart, and each
+# macro grid ends its M7 straps about 0.8 um inside its own outline. The
+# lower macro of a column then reaches only the M8 straps that cross it: on
+# run 14 u_wc_data_2.u_macro had one VSS strap and read the worst drop of the
+# die. Each M7 strap of a lower macro is joined on M7 to the strap of the same
+# net and position above, so that both macros share the M8 straps of both.
+set block [ord::get_db_block]
+set m7 [[$block getTech] findLayer M7]
+set bridges 0
+foreach lower [$block getInsts] {
+  if {[[$lower getMaster] getName] ne "fakeram_32x46"} {
+    continue
+  }
+  set lbox [$lower getBBox]
+  foreach upper [$block getInsts] {
+    set ubox [$upper getBBox]
+    if {[[$upper getMaster] getName] ne "fakeram_32x46" || [$ubox xMin] != [$lbox xMin] ||
+        [$ubox yMin] <= [$lbox yMax] || [$ubox yMin] - [$lbox yMax] > 1000} {
+      continue
+    }
+    foreach net_name {VDD VSS} {
+      set net [$block findNet $net_name]
+      set below {}
+      set above {}
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox getTechLayer] ne $m7 || [$sbox isVia]} {
+            continue
+          }
+          if {[$sbox xMin] < [$lbox xMin] || [$sbox xMax] > [$lbox xMax]} {
+            continue
+          }
+          if {[$sbox yMax] <= [$lbox yMax] && [$sbox yMin] >= [$lbox yMin]} {
+            lappend below [list [$sbox xMin] [$sbox xMax] [$sbox yMax] $swire]
+          } elseif {[$sbox yMin] >= [$ubox yMin] && [$sbox yMax] <= [$ubox yMax]} {
+            lappend above [list [$sbox xMin] [$sbox xMax] [$sbox yMin]]
+          }
+        }
+      }
+      foreach strap $below {
+        lassign $strap x1 x2 top swire
+        foreach other $above {
+          lassign $other ox1 ox2 bottom
+          if {$ox1 == $x1 && $ox2 == $x2} {
+            odb::dbSBox_create $swire $m7 $x1 $top $x2 $bottom STRIPE
+            incr bridges
+          }
+        }
+      }
+    }
+  }
+}
+puts "PDN $bridges M7 bridges between walk-cache macros"
+if {$bridges == 0} {
+  error "PDN no M7 bridge between walk-cache macros"
+}
