@@ -70,10 +70,12 @@ final_liberty = $(MAKE) liberty-check
 floorplan = $(PYTHON) scripts/check_floorplan.py --flow-dir $(FLOW_DIR) --config flow/config.mk --pdn $(PDN_TCL) \
   --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
-# The rebuilt check compares handoff/ with these views.
+# The rebuilt check compares handoff/ with these views. SIGNOFF_ARGS passes
+# further options to the whole run, such as --record or --release.
+SIGNOFF_ARGS ?=
 signoff: $(SIGNOFF_LAYOUT) flow-timing $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
 	@status=0; \
-	$(SIGNOFF) run signoff/ptw.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ptw || status=1; \
+	$(SIGNOFF) run signoff/ptw.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ptw $(SIGNOFF_ARGS) || status=1; \
 	$(foreach check,$(OWN_CHECKS),echo "OWN CHECK $(check)"; $(LISTED) $(check) $($(check)) || status=1; ) \
 	echo "OWN CHECKS $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
 	exit $$status
