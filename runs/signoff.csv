@@ -1,0 +1,21 @@
+name,figure,value
+ptw,bench_bist_end_ns,2515.3
+ptw,bench_bist_start_ns,363.3
+ptw,bench_hit_interval,2
+ptw,bench_hit_latency,9
+ptw,bench_storm_end_ns,7637.4
+ptw,bench_storm_start_ns,1489.8
+ptw,cell_area_um2,14977.2
+ptw,core_area_um2,43920.1
+ptw,core_aspect,1.4
+ptw,die_area_um2,45775.1
+ptw,excepted_endpoints,12892
+ptw,exceptions,50
+ptw,hold_slack_ns,0.012459
+ptw,max_delays_ns,54.851
+ptw,period_ns,0.851
+ptw,power_mw,145.357
+ptw,setup_slack_ns,0.036821
+ptw,synth_cells,84130
+ptw,timed_endpoints,158323
+ptw,wire_length_um,1.08493e+06
