@@ -3,7 +3,7 @@ Kilikiti-PTW design review
 
 Before design work started, the walker's plan was reviewed by working concrete cases through it step by step (area and pins against the floorplan, timing budgets across corners, clock and power plans, and the design's own hazards). The review recomputed the budgets and kept only faults that a failing case shows. Every fix below is part of the Kilikiti-PTW specification.
 
-Each row names the bench run (``test=NAME``) or the sign-off check that covers it. The status is that of the runs on commit f9fa28a.
+Each row names the bench run (``test=NAME``) or the sign-off check that covers it. The status is that of the runs on commit f9fa28a, except where a row names a later run.
 
 Plan review
 -----------
@@ -77,7 +77,7 @@ Plan review
      - medium
      - The offset is at least 50 ps at the fast corner (about 86 ps at SS). The flop-to-macro paths are budgeted for the SS loss, and delay cells take what hold remains.
      - ``signoff run --only slack,clocks`` after CTS, with the minimum paths to every macro pin at FF and 8 ps uncertainty. The hold buffer count goes into the run record.
-     - open: at FF the macros' clocks arrive between 40 ps late and 26 ps early against the register mean, not 50 ps early; hold at all 2,284 macro inputs is met with 119 hold buffers there (runs/route_first.rst)
+     - closed without the planned lead on run 16 (runs/closure_final.rst): the 50 ps lead at FF was not built, and the macros' clocks arrive between 30.2 ps late and 42.5 ps early against the register mean at FF; hold at all 2,258 macro inputs is met in the flow's FF clock report (worst +21.0 ps) with 76 hold buffers at macro inputs
    * - R11
      - If trial synthesis at 16 contexts gives 100,000 cells, the rule "nearest 80,000" sets about 7 contexts for a design that fits the machine.
      - medium

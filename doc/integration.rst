@@ -33,7 +33,7 @@ The three clocks are asynchronous to each other, and every crossing is synchroni
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The table gives the propagated clock arrival from each clock pin to the block's registers on the extracted final layout. The port budgets of the block count from the mean arrival, so the top balances its clock tree to the mean. Macros and clock gates are left out of the table. The macro clock pins of run 14 arrive between 24 ps earlier and 51 ps later than the register mean at FF, and between 28 ps earlier and 106 ps later at SS.
+The table gives the propagated clock arrival from each clock pin to the block's registers on the extracted final layout. The port budgets of the block count from the mean arrival, so the top balances its clock tree to the mean. Macros and clock gates are left out of the table. The macro clock pins of run 16 arrive between 42.5 ps earlier and 30.2 ps later than the register mean at FF, and between 61.9 ps earlier and 52.5 ps later at SS.
 
 .. include:: tables/clock_insertion.rst
 
@@ -186,7 +186,7 @@ Notes on the figures:
 - ``scan_en`` is held at 0 in ``func`` and is untimed in the models. Shift is timed by the block's own ``shift`` mode at 100 MHz.
 - ``axi_arburst``, ``axi_arcache`` and ``axi_arprot`` are constants, and the clock pins themselves carry no setup or hold.
 - The core request inputs need negative setup and up to about 240 ps of hold at SS, so the top must hold them that long after the clock edge at the block's pin.
-- In the session that wrote the models of run 14, with no input drivers, ``func`` read +1.5 ps of setup at SS and -7.4 ps of hold at FF. These are not sign-off figures, but the hold path at FF was not examined.
+- In the session that wrote the models of run 16, with no input drivers and the model constraints, ``func`` read +29.16 ps of setup at SS and -0.97 ps of hold at FF. The hold path runs from ``core3_req_lpid[4]`` through its input buffer and one gate to ``g_port[3].u_port.in_key[72]``; without a driver the pin switches in 0 ps. With the SDC's BUFx2 driver the flow reads +12.62 ps of hold at FF on the same layout. These are not sign-off figures; the model's hold arc of that pin carries the requirement to the top.
 
 Physical
 --------
@@ -304,7 +304,7 @@ The IDCODE register reads 0x1A7EC0D3: version 0x1 in bits 31:28, part number 0xA
 Regenerating the tables
 -----------------------
 
-``make integration-tables`` writes every table in ``doc/tables`` from the final layout in ``FLOW_DIR`` and the views in ``HANDOFF_DIR``, after the flow and ``make handoff`` have run. It reads those files as they are and runs no flow stage. ``TABLES_LAYOUT`` names the layout in each table's header. The tables in this release were made on run 14 (layout of ce26dcb), with Liberty models built by ``make handoff`` from that layout and a chain description traced from its final database.
+``make integration-tables`` writes every table in ``doc/tables`` from the final layout in ``FLOW_DIR`` and the views in ``HANDOFF_DIR``, after the flow and ``make handoff`` have run. It reads those files as they are and runs no flow stage. ``TABLES_LAYOUT`` names the layout in each table's header. The tables in this release were made on run 16 (commit 1e2b15e), with Liberty models built by ``make handoff`` from that layout and a chain description traced from its final database.
 
 Each generator stops and writes nothing when an input is missing or cannot be read. The pin map also stops when a pin lies off the edge that section Pins gives for it, and the chain table when a chain's length differs from the flip-flops it lists. Each of these was seen to fail once on a broken copy of the run 14 inputs:
 
