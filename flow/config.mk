@@ -136,8 +136,12 @@ export HOLD_SLACK_MARGIN = 10
 # Pin access takes M2 and M3, so they keep the platform's 0.25. At 0.25 the
 # horizontal M4 and M6 overflowed by 5,020 tracks in the middle of the core,
 # and the detailed router still found room there, so the layers above keep
-# 0.10.
-export ROUTING_LAYER_ADJUSTMENTS = M2-M3 0.25 M4-M7 0.10
+# 0.10. M6 takes none: over the macros it is the only horizontal signal
+# layer, no pin lies on it, and the vias of the straps through it are
+# blockages already. At 0.10 global route left 34 edges one track over, all
+# of them horizontal, at the macros' pin edges and over u_gc_data_4 and
+# u_wc_data_1, while the detailed router found room there with no violation.
+export ROUTING_LAYER_ADJUSTMENTS = M2-M3 0.25 M4-M5 0.10 M6 0.0 M7 0.10
 export ANTENNA_RATIO_MARGIN = 10
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # Rows take the fill of their cells' threshold flavor.
