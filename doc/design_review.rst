@@ -77,7 +77,7 @@ Plan review
      - medium
      - The offset is at least 50 ps at the fast corner (about 86 ps at SS). The flop-to-macro paths are budgeted for the SS loss, and delay cells take what hold remains.
      - ``signoff run --only slack,clocks`` after CTS, with the minimum paths to every macro pin at FF and 8 ps uncertainty. The hold buffer count goes into the run record.
-     - closed without the planned lead on run 16 (runs/closure_final.rst): the 50 ps lead at FF was not built, and the macros' clocks arrive between 30.2 ps late and 42.5 ps early against the register mean at FF; hold at all 2,258 macro inputs is met in the flow's FF clock report (worst +21.0 ps) with 76 hold buffers at macro inputs
+     - closed without the planned lead on run 17, the final layout (runs/closure_final.rst): the 50 ps lead at FF was not built, and the macros' clocks arrive between 29.6 ps late and 42.8 ps early against the register mean at FF; hold at all 2,258 macro inputs is met in the flow's FF clock report (worst +23.7 ps) and in sign-off's hold check, with 79 hold buffers at macro inputs
    * - R11
      - If trial synthesis at 16 contexts gives 100,000 cells, the rule "nearest 80,000" sets about 7 contexts for a design that fits the machine.
      - medium

@@ -33,7 +33,7 @@ The three clocks are asynchronous to each other, and every crossing is synchroni
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The table gives the propagated clock arrival from each clock pin to the block's registers on the extracted final layout. The port budgets of the block count from the mean arrival, so the top balances its clock tree to the mean. Macros and clock gates are left out of the table. The macro clock pins of run 16 arrive between 42.5 ps earlier and 30.2 ps later than the register mean at FF, and between 61.9 ps earlier and 52.5 ps later at SS.
+The table gives the propagated clock arrival from each clock pin to the block's registers on the extracted final layout. The port budgets of the block count from the mean arrival, so the top balances its clock tree to the mean. Macros and clock gates are left out of the table. The macro clock pins of run 17 arrive between 42.8 ps earlier and 29.6 ps later than the register mean at FF, and between 62.6 ps earlier and 52.3 ps later at SS.
 
 .. include:: tables/clock_insertion.rst
 
@@ -186,7 +186,7 @@ Notes on the figures:
 - ``scan_en`` is held at 0 in ``func`` and is untimed in the models. Shift is timed by the block's own ``shift`` mode at 100 MHz.
 - ``axi_arburst``, ``axi_arcache`` and ``axi_arprot`` are constants, and the clock pins themselves carry no setup or hold.
 - The core request inputs need negative setup and up to about 240 ps of hold at SS, so the top must hold them that long after the clock edge at the block's pin.
-- In the session that wrote the models of run 16, with no input drivers and the model constraints, ``func`` read +29.16 ps of setup at SS and -0.97 ps of hold at FF. The hold path runs from ``core3_req_lpid[4]`` through its input buffer and one gate to ``g_port[3].u_port.in_key[72]``; without a driver the pin switches in 0 ps. With the SDC's BUFx2 driver the flow reads +12.62 ps of hold at FF on the same layout. These are not sign-off figures; the model's hold arc of that pin carries the requirement to the top.
+- In the session that wrote the models of run 17, with no input drivers and the model constraints, ``func`` read +23.16 ps of setup at SS and -1.79 ps of hold at FF. The hold path runs from ``core3_req_lpid[4]`` through its input buffer and one gate to ``g_port[3].u_port.in_key[72]``; without a driver the pin switches in 0 ps. With the SDC's BUFx2 driver the flow reads +12.27 ps of hold at FF in ``func`` on the same layout, and sign-off's hold check passes. These are not sign-off figures; the model's hold arc of that pin carries the requirement to the top.
 
 Physical
 --------
@@ -210,7 +210,7 @@ VDD and VSS bumps are each on a 50 um pitch, and the VSS array is the VDD array 
 Power
 -----
 
-The figures below are copied from the run records and are not generated. They are to be replaced with those of the final layout.
+The figures below are copied from the run records of run 17 (runs/closure_final.rst) and are not generated.
 
 .. list-table::
    :header-rows: 1
@@ -222,24 +222,19 @@ The figures below are copied from the run records and are not generated. They ar
      - VSS drop
      - Run
    * - Walk storm
-     - 144.89 mW
-     - 2.31%
-     - 2.37%
-     - run 14 (layout of ce26dcb), sign-off power, ir and drc checks
-   * - Walk storm
-     - 144.75 mW
-     - 2.344%
-     - 2.336%
-     - run 10, power grid run (commit f378426)
+     - 145.36 mW
+     - 2.19% (15.3 mV)
+     - 2.02% (14.2 mV)
+     - run 17, the whole sign-off run's power and ir checks
    * - BIST on all macros
-     - 138.81 mW
-     - 2.341%
-     - 2.330%
-     - run 10, power grid run (commit f378426)
+     - 139.52 mW
+     - 2.18% (15.3 mV)
+     - 2.01% (14.1 mV)
+     - run 17, ``signoff run --only power,ir`` with the BIST workload
 
-The specification's limit is 2.4% of static drop per rail at the heavier workload's own power. Each rail carries about 207 mA at the walk storm's power with the 0.7 V supply, and the worst point on both rails is the walk-cache macro ``u_wc_data_2.u_macro`` at the south-east corner (16.6 mV on VSS in run 14). The macros draw 122.6 mW of the storm's power in run 10, because sign-off charges each macro its Liberty power and the specification's macro power on top. BIST was not run again on run 14.
+The specification's limit is 2.4% of static drop per rail at the heavier workload's own power, which is the walk storm's. Each rail carries about 208 mA at that power with the 0.7 V supply. The worst points lie at the south-east walk-cache macros: ``u_wc_data_0.u_macro`` on VDD and ``u_wc_data_2.u_macro`` on VSS. Sign-off charges each macro its Liberty power and the specification's macro power on top.
 
-The drop of the die's grid and bumps adds to the block's own. The margin on VSS is 0.03 points in run 14, and it rests on each bump feeding all three M9 straps under its pad. Fed on the centre strap alone, the layout of run 10 read 2.83% on VDD and 3.24% on VSS.
+The drop of the die's grid and bumps adds to the block's own. The block leaves 0.21 points of margin on VDD and 0.38 points on VSS on run 17, and the margin rests on each bump feeding all three M9 straps under its pad. Fed on the centre strap alone, the layout of run 10 read 2.83% on VDD and 3.24% on VSS.
 
 Kit limits
 ----------
@@ -304,7 +299,7 @@ The IDCODE register reads 0x1A7EC0D3: version 0x1 in bits 31:28, part number 0xA
 Regenerating the tables
 -----------------------
 
-``make integration-tables`` writes every table in ``doc/tables`` from the final layout in ``FLOW_DIR`` and the views in ``HANDOFF_DIR``, after the flow and ``make handoff`` have run. It reads those files as they are and runs no flow stage. ``TABLES_LAYOUT`` names the layout in each table's header. The tables in this release were made on run 16 (commit 1e2b15e), with Liberty models built by ``make handoff`` from that layout and a chain description traced from its final database.
+``make integration-tables`` writes every table in ``doc/tables`` from the final layout in ``FLOW_DIR`` and the views in ``HANDOFF_DIR``, after the flow and ``make handoff`` have run. It reads those files as they are and runs no flow stage. ``TABLES_LAYOUT`` names the layout in each table's header. The tables in this release were made on run 17 (commit 8bb2982), with Liberty models built by ``make handoff`` from that layout and a chain description traced from its final database.
 
 Each generator stops and writes nothing when an input is missing or cannot be read. The pin map also stops when a pin lies off the edge that section Pins gives for it, and the chain table when a chain's length differs from the flip-flops it lists. Each of these was seen to fail once on a broken copy of the run 14 inputs:
 

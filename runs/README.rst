@@ -22,6 +22,8 @@ Run   Design                  Stage reached   WNS func (ps)    TNS (ps)    Hold 
 13    a38b46c, RTL a0f04f6    final, ECO      +37.6            0           +11.6      42        0      84,156      signoff_final.rst
 14    ce26dcb, RTL a0f04f6    final, IR, DRC  +8.2             0           +10.2      43        0      84,156      signoff_final.rst
 15    af508f2, RTL a0f04f6    final, ECO      +25.6            0           +8.95      22        0      84,156      closure.rst
+16    1e2b15e, RTL a0f04f6    whole sign-off  +29.16           0           +12.62     34        0      84,156      closure_final.rst
+17    8bb2982, RTL a0f04f6    whole sign-off  +23.16           0           +7.22      0         0      84,156      closure_final.rst
 ====  ======================  ==============  ===============  ==========  =========  ========  =====  ==========  ==========================
 
 Cells are synthesized cells. Placed area of run 4: cells 14,106 um2, macros 15,392 um2, 67.2% of a 247.97 x 177.12 um core. Runs 7 and later are timed with propagated clocks on the extracted layout, hold at FF. Their overflow is in tracks over the global router's adjusted capacity, and DRC counts the router's violations after detailed routing (runs 8 to 10 have 23 after fill). Run 10 has the new power grid, whose static drop on the walk storm is 2.34% on VDD and 2.34% on VSS. Area of run 9: cells 15,117 um2 and macros 15,392 um2, 69.5% of the core.
@@ -29,3 +31,7 @@ Cells are synthesized cells. Placed area of run 4: cells 14,106 um2, macros 15,3
 Runs 11 to 13 carry the stacked-macro gap, the flow constraints' scan budget and the ungated macro clock taps; runs 12 and 13 also have the power grid of run 10. Run 13 is the layout of the whole sign-off run, with cells 15,173 um2 and macros 15,392 um2, 69.6% of the fixed core, and 13.5% SLVT. Run 14 narrows the macro grids' M7 straps after that run's drc failure; it has cells 15,183 um2, 69.6% of the core, 11.9% SLVT, and a static drop of 2.31% on VDD and 2.37% on VSS on the walk storm.
 
 Run 15 orders the scan chains again after the clock tree, puts a repeater at each macro clock tap and the large macros' M6 straps at 10.8 um. It has cells 14,906 um2, 69.4% of the core, 13.5% SLVT and 5,614 hold buffers (8,546 on run 14). No sign-off check was run on it but the flow's own routed checks and the clock-slew check.
+
+Run 16 sizes the clock trees after they are built and joins the walk-cache macros' M7 straps across each column. It has cells 14,977 um2, 69.6% of the core, 12.4% SLVT and 4,515 hold buffers, and its static drop on the walk storm is 2.19% on VDD and 2.02% on VSS. Its setup and hold in the table are the flow's; the whole sign-off run on it reads +36.8 ps of setup at SS and +12.5 ps of hold at FF (signoff_closure.rst). Sign-off counts 84,130 synthesized cells where the flow's synthesis report gives 84,156.
+
+Run 17 takes the global router's M6 adjustment to 0 and is otherwise run 16: the two share their placement and clock tree. It routes with no overflow after global route, cells 14,938 um2, 69.5% of the core, 12.4% SLVT and 4,295 hold buffers. Its hold in the table is shift's; func, capture and mbist read +12.27 ps. The sign-off figures of both runs are in signoff_closure.rst.

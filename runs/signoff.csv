@@ -5,17 +5,17 @@ ptw,bench_hit_interval,2
 ptw,bench_hit_latency,9
 ptw,bench_storm_end_ns,7637.4
 ptw,bench_storm_start_ns,1489.8
-ptw,cell_area_um2,14977.2
+ptw,cell_area_um2,14938.5
 ptw,core_area_um2,43920.1
 ptw,core_aspect,1.4
 ptw,die_area_um2,45775.1
 ptw,excepted_endpoints,12892
 ptw,exceptions,50
-ptw,hold_slack_ns,0.012459
+ptw,hold_slack_ns,0.01158
 ptw,max_delays_ns,54.851
 ptw,period_ns,0.851
-ptw,power_mw,145.357
-ptw,setup_slack_ns,0.036821
+ptw,power_mw,145.366
+ptw,setup_slack_ns,0.026348
 ptw,synth_cells,84130
 ptw,timed_endpoints,158323
-ptw,wire_length_um,1.08493e+06
+ptw,wire_length_um,1.08718e+06

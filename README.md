@@ -8,23 +8,26 @@ The picture shows the routed layout: group data macros along the north edge, hos
 
 ## Targets and results
 
-The design is **not signed off**. Layout figures come from `make flow-routed-check` on commit af508f2 (run 15; RTL frozen at a0f04f6, `NUM_CONTEXTS` = 13), which adds the scan reorder after the clock tree, the repeater at each macro clock tap and the large macros' 10.8 um M6 straps (runs/closure.rst). No whole sign-off run has been made on run 15. The last whole run, on run 13, ended SIGNOFF FAIL with 27 checks passed, drc (fixed in run 14) and record failed (runs/signoff_final.rst). On run 14, sign-off's slack tables and the flow's own timing agree within 0.4 ps at the worst endpoints (runs/timing_correlation.rst). Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks.
+Layout figures come from `make flow-routed-check` at 8 threads on commit 8bb2982 (run 17; RTL frozen at a0f04f6, `NUM_CONTEXTS` = 13), which adds the clock-tree sizing, the walk-cache M7 bridges and the global router's M6 setting (runs/closure_final.rst). The whole sign-off run `signoff run signoff/ptw.toml --record -j 10` on run 17 ended **SIGNOFF PASS** (29 checks passed; frozen, antenna, levels and faults not applicable, record written) in 64 min, and wrote `runs/signoff.csv` (runs/signoff_closure.rst). `signoff/pending` is empty and every own check of `make signoff` passes on run 17. Release 1.0, a `make signoff` from a clean checkout with a `--release` run, has not been made yet. Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Size | about 80,000 cells | 84,156 synthesized cells (89,385 at 16 contexts) | `make flow-synth` |
+| Size | about 80,000 cells | 84,156 synthesized cells in the flow (sign-off counts 84,130; 89,385 at 16 contexts) | `make flow-synth` |
 | Throughput, all hits | at most 2 cycles a translation | 2.00 | bench `test=hit` |
 | Hit latency | at most 10 cycles | 9 (primary 8, secondary 9) | bench `test=hit` |
-| Setup at SS, func, capture, mbist | closed | +25.6 ps routed in func, +37.6 in capture, +34.9 in mbist (TNS 0), run 15; sign-off +8.5 ps on run 14 | `make flow-routed-check` |
-| Setup at SS, shift | closed | +3,811.6 ps routed, run 15 | `make flow-routed-check` |
-| Hold at FF, every mode | closed | +8.95 ps routed (shift +12.1 ps), run 15; sign-off +9.8 ps on run 14 | `make flow-routed-check` |
-| Router DRC, sign-off drc | none | 0 router violations, run 15; drc passes on run 14, not run on run 15 | `make flow-routed-check`, `signoff run --only drc` |
-| SLVT share | at most 32% | 13.5% of final cells, run 15 | `make slvt-share` |
-| Starting utilization | 66% | 67.9% placed, 69.4% final (cells, taps and macros over the core), run 15 | `make flow-check`, `make utilization` |
+| Setup at SS, func, capture, mbist | closed | sign-off +26.3 ps in every one of them; the flow +23.2 ps routed (TNS 0), run 17 | whole sign-off run, `make flow-routed-check` |
+| Setup at SS, shift | closed | sign-off +3,815.6 ps, run 17 | whole sign-off run |
+| Hold at FF, every mode | closed | sign-off +11.6 ps, run 17; the flow +7.2 ps in shift, +12.3 ps in the others | whole sign-off run |
+| Router DRC, sign-off drc | none | 0 router violations; drc passes with the default draw and seeds 1 and 2, run 17 (seeds 3 and 4 were still running at this commit) | `make flow-routed-check`, `signoff run --only drc --seed N` |
+| Global-route overflow | none | 0 tracks after global route and after the ECO, run 17 | `make flow-routed-check` |
+| Clock-pin slew | under 60 ps at TT, tree built to 60 ps at SS | every pin of the clk, pclk and tck trees at most 55.1 ps at SS, 45.0 ps at TT, 41.5 ps at FF, run 17 | `make clock-slew` |
+| SLVT share | at most 32% | 12.4% of final cells, run 17 | `make slvt-share` |
+| Starting utilization | 66% | 67.9% placed, 69.5% final (cells, taps and macros over the core), run 17 | `make flow-check`, `make utilization` |
 | Outline | 1.4:1, east-west, fixed at RTL freeze | core 247.968 x 177.120 um, die 252.288 x 181.440 um (45,775 um2) | `make flow-check` |
-| Scan chains | 16, within 1%, lockup where clocks change | 1,167 to 1,168 flops (0.09%), one lockup latch, run 15 | `make scan-shift` |
-| March C- on 26 macros, APB and TAP | passes on the final netlist | passes in four states from X through both paths | `make bist-gate` |
-| Static IR drop | at most 2.4% per rail at the heavier workload's power | 2.31% VDD, 2.37% VSS on the walk storm (144.9 mW; BIST 139.1 mW, 2.30/2.36%), hot spot at the south-east walk cache, run 14; not measured on run 15 | `signoff run --only power,ir` |
+| Scan chains | 16, within 1%, lockup where clocks change | 1,167 to 1,168 flops (0.09%), one lockup latch, run 17 | `make scan-shift` |
+| March C- on 26 macros, APB and TAP | passes on the final netlist | passes in four states from X through both paths, run 17 | `make bist-gate` |
+| Static IR drop | at most 2.4% per rail at the heavier workload's power | 2.19% VDD, 2.02% VSS on the walk storm (145.37 mW); BIST 139.52 mW, 2.18% and 2.01%; hot spots at the south-east walk cache, run 17 | whole sign-off run, `signoff run --only power,ir` |
+| Liberty models | agree with flat timing | all 4,484 arcs within 5% or 5 ps at SS, TT and FF, run 17 | `make liberty-check` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (runs/mutants.rst, bench of 46a76cf) | `make mutants` |
 | Coverage | 90% of lines and branches | 99.87% of lines, 99.73% of branches | `make coverage` |
 | Equivalence | final netlist equal to the RTL | EQUIVALENT (scan_en held at 0) | `make equivalence` |
@@ -36,22 +39,18 @@ Closed:
 - the specification, interface, integration notes, design-review table and protocol models in `doc/`;
 - the RTL, frozen at commit a0f04f6: every unit at full size, with the protocol models' late-merge rule; the testbench's nine runs pass, from a zero start and from random and all-ones starts;
 - coverage, the mutant bars, the reference model and its self-test, and a bench case for every Murphi counterexample;
-- the flow to GDS: floorplan, pins, grid, scan, clock trees, routing with no router violation, fill, a routed ECO stage, extraction and timing in every mode at SS and FF, the GDS merge and the hand-off views (`make handoff`, built from run 15, with the LEF and Liberty models committed in `handoff/` under sign-off's rebuilt check);
-- the own checks: floorplan and outline, chains and scan shift, an at-speed scan capture with SDF at SS and FF (runs/scan_capture.rst), four-state reset, BIST on the final netlist through APB and the TAP, SLVT share, utilization, clock-pin slew, the bump feed points and the Liberty models against flat timing;
-- the integration and test notes (`doc/integration.rst`, `doc/test.rst`) with tables generated from the layout (`make integration-tables`).
+- the flow to GDS: floorplan, pins, grid, scan, clock trees with their sizing, routing with no overflow and no router violation, fill, a routed ECO stage, extraction and timing in every mode at SS and FF, the GDS merge and the hand-off views (`make handoff`, built from run 17, with the LEF and Liberty models committed in `handoff/` under sign-off's rebuilt check);
+- every check of the `signoff` command on run 17: SIGNOFF PASS in a whole run with `--record`, whose figures are in `runs/signoff.csv` (runs/signoff_closure.rst);
+- the own checks on run 17: floorplan and outline, chains and scan shift, an at-speed scan capture with SDF at SS and FF, four-state reset, BIST on the final netlist through APB and the TAP, SLVT share, utilization, clock-pin slew at every corner, the bump feed points and the Liberty models against flat timing;
+- review row R10 (the macro clock lead): not built as planned; hold at all 2,258 macro inputs is met with 79 hold buffers there (doc/design_review.rst);
+- the integration and test notes (`doc/integration.rst`, `doc/test.rst`) with tables generated from run 17 (`make integration-tables`).
 
-Open (`signoff/pending` lists each miss that a check reports):
+Open:
 
-- no whole sign-off run on run 15, with or without `--record`, and no `--release` run: release 1.0 has not been made (`ptw:record`);
-- clock-pin slew inside the tree: 3 tree pins over 60 ps at TT, worst 62.4 ps (8 pins and 83.9 ps on run 14), while every register and macro clock pin is at most 42.7 ps (`final_clock_slew`);
-- 22 tracks of overflow after global route, after three attempts (`routed_overflow`); detailed routing ends clean;
-- the Liberty models leave out the `set_max_delay` bounds of scan_in, scan_out, rst_n, presetn and trst_n, so 66 arcs a corner differ from flat timing (`final_liberty`, runs/handoff.rst);
-- `make signoff` has not been run on run 15; of its own checks, BIST through APB and the TAP and the scan capture with SDF at SS and FF pass on run 15, the Liberty check ran on run 14 only;
-- the IR drop margin on VSS: 0.03 points on run 14, not measured on run 15; a denser M7 grid gave 0.08 points but doubled the overflow and was not taken (runs/ir_drop.rst); sign-off charges each macro its Liberty power on top of the specification's macro power;
-- the flow's extraction has no via resistance, so at single endpoints it reads up to 14 ps more hold slack than sign-off (runs/timing_correlation.rst);
-- the plan's macro clock lead (review row R10): the macros' clocks arrive between 40 ps late and 26 ps early against the register mean at FF on run 13, not 50 ps early; hold at every macro input is met;
+- release 1.0: no `make signoff` from a clean checkout and no `--release` run yet; `signoff/pending` is empty;
+- the flow's extraction has no via resistance, so at single endpoints it read up to 14 ps more hold slack than sign-off on run 14 (runs/timing_correlation.rst);
 - one surviving control mutant (`mark_result` in a context), for which no input that changes an output has been found (runs/mutants.rst);
-- the fakeram macros have no layout in the kit, so the GDS holds them as empty cells.
+- the fakeram macros have no layout in the kit, so the GDS holds them as empty cells, and sign-off charges each macro its Liberty power on top of the specification's macro power.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
