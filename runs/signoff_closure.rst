@@ -156,7 +156,8 @@ DRC by seed on run 17
 ---------------------
 
 ``signoff run signoff/ptw.toml --only drc --seed N -j 3 --out
-build/signoff/drc17_seedN``, on run 17's GDS, two at a time:
+build/signoff/drc17_seedN``, on run 17's GDS, two at a time (about 21 to
+23 minutes each):
 
 ======  ======================  ==========================================  ========
 Seed    Windows                 Markers in rules that stock blocks break    Result
@@ -164,8 +165,8 @@ Seed    Windows                 Markers in rules that stock blocks break    Resu
 none    99 of 494 (whole run)   148,397 in 16 rules, not judged             pass
 1       99 of 494               150,920 in 17 rules, not judged             pass
 2       99 of 494               149,071 in 17 rules, not judged             pass
-3       (running at this commit)
-4       (running at this commit)
+3       99 of 494               148,621 in 16 rules, not judged             pass
+4       99 of 494               148,713 in 16 rules, not judged             pass
 ======  ======================  ==========================================  ========
 
 On run 16 the default draw and seeds 1 and 2 passed as well.

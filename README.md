@@ -8,7 +8,7 @@ The picture shows the routed layout: group data macros along the north edge, hos
 
 ## Targets and results
 
-Layout figures come from `make flow-routed-check` at 8 threads on commit 8bb2982 (run 17; RTL frozen at a0f04f6, `NUM_CONTEXTS` = 13), which adds the clock-tree sizing, the walk-cache M7 bridges and the global router's M6 setting (runs/closure_final.rst). The whole sign-off run `signoff run signoff/ptw.toml --record -j 10` on run 17 ended **SIGNOFF PASS** (29 checks passed; frozen, antenna, levels and faults not applicable, record written) in 64 min, and wrote `runs/signoff.csv` (runs/signoff_closure.rst). `signoff/pending` is empty and every own check of `make signoff` passes on run 17. Release 1.0, a `make signoff` from a clean checkout with a `--release` run, has not been made yet. Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks.
+Layout figures come from `make flow-routed-check` at 8 threads on commit 8bb2982 (run 17; RTL frozen at a0f04f6, `NUM_CONTEXTS` = 13), which adds the clock-tree sizing, the walk-cache M7 bridges and the global router's M6 setting (runs/closure_final.rst). The whole sign-off run `signoff run signoff/ptw.toml --record -j 10` on run 17 ended **SIGNOFF PASS** (29 checks passed; frozen, antenna, levels and faults not applicable, record written) in 64 min, and wrote `runs/signoff.csv` (runs/signoff_closure.rst). `signoff/pending` is empty and every own check of `make signoff` passes on run 17. Release 1.0, a `make signoff` from a clean checkout with a `--release` run, has not been made yet. `bash .ci/run` on a clean clone of 722cee0 with an empty HOME passed in 20 min 22 s and rebuilt run 17's final DEF byte for byte. Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -18,7 +18,7 @@ Layout figures come from `make flow-routed-check` at 8 threads on commit 8bb2982
 | Setup at SS, func, capture, mbist | closed | sign-off +26.3 ps in every one of them; the flow +23.2 ps routed (TNS 0), run 17 | whole sign-off run, `make flow-routed-check` |
 | Setup at SS, shift | closed | sign-off +3,815.6 ps, run 17 | whole sign-off run |
 | Hold at FF, every mode | closed | sign-off +11.6 ps, run 17; the flow +7.2 ps in shift, +12.3 ps in the others | whole sign-off run |
-| Router DRC, sign-off drc | none | 0 router violations; drc passes with the default draw and seeds 1 and 2, run 17 (seeds 3 and 4 were still running at this commit) | `make flow-routed-check`, `signoff run --only drc --seed N` |
+| Router DRC, sign-off drc | none | 0 router violations; drc passes with the default draw and with seeds 1 to 4, each 99 of the 494 windows, run 17 | `make flow-routed-check`, `signoff run --only drc --seed N` |
 | Global-route overflow | none | 0 tracks after global route and after the ECO, run 17 | `make flow-routed-check` |
 | Clock-pin slew | under 60 ps at TT, tree built to 60 ps at SS | every pin of the clk, pclk and tck trees at most 55.1 ps at SS, 45.0 ps at TT, 41.5 ps at FF, run 17 | `make clock-slew` |
 | SLVT share | at most 32% | 12.4% of final cells, run 17 | `make slvt-share` |
