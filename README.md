@@ -8,7 +8,7 @@ The picture shows the routed layout: group data macros along the north edge, hos
 
 ## Targets and results
 
-Layout figures come from `make flow-routed-check` at 8 threads on commit 8bb2982 (run 17; RTL frozen at a0f04f6, `NUM_CONTEXTS` = 13), which adds the clock-tree sizing, the walk-cache M7 bridges and the global router's M6 setting (runs/closure_final.rst). The whole sign-off run `signoff run signoff/ptw.toml --record -j 10` on run 17 ended **SIGNOFF PASS** (29 checks passed; frozen, antenna, levels and faults not applicable, record written) in 64 min, and wrote `runs/signoff.csv` (runs/signoff_closure.rst). `signoff/pending` is empty and every own check of `make signoff` passes on run 17. Release 1.0, a `make signoff` from a clean checkout with a `--release` run, has not been made yet. `bash .ci/run` on a clean clone of 722cee0 with an empty HOME passed in 20 min 22 s and rebuilt run 17's final DEF byte for byte. Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks.
+Layout figures come from `make flow-routed-check` at 8 threads on commit 8bb2982 (run 17; RTL frozen at a0f04f6, `NUM_CONTEXTS` = 13), which adds the clock-tree sizing, the walk-cache M7 bridges and the global router's M6 setting (runs/closure_final.rst). The whole sign-off run `signoff run signoff/ptw.toml --record -j 10` on run 17 ended **SIGNOFF PASS** (29 checks passed; frozen, antenna, levels and faults not applicable, record written) in 64 min, and wrote `runs/signoff.csv` (runs/signoff_closure.rst). `signoff/pending` is empty, and every own check of `make signoff`, each run by hand with its command, passes on run 17; `make signoff` itself has not been run as one target. Release 1.0, a `make signoff` from a clean checkout with a `--release` run, has not been made yet. `bash .ci/run` on a clean clone of 722cee0 with an empty HOME passed in 20 min 22 s and rebuilt run 17's final DEF byte for byte. Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
