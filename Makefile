@@ -73,9 +73,14 @@ floorplan = $(PYTHON) scripts/check_floorplan.py --flow-dir $(FLOW_DIR) --config
 # The rebuilt check compares handoff/ with these views. SIGNOFF_ARGS passes
 # further options to the whole run, such as --record or --release.
 SIGNOFF_ARGS ?=
+# STAMP lines give the time at which the layout was ready, the whole run ended
+# and the own checks ended, so that a log shows the time of each part.
 signoff: $(SIGNOFF_LAYOUT) flow-timing $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
 	@status=0; \
+	echo "STAMP layout ready $$(date -u +%FT%TZ)"; \
 	$(SIGNOFF) run signoff/ptw.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ptw $(SIGNOFF_ARGS) || status=1; \
-	$(foreach check,$(OWN_CHECKS),echo "OWN CHECK $(check)"; $(LISTED) $(check) $($(check)) || status=1; ) \
+	echo "STAMP whole run ended $$(date -u +%FT%TZ)"; \
+	$(foreach check,$(OWN_CHECKS),echo "OWN CHECK $(check) $$(date -u +%FT%TZ)"; $(LISTED) $(check) $($(check)) || status=1; ) \
+	echo "STAMP own checks ended $$(date -u +%FT%TZ)"; \
 	echo "OWN CHECKS $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
 	exit $$status
