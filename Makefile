@@ -53,8 +53,13 @@ ci: model-selftest bench mutants coverage flow early check
 include scripts/signoff_checks.mk
 SIGNOFF_LAYOUT = $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.gds
 SIGNOFF_NETLIST = $(FLOW_DIR)/6_final.v
-OWN_CHECKS = final_scan_shift final_bist final_reset_xcheck final_slvt_share final_utilization \
-  final_clock_slew floorplan final_sources final_capture_ss final_capture_ff final_liberty
+OWN_CHECKS = final_routed final_equivalence final_scan_shift final_bist final_reset_xcheck final_slvt_share \
+  final_utilization final_clock_slew floorplan final_sources final_capture_ss final_capture_ff final_liberty
+# The flow's routed checks (router DRC, slack in every mode and corner, overflow,
+# unrouted nets) with the final timing and clock reports, which the integration
+# tables read too, and the equivalence proof of the final netlist.
+final_routed = $(MAKE) flow-routed-check
+final_equivalence = $(MAKE) equivalence EQUIV_NETLIST=$(SIGNOFF_NETLIST)
 final_scan_shift = $(MAKE) scan-shift NETLIST=$(SIGNOFF_NETLIST)
 # At-speed capture with the SDF of FLOW_DIR's netlist and SPEF at each corner
 final_capture_ss = $(MAKE) scan-capture-ss NETLIST=$(SIGNOFF_NETLIST)
