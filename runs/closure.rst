@@ -10,7 +10,7 @@ session ended first (see Not run).
 Hold buffers on the scan path
 -----------------------------
 
-We counted, on run 14's final database, every input pin that a chain of hold
+On run 14's final database, a script counted every input pin that a chain of hold
 buffers drives, by the kind of pin, and compared the leaves of the clk tree
 on each flop-to-flop scan link.
 

@@ -10,7 +10,7 @@ Bench and RTL                               Lines                    Branches
 72c7f42 (the new cases below)               99.87% (1,547 of 1,549)  99.73% (751 of 753)
 ==========================================  =======================  =====================
 
-The first run already passed both bars. We still added cases where a miss stood for behaviour that the specification or the interface states:
+The first run already passed both bars. Cases were still added where a miss stood for behaviour that the specification or the interface states:
 
 - ``test=tap`` scans through Pause-DR and Pause-IR, in the middle of a scan and after its last bit, and makes an instruction scan and a data register scan of no bits. The empty instruction scan must load IDCODE. This reached the Pause, Exit2 and Capture-to-Exit1 arms of the TAP controller, 16 branches in all.
 - ``test=review`` sweeps a second request around the answer of a walk that ends with a bus error. A merge in the answer cycle of a context that answers with a fault other than 1 is answered by that context, as the interface row "A merge meets the completion of its context" states.

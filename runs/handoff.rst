@@ -1,7 +1,7 @@
 Hand-off views of run 14
 ========================
 
-We built the hand-off views from run 14 (layout of ce26dcb), the snapshot of the final files rebuilt from main f3d10e2. The snapshot's ``scan_chains.json`` was rewritten at 10:26 UTC on 2026-12-24, after our first build, with other cells in every chain, and the handoff stopped on it (``chains: chain 0: cells differs`` for all 16 chains). We therefore pointed the build at a folder of links to the snapshot's layout files and traced the placed chains again from its ``3_place.odb`` with ``scripts/scan_chains.tcl``. That trace equals the snapshot's description as it stood at 10:05. The views were made by::
+The hand-off views were built from run 14 (layout of ce26dcb), the snapshot of the final files rebuilt from main f3d10e2. The snapshot's ``scan_chains.json`` was rewritten at 10:26 UTC on 2026-12-24, after the first build, with other cells in every chain, and the handoff stopped on it (``chains: chain 0: cells differs`` for all 16 chains). The build was therefore pointed at a folder of links to the snapshot's layout files and the placed chains were traced again from its ``3_place.odb`` with ``scripts/scan_chains.tcl``. That trace equals the snapshot's description as it stood at 10:05. The views were made by::
 
     make handoff handoff-sums FLOW_DIR=<links to run 14> HANDOFF_DIR=<build folder>/handoff NUM_CORES=2 -j 2
     make liberty-check FLOW_DIR=<links to run 14> HANDOFF_DIR=<build folder>/handoff NUM_CORES=2
@@ -44,7 +44,7 @@ Release sums of this build::
 Rebuilt check
 -------------
 
-We ran ``signoff run --only rebuilt`` on a copy of the configuration whose ``[files]`` and built paths pointed at this build. It passed (4 of 4 items). With the first setup value of ``apb_penable`` in the committed SS model raised from 536.2 to 546.2, it failed as it should::
+``signoff run --only rebuilt`` ran on a copy of the configuration whose ``[files]`` and built paths pointed at this build. It passed (4 of 4 items). With the first setup value of ``apb_penable`` in the committed SS model raised from 536.2 to 546.2, it failed as it should::
 
     fail handoff/ptw_top_SS.lib: 1 entries differ from .../handoff/ptw_top_SS.lib:
          ptw_top/apb_penable/timing/rise_constraint/values (546.2 against 536.2)
@@ -54,7 +54,7 @@ Liberty models against flat timing
 
 ``make liberty-check`` (own check ``final_liberty``) times the final netlist flat at each corner, in a session with that corner's libraries, SPEF and ``model.sdc``. It then reads every arc of the corner's model and looks it up at the flat session's clock and input slews and at the port's load plus the model pin's own capacitance. An arc passes when it is within 5% or 5 ps of the flat figure, whichever is more. A Liberty group or timing type that the script does not read, a model arc without a flat figure, a flat figure without an arc, a port missing on either side or a stopped session fails the check.
 
-The models leave clock uncertainty to the top and carry derated timing checks but plain clock-to-output delays, which the top derates itself. The flat session therefore sets the uncertainty to 0, and times the outputs with the derates at 1. We found this by comparing single arcs first: with the SDC as written, ``apb_penable`` setup was 25 ps apart (the setup uncertainty), and ``core0_rsp_valid`` was 5% apart.
+The models leave clock uncertainty to the top and carry derated timing checks but plain clock-to-output delays, which the top derates itself. The flat session therefore sets the uncertainty to 0, and times the outputs with the derates at 1. Single arcs, compared first, showed this: with the SDC as written, ``apb_penable`` setup was 25 ps apart (the setup uncertainty), and ``core0_rsp_valid`` was 5% apart.
 
 ======  ==========  ====================  ==================================================
 Corner  Arcs        Over the limit        Worst difference outside the failing ports

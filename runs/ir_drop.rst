@@ -1,7 +1,7 @@
 IR drop
 =======
 
-The static drop of the walk storm on run 14 (layout of ce26dcb) left 0.09 points of margin on VDD and 0.03 on VSS against the specification's 2.4%. We measured both workloads on that layout, traced the hot spot, halved the core M7 strap pitch in ``flow/pdn.tcl`` (commit 1015d5f) and checked the change on a full flow run.
+The static drop of the walk storm on run 14 (layout of ce26dcb) left 0.09 points of margin on VDD and 0.03 on VSS against the specification's 2.4%. Both workloads were measured on that layout and the hot spot traced; commit 1015d5f then halved the core M7 strap pitch in ``flow/pdn.tcl``, and a full flow run checked the change.
 
 Runs
 ----
@@ -98,7 +98,7 @@ The setup and hold figures moved because the placement changed with the routing 
 Open
 ----
 
-- VDD now has 0.26 points of margin, but VSS has only 0.08, short of the 2.2% we aimed at. The denser M7 mostly helps the north-south path of VDD. The VSS hot spot is local to ``u_wc_data_2.u_macro``, and the next steps are to feed it from the VSS M8 strap at y = 14.66 (M7 straps of the walk-cache grids carried across the abutment with ``u_wc_data_3.u_macro``) or to widen the core M6 over the south-east band, which costs M6 tracks. Neither was tried.
+- VDD now has 0.26 points of margin, but VSS has only 0.08, short of the 2.2% aimed at. The denser M7 mostly helps the north-south path of VDD. The VSS hot spot is local to ``u_wc_data_2.u_macro``, and the next steps are to feed it from the VSS M8 strap at y = 14.66 (M7 straps of the walk-cache grids carried across the abutment with ``u_wc_data_3.u_macro``) or to widen the core M6 over the south-east band, which costs M6 tracks. Neither was tried.
 - The BIST workload was run on run 14 only.
 - No router-side trial analysis was used, so the change was judged on one full flow and sign-off run.
 

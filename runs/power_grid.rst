@@ -1,12 +1,12 @@
 Power grid
 ==========
 
-The first power run on the routed layout (the run record Own sign-off checks, section Power and IR drop) read 18.91% of static drop on VDD and 12.31% on VSS at 144.47 mW, against the specification's 2.4%. We rebuilt the grid in ``flow/pdn.tcl`` and took the design from synthesis to the final layout with ``make flow-final FLOW_DIR=build/flow NUM_CORES=4`` in the worktree of branch power-grid, on the files of commit f378426 (the grid) over 4a78e26. The final stage wrote ``build/flow/6_final.def`` at 05:11 UTC on 2026-12-24. Both workloads then ran through ``signoff run signoff/ptw.toml --only power,ir -j 3`` on that layout, with the feed points of commit 96e84be.
+The first power run on the routed layout (the run record Own sign-off checks, section Power and IR drop) read 18.91% of static drop on VDD and 12.31% on VSS at 144.47 mW, against the specification's 2.4%. The grid in ``flow/pdn.tcl`` was rebuilt, and the design went from synthesis to the final layout with ``make flow-final FLOW_DIR=build/flow NUM_CORES=4`` in the worktree of branch power-grid, on the files of commit f378426 (the grid) over 4a78e26. The final stage wrote ``build/flow/6_final.def`` at 05:11 UTC on 2026-12-24. Both workloads then ran through ``signoff run signoff/ptw.toml --only power,ir -j 3`` on that layout, with the feed points of commit 96e84be.
 
 Cause
 -----
 
-We read the old grid and the map of ``ir/VDD.voltage.csv`` from the first run in 25 um tiles. Four things added up.
+The old grid and the map of ``ir/VDD.voltage.csv`` from the first run were read in 25 um tiles. Four things added up.
 
 - M8 and M9 held one 2 um strap of each net every 50 um, so each net covered 4% of each layer. Sign-off reads M7 to M9 at 0.401 ohm a square, so the mesh was a sheet of about 10 ohm a square. Each VDD bump delivers about 14 mA, and most of the 12 to 31 mV over the core was spent spreading it along those straps.
 - The mesh started with VSS at 12.5 um from the core origin, so the first VDD M8 strap lay at y = 39.66 um. The south band, whose macros draw over half of the current, lay 14 to 37 um from the nearest VDD M8 strap. The M8 straps also ended 4.6 um inside the west edge and 9.6 um inside the east edge.
@@ -22,12 +22,12 @@ The grid now follows the table in the specification, section Power grid:
 - M7 straps of 0.544 um are at 5.4 um in place of 10.8 um, and reach the die edges.
 - Each macro size gets grids of its own, with M5 straps over every M4 bar, M6 straps and 1.0 um M7 straps, offset to stay inside the outline. The walk-cache macros get M5 and M6 at 1.08 um and M7 at 2.7 um. The large macros keep M6 at 5.4 um, because signals cross them on M6.
 - The 2 um grid halo stays on the pin edge only. In the first trial it was on every edge, and the halos of the abutting walk-cache macros trimmed each other's grids: ``u_wc_data_1.u_macro`` kept three of its five VDD M5 straps, starting 2.7 um inside its outline.
-- Each bump feeds every M9 strap of its net whose centre line passes under its 16 um pad, which at this pitch is the centre strap and one 7.143 um to either side (``scripts/bump_sources.py``). The pad is metal over all three, so we take it as joined to them. This raises the points from 255 to 765 on VDD and from 340 to 1,020 on VSS. The generator now also fails when no strap of the net runs through a bump's centre.
+- Each bump feeds every M9 strap of its net whose centre line passes under its 16 um pad, which at this pitch is the centre strap and one 7.143 um to either side (``scripts/bump_sources.py``). The pad is metal over all three, so it is taken as joined to them. This raises the points from 255 to 765 on VDD and from 340 to 1,020 on VSS. The generator now also fails when no strap of the net runs through a bump's centre.
 
 Trials
 ------
 
-We tried each step with the router's own static analysis (``analyze_power_grid`` with a ``-vsrc`` file of the feed points) on the routed database of ``build/flow_route``, its grid removed and rebuilt from the trial ``flow/pdn.tcl``. The layer and via resistances were set to those that sign-off uses, activity to the default 0.1 and the cells to their typical Liberty. The script lived in ``build/ir`` and is not part of the project. On the old grid it read 17.96% and 11.61% at 136 mW, with the worst point at ``u_wc_data_0.u_macro`` (220.928, 7.584), as sign-off's was. On the final grid it read 14.1 mV at the corner where sign-off read 16.4, so it reads 5 to 15% low, because it gives the macros only their Liberty power.
+Each step was tried with the router's own static analysis (``analyze_power_grid`` with a ``-vsrc`` file of the feed points) on the routed database of ``build/flow_route``, its grid removed and rebuilt from the trial ``flow/pdn.tcl``. The layer and via resistances were set to those that sign-off uses, activity to the default 0.1 and the cells to their typical Liberty. The script lived in ``build/ir`` and is not part of the project. On the old grid it read 17.96% and 11.61% at 136 mW, with the worst point at ``u_wc_data_0.u_macro`` (220.928, 7.584), as sign-off's was. On the final grid it read 14.1 mV at the corner where sign-off read 16.4, so it reads 5 to 15% low, because it gives the macros only their Liberty power.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +131,7 @@ The runs with the committed feed passed:
 
 The hot spot is still the walk-cache corner, at 16.3 to 16.4 mV on both rails. Over the rest of the core the storm map reads at most 10 mV in the rest of the south band and at most 8 mV elsewhere (25 um tiles). The walk storm is the heavier workload by 4%, but the drop differs by less than 0.01 points, because the macros draw 122.6 mW of the storm's 144.75 mW and 122.7 mW of BIST's 138.81 mW.
 
-Each macro gets the Liberty's 3.3 mW, whatever its size, and then ``power.macro_mw`` on top. The specification's table gives 0.6 to 2.5 mW as each macro's whole active power, so the macros look counted twice. We designed to the command's figure.
+Each macro gets the Liberty's 3.3 mW, whatever its size, and then ``power.macro_mw`` on top. The specification's table gives 0.6 to 2.5 mW as each macro's whole active power, so the macros look counted twice. The design follows the command's figure.
 
 Routed layout
 -------------

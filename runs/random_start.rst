@@ -1,7 +1,7 @@
 Random start
 ============
 
-The sign-off command's gate-level check runs every bench run from three random starts and from all ones. It failed on the synthesized netlist, and the RTL bench failed the same way. We traced the fault to the bench's L2 memory model, not to the design. The RTL is unchanged.
+The sign-off command's gate-level check runs every bench run from three random starts and from all ones. It failed on the synthesized netlist, and the RTL bench failed the same way. The fault was traced to the bench's L2 memory model, not to the design. The RTL is unchanged.
 
 Failure
 -------
@@ -23,11 +23,11 @@ Section 33 of ``test=inval`` is the back-to-back invalidations while walks are i
 Cause
 -----
 
-In a scratch copy of the sources under ``build/``, we printed each context's state changes and every read that the L2 model accepted with its data, then compared a zero start with a random one at seed 1. Every read address, ID and cycle was the same in both runs. In the random run, context 0 at level 4 found a valid leaf where the zero run found an invalid entry, and went on to fill the host translation cache instead of answering with the fault. The answer's page number (``1a40f0294b6``) sits inside the data that the model returned for that line.
+In a scratch copy of the sources under ``build/``, a run printed each context's state changes and every read that the L2 model accepted with its data, and a script compared a zero start with a random one at seed 1. Every read address, ID and cycle was the same in both runs. In the random run, context 0 at level 4 found a valid leaf where the zero run found an invalid entry, and went on to fill the host translation cache instead of answering with the fault. The answer's page number (``1a40f0294b6``) sits inside the data that the model returned for that line.
 
 The L2 model keeps memory lines in an associative array and read a missing line as ``lines.exists(line) ? lines[line] : '0``. The simulator reads the element before it tests ``exists()``. That read inserts the line with the array's default value, and a random start fills that default with noise (all ones from a start of ones). Every line that the case never wrote then read back as the same noise in place of zeros. The response array ``line_resp`` was read the same way. The walker answered correctly for the data it was given.
 
-We also checked the design for start-state dependence directly. With the fixed bench and the model's ``+debug_axi`` trace, the read trace (address, ID and time of every accepted read) of each of the nine runs at seed 1 is identical from a zero start, a random start and all ones.
+The design was also checked for start-state dependence directly. With the fixed bench and the model's ``+debug_axi`` trace, the read trace (address, ID and time of every accepted read) of each of the nine runs at seed 1 is identical from a zero start, a random start and all ones.
 
 Fix
 ---

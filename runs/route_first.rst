@@ -1,7 +1,7 @@
 First routed layouts
 ====================
 
-We took the placed database through the clock trees, global and detailed routing, fill, the ECO stage and the final database with ``make flow-final FLOW_DIR=build/flow_route`` on 8 threads. The runs were made in ``build/flow_route`` between 03:00 and 04:52 UTC on 2026-12-24. The final figures come from the last run, 04:45 to 04:51, with the clock tree settings of the section Clock slew inside the tree below, on the RTL of bb85a25 (84,296 synthesized cells). Two runs at 04:09 and 04:35 with equal inputs gave equal figures to the last digit, so the flow repeats at a fixed thread count. A run from 04:56 to 05:07 on commit 39b2cad, with the tree builder's bounds and the extraction option moved into the tool layer, gave the same layout and figures again. Timing is at SS for setup and FF for hold, on the extracted final layout, each mode and corner in a session of its own.
+``make flow-final FLOW_DIR=build/flow_route`` on 8 threads took the placed database through the clock trees, global and detailed routing, fill, the ECO stage and the final database. The runs were made in ``build/flow_route`` between 03:00 and 04:52 UTC on 2026-12-24. The final figures come from the last run, 04:45 to 04:51, with the clock tree settings of the section Clock slew inside the tree below, on the RTL of bb85a25 (84,296 synthesized cells). Two runs at 04:09 and 04:35 with equal inputs gave equal figures to the last digit, so the flow repeats at a fixed thread count. A run from 04:56 to 05:07 on commit 39b2cad, with the tree builder's bounds and the extraction option moved into the tool layer, gave the same layout and figures again. Timing is at SS for setup and FF for hold, on the extracted final layout, each mode and corner in a session of its own.
 
 Final state
 -----------
@@ -64,9 +64,9 @@ Hold at the 2,258 macro inputs         +43.8 ps         +76.1 ps         +19.6 p
 
 The clk registers spread over 19 ps at FF and 31 ps at SS, against the builder's 9.6 ps before repair and routing. The slews at any pin of the tree come from ``make clock-slew`` on the final DEF and SPEF (with ``OWN_CHECK_DIR=build/flow_route/checks``), which passed in all four modes. Hold repair added 3,257 buffers at the tree, 2,598 at global route and 204 in the ECO. Of the 6,070 hold buffers in the final layout, 4,030 lead to scan inputs, 1,751 to data inputs, 170 to other pins and 119 to macro inputs.
 
-On the earlier tree, a hold margin of 5 ps in place of 10 (04:30 to 04:35, otherwise the same files) gave 6,063 hold buffers, setup +13.88 ps at SS and hold +9.61 ps at FF, but only +0.81 ps of hold in shift mode, with 598 of the buffers left to the ECO and 55 tracks of overflow. We kept 10 ps.
+On the earlier tree, a hold margin of 5 ps in place of 10 (04:30 to 04:35, otherwise the same files) gave 6,063 hold buffers, setup +13.88 ps at SS and hold +9.61 ps at FF, but only +0.81 ps of hold in shift mode, with 598 of the buffers left to the ECO and 55 tracks of overflow. The flow kept 10 ps.
 
-The macros do not get the planned lead of 50 ps at FF: it ranges from -41.3 to 39.5 ps, so some macros are clocked after the register mean. The clk pin is on the west edge, and the north-east macros lie about 340 um from it. Over that distance a clock path takes about as long as the registers' own tree, so no tap of the tree arrives early enough near them. We tried a trunk of its own for the macros from the clk pin. The tree builder, given that net, delayed it to the registers' latency (193 to 228 ps at SS). A trunk built by hand reached the far macros at 205 ps at FF, later than the registers' mean of 173 ps. Balancing the macro groups and delaying the registers' tree root by eight BUFx2 gave a lead of 60 to 96 ps at FF, but over 300 ps at SS, since the trunk's delay is mostly wire and the root delay is all cells. Setup at global route fell to -360 ps on the paths into the macros, so we went back to the taps. The plan's 86 ps at SS for 50 ps at FF assumes that both paths scale alike between corners, and ours do not.
+The macros do not get the planned lead of 50 ps at FF: it ranges from -41.3 to 39.5 ps, so some macros are clocked after the register mean. The clk pin is on the west edge, and the north-east macros lie about 340 um from it. Over that distance a clock path takes about as long as the registers' own tree, so no tap of the tree arrives early enough near them. A trunk of its own for the macros from the clk pin was tried. The tree builder, given that net, delayed it to the registers' latency (193 to 228 ps at SS). A trunk built by hand reached the far macros at 205 ps at FF, later than the registers' mean of 173 ps. Balancing the macro groups and delaying the registers' tree root by eight BUFx2 gave a lead of 60 to 96 ps at FF, but over 300 ps at SS, since the trunk's delay is mostly wire and the root delay is all cells. Setup at global route fell to -360 ps on the paths into the macros, so the flow went back to the taps. The plan's 86 ps at SS for 50 ps at FF assumes that both paths scale alike between corners, and these do not.
 
 Clock slew inside the tree
 --------------------------
@@ -118,12 +118,12 @@ Every violation is on M4 at macros that the floorplan stacks. The walk cache's u
             srcs: net:_018922_ inst:u_htc_data_1.u_macro
             bbox = (93.6480, 23.8080) - (93.7210, 23.8320) on Layer M4
 
-The router says of them ``17 violations are left after 6 rounds; this layout does not close`` and ``move what is fixed at the places above``. Fill adds six markers between the VSS bars in the same 32 nm gap. To test that, we ran a copy of the floorplan script that leaves 0.2 um (less than a row) between each pair of stacked macros, the walk cache rows, the host cache rows and the two group tag macros, and took it through detailed route in ``build/flow_route/fp_trial`` (04:24 to 04:28, same files otherwise). The router then ended with no violation, and global routing left 49 tracks of overflow. The floorplan is not part of these stages, so the committed flow still has the violations, and ``router_drc`` stands in ``signoff/pending`` until the floorplan leaves such a gap. The two shorts also stop extraction, so the ECO and final stages extract with ``-allow_connection_faults``.
+The router says of them ``17 violations are left after 6 rounds; this layout does not close`` and ``move what is fixed at the places above``. Fill adds six markers between the VSS bars in the same 32 nm gap. To test that, a copy of the floorplan script that leaves 0.2 um (less than a row) between each pair of stacked macros, the walk cache rows, the host cache rows and the two group tag macros was taken through detailed route in ``build/flow_route/fp_trial`` (04:24 to 04:28, same files otherwise). The router then ended with no violation, and global routing left 49 tracks of overflow. The floorplan is not part of these stages, so the committed flow still has the violations, and ``router_drc`` stands in ``signoff/pending`` until the floorplan leaves such a gap. The two shorts also stop extraction, so the ECO and final stages extract with ``-allow_connection_faults``.
 
 Overflow
 --------
 
-The 47 tracks left after the repair's incremental route are nearly all one track over the adjusted capacity, all with free tracks below it (``GRT-9010 ... all have free tracks``), mostly on the horizontal layers in the gcell column from x = 109.4 to 110.6 um over the whole height of the core. We have not found what narrows that column. ``routed_overflow`` stands in ``signoff/pending``.
+The 47 tracks left after the repair's incremental route are nearly all one track over the adjusted capacity, all with free tracks below it (``GRT-9010 ... all have free tracks``), mostly on the horizontal layers in the gcell column from x = 109.4 to 110.6 um over the whole height of the core. What narrows that column has not been found. ``routed_overflow`` stands in ``signoff/pending``.
 
 Routed checks
 -------------
@@ -133,7 +133,7 @@ Routed checks
 Not run or not checked
 ----------------------
 
-- No sign-off run was made on these layouts. Sign-off reads ``build/flow/6_final.def``, and our runs stay in ``build/flow_route``.
+- No sign-off run was made on these layouts. Sign-off reads ``build/flow/6_final.def``, and these runs stay in ``build/flow_route``.
 - Antennas were checked by the router only: ASAP7's LEF has no antenna rules, so ``check_antennas`` found 0 and nothing was repaired.
 - The final netlist was not checked for equivalence, and the scan chains were not traced again after the ECO's edits.
-- We ran neither power nor IR drop on these layouts.
+- Neither power nor IR drop was run on these layouts.

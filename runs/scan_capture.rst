@@ -1,7 +1,7 @@
 At-speed scan capture on the final netlist
 ==========================================
 
-We simulate one at-speed capture on the final netlist with the SDF of the routed layout, at SS and at FF, and compare the unloaded chains with the same sequence in zero delay. The figures below come from run 14 (layout of ce26dcb), read from the snapshot ``/var/cache/kilikiti-build/snap14`` on 2026-12-24 between 10:40 and 11:10 UTC, with the scripts of this branch. The March C- gate-level run was repeated on the same netlist.
+The check simulates one at-speed capture on the final netlist with the SDF of the routed layout, at SS and at FF, and compare the unloaded chains with the same sequence in zero delay. The figures below come from run 14 (layout of ce26dcb), read from the snapshot ``/var/cache/kilikiti-build/snap14`` on 2026-12-24 between 10:40 and 11:10 UTC, with the scripts of this branch. The March C- gate-level run was repeated on the same netlist.
 
 The test
 --------
@@ -85,7 +85,7 @@ Cell models
 
 The simulator annotates the kit's RVT models as they are, including their conditional checks. The kit has no models of its LVT and SLVT cells, and the other gate-level checks wrap the RVT model in a module of the LVT or SLVT name. Such a wrapper has no specify block, so the SDF of its cell could only land at its pins. For this test ``scripts/scan_capture.py`` instead writes a full copy of each of the 174 RVT models under the LVT or SLVT name, into the build folder, so that every cell carries its own paths and checks.
 
-The simulator also reports ``18676 infeasible`` for the negative limits, one for each scan flop, which we read as flops whose delayed pins cannot meet all of their limits exactly. It reports that where the limits of one pin share a delayed net, some checks become looser than their own limit (111,377 of 233,376 offset checks at SS, 68,675 of 177,494 at FF). The run with negative limits clamped to zero does not have this problem, and it passed too.
+The simulator also reports ``18676 infeasible`` for the negative limits, one for each scan flop, read here as flops whose delayed pins cannot meet all of their limits exactly. It reports that where the limits of one pin share a delayed net, some checks become looser than their own limit (111,377 of 233,376 offset checks at SS, 68,675 of 177,494 at FF). The run with negative limits clamped to zero does not have this problem, and it passed too.
 
 Seen to fail
 ------------

@@ -62,7 +62,7 @@ The run finished at 08:20 after 6,678 s, most of it in the SS audits behind the 
     ERROR record       runs/signoff.csv has no row for ptw: run once with --record, and commit it
     SIGNOFF FAIL ptw (not signed off): 27 passed; failed: drc, record
 
-``record`` needs a whole run with ``--record``, which we leave to the first whole run on run 14.
+``record`` needs a whole run with ``--record``, which is left to the first whole run on run 14.
 
 M7 width
 --------

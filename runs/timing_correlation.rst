@@ -67,7 +67,7 @@ Paths
 Causes
 ------
 
-Both read the same SDC files per mode, the same SS and FF NLDM Liberty (RVT, LVT and SLVT, with the macros' typical views), one corner per session, propagated clocks, and the SDC's derates (5% on cells and nets, 10% on the macros). We did not compare the clock reconvergence settings of the two sessions. What differs in what we compared is the parasitics:
+Both read the same SDC files per mode, the same SS and FF NLDM Liberty (RVT, LVT and SLVT, with the macros' typical views), one corner per session, propagated clocks, and the SDC's derates (5% on cells and nets, 10% on the macros). The clock reconvergence settings of the two sessions were not compared. What differs in what was compared is the parasitics:
 
 - The flow's ``6_final.spef`` is written by the router's extraction with the platform's RC rules, and the technology LEF gives the cut layers no resistance. Sign-off extracts afresh with the same rules, after setting the kit's via resistances (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8 and V9). For the clock leaf net ``clknet_leaf_10_clk`` the flow reads 2,392 ohm and sign-off 2,445 ohm.
 - The two extractions split the capacitance differently: on the same net the flow has 5.45 fF to ground and 0.61 fF of coupling, sign-off 3.72 fF and 1.57 fF. Both ground the coupling in timing, but the totals differ per net by up to about 10%.

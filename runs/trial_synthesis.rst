@@ -1,7 +1,7 @@
 Trial synthesis and the context count
 =====================================
 
-We synthesized the complete RTL at the slow corner with the project's synthesis script (``make flow-synth`` with ``FLOW_DIR`` and ``NUM_CONTEXTS`` set on the command line) at several context counts, to set ``NUM_CONTEXTS`` as the plan's sizing rule asks: the count nearest 80,000 cells within 4 to 20 contexts, with the synthesized count under about 110,000.
+The complete RTL was synthesized at the slow corner with the project's synthesis script (``make flow-synth`` with ``FLOW_DIR`` and ``NUM_CONTEXTS`` set on the command line) at several context counts, to set ``NUM_CONTEXTS`` as the plan's sizing rule asks: the count nearest 80,000 cells within 4 to 20 contexts, with the synthesized count under about 110,000.
 
 =============  ============  ==========  ========================================
 NUM_CONTEXTS   Cells         Registers   RTL
