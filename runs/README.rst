@@ -24,6 +24,7 @@ Run   Design                  Stage reached   WNS func (ps)    TNS (ps)    Hold 
 15    af508f2, RTL a0f04f6    final, ECO      +25.6            0           +8.95      22        0      84,156      closure.rst
 16    1e2b15e, RTL a0f04f6    whole sign-off  +29.16           0           +12.62     34        0      84,156      closure_final.rst
 17    8bb2982, RTL a0f04f6    whole sign-off  +23.16           0           +7.22      0         0      84,156      closure_final.rst
+18    a2bf3be, clean clone    release         +23.16           0           +7.22      0         0      84,156      release.rst
 ====  ======================  ==============  ===============  ==========  =========  ========  =====  ==========  ==========================
 
 Cells are synthesized cells. Placed area of run 4: cells 14,106 um2, macros 15,392 um2, 67.2% of a 247.97 x 177.12 um core. Runs 7 and later are timed with propagated clocks on the extracted layout, hold at FF. Their overflow is in tracks over the global router's adjusted capacity, and DRC counts the router's violations after detailed routing (runs 8 to 10 have 23 after fill). Run 10 has the new power grid, whose static drop on the walk storm is 2.34% on VDD and 2.34% on VSS. Area of run 9: cells 15,117 um2 and macros 15,392 um2, 69.5% of the core.
@@ -35,3 +36,5 @@ Run 15 orders the scan chains again after the clock tree, puts a repeater at eac
 Run 16 sizes the clock trees after they are built and joins the walk-cache macros' M7 straps across each column. It has cells 14,977 um2, 69.6% of the core, 12.4% SLVT and 4,515 hold buffers, and its static drop on the walk storm is 2.19% on VDD and 2.02% on VSS. Its setup and hold in the table are the flow's; the whole sign-off run on it reads +36.8 ps of setup at SS and +12.5 ps of hold at FF (signoff_closure.rst). Sign-off counts 84,130 synthesized cells where the flow's synthesis report gives 84,156.
 
 Run 17 takes the global router's M6 adjustment to 0 and is otherwise run 16: the two share their placement and clock tree. It routes with no overflow after global route, cells 14,938 um2, 69.5% of the core, 12.4% SLVT and 4,295 hold buffers. Its hold in the table is shift's; func, capture and mbist read +12.27 ps. The sign-off figures of both runs are in signoff_closure.rst.
+
+Run 18 is release 1.0: ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit a2bf3be with an empty build folder, which rebuilt run 17's layout byte for byte (DEF, netlist, SPEF, LEF, Liberty; the GDS differs only in its header dates) and ended SIGNOFF PASS with 30 checks passed, every own check passing and every sign-off figure equal to run 17's. Its setup and hold in the table are the flow's routed checks in that target.

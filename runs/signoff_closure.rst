@@ -145,6 +145,13 @@ func, capture, mbist  +26.3 ps      +136.2 ps     +191.4 ps     +31.9 ps      +2
 shift                 +3,815.6 ps   +3,871.8 ps   +3,902.5 ps   +31.9 ps      +20.6 ps      +11.6 ps
 ====================  ============  ============  ============  ============  ============  ============
 
+Setup in this table is the worst of register setup and output setup. In
+shift that worst is the output setup of ``tdo`` from ``u_tap.tdo``. Run 16's
+table was made the same way, but its ``report.json`` was replaced by run
+17's and its kinds were not read apart. Register setup in shift reads +4,608.1 ps at SS, +4,710.0 ps
+at TT and +4,763.8 ps at FF in run 17's ``report.json`` (runs/release.rst
+gives each kind apart).
+
 The worst setup endpoint at SS is ``u_inval.address[30]`` from
 ``inv_req_valid``, and the worst hold endpoint at FF the scan input of
 ``u_mbist.macro_rdata_q[850]``. The slack check passes in every mode at

@@ -1,0 +1,248 @@
+Release 1.0: make signoff from a clean checkout (run 18)
+========================================================
+
+Release 1.0 is commit a2bf3be (RTL a0f04f6, NUM_CONTEXTS = 13). Run 18 built
+it from a clean clone with an empty build folder and judged it under the
+release bars, in one target::
+
+    git clone <main> <new folder beside the project's checkout> && cd <that folder>
+    ln -s <new empty folder under /var/cache> build
+    env HOME=<new empty folder> make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=10
+
+The flow ran at 8 threads (``NUM_CORES`` in ``flow/config.mk``), as run 17's
+did, and the whole run at ``-j 10``, as run 17's whole run did. No other heavy
+job ran beside it. Between a2bf3be and the commit that adds this record and
+the README's release section, only ``runs/`` and the README changed.
+
+Times
+-----
+
+``make signoff`` stamps the end of each part in its log (``STAMP`` lines).
+
+=================================================  ====================  ====================  ============
+Part                                               Start (UTC)           End (UTC)             Elapsed
+=================================================  ====================  ====================  ============
+Flow from synthesis to GDS, views for rebuilt      23:11:55 (24 Dec.)    23:15:35              3 min 40 s
+Whole sign-off run, ``--release -j 10``            23:15:35              00:27:30 (25 Dec.)    71 min 55 s
+Own checks, 13 in one loop                         00:27:30              00:40:36              13 min 6 s
+The whole target (``time``)                        23:11:55              00:40:36              88 min 41 s
+=================================================  ====================  ====================  ============
+
+The flow part covers synthesis, floorplan, placement, the clock trees,
+routing, fill, the ECO stage, the final database and GDS, the placed timing
+per mode, and the LEF and the three Liberty models with their SPEF that the
+rebuilt check compares. The whole run's clocks, constrained, exceptions and
+sdc checks ended at its 4,302nd second and took most of its time; in run 17's
+whole run they ended at its 3,832nd.
+
+Verdict
+-------
+
+The whole run's lines, notes left out::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      4 of 4 items passed, 3 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 39 s
+    PASS  size         2 of 2 items passed, 46 s
+    PASS  structure    7 of 7 items passed, 57 s
+    PASS  grid         7 of 7 items passed, 74 s
+    PASS  design       14 of 14 items passed, 77 s
+    PASS  bench        14 of 14 items passed, 94 s
+    PASS  coverage     3 of 3 items passed, 165 s
+    PASS  crossings    15 of 15 items passed, 229 s
+    PASS  equiv        6 of 6 items passed, 320 s
+    PASS  rtl          6 of 6 items passed, 483 s
+    PASS  lvs          7 of 7 items passed, 486 s
+    PASS  parasitics   3 of 3 items passed, 807 s
+    PASS  electrical   25 of 25 items passed, 808 s
+    PASS  slack        84 of 84 items passed, 816 s
+    PASS  corners      17 of 17 items passed, 816 s
+    PASS  power        5 of 5 items passed, 852 s
+    PASS  macros       15 of 15 items passed, 930 s
+    PASS  ir           2 of 2 items passed, 1124 s
+    PASS  routing      6 of 6 items passed, 1285 s
+    PASS  gatesim      18 of 18 items passed, 1338 s
+    PASS  drc          3 of 3 items passed, 1506 s
+    PASS  mutants      2 of 2 items passed, 1619 s
+    PASS  clocks       44 of 44 items passed, 4302 s
+    PASS  constrained  33 of 33 items passed, 4302 s
+    PASS  exceptions   3 of 3 items passed, 4302 s
+    PASS  sdc          40 of 40 items passed, 4303 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS ptw: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and the target's last line is ``OWN CHECKS PASS``. ``report.json`` of the
+run reads verdict PASS with ``release`` true and nothing in ``not_run``, and
+``signoff/pending`` is empty. The four checks that do not apply state why
+above; none of them is a skipped check of this design: the configuration
+freezes no file, ASAP7 has no antenna rules, the block has one level and no
+hardened macro, and the configuration lists no ``[[fault]]``.
+
+Notes of the run that bear on what is signed off, as the command printed
+them (shortened):
+
+- drc: the deck ran on 99 of the die's 494 windows; 148,397 markers lie in 16
+  rules that stock blocks break too, and are not judged. Seeds 1 to 4 drew
+  other windows on run 17's GDS, which equals this one but for its dates
+  (below), and passed (runs/signoff_closure.rst).
+- lvs and drc: fakeram7_128x64, fakeram_256x128 and fakeram_32x46 have no
+  layout in the kit and are taken as their LEF pins; ASAP7 has no LVS deck,
+  so the GDS's metal and vias were traced to the cells' pins.
+- slack: paths that touch the fakeram macros are estimates, since their
+  timing views are typical only.
+- power and ir: the macros' power is what Liberty and the configuration's
+  macro figure state; activity comes from a run without cell delays.
+- equiv and rtl: compared with scan_en at 0; the 16 scan outputs are not
+  compared.
+- mutants: survivor 106 (control), ``mark_result`` stuck at 0 in
+  ``rtl/ptw_context.sv`` line 157, the known survivor (runs/mutants.rst).
+
+Figures against runs/signoff.csv
+--------------------------------
+
+The record check compared the run's 20 figures with ``runs/signoff.csv``,
+written by run 17's whole run, and passed 22 of 22 items. Every figure is
+equal, none moved::
+
+    bench_hit_latency=9 bench_hit_interval=2 bench_storm_start_ns=1489.8 bench_storm_end_ns=7637.4
+    bench_bist_start_ns=363.3 bench_bist_end_ns=2515.3 synth_cells=84130 die_area_um2=45775 core_area_um2=43920
+    cell_area_um2=14938 wire_length_um=1.0872e+06 power_mw=145.37 period_ns=0.851 setup_slack_ns=0.026348
+    hold_slack_ns=0.01158 timed_endpoints=1.5832e+05 exceptions=50 excepted_endpoints=12892
+    max_delays_ns=54.851 core_aspect=1.4
+
+Slack by mode and corner
+------------------------
+
+From the slack check of the run (``report.json``), in ps. func, capture and
+mbist read the same at every corner.
+
+=====================  ===========  ===========  ===========  ===========  ===========  ===========
+Mode, kind             SS           TT           FF           run 17 SS    run 17 TT    run 17 FF
+=====================  ===========  ===========  ===========  ===========  ===========  ===========
+func, setup            +26.3        +136.2       +191.4       +26.3        +136.2       +191.4
+func, output setup     +101.4       +177.6       +215.2
+func, hold             +31.9        +20.6        +11.6        +31.9        +20.6        +11.6
+func, output hold      +113.9       +71.2        +47.0
+shift, setup           +4,608.1     +4,710.0     +4,763.8
+shift, output setup    +3,815.6     +3,871.8     +3,902.5     +3,815.6     +3,871.8     +3,902.5
+shift, hold            +31.9        +20.6        +11.6        +31.9        +20.6        +11.6
+shift, output hold     +126.8       +67.1        +31.4
+=====================  ===========  ===========  ===========  ===========  ===========  ===========
+
+The run 17 columns are those of runs/signoff_closure.rst, whose shift row
+gives the worst of register and output setup; that worst is the output
+setup of ``tdo`` from ``u_tap.tdo``. Run 17's ``report.json`` holds the same
+register setup in shift as this run (+4,608.1 ps at SS). The worst setup
+endpoint at SS is ``u_inval.address[30]`` from ``inv_req_valid``, and the
+worst hold endpoint at FF the scan input of ``u_mbist.macro_rdata_q[850]``,
+as in run 17. The static drop of the walk storm is 2.192% on VDD (15.3 mV at
+``u_wc_data_0``) and 2.025% on VSS (14.2 mV at ``u_wc_data_2``) at 145.37 mW.
+
+The flow's routed checks in the same target read, on the final database:
+setup +23.16 ps at SS and hold +12.27 ps at FF in func, capture and mbist;
+in shift, setup +3,804.61 ps at SS and hold +7.22 ps at FF; TNS 0 in every
+mode; router DRC 0 after route, after the ECO and in the final database;
+overflow 0 after global route and after the ECO; no unrouted net. These equal
+run 17's.
+
+Own checks
+----------
+
+In the order that ``make signoff`` runs them, with the start of each:
+
+====================  ========  ============================================================================
+Own check             Start     Result
+====================  ========  ============================================================================
+final_routed          00:27:30  PASS: router DRC 0, slack in 4 modes at SS and FF, overflow 0, unrouted 0
+final_equivalence     00:29:00  PASS: final netlist EQUIVALENT to the RTL, scan_en held at 0
+final_scan_shift      00:29:19  PASS: 16 chains of 1,167 to 1,168 flops (0.09%), 18,676 flops
+final_bist            00:29:25  PASS: March C- through APB (3 clean runs) and the TAP (2), 2,152 ns march
+final_reset_xcheck    00:29:32  PASS: from X, zeros and ones
+final_slvt_share      00:29:37  PASS: 12,575 of 101,720 cells, 12.4% (limit 32%)
+final_utilization     00:29:38  PASS: 67.9% placed, 69.5% final (bound 76%)
+final_clock_slew      00:29:40  PASS: worst 55.1 ps SS, 45.0 ps TT, 41.5 ps FF (limit 60 ps), 4 modes
+floorplan             00:30:06  PASS: 45 passed, 0 failed
+final_sources         00:30:08  PASS: 15 VDD bumps (765 points), 20 VSS bumps (1,020 points)
+final_capture_ss      00:30:09  PASS: 0 timing-check violations, 3,590 of 18,676 flops change
+final_capture_ff      00:33:00  PASS: 0 timing-check violations, 3,590 of 18,676 flops change
+final_liberty         00:35:57  PASS: 4,484 arcs at each corner; worst -16.03 ps SS (limit 23.76),
+                                -12.00 ps TT (17.54), -9.05 ps FF (14.00)
+====================  ========  ============================================================================
+
+Each equals its result on run 17 (runs/closure_final.rst, runs/own_checks.rst).
+
+Layout against run 17
+---------------------
+
+By SHA-256, against run 17 in the project's build folder:
+
+=======================  ==========================================  ===========================================
+File                     Run 18 (first 16 hex digits)                Run 17
+=======================  ==========================================  ===========================================
+``6_final.def``          fc663efa3ecdbaf4                            the same
+``6_final.v``            c54f6a39798488b1                            the same
+``6_final.gds``          331b0b17e3f8f047                            79d6d6bfc0959878
+SPEF SS, TT, FF          3fb880d6..., 5298ec59..., 23c4a518...       the same
+LEF                      8ffb0de6a8f1a74f                            the same, and equal to ``handoff/``
+Liberty SS, TT, FF       ca0c0614..., 74149a86..., 5152e28a...       the same, and equal to ``handoff/``
+=======================  ==========================================  ===========================================
+
+The GDS differs only in the dates that the writer puts in the library and
+structure headers. ``python3 runs/gds_same_but_dates.py`` compares two
+streams record by record with those dates left out; on run 18's and run 17's
+GDS it read ``same: 18231370 records, 310 dated headers left out``. With one
+bit of a copy of run 17's GDS flipped at byte 100,000,001, it printed
+``record 11048849: kind 0x2102 differs`` and exited 1. The first attempt's
+GDS (below) differs from both in the same way. So each build of the same
+layout gives a GDS with another sum; the sum below is that of this build.
+
+Hand-off views
+--------------
+
+``make signoff`` builds every hand-off view, since the Liberty check needs
+them; ``make handoff handoff-sums`` in the same build afterwards rebuilt
+nothing and wrote ``SHA256SUMS`` for the GDS, netlist and SPEF. The committed
+LEF and Liberty models in ``handoff/`` equal the rebuilt ones byte for byte,
+and the rebuilt check passed 4 of 4. ``make integration-tables`` on this build
+left every table in ``doc/tables`` unchanged.
+
+``runs/release_sha256.txt`` lists the SHA-256 sum of every hand-off file of
+this build: GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, SDC for the
+four modes, the chain description in both forms and the BIST description. It
+was written by::
+
+    bash runs/release_sums.sh <build>/handoff a2bf3be > runs/release_sha256.txt
+
+and ``sha256sum -c`` of it in that folder passed for all 16 files. The script
+stops when a file is missing or empty; run on a folder without the views, it
+printed ``missing or empty hand-off file: ptw_top.gds`` and exited 1.
+
+A first attempt on b1cb051
+--------------------------
+
+The same command ran first on commit b1cb051, cloned into a folder under
+``/var/cache`` with its own empty build folder, from 21:51:21 to 23:09:46 UTC
+on 24 December (78 min 25 s: flow and views 3 min 49 s, whole run 66 min 4 s,
+own checks 8 min 32 s). It ended ``SIGNOFF PASS ptw: 29 passed; not
+applicable: lock, frozen, antenna, levels, faults`` and ``OWN CHECKS PASS``,
+with the same 20 figures as runs/signoff.csv (record 22 of 22). Two things
+made it no release:
+
+- ``lock`` was not applicable: that clone lay where the sign-off command
+  finds no copy of the specification's locked limits, so nothing was
+  compared. ``signoff run signoff/ptw.toml --only lock`` from the project's
+  own checkout on the same commit passed (2 of 2). Run 18 was therefore
+  cloned beside the project's own checkout, where the command finds them.
+- ``make signoff`` at b1cb051 did not run the flow's routed checks (router
+  DRC, slack in every mode and corner, overflow, unrouted nets) or the
+  equivalence proof of the final netlist, which ``make check`` runs in CI.
+  Commit a2bf3be adds both to its own checks, and the integration tables
+  read the final clock reports that the routed checks build.
+
+Run 18 was started on a2bf3be at once; the first attempt's figures agree with
+it wherever both give one.

@@ -6,51 +6,80 @@ Kilikiti-PTW is the guest hashed-page-table walker of one four-core cluster. A c
 
 The picture shows the routed layout: group data macros along the north edge, host translation and walk cache macros along the south, core ports on the west edge and the AXI and invalidation ports on the east, with the M7 to M9 power straps and the clock tree.
 
+## Release 1.0
+
+Release 1.0 is commit a2bf3be (RTL frozen at a0f04f6, `NUM_CONTEXTS` = 13). Run 18 built it from a clean clone with an empty build folder and an empty HOME, in one target, `make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=10`: the flow from synthesis to GDS at 8 threads, the whole sign-off run with `--release`, then every own check (runs/release.rst). It took 88 min 41 s: flow 3 min 40 s, whole run 71 min 55 s, own checks 13 min 6 s. Its verdict lines:
+
+```
+SIGNOFF PASS ptw: 30 passed; not applicable: frozen, antenna, levels, faults
+OWN CHECKS PASS
+```
+
+The record check found all 20 figures equal to `runs/signoff.csv` (run 17's whole run), and `signoff/pending` is empty. The final DEF, netlist, SPEF, LEF and Liberty models are byte for byte those of run 17; the GDS differs from run 17's only in the dates of its headers (`runs/gds_same_but_dates.py`). Between a2bf3be and the commit that adds this section, only the README and `runs/` changed.
+
+SHA-256 of the hand-off views of run 18 (all 16 files in `runs/release_sha256.txt`, written by `runs/release_sums.sh`):
+
+| File | SHA-256 |
+|---|---|
+| `ptw_top.gds` | 331b0b17e3f8f047a33fed3e0e8e9e6347779528378395a2888696c8eec714de |
+| `ptw_top.v` (final netlist) | c54f6a39798488b111543078640fa7b1f40a47119859cd8ba8f1f9aade95b199 |
+| `ptw_top.lef` | 8ffb0de6a8f1a74f93511d23ac39cc57fb5f9234ab2af695894fcdbdac0adc17 |
+| `ptw_top_SS.lib` | ca0c06141c4f159555d2e4d69f694225b039d2ad11dc681d52897c0b431fe572 |
+| `ptw_top_TT.lib` | 74149a86e10be6e70f47f0e9c634bd2099c3685d4bf81dfbc3f3a9027cdfb9be |
+| `ptw_top_FF.lib` | 5152e28ae1449d120e500856a9125e7de556343a10615ab387981a1ad3f86379 |
+| `ptw_top_SS.spef` | 3fb880d622e37d4a893aded21b82340c598b92aae9d5b08b661819d784172cf7 |
+| `ptw_top_TT.spef` | 5298ec5915cfb3176b5d17565db79fc386df91e62cde38a88743ae3e11a2b2ec |
+| `ptw_top_FF.spef` | 23c4a5180eae1cc8f364108e28f5611ec0e595eb5b1b6bdf1511f2835673f5ff |
+
+A rebuild gives the same sums but the GDS's, which carries the time it was written.
+
 ## Targets and results
 
-Layout figures come from `make flow-routed-check` at 8 threads on commit 8bb2982 (run 17; RTL frozen at a0f04f6, `NUM_CONTEXTS` = 13), which adds the clock-tree sizing, the walk-cache M7 bridges and the global router's M6 setting (runs/closure_final.rst). The whole sign-off run `signoff run signoff/ptw.toml --record -j 10` on run 17 ended **SIGNOFF PASS** (29 checks passed; frozen, antenna, levels and faults not applicable, record written) in 64 min, and wrote `runs/signoff.csv` (runs/signoff_closure.rst). `signoff/pending` is empty, and every own check of `make signoff`, each run by hand with its command, passes on run 17; `make signoff` itself has not been run as one target. Release 1.0, a `make signoff` from a clean checkout with a `--release` run, has not been made yet. `bash .ci/run` on a clean clone of 722cee0 with an empty HOME passed in 20 min 22 s and rebuilt run 17's final DEF byte for byte. Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks.
+Figures marked run 18 come from the release run above on commit a2bf3be; its layout is run 17's (`make flow-routed-check` at 8 threads on commit 8bb2982), which adds the clock-tree sizing, the walk-cache M7 bridges and the global router's M6 setting (runs/closure_final.rst). Figures marked run 17 come from runs on that layout that the release run does not repeat. Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks. `bash .ci/run` on a clean clone of 722cee0 with an empty HOME passed in 20 min 22 s and rebuilt run 17's final DEF byte for byte.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Size | about 80,000 cells | 84,156 synthesized cells in the flow (sign-off counts 84,130; 89,385 at 16 contexts) | `make flow-synth` |
-| Throughput, all hits | at most 2 cycles a translation | 2.00 | bench `test=hit` |
-| Hit latency | at most 10 cycles | 9 (primary 8, secondary 9) | bench `test=hit` |
-| Setup at SS, func, capture, mbist | closed | sign-off +26.3 ps in every one of them; the flow +23.2 ps routed (TNS 0), run 17 | whole sign-off run, `make flow-routed-check` |
-| Setup at SS, shift | closed | sign-off +3,815.6 ps, run 17 | whole sign-off run |
-| Hold at FF, every mode | closed | sign-off +11.6 ps, run 17; the flow +7.2 ps in shift, +12.3 ps in the others | whole sign-off run |
-| Router DRC, sign-off drc | none | 0 router violations; drc passes with the default draw and with seeds 1 to 4, each 99 of the 494 windows, run 17 | `make flow-routed-check`, `signoff run --only drc --seed N` |
-| Global-route overflow | none | 0 tracks after global route and after the ECO, run 17 | `make flow-routed-check` |
-| Clock-pin slew | under 60 ps at TT, tree built to 60 ps at SS | every pin of the clk, pclk and tck trees at most 55.1 ps at SS, 45.0 ps at TT, 41.5 ps at FF, run 17 | `make clock-slew` |
-| SLVT share | at most 32% | 12.4% of final cells, run 17 | `make slvt-share` |
-| Starting utilization | 66% | 67.9% placed, 69.5% final (cells, taps and macros over the core), run 17 | `make flow-check`, `make utilization` |
-| Outline | 1.4:1, east-west, fixed at RTL freeze | core 247.968 x 177.120 um, die 252.288 x 181.440 um (45,775 um2) | `make flow-check` |
-| Scan chains | 16, within 1%, lockup where clocks change | 1,167 to 1,168 flops (0.09%), one lockup latch, run 17 | `make scan-shift` |
-| March C- on 26 macros, APB and TAP | passes on the final netlist | passes in four states from X through both paths, run 17 | `make bist-gate` |
-| Static IR drop | at most 2.4% per rail at the heavier workload's power | 2.19% VDD, 2.02% VSS on the walk storm (145.37 mW); BIST 139.52 mW, 2.18% and 2.01%; hot spots at the south-east walk cache, run 17 | whole sign-off run, `signoff run --only power,ir` |
-| Liberty models | agree with flat timing | all 4,484 arcs within 5% or 5 ps at SS, TT and FF, run 17 | `make liberty-check` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 (runs/mutants.rst, bench of 46a76cf) | `make mutants` |
-| Coverage | 90% of lines and branches | 99.87% of lines, 99.73% of branches | `make coverage` |
-| Equivalence | final netlist equal to the RTL | EQUIVALENT (scan_en held at 0) | `make equivalence` |
+| Size | about 80,000 cells | 84,156 synthesized cells in the flow (sign-off counts 84,130; 89,385 at 16 contexts), run 18 | `make flow-synth`, whole run |
+| Throughput, all hits | at most 2 cycles a translation | 2.00, run 18 | bench `test=hit` in the whole run |
+| Hit latency | at most 10 cycles | 9, the worst of primary and secondary hits, run 18 (by design, primary 8 and secondary 9: the specification, section Hit pipeline) | bench `test=hit` in the whole run |
+| Setup at SS, func, capture, mbist | closed | sign-off +26.3 ps in every one of them; the flow +23.2 ps routed (TNS 0), run 18 | whole run, `make flow-routed-check` |
+| Setup at SS, shift | closed | sign-off +4,608.1 ps at registers, +3,815.6 ps at the `tdo` output, run 18 | whole run |
+| Hold at FF, every mode | closed | sign-off +11.6 ps, run 18; the flow +7.2 ps in shift, +12.3 ps in the others, run 18 | whole run, `make flow-routed-check` |
+| Router DRC, sign-off drc | none | 0 router violations, run 18; drc passes with the default draw (99 of the 494 windows), run 18, and with seeds 1 to 4 on run 17's GDS, which differs from run 18's only in its dates | `make flow-routed-check`, whole run, `signoff run --only drc --seed N` |
+| Global-route overflow | none | 0 tracks after global route and after the ECO, run 18 | `make flow-routed-check` |
+| Clock-pin slew | under 60 ps at TT, tree built to 60 ps at SS | every pin of the clk, pclk and tck trees at most 55.1 ps at SS, 45.0 ps at TT, 41.5 ps at FF, run 18 | `make clock-slew` |
+| SLVT share | at most 32% | 12.4% of final cells, run 18 | `make slvt-share` |
+| Starting utilization | 66% | 67.9% placed, 69.5% final (cells, taps and macros over the core), run 18 | `make utilization` |
+| Outline | 1.4:1, east-west, fixed at RTL freeze | core 247.968 x 177.120 um, die 252.288 x 181.440 um (45,775 um2), run 18 | floorplan check |
+| Scan chains | 16, within 1%, lockup where clocks change | 1,167 to 1,168 flops (0.09%), one lockup latch, run 18 | `make scan-shift`, floorplan check |
+| March C- on 26 macros, APB and TAP | passes on the final netlist | passes in four states from X through both paths, run 18 | `make bist-gate` |
+| Static IR drop | at most 2.4% per rail at the heavier workload's power | 2.19% VDD, 2.02% VSS on the walk storm (145.37 mW), run 18; BIST 139.52 mW, 2.18% and 2.01%, run 17; hot spots at the south-east walk cache | whole run, `signoff run --only power,ir` |
+| Liberty models | agree with flat timing | all 4,484 arcs within 5% or 5 ps at SS, TT and FF, run 18 | `make liberty-check` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20, run 18 (runs/mutants.rst) | whole run |
+| Coverage | 90% of lines and branches | 99.87% of lines, 99.73% of branches, run 18 | whole run |
+| Equivalence | final netlist equal to the RTL | EQUIVALENT (scan_en held at 0), run 18 | `make equivalence` |
 
 ## What is closed and what is open
 
 Closed:
 
+- release 1.0: `make signoff` with `--release` from a clean checkout of a2bf3be, SIGNOFF PASS with 30 checks passed and every own check passing, run 18 (runs/release.rst);
 - the specification, interface, integration notes, design-review table and protocol models in `doc/`;
 - the RTL, frozen at commit a0f04f6: every unit at full size, with the protocol models' late-merge rule; the testbench's nine runs pass, from a zero start and from random and all-ones starts;
 - coverage, the mutant bars, the reference model and its self-test, and a bench case for every Murphi counterexample;
-- the flow to GDS: floorplan, pins, grid, scan, clock trees with their sizing, routing with no overflow and no router violation, fill, a routed ECO stage, extraction and timing in every mode at SS and FF, the GDS merge and the hand-off views (`make handoff`, built from run 17, with the LEF and Liberty models committed in `handoff/` under sign-off's rebuilt check);
-- every check of the `signoff` command on run 17: SIGNOFF PASS in a whole run with `--record`, whose figures are in `runs/signoff.csv` (runs/signoff_closure.rst);
-- the own checks on run 17: floorplan and outline, chains and scan shift, an at-speed scan capture with SDF at SS and FF, four-state reset, BIST on the final netlist through APB and the TAP, SLVT share, utilization, clock-pin slew at every corner, the bump feed points and the Liberty models against flat timing;
+- the flow to GDS: floorplan, pins, grid, scan, clock trees with their sizing, routing with no overflow and no router violation, fill, a routed ECO stage, extraction and timing in every mode at SS and FF, the GDS merge and the hand-off views (`make handoff`, with the LEF and Liberty models committed in `handoff/` under sign-off's rebuilt check);
+- every check of the `signoff` command, in the release run 18 and before it in run 17's whole run with `--record`, whose figures are in `runs/signoff.csv` (runs/signoff_closure.rst);
+- the own checks of `make signoff`, run as that one target in run 18: the flow's routed checks, the equivalence proof, floorplan and outline, chains and scan shift, an at-speed scan capture with SDF at SS and FF, four-state reset, BIST on the final netlist through APB and the TAP, SLVT share, utilization, clock-pin slew at every corner, the bump feed points and the Liberty models against flat timing;
 - review row R10 (the macro clock lead): not built as planned; hold at all 2,258 macro inputs is met with 79 hold buffers there (doc/design_review.rst);
-- the integration and test notes (`doc/integration.rst`, `doc/test.rst`) with tables generated from run 17 (`make integration-tables`).
+- the integration and test notes (`doc/integration.rst`, `doc/test.rst`) with tables generated from run 17, which `make integration-tables` on run 18 left unchanged.
 
 Open:
 
-- release 1.0: no `make signoff` from a clean checkout and no `--release` run yet; `signoff/pending` is empty;
 - the flow's extraction has no via resistance, so at single endpoints it read up to 14 ps more hold slack than sign-off on run 14 (runs/timing_correlation.rst);
 - one surviving control mutant (`mark_result` in a context), for which no input that changes an output has been found (runs/mutants.rst);
-- the fakeram macros have no layout in the kit, so the GDS holds them as empty cells, and sign-off charges each macro its Liberty power on top of the specification's macro power.
+- the fakeram macros have no layout in the kit, so the GDS holds them as empty cells, and sign-off charges each macro its Liberty power on top of the specification's macro power;
+- sign-off's drc judges 99 of the die's 494 windows a draw; five draws passed (runs/signoff_closure.rst), and the other windows have not all been drawn;
+- the GDS carries the time it was written, so each build has another SHA-256 even where the layout is the same.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
 
@@ -89,4 +118,4 @@ The project needs the sign-off command `signoff`, Verilator, OpenROAD, KLayout, 
 | `tests/gate/` | gate-level scan shift, reset X check and BIST benches |
 | `signoff/` | sign-off configuration, locked limits, feed points, pending list |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
-| `runs/` | table of runs, run records, layout picture |
+| `runs/` | table of runs, run records, layout picture, the release's SHA-256 list and the two small scripts that made the release record's sums and GDS comparison |
