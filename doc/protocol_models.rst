@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-The walker's invalidation, merge and response ordering rules are model-checked in Murphi before the context and invalidation RTL is written. We keep two models in ``formal/murphi``:
+The walker's invalidation, merge and response ordering rules are model-checked in Murphi before the context and invalidation RTL is written. Two models are kept in ``formal/murphi``:
 
 - ``ptw_messages.m`` holds the walker as a set of agents that exchange messages with the L2, the hypervisor and the cores. A message that its receiver does not expect in its present state is an error.
 - ``ptw_pipeline.m`` holds lookup stages 2 to 8 cycle by cycle, with the response output registers, the merge vectors, the context array, the victim register and the sweep and fill slots.
@@ -80,7 +80,7 @@ pipeline (safety, deadlock)      8,051,618    66 s   no error, every cover hit
 pipeline_progress (liveness)     3,765,267    100 s  no error
 ===============================  ===========  =====  ==================================
 
-The pipeline model with its liveness properties at full size took 221 to 254 s in trial runs, too close to the five-minute budget, so we split it. The ``pipeline`` run drops the liveness properties. The ``pipeline_progress`` run keeps them with one invalidation per change, so back-to-back invalidations are checked for safety and deadlock but not for liveness.
+The pipeline model with its liveness properties at full size took 221 to 254 s in trial runs, too close to the five-minute budget, so it is split. The ``pipeline`` run drops the liveness properties. The ``pipeline_progress`` run keeps them with one invalidation per change, so back-to-back invalidations are checked for safety and deadlock but not for liveness.
 
 Every wrong variant failed on the check that it targets:
 

@@ -5,7 +5,7 @@ Kilikiti-PTW walks the guest hashed page table for one cluster of four cores. A 
 
 The guest table is hashed. The virtual page is folded into a primary and a secondary group, each of eight 16-byte entries. Group addresses are guest-real, so every group address, and the guest real page found in the matching entry, is translated by a four-level partition-scoped radix walk over the host tables. Three caches serve the common case without memory reads, and walk contexts carry the misses.
 
-The block is implemented flat on ASAP7 as level ``ptw`` with top module ``ptw_top``. It runs on ``clk`` at 1.175 GHz (0.851 ns). We plan about 80,000 cells, 26 SRAM macros and 16 walk contexts, with scan, memory BIST and a JTAG TAP.
+The block is implemented flat on ASAP7 as level ``ptw`` with top module ``ptw_top``. It runs on ``clk`` at 1.175 GHz (0.851 ns). The plan is about 80,000 cells, 26 SRAM macros and 16 walk contexts, with scan, memory BIST and a JTAG TAP.
 
 Ports, memory formats, registers, fault codes and the outcome wherever requests meet are given in the Kilikiti-PTW interface. This document does not repeat them.
 
@@ -68,7 +68,7 @@ Units
      - ``ptw_sram_256x128``, ``ptw_sram_128x64``, ``ptw_sram_32x46``, ``ptw_clock_gate``, ``ptw_sync``, ``ptw_reset_sync``
      - Every macro (with its BIST collar and test bypass), clock gate and synchronizer
 
-The size parameter is ``NUM_CONTEXTS``, accepted from 4 to 20 and planned at 16. It sets the context array, the width of the merge and invalidation match and ``AXI_ID_W``. The first synthesis counts the cells at 16. The parameter is then set within its range to come nearest 80,000 cells, provided the synthesized count stays under about 110,000, which is the most that one sign-off run fits on our machines.
+The size parameter is ``NUM_CONTEXTS``, accepted from 4 to 20 and planned at 16. It sets the context array, the width of the merge and invalidation match and ``AXI_ID_W``. The first synthesis counts the cells at 16. The parameter is then set within its range to come nearest 80,000 cells, provided the synthesized count stays under about 110,000, which is the most that one sign-off run fits on the build machine.
 
 Hit pipeline
 ------------
@@ -220,7 +220,7 @@ Resets
 
 The resets are ``rst_n`` for clk, ``presetn`` for pclk and ``trst_n`` for tck. The clk and pclk flip-flops have synchronous resets, because ASAP7 has no scan flip-flop with an asynchronous one. Each of these two domains has a reset synchronizer (``ptw_reset_sync``) built from asynchronously cleared flip-flops, which are kept off the scan chains. Its reset asserts at once and releases on the second edge of its clock. In test mode the pin drives the domain reset directly, so the tester controls it.
 
-We keep these rules in the RTL:
+The RTL keeps these rules:
 
 - Every valid, state, count and credit register is reset. Datapath registers behind a valid bit carry no reset.
 - A clock gate's enable is forced on while its domain's reset is asserted, because the flip-flops behind it reset synchronously and need clock edges.
@@ -256,7 +256,7 @@ The minimum lengths below are times of a running clock with the reset pin low. T
      - none
      -
 
-The largest need is 12.85 ns, which is 15.1 clk periods. We set the minimum at 16 clk (13.6 ns). The two release edges of the synchronizer add 1.7 ns that this sum does not count. Where ``pclk`` runs slower than 250 MHz, ``rst_n`` must stay low for at least 1 clk plus 3 pclk periods.
+The largest need is 12.85 ns, which is 15.1 clk periods. The minimum is set at 16 clk (13.6 ns). The two release edges of the synchronizer add 1.7 ns that this sum does not count. Where ``pclk`` runs slower than 250 MHz, ``rst_n`` must stay low for at least 1 clk plus 3 pclk periods.
 
 .. list-table:: ``presetn``
    :header-rows: 1
@@ -275,7 +275,7 @@ The largest need is 12.85 ns, which is 15.1 clk periods. We set the minimum at 1
      - 1 pclk
      - 4 ns
 
-The largest need is 6.55 ns, under two pclk periods. We set the minimum at 4 pclk (16 ns), which leaves more than twice the need.
+The largest need is 6.55 ns, under two pclk periods. The minimum is set at 4 pclk (16 ns), which leaves more than twice the need.
 
 ``trst_n`` clears the TAP asynchronously and needs no clock. Its minimum of 1 ns low is far above the minimum pulse width of the asynchronous clear pins. The clk side drops its acknowledge of a TAP request within 3 clk (2.6 ns) of the request falling, while a new TAP request needs at least six ``tck`` cycles of TAP states (240 ns).
 
@@ -366,7 +366,7 @@ The outline is a rectangle at 1.4:1, wide east-west, sized for 66% starting util
      - 68 um2
      - 545 um2
 
-The cells come to 11,790 um2, which we round to 12,000 um2, and the macros to 15,392 um2. At 66% the core is 27,392 / 0.66 = 41,500 um2. At 1.4:1 that is sqrt(41,500 x 1.4) = 241 um wide and 172 um high.
+The cells come to 11,790 um2, rounded to 12,000 um2, and the macros to 15,392 um2. At 66% the core is 27,392 / 0.66 = 41,500 um2. At 1.4:1 that is sqrt(41,500 x 1.4) = 241 um wide and 172 um high.
 
 Macro bands:
 
@@ -458,7 +458,7 @@ Signal routing uses M1 to M7. M8 and M9 carry power only. Every strap layer alte
      - 7.143 um (50/7)
      - whole die, to the edges
 
-VDD and VSS bumps are each on a 50 um pitch over the whole block, and the VSS array is the VDD array shifted by 25 um in x and in y. The VSS bumps lie 12.5 um from the core origin in x and y. We choose bump pads 16 um square. An M9 strap and an M8 strap of the pad's own net run through the centre of every pad. In the IR analysis each bump feeds the grid at the nodes of every M9 strap of its net whose centre line passes under its pad, every 1 um along the pad. At the pitch above these are the centre strap and the two straps 7.143 um to either side, whose centre lines lie 0.86 um inside the pad's edge.
+VDD and VSS bumps are each on a 50 um pitch over the whole block, and the VSS array is the VDD array shifted by 25 um in x and in y. The VSS bumps lie 12.5 um from the core origin in x and y. The bump pads are 16 um square. An M9 strap and an M8 strap of the pad's own net run through the centre of every pad. In the IR analysis each bump feeds the grid at the nodes of every M9 strap of its net whose centre line passes under its pad, every 1 um along the pad. At the pitch above these are the centre strap and the two straps 7.143 um to either side, whose centre lines lie 0.86 um inside the pad's edge.
 
 Sizing
 ~~~~~~
@@ -500,7 +500,7 @@ Clocking
 - The ``clk`` tree is built from the west-edge pin at the middle to a central trunk, and branches from there to the bands.
 - The macros' clock pins are taken off the tree and hung on it after CTS, at least 50 ps ahead of the register mean at the fast corner, where hold binds. At SS this is about 86 ps. It meets most of the macros' 50 ps input hold without hundreds of buffers, and gives the read paths the same time back.
 - The flop-to-macro paths (set index, host cache index, fill data, collars) are budgeted for the SS loss. Delay cells take what hold remains.
-- Clock-pin slew must stay under 60 ps at the typical corner. The tree is built to meet 60 ps at the slow corner: once it stands, every driver in the ``clk``, ``pclk`` and ``tck`` trees whose pins read over 45 ps at SS from placement parasitics steps up a size, a clock gate at its largest size gets a buffer at its output, a buffer at its largest size has its loads split between two, and a clock port whose first net is over gets a buffer at its pin (``flow/clock_sizing.tcl``). Our own script reads the slew at every pin of the tree at every corner and mode and judges each corner against 60 ps.
+- Clock-pin slew must stay under 60 ps at the typical corner. The tree is built to meet 60 ps at the slow corner: once it stands, every driver in the ``clk``, ``pclk`` and ``tck`` trees whose pins read over 45 ps at SS from placement parasitics steps up a size, a clock gate at its largest size gets a buffer at its output, a buffer at its largest size has its loads split between two, and a clock port whose first net is over gets a buffer at its pin (``flow/clock_sizing.tcl``). The project's own script reads the slew at every pin of the tree at every corner and mode and judges each corner against 60 ps.
 - ``pclk`` and ``tck`` get small trees of their own from their south-edge pins.
 
 Sizes and margins
@@ -573,7 +573,7 @@ RTL freeze is declared at commit a0f04f6. From then on an RTL change needs a rea
 
 The protocol models found one rule that the first RTL did not follow. A requester that merged onto a walk after the walk issued its group reads could be answered with fault 1 from those reads, although the guest had added the entry in between. The RTL now has the models' fix (section Walks), and the counterexample of the finding and of every wrong variant of the models runs as a bench case in ``test=review``.
 
-We keep ``NUM_CONTEXTS`` at 13. It was chosen at trial synthesis (80,979 cells). The late-merge rule then grew the design to 84,156 cells, and 12 contexts would now give about 81,400, which is nearer 80,000. We did not shrink the context array after the choice, since the count is an estimate and the design fits the machine's limit of about 110,000 cells.
+``NUM_CONTEXTS`` stays at 13. It was chosen at trial synthesis (80,979 cells). The late-merge rule then grew the design to 84,156 cells, and 12 contexts would now give about 81,400, which is nearer 80,000. The context array was not shrunk after the choice, since the count is an estimate and the design fits the machine's limit of about 110,000 cells.
 
 The plan's macro clock lead is not met. The tree stage hangs each macro on an ungated clk net early enough for it, but the macros in the north-east lie about 340 um of wire from the west clk pin, and at FF the macros' clocks arrive between 40 ps late and 26 ps early against the register mean, not 50 ps early. Hold at every macro input is still met at FF, with 119 hold buffers at macro inputs out of 6,070 in the layout (run record route_first).
 

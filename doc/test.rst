@@ -117,7 +117,7 @@ BIST
 
 One March C- sequencer at ``clk`` runs over all 26 macros at once. It walks 256 addresses, and a macro with fewer rows is enabled only inside its range. Every bit of a word is written with the element's value. The group-data macros are compared from the group register, not at their pins.
 
-The run takes 10 operations an address over 256 addresses, one operation a clock, so the march lasts 2,560 clk cycles. Four more cycles let the last read through the compare, so DONE rises about 2,565 clk cycles after the run starts, 2.18 us at 0.851 ns. The start waits for the walker to be idle and crosses from ``pclk`` or ``tck`` in a handshake of a few clk cycles. We counted these cycles from the RTL. The gate-level BIST bench (``make bist-gate``) passes on the final netlist through APB and the TAP, but it does not measure the length, and it was not run for these notes.
+The run takes 10 operations an address over 256 addresses, one operation a clock, so the march lasts 2,560 clk cycles. Four more cycles let the last read through the compare, so DONE rises about 2,565 clk cycles after the run starts, 2.18 us at 0.851 ns. The start waits for the walker to be idle and crosses from ``pclk`` or ``tck`` in a handshake of a few clk cycles. These cycles are counted from the RTL. The gate-level BIST bench (``make bist-gate``) passes on the final netlist through APB and the TAP, but it does not measure the length, and it was not run for these notes.
 
 A run is started only while the walker is idle, with no lookup in the pipeline, no live context, no invalidation between acceptance and acknowledgement and every response queue empty. During the run the core and invalidation readies stay low, and at the end every valid bit of every cache is cleared. Starts from APB and the TAP that meet make one run. ``rst_n`` during a run stops it without DONE.
 
