@@ -222,6 +222,33 @@ and ``sha256sum -c`` of it in that folder passed for all 16 files. The script
 stops when a file is missing or empty; run on a folder without the views, it
 printed ``missing or empty hand-off file: ptw_top.gds`` and exited 1.
 
+DRC with other seeds on run 18
+------------------------------
+
+``signoff run signoff/ptw.toml --only drc --seed N -j 3 --out
+build/signoff/drc18_seedN`` for seeds 5 to 8 on run 18's GDS, four at a time
+from 01:13 to 01:40 UTC on 25 December (about 25 minutes each), after the
+release run and CI had ended:
+
+======  ============  ==========================================  ========
+Seed    Windows       Markers in rules that stock blocks break    Result
+======  ============  ==========================================  ========
+5       99 of 494     148,975 in 16 rules, not judged             pass
+6       99 of 494     151,496 in 17 rules, not judged             pass
+7       99 of 494     146,314 in 16 rules, not judged             pass
+8       99 of 494     149,615 in 16 rules, not judged             pass
+======  ============  ==========================================  ========
+
+``$PYTHON_EXE runs/drc_windows.py`` reads the window that each draw's
+``windowN.gds`` holds (the box of its well layer) and counts distinct
+windows. Over the whole run's default draw (the same 99 windows in runs 17
+and 18), seeds 1 to 4 on run 17's GDS and seeds 5 to 8 on run 18's, it found
+297 distinct windows of the 494; the eight seeds added 62, 43, 28, 22, 15, 9,
+13 and 6 windows not drawn before. Run on a folder without windows, it
+printed ``/tmp: no window*.gds`` and exited 1. The 197 windows never drawn
+have not been judged by sign-off's deck; which of them lie wholly over the
+macros, whose layout is empty, was not worked out.
+
 A first attempt on b1cb051
 --------------------------
 
@@ -246,3 +273,11 @@ made it no release:
 
 Run 18 was started on a2bf3be at once; the first attempt's figures agree with
 it wherever both give one.
+
+CI
+--
+
+``bash .ci/run`` with an empty HOME on a clean clone of fb3b437 (the
+commit that first added this record) passed in 24 min 59 s, from 00:45 to 01:10 UTC on 25
+December, with no other job beside it, and rebuilt the final DEF byte for
+byte (fc663efa...).

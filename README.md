@@ -35,7 +35,7 @@ A rebuild gives the same sums but the GDS's, which carries the time it was writt
 
 ## Targets and results
 
-Figures marked run 18 come from the release run above on commit a2bf3be; its layout is run 17's (`make flow-routed-check` at 8 threads on commit 8bb2982), which adds the clock-tree sizing, the walk-cache M7 bridges and the global router's M6 setting (runs/closure_final.rst). Figures marked run 17 come from runs on that layout that the release run does not repeat. Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks. `bash .ci/run` on a clean clone of 722cee0 with an empty HOME passed in 20 min 22 s and rebuilt run 17's final DEF byte for byte.
+Figures marked run 18 come from the release run above on commit a2bf3be; its layout is run 17's (`make flow-routed-check` at 8 threads on commit 8bb2982), which adds the clock-tree sizing, the walk-cache M7 bridges and the global router's M6 setting (runs/closure_final.rst). Figures marked run 17 come from runs on that layout that the release run does not repeat. Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks. `bash .ci/run` on a clean clone of fb3b437 with an empty HOME passed in 24 min 59 s and rebuilt run 17's final DEF byte for byte (runs/release.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,7 +45,7 @@ Figures marked run 18 come from the release run above on commit a2bf3be; its lay
 | Setup at SS, func, capture, mbist | closed | sign-off +26.3 ps in every one of them; the flow +23.2 ps routed (TNS 0), run 18 | whole run, `make flow-routed-check` |
 | Setup at SS, shift | closed | sign-off +4,608.1 ps at registers, +3,815.6 ps at the `tdo` output, run 18 | whole run |
 | Hold at FF, every mode | closed | sign-off +11.6 ps, run 18; the flow +7.2 ps in shift, +12.3 ps in the others, run 18 | whole run, `make flow-routed-check` |
-| Router DRC, sign-off drc | none | 0 router violations, run 18; drc passes with the default draw (99 of the 494 windows), run 18, and with seeds 1 to 4 on run 17's GDS, which differs from run 18's only in its dates | `make flow-routed-check`, whole run, `signoff run --only drc --seed N` |
+| Router DRC, sign-off drc | none | 0 router violations, run 18; drc passes with the default draw (99 of the 494 windows) and seeds 5 to 8, run 18, and with seeds 1 to 4 on run 17's GDS, which differs from run 18's only in its dates: 297 distinct windows in all | `make flow-routed-check`, whole run, `signoff run --only drc --seed N` |
 | Global-route overflow | none | 0 tracks after global route and after the ECO, run 18 | `make flow-routed-check` |
 | Clock-pin slew | under 60 ps at TT, tree built to 60 ps at SS | every pin of the clk, pclk and tck trees at most 55.1 ps at SS, 45.0 ps at TT, 41.5 ps at FF, run 18 | `make clock-slew` |
 | SLVT share | at most 32% | 12.4% of final cells, run 18 | `make slvt-share` |
@@ -78,7 +78,7 @@ Open:
 - the flow's extraction has no via resistance, so at single endpoints it read up to 14 ps more hold slack than sign-off on run 14 (runs/timing_correlation.rst);
 - one surviving control mutant (`mark_result` in a context), for which no input that changes an output has been found (runs/mutants.rst);
 - the fakeram macros have no layout in the kit, so the GDS holds them as empty cells, and sign-off charges each macro its Liberty power on top of the specification's macro power;
-- sign-off's drc judges 99 of the die's 494 windows a draw; five draws passed (runs/signoff_closure.rst), and the other windows have not all been drawn;
+- sign-off's drc judges 99 of the die's 494 windows a draw; nine draws passed and covered 297 distinct windows, the last four adding 15, 9, 13 and 6, so 197 windows have not been judged (runs/release.rst);
 - the GDS carries the time it was written, so each build has another SHA-256 even where the layout is the same.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
