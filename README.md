@@ -118,4 +118,4 @@ The project needs the sign-off command `signoff`, Verilator, OpenROAD, KLayout, 
 | `tests/gate/` | gate-level scan shift, reset X check and BIST benches |
 | `signoff/` | sign-off configuration, locked limits, feed points, pending list |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
-| `runs/` | table of runs, run records, layout picture, the release's SHA-256 list and the two small scripts that made the release record's sums and GDS comparison |
+| `runs/` | table of runs, run records, layout picture, the release's SHA-256 list and the small scripts that made the release record's sums, GDS comparison and DRC window count |
