@@ -31,7 +31,7 @@ SHA-256 of the hand-off views of run 18 (all 16 files in `runs/release_sha256.tx
 | `ptw_top_TT.spef` | 5298ec5915cfb3176b5d17565db79fc386df91e62cde38a88743ae3e11a2b2ec |
 | `ptw_top_FF.spef` | 23c4a5180eae1cc8f364108e28f5611ec0e595eb5b1b6bdf1511f2835673f5ff |
 
-A rebuild gives the same sums but the GDS's, which carries the time it was written.
+Three builds of this layout (run 17, a first release attempt on b1cb051 and run 18) gave the same sums but the GDS's, which carries the time it was written.
 
 ## Targets and results
 
