@@ -79,13 +79,16 @@ floorplan = $(PYTHON) scripts/check_floorplan.py --flow-dir $(FLOW_DIR) --config
 # further options to the whole run, such as --record or --release.
 SIGNOFF_ARGS ?=
 # STAMP lines give the time at which the layout was ready, the whole run ended
-# and the own checks ended, so that a log shows the time of each part.
+# and the own checks ended, so that a log shows the time of each part. The
+# whole run's verdict (WHOLE RUN) and the own checks' result (OWN CHECKS) are
+# printed apart, each with its own status; the target fails if either fails.
 signoff: $(SIGNOFF_LAYOUT) flow-timing $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
-	@status=0; \
+	@whole=0; own=0; \
 	echo "STAMP layout ready $$(date -u +%FT%TZ)"; \
-	$(SIGNOFF) run signoff/ptw.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ptw $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/ptw.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ptw $(SIGNOFF_ARGS) || whole=1; \
 	echo "STAMP whole run ended $$(date -u +%FT%TZ)"; \
-	$(foreach check,$(OWN_CHECKS),echo "OWN CHECK $(check) $$(date -u +%FT%TZ)"; $(LISTED) $(check) $($(check)) || status=1; ) \
+	$(foreach check,$(OWN_CHECKS),echo "OWN CHECK $(check) $$(date -u +%FT%TZ)"; $(LISTED) $(check) $($(check)) || { own=1; echo "OWN CHECK FAILED $(check)"; }; ) \
 	echo "STAMP own checks ended $$(date -u +%FT%TZ)"; \
-	echo "OWN CHECKS $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; \
-	exit $$status
+	echo "WHOLE RUN $$( [ $$whole = 0 ] && echo PASS || echo FAIL )"; \
+	echo "OWN CHECKS $$( [ $$own = 0 ] && echo PASS || echo FAIL )"; \
+	[ $$whole = 0 ] && [ $$own = 0 ]
