@@ -7,6 +7,7 @@ include flow/handoff.mk
 include tests/gate/gate.mk
 include formal/model.mk
 include doc/tables.mk
+include eco/eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8

@@ -194,12 +194,13 @@ APB offsets, 32-bit registers. A read of an unlisted offset returns zero with ``
 ======  ===============  ====  ==========  ============================================================
 Offset  Name             Type  Reset       Fields
 ======  ===============  ====  ==========  ============================================================
-0x000   ID               RO    0x50540001  [31:16] "PT", [15:0] version 1
+0x000   ID               RO    0x50540002  [31:16] "PT", [15:0] version: 2 from release 1.1, 1 in release 1.0
 0x004   CTRL             RW    0           [0] ENABLE: take requests and invalidations
 0x008   PTAB_BASE_LO     RW    0           [31:16] partition table base bits 31:16
 0x00C   PTAB_BASE_HI     RW    0           [19:0] partition table base bits 51:32
 0x010   PTAB_SIZE        RW    0           [3:0] the table holds 2^n entries, n at most 12
 0x014   STATUS           RO    0           [0] walker idle, [1] ENABLE as seen at clk, [2] BIST running
+0x018   PORT_FENCE       RW    0           [3:0] bit n fences core port n (release 1.1; unlisted in release 1.0)
 0x020   ERR_STATUS       W1C   0           [0] an error was logged, [1] an error was lost while one was held
 0x024   ERR_INFO         RO    0           [3:0] fault code, [5:4] port, [9:6] id, [21:10] partition ID, [23:22] va bits 77:76
 0x028   ERR_VA_LO        RO    0           va bits 43:12
@@ -209,7 +210,7 @@ Offset  Name             Type  Reset       Fields
 0x048   BIST_FAIL        RO    0           [25:0] fail bit of each macro
 ======  ===============  ====  ==========  ============================================================
 
-Software writes PTAB_BASE and PTAB_SIZE only while ENABLE is 0. The clk side copies them while it sees ENABLE low. ERR_INFO and the ERR_VA words hold the first fault answered after ERR_STATUS[0] was last cleared. BIST_STATUS and BIST_FAIL are valid once DONE is 1 and stay until the next run starts.
+Software writes PTAB_BASE, PTAB_SIZE and PORT_FENCE only while ENABLE is 0 and STATUS[0] is 1. The clk side copies them while it sees ENABLE low. ERR_INFO and the ERR_VA words hold the first fault answered after ERR_STATUS[0] was last cleared. BIST_STATUS and BIST_FAIL are valid once DONE is 1 and stay until the next run starts.
 
 Fail bit order: 0 to 7 ``u_gc_data_0..7``, 8 and 9 ``u_gc_tag_0..1``, 10 to 13 ``u_htc_tag_0..3``, 14 to 17 ``u_htc_data_0..3``, 18 to 21 ``u_wc_tag_0..3``, 22 to 25 ``u_wc_data_0..3``.
 
@@ -221,7 +222,7 @@ IEEE 1149.1, a 4-bit instruction register that captures 0001, and ``tdo`` driven
 ===========  ======  ========  ==================================================
 Instruction  Code    DR bits   Meaning
 ===========  ======  ========  ==================================================
-IDCODE       0001    32        0x1A7EC0D3; the reset instruction
+IDCODE       0001    32        0x2A7EC0D3 (0x1A7EC0D3 in release 1.0); the reset instruction
 SCAN_MODE    0010    1         test mode; Update-DR sets it, it holds while ``tck`` is stopped
 BIST_CTRL    0011    1         Update-DR with 1 requests a March C- run
 BIST_STATUS  0100    28        captures {RUNNING, DONE, fail[25:0]}, fail in the low bits
@@ -255,6 +256,24 @@ A BIST start while the walker is busy                       Held until the walke
 Responses for two requesters on one port                    One per cycle, in any order.
 ==========================================================  =====================================================================
 
+Port fence
+----------
+
+From release 1.1, PORT_FENCE turns core ports off, so that a cluster can be used with a core that failed test. The wires of a core that is turned off may hold any value, X included. A fenced port holds ``coreN_req_ready`` at 0 and never takes a request, whatever ``coreN_req_valid`` and the payload are. It owns no context or queue slot, so it gets no response and its ``coreN_rsp_ready`` is not read. The other ports, the invalidation port, BIST and the TAP work as in release 1.0, with the same throughput and latency.
+
+The port sees the fence through a clk copy of PORT_FENCE, which is loaded on every clk cycle in which ENABLE as seen at clk (STATUS[1]) is 0. The setting procedure is therefore the same as for the table registers: clear ENABLE, wait for STATUS[0] and STATUS[1] to read 1 and 0, write PORT_FENCE, then set ENABLE.
+
+==========================================================  =====================================================================
+Case                                                        Outcome
+==========================================================  =====================================================================
+A fenced port with ``req_valid`` high, random or X          ``req_ready`` stays 0 on every cycle. No request is taken, and ``rsp_valid`` stays 0 (unless a response is owed, below).
+An unfenced port next to fenced ones                        As in release 1.0: ready rises within three cycles of ENABLE, a request in its first cycle of ready is taken, and hits take 2 cycles each and 9 cycles at most.
+PORT_FENCE written while ENABLE is 1                        The register takes the value and a read returns it at once. The ports keep the old fence until clk next sees ENABLE low.
+A response owed to a port when it is fenced                 Delivered as usual: ``rsp_valid`` rises and the response waits for ``rsp_ready``. A request taken before the fence changed is answered.
+``presetn`` alone, with a fence set                         PORT_FENCE and CTRL clear to 0. Within three clk cycles the walker sees ENABLE fall and every ready is 0. The copy then follows PORT_FENCE = 0, so software writes PORT_FENCE again before it sets ENABLE.
+``rst_n`` alone, with a fence set                           PORT_FENCE keeps its value. The clk copy is cleared with the walker and loaded again from PORT_FENCE before any ready rises, with no software action. A fenced port's ready stays 0 through and after the reset, and the other readies rise within three cycles of release.
+==========================================================  =====================================================================
+
 Caching
 -------
 
@@ -271,7 +290,7 @@ Resets
 Reset          Minimum    Effect of this reset alone
 =============  =========  ===================================================================================
 ``rst_n``      16 clk     Clears the walker, its caches' valid bits, the AXI master and the invalidation unit. Outstanding reads are dropped: the L2 port and the fabric are reset with it. An unacknowledged invalidation is dropped. The APB registers keep their values and the clk side copies them again. A BIST run stops without DONE.
-``presetn``    4 pclk     Clears the APB registers to their reset values. The walker sees ENABLE fall within three clk cycles and stops taking requests; walks in flight finish.
+``presetn``    4 pclk     Clears the APB registers to their reset values, PORT_FENCE included. The walker sees ENABLE fall within three clk cycles and stops taking requests; walks in flight finish.
 ``trst_n``     1 ns low   Clears the TAP and test mode at once. A TAP BIST request not yet seen at clk is dropped.
 =============  =========  ===================================================================================
 

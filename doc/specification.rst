@@ -191,7 +191,7 @@ The three clocks are asynchronous to each other in functional operation. Uncerta
    * - CTRL.ENABLE
      - pclk, clk
      - Two-flop synchronizer (``ptw_sync``)
-   * - PTAB_BASE, PTAB_SIZE
+   * - PTAB_BASE, PTAB_SIZE, PORT_FENCE (release 1.1)
      - pclk, clk
      - Held. The clk side loads its copy on every edge while its synchronized ENABLE is 0, and software writes them only while ENABLE is 0.
    * - STATUS idle, ENABLE seen, BIST running
@@ -332,6 +332,18 @@ March C- runs on all 26 macros at once at clk. One sequencer walks 256 addresses
 - DONE and the 26 fail bits are read from BIST_STATUS and BIST_FAIL on APB and from the TAP's BIST_STATUS register. Both read the same held word.
 
 March C- takes ten operations an address, so a run is about 2,560 clk cycles (2.2 us) plus the compare latency. The macro models in the testbench read a fault list from a bench package, so a run can show a failure.
+
+Core port fence (release 1.1)
+-----------------------------
+
+Release 1.1 adds PORT_FENCE, so that a cluster whose core failed test can be sold with that core turned off. The wires of an unpowered core hold garbage, which simulation shows as X, and in release 1.0 such a port could fill its input register and take contexts and queue slots. The change is made as an ECO on the release 1.0 layout (section Release 1.1 of the README).
+
+- ``u_apb_regs`` holds the four PORT_FENCE bits at pclk, reset by ``presetn``, at offset 0x018. The read mux lists the offset, and ID reads version 2.
+- ``u_apb_regs.cfg_port_fence`` is the clk copy. It loads with the table copy on every clk edge while the synchronized ENABLE is 0, and ``rst_n`` clears it. After ``rst_n`` alone the copy is loaded again in the first cycle after release, at least two cycles before the synchronized ENABLE can rise, so a fenced port's ready never rises.
+- In each core port the fence bit gates ``req_ready`` and the set of the input register's valid bit. A fenced port's valid bit therefore never sets, and an X on ``req_valid`` is masked by the 0 of the fence. The payload registers keep their release 1.0 load enable (``req_valid`` and the unfenced ready). Their 336 data inputs, on some of the block's nearest hold paths, are left as released, and they hold don't-care data while the valid bit is 0.
+- The TAP's IDCODE version field becomes 2 (0x2A7EC0D3), so a tester can tell release 1.1.
+
+The ECO adds eight flip-flops: four at pclk beside the APB registers and four at clk beside the core ports that they fence. They are scan flip-flops on the nearest chains of their clock, so the chains keep their 1% spread. Nothing else changes: arbitration, merge, invalidation, BIST, the TAP and the hit pipeline keep their release 1.0 behaviour and latency.
 
 Floorplan
 ---------
