@@ -85,7 +85,15 @@ payload registers keep the release 1.0 load enable. ID reads version 2
    end
 --- a/rtl/ptw_core_port.sv
 +++ b/rtl/ptw_core_port.sv
-@@ -57,11 +57,16 @@
+@@ -7,6 +7,7 @@
+   input  logic                   scan_en,
+   input  logic                   test_mode,
+   input  logic                   accept_enable,   // reset released, enabled, no BIST run
++  input  logic                   fence,           // the port takes no request
+ 
+   // CORE REQUEST
+   input  logic                   req_valid,
+@@ -57,11 +58,16 @@
    localparam logic [1:0] SLOT_OUT = 2'd3;
  
    // INPUT REGISTER
@@ -103,7 +111,7 @@ payload registers keep the release 1.0 load enable. ID reads version 2
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -74,7 +79,7 @@
+@@ -74,7 +80,7 @@
    end
  
    always_ff @(posedge clk) begin
