@@ -52,3 +52,60 @@ $(eval $(call eco_hash,1_synth,$(ECO1_SRC)/applied tools/synth.tcl $(FLOW_SDC) $
 $(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/1_synth.hash
 	@rm -rf $(ECO1_DIR)/1_synth_stages
 	$(call eco_stage,1_synth,env $(ECO1_SYNTH_ENV) $(SYNTH_RUN))
+
+# CHANGED POINTS
+# The equivalence run that lists them is in the tools' include.
+include tools/eco.mk
+
+# CONES
+$(ECO1_DIR)/edits.txt: $(ECO1_DIR)/points.txt $(ECO1_DIR)/1_synth.v eco/eco1_cones.py
+	$(PYTHON) eco/eco1_cones.py $(ECO1_DIR)/1_synth.v --points $(ECO1_DIR)/points.txt \
+	  --new-registers $(ECO1_DIR)/new_registers.txt --lef $(SC_LEF) $(ADDITIONAL_LEFS) --out $@.new > $(ECO1_DIR)/reports/cones.txt
+	mv $@.new $@
+
+# EDIT, PLACE AND GLOBAL ROUTE
+# On the release's final database: the cones and new flops are added, joined
+# and stitched, dead gates removed, new cells placed with every start cell
+# locked, and the touched nets routed again globally.
+ECO1_ENV = RESULTS_DIR=$(ECO1_DIR) REPORTS_DIR=$(ECO1_DIR)/reports
+$(eval $(call eco_hash,5_1_grt,$(FLOW_DIR)/6_final.odb $(ECO1_DIR)/edits.txt eco/eco1_edit.tcl $(ROUTE_SCRIPTS),$(call values,$(ROUTE_VARS))))
+$(ECO1_DIR)/5_1_grt.odb: $(ECO1_DIR)/5_1_grt.hash
+	$(call eco_stage,5_1_grt,$(STAGE_TIME) env $(ECO1_ENV) FLOW_CORNERS=slow ECO1_START=$(FLOW_DIR)/6_final.odb \
+	  ECO1_EDITS=$(ECO1_DIR)/edits.txt $(PNR_RUN) eco/eco1_edit.tcl)
+
+# DETAILED ROUTE AND FILL
+# The release's scripts, on the ECO's database.
+$(eval $(call eco_hash,5_2_route,$(ECO1_DIR)/5_1_grt.odb flow/detail_route.tcl $(ROUTE_SCRIPTS),$(call values,$(ROUTE_VARS))))
+$(ECO1_DIR)/5_2_route.odb: $(ECO1_DIR)/5_2_route.hash
+	$(call eco_stage,5_2_route,$(STAGE_TIME) env $(ECO1_ENV) $(PNR_RUN) flow/detail_route.tcl)
+
+$(eval $(call eco_hash,5_3_fill,$(ECO1_DIR)/5_2_route.odb flow/fill.tcl $(ROUTE_SCRIPTS),$(call values,$(LIBRARY_VARS) FILL_CELLS)))
+$(ECO1_DIR)/5_3_fill.odb: $(ECO1_DIR)/5_3_fill.hash
+	$(call eco_stage,5_3_fill,$(STAGE_TIME) env $(ECO1_ENV) $(PNR_RUN) flow/fill.tcl)
+
+# REPAIR
+# Timing repair on the routed ECO with every start cell locked, so that only
+# the ECO's own cells are resized and new buffers are placed around them.
+ECO1_REPAIR_VARS = $(ROUTE_VARS) PNR_EXTRACT_KEEP_FAULTS FILL_CELLS RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+$(eval $(call eco_hash,5_4_eco,$(ECO1_DIR)/5_3_fill.odb $(ECO1_DIR)/5_1_grt.odb eco/eco1_repair.tcl $(ROUTE_SCRIPTS),$(call values,$(ECO1_REPAIR_VARS))))
+$(ECO1_DIR)/5_4_eco.odb: $(ECO1_DIR)/5_4_eco.hash
+	$(call eco_stage,5_4_eco,$(STAGE_TIME) env $(ECO1_ENV) EXTRACT_KEEP_FAULTS="$(PNR_EXTRACT_KEEP_FAULTS)" \
+	  ECO1_START=$(FLOW_DIR)/6_final.odb $(PNR_RUN) eco/eco1_repair.tcl)
+
+# FINAL
+$(eval $(call eco_hash,6_final,$(ECO1_DIR)/5_4_eco.odb flow/final.tcl $(ROUTE_SCRIPTS),$(call values,$(LIBRARY_VARS) PNR_EXTRACT_KEEP_FAULTS FILL_CELLS RCX_RULES TAP_CELL_NAME)))
+$(ECO1_DIR)/6_final.odb: $(ECO1_DIR)/6_final.hash
+	$(call eco_stage,6_final,$(STAGE_TIME) env $(ECO1_ENV) FLOW_CORNERS=slow EXTRACT_KEEP_FAULTS="$(PNR_EXTRACT_KEEP_FAULTS)" $(PNR_RUN) flow/final.tcl)
+$(ECO1_DIR)/6_final.def $(ECO1_DIR)/6_final.v $(ECO1_DIR)/6_final.spef: $(ECO1_DIR)/6_final.odb
+
+# Each mode and corner in a session of its own, as in the release.
+define eco1_timing
+$(eval $(call eco_hash,6_timing_$(1)_$(2),$(ECO1_DIR)/6_final.odb $(ECO1_DIR)/6_final.spef flow/final_timing.tcl flow/corners.tcl $($(1)_SDC) $(FLOW_SETTINGS),$(call values,$(LIBRARY_VARS) FAST_LIB_FILES)))
+$(ECO1_DIR)/reports/6_timing_$(1)_$(2).txt: $(ECO1_DIR)/6_timing_$(1)_$(2).hash
+	$$(call eco_stage,6_timing_$(1)_$(2),env $(ECO1_ENV) FLOW_CORNERS=$(2) TIMING_MODE=$(1) TIMING_SDC="$($(1)_SDC)" $$(PNR_RUN) flow/final_timing.tcl)
+endef
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(FINAL_CORNERS),$(eval $(call eco1_timing,$(mode),$(corner)))))
+ECO1_TIMING = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(FINAL_CORNERS),$(ECO1_DIR)/reports/6_timing_$(mode)_$(corner).txt))
+
+.PHONY: eco1-layout
+eco1-layout: $(ECO1_TIMING)
