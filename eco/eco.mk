@@ -109,3 +109,87 @@ ECO1_TIMING = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(FINAL_CORNERS),$
 
 .PHONY: eco1-layout
 eco1-layout: $(ECO1_TIMING)
+
+# CHAIN DESCRIPTION
+# Traced again from the ECO's final database, for the scan checks and the
+# hand-off.
+$(eval $(call eco_hash,scan_chains,$(ECO1_DIR)/6_final.odb scripts/scan_chains.tcl $(FLOW_SETTINGS),$(call values,$(SCAN_VARS))))
+$(ECO1_DIR)/scan_chains.json: $(ECO1_DIR)/scan_chains.hash
+	$(call eco_stage,scan_chains,env RESULTS_DIR=$(ECO1_DIR) CHAINS_ODB=$(ECO1_DIR)/6_final.odb $(PNR_RUN) scripts/scan_chains.tcl)
+
+# THE RELEASE'S RULES ON THE ECO
+# The hand-off and gate-level rules run in a make of their own, pointed at the
+# ECO's final files. -o keeps that make from rebuilding those files by the
+# release's flow rules, and ECO1_DIR is moved there so that the rules above
+# stay out of its way. What it builds is cleared whenever the final database
+# changes.
+ECO1_FINAL = $(addprefix $(ECO1_DIR)/,1_synth.v 6_final.odb 6_final.def 6_final.v 6_final.spef scan_chains.json)
+ECO1_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO1_DIR) ECO1_DIR=$(ECO1_DIR)/none \
+  HANDOFF_DIR=$(ECO1_DIR)/handoff GATE_DIR=$(ECO1_DIR)/gate OWN_CHECK_DIR=$(ECO1_DIR)/checks \
+  RTL_FILES="$(ECO1_RTL)" GATE_DESIGN=eco/design.json \
+  GATE_PACKAGES="$(ECO1_SRC)/rtl/ptw_pkg.sv $(ECO1_SRC)/tb/ptw_fault_pkg.sv" \
+  $(foreach file,$(ECO1_FINAL),-o $(file))
+
+$(ECO1_DIR)/final.stamp: $(ECO1_DIR)/6_final.hash $(ECO1_DIR)/scan_chains.json $(ECO1_DIR)/6_final.odb $(ECO1_SRC)/applied
+	rm -rf $(ECO1_DIR)/handoff $(ECO1_DIR)/gate $(ECO1_DIR)/checks $(ECO1_DIR)/6_final.gds
+	cp $(ECO1_DIR)/6_final.hash $@
+
+$(ECO1_DIR)/6_final.gds: $(ECO1_DIR)/final.stamp
+	$(ECO1_MAKE) $@
+
+# HAND-OFF
+# The ECO's views go beside the release's: built under ECO1_DIR/handoff, and
+# the abstract and timing models committed under handoff/eco1.
+ECO1_HANDOFF = $(ECO1_DIR)/handoff
+ECO1_COMMITTED = handoff/eco1
+.PHONY: eco1-handoff eco1-handoff-commit
+eco1-handoff: $(ECO1_DIR)/final.stamp $(ECO1_DIR)/6_final.gds
+	$(ECO1_MAKE) handoff handoff-sums
+
+eco1-handoff-commit: eco1-handoff
+	mkdir -p $(ECO1_COMMITTED)
+	cp $(addprefix $(ECO1_HANDOFF)/,$(COMMITTED_VIEWS)) $(ECO1_COMMITTED)/
+
+# FLOORPLAN VIEW
+# The floorplan check reads a flow folder. The ECO's holds its placed DEF
+# (new cells placed, no fill) and its chains, and the release's database and
+# placed timing reports, since the ECO repeats neither the floorplan nor the
+# placement.
+ECO1_FLOORPLAN = $(ECO1_DIR)/floorplan
+$(ECO1_FLOORPLAN)/scan_chains.json: $(ECO1_DIR)/final.stamp
+	rm -rf $(ECO1_FLOORPLAN) && mkdir -p $(ECO1_FLOORPLAN)/reports
+	cp $(ECO1_DIR)/5_1_place.def $(ECO1_FLOORPLAN)/3_place.def
+	cp $(FLOW_DIR)/reports/3_database.txt $(foreach mode,$(TIMING_MODES),$(FLOW_DIR)/reports/3_timing_$(mode).txt) $(ECO1_FLOORPLAN)/reports/
+	cp $(ECO1_DIR)/scan_chains.json $@
+
+# OWN CHECKS ON THE ECO
+eco1_routed = $(MAKE) --no-print-directory eco1-routed-check
+eco1_equivalence = $(ECO1_MAKE) equivalence EQUIV_NETLIST=$(ECO1_DIR)/6_final.v
+eco1_scan_shift = $(ECO1_MAKE) scan-shift NETLIST=$(ECO1_DIR)/6_final.v
+eco1_bist = $(ECO1_MAKE) bist-gate NETLIST=$(ECO1_DIR)/6_final.v
+eco1_reset_xcheck = $(ECO1_MAKE) reset-xcheck NETLIST=$(ECO1_DIR)/6_final.v
+eco1_capture_ss = $(ECO1_MAKE) scan-capture-ss NETLIST=$(ECO1_DIR)/6_final.v
+eco1_capture_ff = $(ECO1_MAKE) scan-capture-ff NETLIST=$(ECO1_DIR)/6_final.v
+eco1_slvt_share = $(MAKE) --no-print-directory slvt-share FINAL_DEF=$(ECO1_DIR)/6_final.def
+eco1_utilization = $(MAKE) --no-print-directory utilization FINAL_DEF=$(ECO1_DIR)/6_final.def
+eco1_clock_slew = $(MAKE) --no-print-directory clock-slew FINAL_DEF=$(ECO1_DIR)/6_final.def OWN_CHECK_DIR=$(ECO1_DIR)/checks
+eco1_sources = $(MAKE) --no-print-directory sources-check FINAL_DEF=$(ECO1_DIR)/6_final.def
+eco1_floorplan = $(PYTHON) scripts/check_floorplan.py --flow-dir $(ECO1_FLOORPLAN) --config flow/config.mk --pdn $(PDN_TCL) \
+  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+eco1_liberty = $(ECO1_MAKE) liberty-check
+ECO1_OWN_CHECKS = eco1_routed eco1_equivalence eco1_scan_shift eco1_bist eco1_reset_xcheck eco1_slvt_share \
+  eco1_utilization eco1_clock_slew eco1_floorplan eco1_sources eco1_capture_ss eco1_capture_ff eco1_liberty
+
+.PHONY: eco1 eco1-checks eco1-routed-check
+eco1-routed-check:
+	@status=0; for check in $(ROUTED_CHECKS); do \
+	  scripts/listed_miss.sh eco1_$$check $(PYTHON) scripts/routed_check.py $$check \
+	    --flow-dir $(ECO1_DIR) --modes $(TIMING_MODES) --corners $(FINAL_CORNERS) || status=1; \
+	done; exit $$status
+
+eco1: eco1-layout $(ECO1_DIR)/6_final.gds $(ECO1_DIR)/scan_chains.json
+
+eco1-checks: eco1 eco1-handoff $(ECO1_FLOORPLAN)/scan_chains.json
+	@own=0; $(foreach check,$(ECO1_OWN_CHECKS),echo "OWN CHECK $(check) $$(date -u +%FT%TZ)"; \
+	  $(LISTED) $(check) $($(check)) || { own=1; echo "OWN CHECK FAILED $(check)"; }; ) \
+	echo "ECO1 OWN CHECKS $$( [ $$own = 0 ] && echo PASS || echo FAIL )"; [ $$own = 0 ]

@@ -171,3 +171,40 @@ built = "build/eco1/handoff/ptw_top.lef"
 [[rebuilt]]
 committed = "handoff/eco1/ptw_top_*.lib"
 built = "build/eco1/handoff/ptw_top_*.lib"
+
+# FROZEN
+# The ECO is judged against the release 1.0 final layout.
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "ECO 1 is a late functional change on the signed-off release 1.0 layout, so every start cell, pin and clock-tree branch stays where it was"
+except = [
+  # The new PORT_FENCE bits and their clk copies join the pclk and clk trees
+  # at the leaves of the registers beside them.
+  "u_apb_regs.port_fence*", "u_apb_regs.cfg_port_fence*",
+  # Gates and repair buffers of the release's cones of the changed points (the four req_ready
+  # outputs, the input valid bits, APB read data bits 3:0 and pslverr, IDCODE
+  # bits 29:28), left without a load once the new cones are joined, and removed.
+  "_090396_", "_090502_", "_090519_", "_090520_", "_090521_", "_090522_", "_090523_", "_090527_", "_090528_",
+  "_090529_", "_090530_", "_090531_", "_090532_", "_090533_", "_090534_", "_090535_", "_090653_", "_090654_",
+  "_090674_", "_090675_", "_090676_", "_091526_", "_104334_", "_104623_", "_104624_", "_104625_", "_104626_",
+  "_105201_", "_105202_", "_105592_", "_117517_", "_117518_", "_117519_", "_117520_", "_117521_", "_117893_",
+  "_117894_", "_117895_", "_117896_", "_124495_", "_124496_", "_124497_", "_124634_", "_124635_", "_124636_",
+  "_124682_", "_132614_", "_132615_", "_132616_", "_132617_", "_132618_", "rebuffer1103", "rebuffer1104",
+  "rebuffer15986", "rebuffer15987", "rebuffer15998", "rebuffer15999", "rebuffer16000", "rebuffer16001",
+  "rebuffer16014", "rebuffer16015", "rebuffer16016", "rebuffer16017"
+]
+
+# ECO FIGURES
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "nets_rerouted"

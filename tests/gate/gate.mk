@@ -14,6 +14,8 @@ TEST_MODE_CELL ?= u_tap.test_mode*
 KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = $(sort $(wildcard tb/models/*.sv))
 GATE_PACKAGES = rtl/ptw_pkg.sv tb/ptw_fault_pkg.sv
+# The design file whose bench the BIST runs use
+GATE_DESIGN ?= design.json
 GATE_MODELS = --kit-models $(KIT_MODELS) --macro-models $(MACRO_MODELS) --sources $(GATE_PACKAGES)
 
 .PHONY: scan-shift reset-xcheck bist-gate
@@ -51,7 +53,7 @@ BIST_SIM = timeout $(GATE_TIMEOUT) $(GATE_SIM_RUN) $(GATE_SIM_FILES) $(BIST_DIR)
   $(GATE_SIM_TOP) ptw_tb $(GATE_SIM_TOP) bist_monitor $(if $(BIST_FAULT),+bist_fault=$(BIST_FAULT))
 bist-gate:
 	$(PYTHON) scripts/bist_gate.py prepare --netlist $(NETLIST) --work $(BIST_DIR) --kit-models $(KIT_MODELS) \
-	  --design design.json --sources rtl/ptw_pkg.sv --monitor tests/gate/bist_monitor.sv
+	  --design $(GATE_DESIGN) --sources $(firstword $(GATE_PACKAGES)) --monitor tests/gate/bist_monitor.sv
 	$(BIST_SIM) +test=bist_apb > $(BIST_DIR)/bist_apb.log 2>&1; apb=$$?; \
 	$(BIST_SIM) +test=tap > $(BIST_DIR)/tap.log 2>&1; tap=$$?; \
 	$(PYTHON) scripts/bist_gate.py check --work $(BIST_DIR) --run bist_apb apb $$apb --run tap tap $$tap
