@@ -42,6 +42,31 @@ reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py check --work $(RESET_DIR) \
 	  --runs from_x=$$from_x from_zeros=$$from_zeros from_ones=$$from_ones
 
+# PORT FENCE X CHECK
+# Release 1.1 on the ECO's final netlist: each port fenced in turn with every
+# input at X, then each port's req_valid alone at X with no fence, which must
+# show an unknown control output. The package is the patched one.
+FENCE_DIR = $(GATE_DIR)/fence_xcheck
+FENCE_PACKAGES = $(ECO1_SRC)/rtl/ptw_pkg.sv tb/ptw_fault_pkg.sv
+FENCE_SIM = timeout $(GATE_TIMEOUT) $(GATE_SIM_RUN) $(GATE_SIM_FILES) $(FENCE_DIR)/files.f $(GATE_SIM_TOP) fence_xcheck_tb
+
+.PHONY: fence-xcheck
+fence-xcheck: NETLIST = $(ECO1_DIR)/6_final.v
+fence-xcheck: eco1-src
+	$(PYTHON) scripts/fence_xcheck.py prepare --netlist $(NETLIST) --work $(FENCE_DIR) \
+	  --kit-models $(KIT_MODELS) --macro-models $(MACRO_MODELS) --sources $(FENCE_PACKAGES) \
+	  --bench tests/gate/fence_xcheck_tb.sv --test-mode-cell '$(TEST_MODE_CELL)'
+	runs=""; \
+	for port in 0 1 2 3; do \
+	  $(FENCE_SIM) +floating_port=$$port > $(FENCE_DIR)/fenced$$port.log 2>&1; \
+	  runs="$$runs --fenced fenced$$port $$port $$?"; \
+	done; \
+	for port in 0 1 2 3; do \
+	  $(FENCE_SIM) +floating_port=$$port +floating=valid +fence=0000 > $(FENCE_DIR)/open$$port.log 2>&1; \
+	  runs="$$runs --open open$$port $$port $$?"; \
+	done; \
+	$(PYTHON) scripts/fence_xcheck.py check --work $(FENCE_DIR) $$runs
+
 # BIST ON THE NETLIST
 # March C- through APB and through the TAP, from X. BIST_FAULT=MACRO,ROW,COLUMN,VALUE
 # adds a stuck-at fault to the bench's list, which must make the check fail.
