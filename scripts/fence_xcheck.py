@@ -129,6 +129,8 @@ def check(work, fenced, opened):
                 passed, failures = function(work, name, int(status), int(port))
             except NetlistError as error:
                 passed, failures = False, [str(error)]
+                if int(status) != 0:
+                    failures.append(f"{name}: the simulation exited {status}{simulation_status_note(int(status))}")
             for failure in failures:
                 if not failure.startswith("XCHECK"):
                     print(f"XCHECK FAIL {failure}")
