@@ -14,7 +14,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT = build/signoff
 LISTED = scripts/listed_miss.sh
 
-.PHONY: ci bench mutants coverage cases model-selftest early check signoff
+.PHONY: ci bench mutants coverage cases model-selftest early check signoff eco1-bench eco1-ci
 
 # FUNCTION
 cases:
@@ -44,8 +44,20 @@ check: flow-check flow-routed-check
 	$(LISTED) scan_shift $(MAKE) scan-shift NETLIST=$(FLOW_DIR)/6_final.v
 	$(LISTED) reset_xcheck $(MAKE) reset-xcheck NETLIST=$(FLOW_DIR)/6_final.v
 
+# ECO 1
+# The patched bench under the ECO's configuration, then the ECO's stages on
+# the release's final database, its routed checks, its equivalence proof
+# against the patched RTL and the fence check on its netlist.
+eco1-bench: eco1-src
+	$(SIGNOFF) run signoff/ptw_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco1_bench
+
+eco1-ci: eco1-bench eco1-layout
+	$(MAKE) --no-print-directory eco1-routed-check
+	$(LISTED) eco1_equivalence $(eco1_equivalence)
+	$(LISTED) eco1_fence_xcheck $(eco1_fence_xcheck)
+
 # CONTINUOUS INTEGRATION
-ci: model-selftest bench mutants coverage flow early check
+ci: model-selftest bench mutants coverage flow early check eco1-ci
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then every own check on it. All
@@ -76,20 +88,34 @@ final_liberty = $(MAKE) liberty-check
 floorplan = $(PYTHON) scripts/check_floorplan.py --flow-dir $(FLOW_DIR) --config flow/config.mk --pdn $(PDN_TCL) \
   --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
-# The rebuilt check compares handoff/ with these views. SIGNOFF_ARGS passes
-# further options to the whole run, such as --record or --release.
+# SIGNOFF_ARGS passes further options to the whole run, such as --record or
+# --release. STAMP lines give the time at which the layout was ready, the
+# whole run ended and the own checks ended, so that a log shows the time of
+# each part. The whole run's verdict (WHOLE RUN) and the own checks' result
+# (OWN CHECKS) are printed apart, each with its own status; the target fails
+# if either fails.
 SIGNOFF_ARGS ?=
-# STAMP lines give the time at which the layout was ready, the whole run ended
-# and the own checks ended, so that a log shows the time of each part. The
-# whole run's verdict (WHOLE RUN) and the own checks' result (OWN CHECKS) are
-# printed apart, each with its own status; the target fails if either fails.
-signoff: $(SIGNOFF_LAYOUT) flow-timing $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
+# $(call signoff_run,configuration,own checks)
+define signoff_run
 	@whole=0; own=0; \
 	echo "STAMP layout ready $$(date -u +%FT%TZ)"; \
-	$(SIGNOFF) run signoff/ptw.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ptw $(SIGNOFF_ARGS) || whole=1; \
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_ARGS) || whole=1; \
 	echo "STAMP whole run ended $$(date -u +%FT%TZ)"; \
-	$(foreach check,$(OWN_CHECKS),echo "OWN CHECK $(check) $$(date -u +%FT%TZ)"; $(LISTED) $(check) $($(check)) || { own=1; echo "OWN CHECK FAILED $(check)"; }; ) \
+	$(foreach check,$(2),echo "OWN CHECK $(check) $$(date -u +%FT%TZ)"; $(LISTED) $(check) $($(check)) || { own=1; echo "OWN CHECK FAILED $(check)"; }; ) \
 	echo "STAMP own checks ended $$(date -u +%FT%TZ)"; \
 	echo "WHOLE RUN $$( [ $$whole = 0 ] && echo PASS || echo FAIL )"; \
 	echo "OWN CHECKS $$( [ $$own = 0 ] && echo PASS || echo FAIL )"; \
 	[ $$whole = 0 ] && [ $$own = 0 ]
+endef
+
+.PHONY: signoff-1.0
+# Release 1.1: the release 1.0 flow, ECO 1 on its final database, the whole
+# run of the ECO's configuration and every own check on the ECO's layout.
+signoff: $(SIGNOFF_LAYOUT) flow-timing eco1 eco1-handoff $(ECO1_FLOORPLAN)/scan_chains.json
+	$(call signoff_run,ptw_eco1,$(ECO1_OWN_CHECKS))
+
+# Release 1.0 as it was signed off: the flow's layout, the whole run of the
+# base configuration, whose rebuilt check compares handoff/ with these views,
+# and every own check on that layout.
+signoff-1.0: $(SIGNOFF_LAYOUT) flow-timing $(addprefix $(HANDOFF_DIR)/,$(COMMITTED_VIEWS))
+	$(call signoff_run,ptw,$(OWN_CHECKS))

@@ -10,9 +10,9 @@ ECO1_FROZEN = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py))
 
 # A copy is made again when the content of the frozen files or the patches
 # changes, not their dates.
-$(ECO1_DIR)/src.hash: $(ECO1_FROZEN) $(ECO1_PATCHES) eco/eco.mk FORCE
+$(ECO1_DIR)/src.hash: $(ECO1_FROZEN) $(ECO1_PATCHES) FORCE
 	@mkdir -p $(ECO1_DIR)
-	@sha256sum $(ECO1_FROZEN) $(ECO1_PATCHES) eco/eco.mk | sha256sum > $@.new
+	@sha256sum $(ECO1_FROZEN) $(ECO1_PATCHES) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(ECO1_SRC)/applied: $(ECO1_DIR)/src.hash
@@ -130,7 +130,7 @@ ECO1_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO1_DIR) ECO1_DIR=$(ECO1_DI
   GATE_PACKAGES="$(ECO1_SRC)/rtl/ptw_pkg.sv $(ECO1_SRC)/tb/ptw_fault_pkg.sv" \
   $(foreach file,$(ECO1_FINAL),-o $(file))
 
-$(ECO1_DIR)/final.stamp: $(ECO1_DIR)/6_final.hash $(ECO1_DIR)/scan_chains.json $(ECO1_DIR)/6_final.odb $(ECO1_SRC)/applied
+$(ECO1_DIR)/final.stamp: $(ECO1_DIR)/6_final.hash $(ECO1_DIR)/scan_chains.hash | $(ECO1_DIR)/scan_chains.json
 	rm -rf $(ECO1_DIR)/handoff $(ECO1_DIR)/gate $(ECO1_DIR)/checks $(ECO1_DIR)/6_final.gds
 	cp $(ECO1_DIR)/6_final.hash $@
 
@@ -168,6 +168,7 @@ eco1_equivalence = $(ECO1_MAKE) equivalence EQUIV_NETLIST=$(ECO1_DIR)/6_final.v
 eco1_scan_shift = $(ECO1_MAKE) scan-shift NETLIST=$(ECO1_DIR)/6_final.v
 eco1_bist = $(ECO1_MAKE) bist-gate NETLIST=$(ECO1_DIR)/6_final.v
 eco1_reset_xcheck = $(ECO1_MAKE) reset-xcheck NETLIST=$(ECO1_DIR)/6_final.v
+eco1_fence_xcheck = $(MAKE) --no-print-directory fence-xcheck NETLIST=$(ECO1_DIR)/6_final.v GATE_DIR=$(ECO1_DIR)/gate
 eco1_capture_ss = $(ECO1_MAKE) scan-capture-ss NETLIST=$(ECO1_DIR)/6_final.v
 eco1_capture_ff = $(ECO1_MAKE) scan-capture-ff NETLIST=$(ECO1_DIR)/6_final.v
 eco1_slvt_share = $(MAKE) --no-print-directory slvt-share FINAL_DEF=$(ECO1_DIR)/6_final.def
@@ -177,7 +178,7 @@ eco1_sources = $(MAKE) --no-print-directory sources-check FINAL_DEF=$(ECO1_DIR)/
 eco1_floorplan = $(PYTHON) scripts/check_floorplan.py --flow-dir $(ECO1_FLOORPLAN) --config flow/config.mk --pdn $(PDN_TCL) \
   --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 eco1_liberty = $(ECO1_MAKE) liberty-check
-ECO1_OWN_CHECKS = eco1_routed eco1_equivalence eco1_scan_shift eco1_bist eco1_reset_xcheck eco1_slvt_share \
+ECO1_OWN_CHECKS = eco1_routed eco1_equivalence eco1_scan_shift eco1_bist eco1_reset_xcheck eco1_fence_xcheck eco1_slvt_share \
   eco1_utilization eco1_clock_slew eco1_floorplan eco1_sources eco1_capture_ss eco1_capture_ff eco1_liberty
 
 .PHONY: eco1 eco1-checks eco1-routed-check

@@ -370,3 +370,4 @@ foreach inst $new_cells {
 close $report
 
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
+write_def $::env(RESULTS_DIR)/5_1_place.def
