@@ -1,3 +1,105 @@
+Release 1.0.1: the sign-off time-out (run 19)
+=============================================
+
+A clean-checkout ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=10`` of
+release 1.0 (main at 7d18e2a) on a second 15-core machine took 2 h 8 min and
+failed in the whole run, although the layout and every view were those of
+``runs/release_sha256.txt`` and every own check passed::
+
+    ERROR sdc          0 of 1 items passed, 5700 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../signoff/ptw/timing/func/SS/audit.log
+    ERROR exceptions   (the same)
+    ERROR constrained  (the same)
+    ERROR clocks       (the same)
+    FAIL  record       17 of 18 items passed
+            fail measured: 4 recorded figures were not measured: excepted_endpoints, exceptions, max_delays_ns, timed_endpoints
+    SIGNOFF FAIL ptw (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions, record
+    OWN CHECKS FAIL
+
+Cause
+-----
+
+The whole run audits the constraints of each mode at SS in one thread each.
+The four audits start together, and the slowest sets the end of the clocks,
+constrained, exceptions and sdc checks. On that machine the func audit was
+stopped by the 60 min time-out with 1,024 of 1,131 ports of its last pass
+written, about 66 min for the whole at that rate. In run 18 the four audits
+took 52 min 13 s (shift) to 58 min 18 s (mbist), so the release passed or
+failed with the speed of the machine. ``OWN CHECKS FAIL`` was printed because
+one status held both the whole run and the own checks.
+
+Fix
+---
+
+Commit 8b1c835:
+
+- ``patience = 8`` in ``signoff/ptw.toml`` multiplies every time-out by 8, so
+  the audit's is 160 min and the slowest audit seen (about 66 min) takes
+  about two fifths of it. No bar depends on patience.
+- ``make signoff`` keeps one status for the whole run and one for the own
+  checks, prints ``WHOLE RUN PASS|FAIL`` and ``OWN CHECKS PASS|FAIL``, and
+  fails if either fails. Run with a stand-in sign-off command and stand-in
+  own checks, the target printed ``WHOLE RUN FAIL`` with ``OWN CHECKS PASS``
+  for a failing whole run, ``WHOLE RUN PASS`` with ``OWN CHECKS FAIL`` and
+  ``OWN CHECK FAILED tb`` for a failing own check, and exited 2 in both, and
+  0 with both passing.
+
+Run 19
+------
+
+``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=10`` on a fresh clone of
+8b1c835 beside the project's checkout, with ``build/`` linked to a new empty
+folder under ``/var/cache`` and an empty HOME, started at the beginning of a
+session. It was not alone on the machine the whole time: from 05:28 to
+05:57 a mistaken ``make ci`` in the main checkout (bench, mutants, coverage,
+the flow and the gate-level checks) ran beside it, and short synthesis,
+equivalence and simulation jobs of other work ran from 05:00 on.
+
+=================================================  ============  ============  ============
+Part                                               Start (UTC)   End (UTC)     Elapsed
+=================================================  ============  ============  ============
+Flow from synthesis to GDS, views for rebuilt      04:49:08      04:53:10      4 min 2 s
+Whole sign-off run, ``--release -j 10``            04:53:10      06:11:02      77 min 52 s
+Own checks, 13 in one loop                         06:11:02      06:21:36      10 min 34 s
+The whole target                                   04:49:08      06:21:36      92 min 28 s
+=================================================  ============  ============  ============
+
+The audits' own times, from the start of each (its command file) to the last
+line of its log (``SCRIPT FINISHED``):
+
+=======  ===========  ===========
+Mode     Run 18       Run 19
+=======  ===========  ===========
+func     54 min 41 s  54 min 15 s
+capture  58 min 13 s  60 min 12 s
+mbist    58 min 18 s  53 min 23 s
+shift    52 min 13 s  54 min 9 s
+=======  ===========  ===========
+
+The slowest, 60 min 12 s, is 38% of the new time-out. The verdict lines::
+
+    PASS  clocks       44 of 44 items passed, 4657 s
+    PASS  constrained  33 of 33 items passed, 4658 s
+    PASS  exceptions   3 of 3 items passed, 4657 s
+    PASS  sdc          40 of 40 items passed, 4659 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS ptw: 30 passed; not applicable: frozen, antenna, levels, faults
+    WHOLE RUN PASS
+    OWN CHECKS PASS
+
+``report.json`` reads verdict PASS, ``release`` true and nothing in
+``not_run``. The target exited 0. Every own check passed (routed checks,
+equivalence, scan shift through 16 chains of 1,167 to 1,168 flops, BIST
+through APB and the TAP, four-state reset from X, zeros and ones, SLVT 12.4%,
+utilization 69.5%, clock slew, floorplan, feed points, SDF scan capture at SS
+and FF, Liberty at SS, FF and TT).
+
+After the target, ``make handoff`` on the same build and
+``runs/release_sums.sh`` gave the sums of ``runs/release_sha256.txt`` for all
+16 hand-off files but the GDS. The final DEF is again fc663efa....
+``runs/gds_same_but_dates.py`` read the new GDS (5229155b...) and run 18's
+the same in 18,231,370 records, with 310 dated headers left out.
+
 Release 1.0: make signoff from a clean checkout (run 18)
 ========================================================
 

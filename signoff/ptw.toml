@@ -1,11 +1,11 @@
 include = ["signoff/ptw.limits.toml", "signoff/ptw.sources.toml"]
 design = "design.json"
-# Every tool's time-out is multiplied by patience. The timing audit of
-# func at SS runs in one thread and is the slowest step: in run 18 it took
-# 54 min 41 s (23:28:57 to 00:23:38 UTC); on a second 15-core machine it was
-# stopped by the 60 min time-out of patience = 3 with 1,024 of 1,131 ports
+# Every tool's time-out is multiplied by patience. The timing audits, one a
+# mode at SS, each in one thread, are the slowest step: in run 18 they took
+# 52 min 13 s to 58 min 18 s, and on a second 15-core machine the func audit
+# was stopped by the 60 min time-out of patience = 3 with 1,024 of 1,131 ports
 # of its last pass written, about 66 min for the whole at that rate. At 8 the
-# time-out is 160 min, so that slowest audit takes about two fifths of it.
+# time-out is 160 min, so the slowest audit seen takes about two fifths of it.
 # No bar depends on patience.
 patience = 8
 

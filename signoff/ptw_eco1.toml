@@ -4,13 +4,8 @@ design = "eco/design.json"
 # are the release's, included unchanged; the sources are the patched copy
 # that make eco1-src writes.
 
-# Every tool's time-out is multiplied by patience, as in signoff/ptw.toml. The timing audit of
-# func at SS runs in one thread and is the slowest step: in run 18 it took
-# 54 min 41 s (23:28:57 to 00:23:38 UTC); on a second 15-core machine it was
-# stopped by the 60 min time-out of patience = 3 with 1,024 of 1,131 ports
-# of its last pass written, about 66 min for the whole at that rate. At 8 the
-# time-out is 160 min, so that slowest audit takes about two fifths of it.
-# No bar depends on patience.
+# The same patience as signoff/ptw.toml, whose comment gives the timing
+# audits' times that set it.
 patience = 8
 
 [files]
