@@ -13,6 +13,9 @@ SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
 PNR_RUN = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
 # Extraction option that keeps the parasitics of a layout with shorts or opens
 PNR_EXTRACT_KEEP_FAULTS = -allow_connection_faults
+# The router's own repair options for ECO 1's repair stage: no cell moves, no
+# placing again and no register copies, so only the ECO's cells change
+export PNR_ECO_REPAIR_OPTIONS = -skip_cell_moves -skip_placing_again -copy_registers off
 # Settings of the router's own, sourced by every stage from the clock tree on
 export PNR_SETTINGS = tools/pnr_settings.tcl
 # The router's tree builder spends skew on timing unless its own -max_skew
