@@ -139,3 +139,47 @@ These five cases go beyond the plan. Their fixes are stated in the Kilikiti-PTW 
      - ``attr[11:10]`` gives the coverage, the smaller of the guest and the host page size, and ``rpn`` is the host page of the requested 4 KB piece.
      - ``test=review``, case e
      - passes in ``make bench`` (review case e)
+
+ECO 1 review
+------------
+
+The plan of ECO 1 (the core port fence of release 1.1) was reviewed in the same way, with the released design's documents and RTL, across ordinary operation, limits and mode changes, and the budgets. The fixes are in the Kilikiti-PTW specification, section Core port fence (release 1.1), and in the ECO's scripts. The status is that of the runs named in the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 24 6
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - ``coreN_req_ready`` is a gate, not a register. Copying only the changed registers' cones gives ``in_valid`` the fenced ready while the old gate still drives the port buffer, so with PORT_FENCE = 0100 and ENABLE = 1, ``core2_req_ready`` still reads 1 whenever the input register is empty. A fenced live core's request would be taken and never answered, and every equivalence proof fails on the four outputs.
+     - high
+     - The changed compare points, output ports included, come from an equivalence run of the release netlist against the patched netlist, and each one's cone is copied and joined to its register or to its output's port buffer.
+     - The point list (15 points, the four ``coreN_req_ready`` among them); ``make equivalence`` of the ECO's final netlist against the patched RTL; sign-off's equiv and rtl on the ECO configuration; ``make fence-xcheck`` on the ECO's netlist, which fails if a fenced ready ever rises.
+     - passes in run 20
+   * - E2
+     - ``rst_n`` alone keeps every APB register, so with ENABLE = 1 and PORT_FENCE = 0100 the clk copy reloads 0100 while the synchronized ENABLE is low, and ENABLE returns within three cycles. A plan that asks software to write PORT_FENCE again after either reset describes a step that never happens, and a bench written from it expects readies that stay low.
+     - medium
+     - Only ``presetn`` needs the rewrite. After ``rst_n`` alone the copy is loaded again from PORT_FENCE before any ready rises.
+     - ``test=fence_resets``: ``rst_n`` alone in mid-traffic with port 2, then ports 0, 1 and 3 fenced; the fenced ready stays 0, the others rise and a waiting request is served. ``make fence-xcheck`` repeats ``rst_n`` alone on the netlist with the fenced port's inputs at X.
+     - passes in run 20
+   * - E3
+     - Putting the fence into the payload registers' load enable changes the cones of 4 x 84 = 336 data registers on the core inputs, whose hold is among the block's nearest (+12.3 ps at FF in the flow), and changes the hold values that the released timing views give the cluster top.
+     - medium
+     - The payload registers keep the release load enable. Only the valid bit and the ready output take the fence, and the payload holds don't-care data while the valid bit is 0.
+     - No payload register is among the 15 changed points; the core inputs' hold in the ECO's Liberty models against the release's (``scripts/compare_views.py``): at most 0.08 ps apart at SS and 0.03 ps at FF.
+     - passes in run 20
+
+Smaller points taken into the plan: a repair stage after the ECO locks start cells as the placement of new cells does, the chain description is traced again from the ECO database, the ECO's hand-off views go beside the release's, and ID and the IDCODE carry version 2.
+
+Later findings
+--------------
+
+The benches written for release 1.1 found two things that the reviews did not. The RTL of release 1.1 keeps the first, and the interface now states both.
+
+- An APB read whose setup phase falls in the two pclk cycles after ``presetn`` rises reads 0, since the read data register is still in reset when it loads. The interface now states it, and software waits two pclk cycles before its first read. This is in release 1.0 as well.
+- The interface's bound on the ready after a reset was open to two readings. It now gives the edges: the fourth clk edge after ``rst_n`` rises, and the second pclk edge after ``presetn``.

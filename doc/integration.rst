@@ -174,6 +174,8 @@ ERR_INFO, ERR_VA_LO and ERR_VA_HI hold the first fault answered since ERR_STATUS
 
 BIST is started and read through APB or the TAP as the Kilikiti-PTW test notes describe in section BIST. Software clears CTRL.ENABLE before it starts a run, because a start waits until the walker is idle.
 
+From release 1.1, a core that failed test is fenced off with PORT_FENCE, in the same steps as a move of the partition table: clear CTRL.ENABLE, read STATUS until bit 0 is 1 and bit 1 is 0, write PORT_FENCE, then set CTRL.ENABLE. ``presetn`` clears PORT_FENCE, so the boot code writes it again after every ``presetn`` and before ENABLE. ``rst_n`` alone needs nothing. The first read after ``presetn`` must wait two pclk cycles (Kilikiti-PTW interface, section Registers).
+
 Port timing
 -----------
 
@@ -291,10 +293,47 @@ Notes on the views:
 - The SDC files source the sign-off command's helper for the clock arrival (``at_mean_arrival``), which places the port budgets at the mean arrival of the clock at the registers.
 - ``make handoff`` traces the chains again on the final database and stops unless they equal the flow's chain description. Run 14 (layout of ce26dcb) fails this comparison, because its chain description was traced from an earlier placement. The description must be traced again (``make $(FLOW_DIR)/scan_chains.json``) before the hand-off of a layout.
 
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1, the core port fence, made on the release 1.0 layout. For chip integration it changes the following, and nothing else:
+
+- No pin, bump, strap, outline or macro moves. The LEF of release 1.1 (``handoff/eco1/ptw_top.lef``) carries the same pins as release 1.0's.
+- APB offset 0x018 is PORT_FENCE, RW, reset 0. In release 1.0 it was unlisted and answered with ``pslverr``.
+- ID reads 0x50540002 (version 2) and the IDCODE 0x2A7EC0D3 (version 2), so software and the tester can tell the releases apart. A tester program that compares the IDCODE must take the new value.
+- The timing views are those of ``handoff/eco1``, written from the ECO's layout in the same way as the release's. The table below compares their core-port arcs with release 1.0's, over every table entry of the port group (``scripts/compare_views.py``, run 20). The core inputs' hold and setup are unchanged within 0.1 ps and 1.7 ps, because the payload registers keep their release 1.0 logic. Only ``coreN_req_ready`` changes by more than 1.2 ps, since it now passes the fence gate.
+
+.. list-table:: Core-port arcs, release 1.0 against release 1.1 (ps, least and greatest table entry)
+   :header-rows: 1
+   :widths: 34 8 29 29
+
+   * - Arc
+     - Corner
+     - Release 1.0
+     - Release 1.1
+   * - Core inputs, hold
+     - SS
+     - 74.63 to 282.41
+     - 74.66 to 282.49
+   * - Core inputs, hold
+     - FF
+     - 65.82 to 169.76
+     - 65.85 to 169.76
+   * - ``coreN_req_ready``, clock to output
+     - SS
+     - 426.39 to 858.81
+     - 442.02 to 867.96
+   * - ``coreN_req_ready``, clock to output
+     - FF
+     - 252.02 to 452.71
+     - 250.85 to 473.80
+
+- A fenced core's request inputs still reach the payload registers of its port, which load with the release 1.0 enable and are on the scan chains. In scan capture those flip-flops can take X from an unpowered core, so the tester masks them on such a die, or the top clamps the dead core's outputs. Functional operation is not affected, because the valid bit of a fenced port never sets.
+
 IDCODE
 ------
 
-The IDCODE register reads 0x1A7EC0D3: version 0x1 in bits 31:28, part number 0xA7EC in bits 27:12, a placeholder manufacturer code of 0x069 in bits 11:1, and the mandatory 1 in bit 0. The manufacturer field must be set to the integrator's JEDEC identity code, which is ``IDCODE_VALUE`` in the RTL package and takes a new synthesis and layout run.
+The IDCODE register reads 0x2A7EC0D3 from release 1.1 (0x1A7EC0D3 in release 1.0): version 0x2 in bits 31:28, part number 0xA7EC in bits 27:12, a placeholder manufacturer code of 0x069 in bits 11:1, and the mandatory 1 in bit 0. The manufacturer field must be set to the integrator's JEDEC identity code, which is ``IDCODE_VALUE`` in the RTL package and takes a new synthesis and layout run.
 
 Regenerating the tables
 -----------------------

@@ -210,6 +210,8 @@ Offset  Name             Type  Reset       Fields
 0x048   BIST_FAIL        RO    0           [25:0] fail bit of each macro
 ======  ===============  ====  ==========  ============================================================
 
+An APB read whose setup phase comes before ``apb_pready`` has risen after ``presetn`` reads 0, whatever the register holds, because the read data is registered at the end of the setup phase and the registers are still in reset then. Writes are not affected, since they are taken in the access phase. Software therefore starts its first read at least two pclk cycles after ``presetn`` rises. This holds in release 1.0 and 1.1.
+
 Software writes PTAB_BASE, PTAB_SIZE and PORT_FENCE only while ENABLE is 0 and STATUS[0] is 1. The clk side copies them while it sees ENABLE low. ERR_INFO and the ERR_VA words hold the first fault answered after ERR_STATUS[0] was last cleared. BIST_STATUS and BIST_FAIL are valid once DONE is 1 and stay until the next run starts.
 
 Fail bit order: 0 to 7 ``u_gc_data_0..7``, 8 and 9 ``u_gc_tag_0..1``, 10 to 13 ``u_htc_tag_0..3``, 14 to 17 ``u_htc_data_0..3``, 18 to 21 ``u_wc_tag_0..3``, 22 to 25 ``u_wc_data_0..3``.
@@ -294,4 +296,4 @@ Reset          Minimum    Effect of this reset alone
 ``trst_n``     1 ns low   Clears the TAP and test mode at once. A TAP BIST request not yet seen at clk is dropped.
 =============  =========  ===================================================================================
 
-The lengths count cycles of a running clock with the reset low. ``rst_n`` must be low for at least 16 clk cycles, which covers the two-flop synchronizer, the deepest pipeline (9 stages) and the APB copy. ``presetn`` must be low for 4 pclk cycles. Each reset may start in any cycle, in mid-transfer on any port. After the reset is released, a port's ready rises within three cycles of its clock, and a request in the first cycle of ready is taken. In test mode the reset synchronizers are bypassed, so ``apb_pready`` rises with ``presetn`` and no pclk edge in between.
+The lengths count cycles of a running clock with the reset low. ``rst_n`` must be low for at least 16 clk cycles, which covers the two-flop synchronizer, the deepest pipeline (9 stages) and the APB copy. ``presetn`` must be low for 4 pclk cycles. Each reset may start in any cycle, in mid-transfer on any port. After the reset is released, a port's ready rises within five cycles of its clock: ``apb_pready`` on the second pclk edge after ``presetn`` rises, and, with ENABLE at 1, the core and invalidation readies on the fourth clk edge after ``rst_n`` rises (two edges in the reset synchronizer and two in ENABLE's). A request in the first cycle of ready is taken. In test mode the reset synchronizers are bypassed, so ``apb_pready`` rises with ``presetn`` and no pclk edge in between.

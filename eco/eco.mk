@@ -86,7 +86,7 @@ $(ECO1_DIR)/5_3_fill.odb: $(ECO1_DIR)/5_3_fill.hash
 # REPAIR
 # Timing repair on the routed ECO with every start cell locked, so that only
 # the ECO's own cells are resized and new buffers are placed around them.
-ECO1_REPAIR_VARS = $(ROUTE_VARS) PNR_EXTRACT_KEEP_FAULTS FILL_CELLS RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+ECO1_REPAIR_VARS = $(ROUTE_VARS) PNR_EXTRACT_KEEP_FAULTS PNR_ECO_REPAIR_OPTIONS FILL_CELLS RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 $(eval $(call eco_hash,5_4_eco,$(ECO1_DIR)/5_3_fill.odb $(ECO1_DIR)/5_1_grt.odb eco/eco1_repair.tcl $(ROUTE_SCRIPTS),$(call values,$(ECO1_REPAIR_VARS))))
 $(ECO1_DIR)/5_4_eco.odb: $(ECO1_DIR)/5_4_eco.hash
 	$(call eco_stage,5_4_eco,$(STAGE_TIME) env $(ECO1_ENV) EXTRACT_KEEP_FAULTS="$(PNR_EXTRACT_KEEP_FAULTS)" \

@@ -50,8 +50,8 @@ foreach inst [$block getInsts] {
 
 # EDITS
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_placing_again -copy_registers off
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_placing_again -copy_registers off
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(PNR_ECO_REPAIR_OPTIONS)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(PNR_ECO_REPAIR_OPTIONS)
 detailed_placement
 foreach inst $start_cells {
   $inst setDoNotTouch 0
