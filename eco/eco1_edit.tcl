@@ -158,7 +158,9 @@ foreach line $lines {
     error "ECO1 no scan twin for $master"
   }
   set neighbour [neighbour_of $name]
-  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_$flavor] $name]
+  # Brackets in a flop's name are escaped, as the release's netlist has
+  # them, so that every reader of the DEF takes the name whole.
+  set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_$flavor] [string map {[ \\[ ] \\]} $name]]
   connect [$inst findITerm CLK] [[$neighbour findITerm CLK] getNet]
   connect [$inst findITerm SE] [[$neighbour findITerm SE] getNet]
   connect [$inst findITerm QN] [eco_net $output_net]

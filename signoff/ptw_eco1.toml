@@ -122,15 +122,9 @@ reason = "the error word is held from the request until the synchronized acknowl
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.ptab_base_hi", "u_apb_regs.ptab_base_lo", "u_apb_regs.ptab_size"]
-to = ["u_apb_regs.cfg_ptab_base", "u_apb_regs.cfg_ptab_size"]
-reason = "software writes the table registers only while ENABLE is 0, and clk copies them only while its synchronized ENABLE is low"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_regs.port_fence"]
-to = ["u_apb_regs.cfg_port_fence"]
-reason = "software writes PORT_FENCE only while ENABLE is 0, and clk copies it only while its synchronized ENABLE is low, with the table registers"
+from = ["u_apb_regs.ptab_base_hi", "u_apb_regs.ptab_base_lo", "u_apb_regs.ptab_size", "u_apb_regs.port_fence"]
+to = ["u_apb_regs.cfg_ptab_base", "u_apb_regs.cfg_ptab_size", "u_apb_regs.cfg_port_fence"]
+reason = "software writes the table registers and PORT_FENCE only while ENABLE is 0, and clk copies them only while its synchronized ENABLE is low"
 
 [[crossing]]
 scheme = "qualified"
