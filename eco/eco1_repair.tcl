@@ -20,7 +20,7 @@ set before_hold [sta::worst_slack -min]
 # START CELLS
 # The cells that the edit stage added are free. Every other cell is the
 # release's: it is locked and kept from resizing, so repair only sizes the
-# ECO's cells and places buffers beside them.
+# ECO's cells and buffers the nets that reach them.
 proc cell_state {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
@@ -48,6 +48,27 @@ foreach inst [$block getInsts] {
   $inst setDoNotTouch 1
 }
 
+# Nets that reach no ECO cell are the release's own, so they take no buffer
+# either: the payload registers and every other start path keep their
+# release timing, and repair works only on the nets that the ECO joined.
+set start_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  set joined 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $added [[$iterm getInst] getName]]} {
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend start_nets $net
+    $net setDoNotTouch 1
+  }
+}
+
 # EDITS
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(PNR_ECO_REPAIR_OPTIONS)
@@ -55,6 +76,9 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(PNR_ECO_RE
 detailed_placement
 foreach inst $start_cells {
   $inst setDoNotTouch 0
+}
+foreach net $start_nets {
+  $net setDoNotTouch 0
 }
 
 # CHANGES
