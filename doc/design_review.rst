@@ -171,7 +171,7 @@ The plan of ECO 1 (the core port fence of release 1.1) was reviewed in the same 
      - Putting the fence into the payload registers' load enable changes the cones of 4 x 84 = 336 data registers on the core inputs, whose hold is among the block's nearest (+12.3 ps at FF in the flow), and changes the hold values that the released timing views give the cluster top.
      - medium
      - The payload registers keep the release load enable. Only the valid bit and the ready output take the fence, and the payload holds don't-care data while the valid bit is 0.
-     - No payload register is among the 15 changed points; the core inputs' hold in the ECO's Liberty models against the release's (``scripts/compare_views.py``): at most 0.08 ps apart at SS and 0.03 ps at FF.
+     - No payload register is among the 15 changed points; the payload pins' arcs in the ECO's Liberty models against the release's (``scripts/compare_views.py``): every hold and setup entry within 2.8 ps at SS and 1.5 ps at FF.
      - passes in run 20
 
 Smaller points taken into the plan: a repair stage after the ECO locks start cells as the placement of new cells does, the chain description is traced again from the ECO database, the ECO's hand-off views go beside the release's, and ID and the IDCODE carry version 2.

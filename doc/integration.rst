@@ -301,32 +301,52 @@ Release 1.1 is ECO 1, the core port fence, made on the release 1.0 layout. For c
 - No pin, bump, strap, outline or macro moves. The LEF of release 1.1 (``handoff/eco1/ptw_top.lef``) carries the same pins as release 1.0's.
 - APB offset 0x018 is PORT_FENCE, RW, reset 0. In release 1.0 it was unlisted and answered with ``pslverr``.
 - ID reads 0x50540002 (version 2) and the IDCODE 0x2A7EC0D3 (version 2), so software and the tester can tell the releases apart. A tester program that compares the IDCODE must take the new value.
-- The timing views are those of ``handoff/eco1``, written from the ECO's layout in the same way as the release's. The table below compares their core-port arcs with release 1.0's, over every table entry of the port group (``scripts/compare_views.py``, run 20). The core inputs' hold and setup are unchanged within 0.1 ps and 1.7 ps, because the payload registers keep their release 1.0 logic. Only ``coreN_req_ready`` changes by more than 1.2 ps, since it now passes the fence gate.
+- The timing views are those of ``handoff/eco1``, written from the ECO's layout in the same way as the release's. The table below compares their core-port arcs with release 1.0's (``scripts/compare_views.py``, run 20): the least and greatest table entry of each group, and the largest change of an entry. The payload pins (address, partition ID, page size, tag) keep their release timing within 3 ps, because their registers and load enables are those of release 1.0. ``coreN_req_valid`` and ``coreN_req_ready`` pass the new fence logic, and the top must budget for their new values.
 
-.. list-table:: Core-port arcs, release 1.0 against release 1.1 (ps, least and greatest table entry)
+.. list-table:: Core-port arcs, release 1.0 against release 1.1 (ps)
    :header-rows: 1
-   :widths: 34 8 29 29
+   :widths: 30 8 22 22 18
 
    * - Arc
      - Corner
      - Release 1.0
      - Release 1.1
-   * - Core inputs, hold
+     - Largest change
+   * - Payload inputs, hold
      - SS
      - 74.63 to 282.41
-     - 74.66 to 282.49
-   * - Core inputs, hold
+     - 74.66 to 282.55
+     - +2.70
+   * - Payload inputs, hold
      - FF
      - 65.82 to 169.76
-     - 65.85 to 169.76
+     - 65.85 to 169.82
+     - +1.31
+   * - ``coreN_req_valid``, hold
+     - SS
+     - 91.52 to 213.45
+     - 91.02 to 242.17
+     - +52.29
+   * - ``coreN_req_valid``, hold
+     - FF
+     - 69.06 to 134.64
+     - 73.57 to 148.62
+     - +31.00
+   * - ``coreN_req_valid``, setup
+     - SS
+     - 36.24 to 158.67
+     - 41.28 to 172.52
+     - +27.94
    * - ``coreN_req_ready``, clock to output
      - SS
      - 426.39 to 858.81
-     - 442.02 to 867.96
+     - 441.84 to 869.30
+     - +47.33
    * - ``coreN_req_ready``, clock to output
      - FF
      - 252.02 to 452.71
-     - 250.85 to 473.80
+     - 250.77 to 473.82
+     - +29.33
 
 - A fenced core's request inputs still reach the payload registers of its port, which load with the release 1.0 enable and are on the scan chains. In scan capture those flip-flops can take X from an unpowered core, so the tester masks them on such a die, or the top clamps the dead core's outputs. Functional operation is not affected, because the valid bit of a fenced port never sets.
 

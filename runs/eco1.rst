@@ -19,7 +19,7 @@ Stage                      What it does                                         
                            removed; new cells placed with start cells locked;
                            incremental global route
 ``5_2_route``, ``5_3_fill``  detailed route, fill (the release's scripts)              14
-``5_4_eco``                repair with every start cell locked and kept from resizing  18
+``5_4_eco``                repair with every start cell and start net kept as it is    20
 ``6_final``, timing        final database, DEF, netlist, SPEF; every mode at SS, FF    45
 ``scan_chains``, GDS,      chains traced from the ECO's database, GDS merge, LEF,      about
 hand-off                   Liberty per corner, SPEF, SDC, netlist                      150
@@ -27,6 +27,17 @@ hand-off                   Liberty per corner, SPEF, SDC, netlist               
 
 All at 8 threads. The same stages at 4 threads gave the same netlist and
 SPEF files.
+
+Two earlier builds of the ECO were judged and dropped before run 20. In the
+first, the new flops had unescaped names (``u_apb_regs.port_fence[0]$...``)
+where the release's netlist escapes its brackets. The first whole run failed
+parasitics on the 29 nets of those flops (``29 of 104664 loaded nets have no
+or partial parasitics``) and stopped power and ir (``instance
+u_apb_regs.port_fence\[0\]$_SDFFE_PP0P_:SI not found``). In the second, the
+repair stage had padded a narrow hold end of the release, the payload
+register ``g_port[3].u_port.in_key[51]``, which moved the setup of
+``core3_req_va[61]`` in the timing views by 28 ps. The repair now also keeps
+every net that reaches no ECO cell as it is.
 
 Changed points
 --------------
@@ -68,12 +79,12 @@ Edits
 - Placement moved no start cell. 47 new cells were legalized up to 16.4 um
   from their start points, because the rows near the APB registers are full.
 - The repair stage found no hold miss (+5.59 ps at the start) and padded
-  seven narrow ends with 12 buffers. Setup read -42.41 ps at SS before it,
-  on 14 ends, the worst ``u_apb_regs.cfg_ptab_base[19]``: the new cones load
-  nets of the release, and that end's path was not read further. 24 buffers
-  took setup to +23.16 ps. One ECO cell was resized; no start cell changed.
-- 206 cells added in all, 63 removed, none resized or moved among the start
-  cells; 608 nets routed again (sign-off's frozen check, run 20).
+  narrow ends of the ECO's nets with 11 buffers. Setup read -42.41 ps at SS
+  before it, on 14 ends, the worst ``u_apb_regs.cfg_ptab_base[19]``: the new
+  cones load nets of the release, and that end's path was not read further.
+  20 buffers on the nets that the ECO joined took setup to +23.16 ps. One
+  ECO cell was resized; no start cell or start net changed.
+- 201 cells added in all (170 by the edit, 31 by the repair), 63 removed.
 
 Timing before and after
 -----------------------
@@ -83,12 +94,12 @@ The flow's final timing, extracted, worst slack in ps:
 ========  ======  =============  ========  =============  ========
 Mode      Corner  Setup release  Setup ECO  Hold release  Hold ECO
 ========  ======  =============  ========  =============  ========
-func      SS      +23.16         +23.15    +32.85         +32.85
-func      FF      +191.85        +191.87   +12.27         +12.27
-capture   SS      +23.16         +23.15    +32.85         +32.85
-capture   FF      +191.85        +191.87   +12.27         +12.27
-mbist     SS      +23.16         +23.15    +32.85         +32.85
-mbist     FF      +191.85        +191.87   +12.27         +12.27
+func      SS      +23.16         +23.16    +32.85         +32.85
+func      FF      +191.85        +191.81   +12.27         +12.27
+capture   SS      +23.16         +23.16    +32.85         +32.85
+capture   FF      +191.85        +191.81   +12.27         +12.27
+mbist     SS      +23.16         +23.16    +32.85         +32.85
+mbist     FF      +191.85        +191.81   +12.27         +12.27
 shift     SS      +3,804.61      +3,804.66 +32.85         +32.85
 shift     FF      +3,896.86      +3,896.89 +7.22          +12.27
 ========  ======  =============  ========  =============  ========
@@ -101,23 +112,31 @@ Timing views
 ------------
 
 ``scripts/compare_views.py`` read the core-port arcs of ``handoff/`` and
-``handoff/eco1`` (least and greatest table entry of each port group, ps):
+``handoff/eco1``: the least and greatest table entry of each port group, and
+the change of each entry against the same entry of the release (where a
+pin's two views have different arcs, its least and greatest entries):
 
-==============================  ======  ==================  ==================
-Arc                             Corner  Release 1.0         ECO 1
-==============================  ======  ==================  ==================
-core inputs, hold (340 pins)    SS      74.63 to 282.41     74.66 to 282.49
-core inputs, hold               FF      65.82 to 169.76     65.85 to 169.76
-core inputs, setup              SS      -185.24 to 158.67   -185.31 to 160.31
-``rsp_ready``, hold             FF      89.55 to 146.67     89.73 to 147.79
-``req_ready``, clock to output  SS      426.39 to 858.81    442.02 to 867.96
-``req_ready``, clock to output  FF      252.02 to 452.71    250.85 to 473.80
-``rsp_valid``, clock to output  FF      239.64 to 417.07    239.86 to 417.25
-==============================  ======  ==================  ==================
+==============================  ======  ==================  ==================  ===============
+Arc                             Corner  Release 1.0 (ps)    ECO 1 (ps)          Change (ps)
+==============================  ======  ==================  ==================  ===============
+payload inputs, hold            SS      74.63 to 282.41     74.66 to 282.55     -2.31 to +2.70
+payload inputs, hold            FF      65.82 to 169.76     65.85 to 169.82     -0.96 to +1.31
+payload inputs, setup           SS      -185.24 to 37.44    -185.38 to 37.42    -2.77 to +2.52
+``req_valid``, hold             SS      91.52 to 213.45     91.02 to 242.17     -0.50 to +52.29
+``req_valid``, hold             FF      69.06 to 134.64     73.57 to 148.62     +3.65 to +31.00
+``req_valid``, setup            SS      36.24 to 158.67     41.28 to 172.52     +1.07 to +27.94
+``rsp_ready``, hold             FF      89.55 to 146.67     89.68 to 147.78     0.00 to +1.11
+``req_ready``, clock to output  SS      426.39 to 858.81    441.84 to 869.30    -7.67 to +47.33
+``req_ready``, clock to output  FF      252.02 to 452.71    250.77 to 473.82    -3.21 to +29.33
+``rsp_valid``, clock to output  FF      239.64 to 417.07    239.85 to 417.24    +0.11 to +1.24
+==============================  ======  ==================  ==================  ===============
 
-The core inputs' hold moved by at most 0.08 ps: the payload registers and
-their hold buffers are those of the release. ``req_ready`` is slower by up
-to 21 ps at FF's greatest entry, since it now passes the fence gate.
+The 336 payload pins moved by at most 2.8 ps, from the coupling of the new
+wires beside theirs: their registers, load enables and hold buffers are the
+release's (review row E3). ``req_valid`` and ``req_ready`` pass the new fence
+logic, so their arcs moved by up to 52 ps and 47 ps at SS. The script was
+seen to fail on a view cut off after 3 MB (``the two views have different
+pins``).
 
 What was not done or not seen to fail
 -------------------------------------

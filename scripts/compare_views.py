@@ -12,12 +12,15 @@ PIN = re.compile(r'^    pin\("([^"]+)"\) \{', re.M)
 TIMING_TYPE = re.compile(r"timing_type : (\w+);")
 TABLE = re.compile(r"(cell_rise|cell_fall|rise_constraint|fall_constraint)\(\w+\) \{\s*values\(([^;]*)\);", re.S)
 
+PAYLOAD = ("core*_req_va[[]*", "core*_req_lpid[[]*", "core*_req_psize[[]*", "core*_req_id[[]*")
 GROUPS = {
-    "core inputs, hold": ("core*_req_*", "hold_rising", "input"),
-    "core inputs, setup": ("core*_req_*", "setup_rising", "input"),
-    "core rsp_ready, hold": ("core*_rsp_ready", "hold_rising", "input"),
-    "req_ready, clock to output": ("core*_req_ready", "rising_edge", "output"),
-    "rsp_valid, clock to output": ("core*_rsp_valid", "rising_edge", "output"),
+    "payload inputs, hold": (PAYLOAD, "hold_rising", "input"),
+    "payload inputs, setup": (PAYLOAD, "setup_rising", "input"),
+    "req_valid, hold": (("core*_req_valid",), "hold_rising", "input"),
+    "req_valid, setup": (("core*_req_valid",), "setup_rising", "input"),
+    "rsp_ready, hold": (("core*_rsp_ready",), "hold_rising", "input"),
+    "req_ready, clock to output": (("core*_req_ready",), "rising_edge", "output"),
+    "rsp_valid, clock to output": (("core*_rsp_valid",), "rising_edge", "output"),
 }
 
 
@@ -43,14 +46,25 @@ def read_pins(path):
     return pins
 
 
-def group_range(pins, pattern, kind, direction):
+def group_values(before, after, patterns, kind, direction):
     values = []
-    count = 0
-    for name, (pin_direction, arcs) in pins.items():
-        if fnmatch(name, pattern) and pin_direction == direction and arcs.get(kind):
-            count += 1
-            values.extend(arcs[kind])
-    return count, (min(values), max(values)) if values else (None, None)
+    values_after = []
+    changes = []
+    for name, (pin_direction, arcs) in before.items():
+        if not any(fnmatch(name, pattern) for pattern in patterns) or pin_direction != direction or not arcs.get(kind):
+            continue
+        other = after[name][1].get(kind, [])
+        if not other:
+            sys.exit(f"compare_views: {name} has no {kind} arc in the ECO's view")
+        values.extend(arcs[kind])
+        values_after.extend(other)
+        # Entries pair one to one only where both views have the same arcs;
+        # otherwise the pin's least and greatest entries are compared.
+        if len(other) == len(arcs[kind]):
+            changes.extend(new - old for old, new in zip(arcs[kind], other))
+        else:
+            changes.extend([min(other) - min(arcs[kind]), max(other) - max(arcs[kind])])
+    return values, values_after, changes
 
 
 def main():
@@ -63,14 +77,14 @@ def main():
     after = read_pins(args.after)
     if sorted(before) != sorted(after):
         sys.exit("compare_views: the two views have different pins")
-    print(f"{'arcs at ' + args.corner:30} {'pins':>5} {'release min..max ps':>22} {'ECO min..max ps':>22} {'change ps':>18}")
-    for label, (pattern, kind, direction) in GROUPS.items():
-        count, (low, high) = group_range(before, pattern, kind, direction)
-        count_after, (low_after, high_after) = group_range(after, pattern, kind, direction)
-        if count == 0 or count != count_after:
-            sys.exit(f"compare_views: {label}: {count} pins in the release view, {count_after} in the ECO's")
-        print(f"{label:30} {count:5} {low:10.2f}..{high:<10.2f} {low_after:10.2f}..{high_after:<10.2f} "
-              f"{low_after - low:+8.2f}..{high_after - high:+.2f}")
+    print(f"{'arcs at ' + args.corner:28} {'entries':>7} {'release min..max ps':>20} {'ECO min..max ps':>20} "
+          f"{'entry change ps':>16}")
+    for label, (patterns, kind, direction) in GROUPS.items():
+        values, values_after, changes = group_values(before, after, patterns, kind, direction)
+        if not values:
+            sys.exit(f"compare_views: {label}: no arc in the release view")
+        print(f"{label:28} {len(values):7} {min(values):9.2f}..{max(values):<9.2f} "
+              f"{min(values_after):9.2f}..{max(values_after):<9.2f} {min(changes):+7.2f}..{max(changes):+.2f}")
 
 
 if __name__ == "__main__":

@@ -6,6 +6,20 @@ Kilikiti-PTW is the guest hashed-page-table walker of one four-core cluster. A c
 
 The picture shows the routed layout: group data macros along the north edge, host translation and walk cache macros along the south, core ports on the west edge and the AXI and invalidation ports on the east, with the M7 to M9 power straps and the clock tree.
 
+## Release 1.0.1
+
+Release 1.0.1 is commit 8b1c835. It changes no design file: the layout and every hand-off view are release 1.0's. A clean-checkout `make signoff SIGNOFF_ARGS=--release` of release 1.0 on a second 15-core machine had ended SIGNOFF FAIL, because the whole run's timing audits, one a mode at SS and each in one thread, ran past their 60 min time-out (patience 3); in run 18 they had taken 52 to 58 min. Release 1.0.1 sets `patience = 8` in `signoff/ptw.toml` (a 160 min time-out; no bar depends on it), and `make signoff` now prints the whole run's verdict and the own checks' result apart and fails if either fails (runs/release.rst, section Release 1.0.1).
+
+Run 19 built it from a clean clone with an empty build folder and an empty HOME: 92 min 28 s in all (flow 4 min 2 s, whole run 77 min 52 s, own checks 10 min 34 s), the slowest audit 60 min 12 s. Other work ran beside it for part of the time (runs/release.rst). Its verdict lines:
+
+```
+SIGNOFF PASS ptw: 30 passed; not applicable: frozen, antenna, levels, faults
+WHOLE RUN PASS
+OWN CHECKS PASS
+```
+
+The record check found all 20 figures equal to `runs/signoff.csv`. The final DEF, netlist, LEF, Liberty models and SPEF are byte for byte release 1.0's (`runs/release_sha256.txt`); the GDS (5229155b...) differs only in its header dates. Release 1.0.1's `make signoff` is `make signoff-1.0` on later commits, since `make signoff` now signs off release 1.1.
+
 ## Release 1.0
 
 Release 1.0 is commit a2bf3be (RTL frozen at a0f04f6, `NUM_CONTEXTS` = 13). Run 18 built it from a clean clone with an empty build folder and an empty HOME, in one target, `make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=10`: the flow from synthesis to GDS at 8 threads, the whole sign-off run with `--release`, then every own check (runs/release.rst). It took 88 min 41 s: flow 3 min 40 s, whole run 71 min 55 s, own checks 13 min 6 s. Its verdict lines:
