@@ -84,6 +84,8 @@ Chains 4 to 15 pass an odd number of inverting scan connections, so their ``scan
 
 The chain description is ``scan_chains.json`` of the hand-off views. The stitching step writes it after placement, and ``make handoff`` traces the chains again on the final database and stops unless it finds the same chains, flip-flops, order, clocks and lockup latches. For each chain it gives the scan ports, the length, the number of inversions, the ordered flip-flop instances with their clocks and the lockup latches.
 
+Release 1.1 adds eight scan flip-flops, the four PORT_FENCE bits and their four clk copies, each stitched just ahead of a neighbour of its own clock. Chain 15 takes the PORT_FENCE bits, and chains 6 and 7 two copies each, so the chains hold 1,167 to 1,171 flip-flops (0.34%), a load takes 1,171 shift cycles, and every chain keeps its polarity. The chain description of release 1.1 is traced from the ECO's final database. On a die sold with a core turned off, that port's payload flip-flops can capture X from the dead core's wires, so the tester masks them there.
+
 Pattern generation
 ------------------
 

@@ -71,8 +71,9 @@ Edits
   ``u_apb_regs.ptab_size`` of the same bit, and each copy those of the input
   valid register of the port it fences. Each new flop enters the chain just
   ahead of that neighbour, which has the same clock, so no lockup latch was
-  added. The chains hold 1,167 to 1,171 flops (0.34%); chain 15, the only one
-  with pclk flops, took the four PORT_FENCE bits.
+  added. The chains hold 1,167 to 1,171 flops (0.34%): chain 15, the only one
+  with pclk flops, took the four PORT_FENCE bits, and chains 6 and 7 two
+  copies each, so every chain keeps its polarity.
 - 63 start cells removed: gates and repair buffers of the release's cones of
   the changed points that no longer drove anything. They are the exceptions
   of ``[frozen]`` placement in ``signoff/ptw_eco1.toml``.
