@@ -3,7 +3,8 @@
 # the cases that the patched generator writes, lives under ECO1_SRC.
 ECO1_DIR ?= build/eco1
 ECO1_SRC = $(ECO1_DIR)/src
-ECO1_PATCHES = $(wildcard eco/rtl_port_fence.patch eco/model_port_fence.patch eco/tb_port_fence.patch)
+ECO1_PATCHES = $(wildcard eco/rtl_port_fence.patch eco/model_port_fence.patch eco/tb_port_fence.patch \
+  eco/tb_mutants.patch)
 ECO1_FROZEN = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py))
 
 .PHONY: eco1-src
