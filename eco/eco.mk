@@ -49,7 +49,10 @@ endef
 ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 ECO1_SYNTH_ENV = RTL_FILES="$(ECO1_RTL)" VERILOG_FILES="$(ECO1_RTL)" SYNTH_NETLIST=$(ECO1_DIR)/1_synth.v \
   SYNTH_STAGES=$(ECO1_DIR)/1_synth_stages REPORTS_DIR=$(ECO1_DIR)/reports
-$(eval $(call eco_hash,1_synth,$(ECO1_SRC)/applied tools/synth.tcl $(FLOW_SDC) $(FLOW_SETTINGS),$(call values,$(SYNTH_VARS))))
+# The hash reads the patched RTL itself, so a bench-only patch leaves the
+# synthesis and every stage after it as they are.
+$(ECO1_RTL): $(ECO1_SRC)/applied ;
+$(eval $(call eco_hash,1_synth,$(ECO1_RTL) tools/synth.tcl $(FLOW_SDC) $(FLOW_SETTINGS),$(call values,$(SYNTH_VARS))))
 $(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/1_synth.hash
 	@rm -rf $(ECO1_DIR)/1_synth_stages
 	$(call eco_stage,1_synth,env $(ECO1_SYNTH_ENV) $(SYNTH_RUN))

@@ -19,3 +19,23 @@ ptw,setup_slack_ns,0.026348
 ptw,synth_cells,84130
 ptw,timed_endpoints,158323
 ptw,wire_length_um,1.08718e+06
+ptw_eco1,bench_bist_end_ns,2515.3
+ptw_eco1,bench_bist_start_ns,363.3
+ptw_eco1,bench_hit_interval,2
+ptw_eco1,bench_hit_latency,9
+ptw_eco1,bench_storm_end_ns,7637.4
+ptw_eco1,bench_storm_start_ns,1489.8
+ptw_eco1,cell_area_um2,14953.7
+ptw_eco1,core_area_um2,43920.1
+ptw_eco1,core_aspect,1.4
+ptw_eco1,die_area_um2,45775.1
+ptw_eco1,excepted_endpoints,12964
+ptw_eco1,exceptions,50
+ptw_eco1,hold_slack_ns,0.01158
+ptw_eco1,max_delays_ns,54.851
+ptw_eco1,period_ns,0.851
+ptw_eco1,power_mw,145.383
+ptw_eco1,setup_slack_ns,0.026703
+ptw_eco1,synth_cells,84239
+ptw_eco1,timed_endpoints,158391
+ptw_eco1,wire_length_um,1.09117e+06
