@@ -25,6 +25,8 @@ Run   Design                  Stage reached   WNS func (ps)    TNS (ps)    Hold 
 16    1e2b15e, RTL a0f04f6    whole sign-off  +29.16           0           +12.62     34        0      84,156      closure_final.rst
 17    8bb2982, RTL a0f04f6    whole sign-off  +23.16           0           +7.22      0         0      84,156      closure_final.rst
 18    a2bf3be, clean clone    release         +23.16           0           +7.22      0         0      84,156      release.rst
+19    8b1c835, clean clone    release         +23.16           0           +7.22      0         0      84,156      release.rst
+20    e1d60af, ECO 1          whole sign-off  +23.16           0           +12.27     0         0      84,239      eco1.rst
 ====  ======================  ==============  ===============  ==========  =========  ========  =====  ==========  ==========================
 
 Cells are synthesized cells. Placed area of run 4: cells 14,106 um2, macros 15,392 um2, 67.2% of a 247.97 x 177.12 um core. Runs 7 and later are timed with propagated clocks on the extracted layout, hold at FF. Their overflow is in tracks over the global router's adjusted capacity, and DRC counts the router's violations after detailed routing (runs 8 to 10 have 23 after fill). Run 10 has the new power grid, whose static drop on the walk storm is 2.34% on VDD and 2.34% on VSS. Area of run 9: cells 15,117 um2 and macros 15,392 um2, 69.5% of the core.
@@ -38,3 +40,8 @@ Run 16 sizes the clock trees after they are built and joins the walk-cache macro
 Run 17 takes the global router's M6 adjustment to 0 and is otherwise run 16: the two share their placement and clock tree. It routes with no overflow after global route, cells 14,938 um2, 69.5% of the core, 12.4% SLVT and 4,295 hold buffers. Its hold in the table is shift's; func, capture and mbist read +12.27 ps. The sign-off figures of both runs are in signoff_closure.rst.
 
 Run 18 is release 1.0: ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit a2bf3be with an empty build folder, which rebuilt run 17's layout byte for byte (DEF, netlist, SPEF, LEF, Liberty; the GDS differs only in its header dates) and ended SIGNOFF PASS with 30 checks passed, every own check passing and every sign-off figure equal to run 17's. Its setup and hold in the table are the flow's routed checks in that target.
+
+Run 19 is release 1.0.1: the same target on a clean clone of 8b1c835, which sets the sign-off's patience to 8 and prints the whole run's and the own checks' results apart. It rebuilt release 1.0's layout and views byte for byte (the GDS but its dates) and ended SIGNOFF PASS, WHOLE RUN PASS and OWN CHECKS PASS, its slowest timing audit taking 60 min 12 s.
+
+Run 20 is ECO 1, the core port fence, on run 17's final database: 201 cells added, 63 removed, no start cell moved. Its setup and hold are the flow's after the ECO; the whole sign-off run with ``--record`` on ``signoff/ptw_eco1.toml`` reads +26.7 ps of setup at SS and +11.6 ps of hold at FF, and its cells are the patched RTL's synthesized cells as sign-off counts them.
+

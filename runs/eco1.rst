@@ -139,6 +139,89 @@ logic, so their arcs moved by up to 52 ps and 47 ps at SS. The script was
 seen to fail on a view cut off after 3 MB (``the two views have different
 pins``).
 
+Sign-off (run 20)
+-----------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10`` on commit e1d60af in
+the project's checkout, where the release flow's database was already built:
+layout ready 06:59:36, whole run to 08:00:54 (61 min 18 s), own checks to
+08:09:24. The run's lines, notes left out::
+
+    PASS  lock         1 of 1 items passed, 1 s
+    PASS  rebuilt      4 of 4 items passed, 3 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 55 s
+    PASS  size         2 of 2 items passed, 72 s
+    PASS  grid         7 of 7 items passed, 88 s
+    PASS  structure    7 of 7 items passed, 93 s
+    PASS  design       14 of 14 items passed, 158 s
+    PASS  bench        17 of 17 items passed, 184 s
+    PASS  frozen       6 of 6 items passed, 312 s
+    PASS  equiv        6 of 6 items passed, 314 s
+    PASS  coverage     3 of 3 items passed, 331 s
+    PASS  lvs          7 of 7 items passed, 476 s
+    PASS  macros       15 of 15 items passed, 555 s
+    PASS  rtl          6 of 6 items passed, 556 s
+    PASS  crossings    15 of 15 items passed, 585 s
+    PASS  gatesim      24 of 24 items passed, 810 s
+    PASS  power        5 of 5 items passed, 1005 s
+    PASS  electrical   25 of 25 items passed, 1023 s
+    PASS  parasitics   3 of 3 items passed, 1028 s
+    PASS  slack        84 of 84 items passed, 1036 s
+    PASS  corners      17 of 17 items passed, 1037 s
+    PASS  ir           2 of 2 items passed, 1173 s
+    PASS  routing      6 of 6 items passed, 1246 s
+    PASS  drc          3 of 3 items passed, 1281 s
+    PASS  mutants      2 of 2 items passed, 1396 s
+    PASS  clocks       44 of 44 items passed, 3664 s
+    PASS  constrained  33 of 33 items passed, 3664 s
+    PASS  exceptions   3 of 3 items passed, 3664 s
+    PASS  sdc          40 of 40 items passed, 3665 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ptw_eco1: 30 passed; not applicable: antenna, levels, faults, record
+    WHOLE RUN PASS
+    OWN CHECKS PASS
+
+The frozen check kept pins, pin order, outline, placement (but the 63
+removed gates) and the clock tree (but the eight new flops), with the
+figures cells_added 201, cells_removed 63, cells_resized 0, cells_moved 0
+and nets_rerouted 621. The rtl check compared the final netlist with the
+patched RTL and equiv with the patched synthesized netlist (84,239 cells).
+
+========================================  ===================  ===================
+Figure                                    Release 1.0, run 18  ECO 1, run 20
+========================================  ===================  ===================
+Setup, func, capture, mbist, SS           +26.3 ps             +26.7 ps
+Setup, same modes, TT and FF              +136.2, +191.4 ps    +136.2, +191.5 ps
+Setup, shift, SS (``tdo`` output)         +3,815.6 ps          +3,815.6 ps
+Hold, every mode, SS, TT and FF           +31.9, +20.6, +11.6  +31.9, +20.6, +11.6
+Power on the walk storm                   145.37 mW            145.38 mW
+Static IR drop, worst rail                2.19%                2.19%
+Cell area                                 14,938.5 um2         14,953.7 um2
+Mutants, all and control                  30 of 30, 19 of 20   30 of 30, 19 of 20
+Lines and branches covered                99.87%, 99.73%       99.87%, 99.74%
+hit_interval, hit_latency                 2.00, 9              2.00, 9
+========================================  ===================  ===================
+
+Every own check of the release ran on the ECO's netlist and layout in the
+same target, each passing: routed checks, equivalence with the patched RTL,
+scan shift through 16 chains of 1,167 to 1,171 flops, BIST through APB and
+the TAP, four-state reset from X, zeros and ones, the fence X check on all
+four ports (``make fence-xcheck``), SLVT 12.4%, utilization 69.5% final,
+clock-pin slew 55.1 ps at SS, 45.1 at TT and 41.6 at FF, the floorplan rules
+(45 of 45, on the ECO's placed DEF and chains), feed points, SDF scan capture
+at SS and FF with 1,171 load cycles, and the Liberty models against flat
+timing (4,484 arcs at SS, FF and TT). The ECO's LEF is byte for byte the
+release's.
+
+After run 20, ``eco/tb_mutants.patch`` (sharper checks in the bench, a
+separate record in runs/mutants_seed2.rst) was added. It changes only the
+``fence_registers`` case, prints the same figures, and left the ECO's layout
+as it was; run 20's bench did not have it.
+
 What was not done or not seen to fail
 -------------------------------------
 

@@ -2,9 +2,27 @@
 
 Kilikiti-PTW is the guest hashed-page-table walker of one four-core cluster. A core sends a guest virtual address, a partition ID and a page size, and gets back the 40-bit host real page, attributes and a fault code. The walker folds the virtual page into a primary and a secondary group of the partition's hashed table, translates every guest real address through the host's four-level radix tables, and keeps three caches (groups, host translations, host directory entries) and 13 walk contexts. It is one flat block on ASAP7 at 1.175 GHz, with 26 SRAM macros, sixteen scan chains, March C- BIST and a JTAG TAP.
 
+Release 1.0 (and 1.0.1, which changes only the sign-off settings) is the signed-off block. Release 1.1 adds a fence for each core port, made as an ECO on the release 1.0 layout (ECO 1). ECO 1 is signed off in run 20; its release run from a clean checkout has not been made yet.
+
 ![Routed layout](runs/layout.png)
 
 The picture shows the routed layout: group data macros along the north edge, host translation and walk cache macros along the south, core ports on the west edge and the AXI and invalidation ports on the east, with the M7 to M9 power straps and the clock tree.
+
+## ECO 1: the core port fence (release 1.1, not yet released)
+
+A cluster whose core failed test can be sold with that core turned off, while the dead core's wires hold garbage or X. PORT_FENCE (APB 0x018) fences core ports one by one: a fenced port holds `req_ready` at 0 and never takes a request (Kilikiti-PTW interface, section Port fence). ID reads 0x50540002 and the IDCODE 0x2A7EC0D3. The frozen RTL, bench and model stay as released; their changes are patches in `eco/`, which make applies to a copy under `build/eco1`. `make eco1` runs the ECO on the release's final database: synthesis of the patched RTL with the release's script, the changed points from an equivalence run of the two netlists (15, the four `req_ready` outputs among them, no payload register), their cones copied in with eight new scan flops, dead gates removed, new cells placed with every start cell locked, routing, fill, a repair stage that leaves every start cell and start net alone, and the final database, timing, GDS and views (runs/eco1.rst).
+
+Run 20 is `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10` on commit e1d60af: the whole run of `signoff/ptw_eco1.toml`, which includes the locked limits and freezes pins, pin order, outline, placement and clock tree against the release's final DEF, then every own check on the ECO's netlist and layout. Its lines:
+
+```
+SIGNOFF PASS ptw_eco1: 30 passed; not applicable: antenna, levels, faults, record
+WHOLE RUN PASS
+OWN CHECKS PASS
+```
+
+201 cells were added and 63 removed, no start cell moved, 621 nets were routed again, and the LEF is byte for byte the release's. Its figures are in `runs/signoff.csv` under `ptw_eco1`. `eco/tb_mutants.patch`, sharper bench checks for the survivors of a second mutant draw (runs/mutants_seed2.rst), came after run 20 and changes none of its figures or its layout.
+
+Still to do for release 1.1: the release run (`make signoff SIGNOFF_ARGS=--release` from a clean clone, started first thing in a session), its SHA-256 list and this section's renaming.
 
 ## Release 1.0.1
 
@@ -18,7 +36,7 @@ WHOLE RUN PASS
 OWN CHECKS PASS
 ```
 
-The record check found all 20 figures equal to `runs/signoff.csv`. The final DEF, netlist, LEF, Liberty models and SPEF are byte for byte release 1.0's (`runs/release_sha256.txt`); the GDS (5229155b...) differs only in its header dates. Release 1.0.1's `make signoff` is `make signoff-1.0` on later commits, since `make signoff` now signs off release 1.1.
+The record check found all 20 figures equal to `runs/signoff.csv`. The final DEF, netlist, LEF, Liberty models and SPEF are byte for byte release 1.0's (`runs/release_sha256.txt`); the GDS (5229155b...) differs only in its header dates. Release 1.0.1's `make signoff` is `make signoff-1.0` on later commits, since `make signoff` now signs off release 1.1. On later commits `bist.json` of `make handoff` differs from the list, because it is generated from the interface, which now also describes release 1.1.
 
 ## Release 1.0
 
@@ -49,35 +67,35 @@ Three builds of this layout (run 17, a first release attempt on b1cb051 and run 
 
 ## Targets and results
 
-Figures marked run 18 come from the release run above on commit a2bf3be; its layout is run 17's (`make flow-routed-check` at 8 threads on commit 8bb2982), which adds the clock-tree sizing, the walk-cache M7 bridges and the global router's M6 setting (runs/closure_final.rst). Figures marked run 17 come from runs on that layout that the release run does not repeat. Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks. `bash .ci/run` on a clean clone of fb3b437 with an empty HOME passed in 24 min 59 s and rebuilt run 17's final DEF byte for byte (runs/release.rst).
+The ECO 1 column comes from run 20 (runs/eco1.rst); its layout is run 17's with the ECO. Figures marked run 18 come from the release run above on commit a2bf3be; its layout is run 17's (`make flow-routed-check` at 8 threads on commit 8bb2982), which adds the clock-tree sizing, the walk-cache M7 bridges and the global router's M6 setting (runs/closure_final.rst). Figures marked run 17 come from runs on that layout that the release run does not repeat. Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks. `bash .ci/run` on a clean clone of fb3b437 with an empty HOME passed in 24 min 59 s and rebuilt run 17's final DEF byte for byte (runs/release.rst).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Size | about 80,000 cells | 84,156 synthesized cells in the flow (sign-off counts 84,130; 89,385 at 16 contexts), run 18 | `make flow-synth`, whole run |
-| Throughput, all hits | at most 2 cycles a translation | 2.00, run 18 | bench `test=hit` in the whole run |
-| Hit latency | at most 10 cycles | 9, the worst of primary and secondary hits, run 18 (by design, primary 8 and secondary 9: the specification, section Hit pipeline) | bench `test=hit` in the whole run |
-| Setup at SS, func, capture, mbist | closed | sign-off +26.3 ps in every one of them; the flow +23.2 ps routed (TNS 0), run 18 | whole run, `make flow-routed-check` |
-| Setup at SS, shift | closed | sign-off +4,608.1 ps at registers, +3,815.6 ps at the `tdo` output, run 18 | whole run |
-| Hold at FF, every mode | closed | sign-off +11.6 ps, run 18; the flow +7.2 ps in shift, +12.3 ps in the others, run 18 | whole run, `make flow-routed-check` |
-| Router DRC, sign-off drc | none | 0 router violations, run 18; drc passes with the default draw (99 of the 494 windows) and seeds 5 to 8, run 18, and with seeds 1 to 4 on run 17's GDS, which differs from run 18's only in its dates: 297 distinct windows in all | `make flow-routed-check`, whole run, `signoff run --only drc --seed N` |
-| Global-route overflow | none | 0 tracks after global route and after the ECO, run 18 | `make flow-routed-check` |
-| Clock-pin slew | under 60 ps at TT, tree built to 60 ps at SS | every pin of the clk, pclk and tck trees at most 55.1 ps at SS, 45.0 ps at TT, 41.5 ps at FF, run 18 | `make clock-slew` |
-| SLVT share | at most 32% | 12.4% of final cells, run 18 | `make slvt-share` |
-| Starting utilization | 66% | 67.9% placed, 69.5% final (cells, taps and macros over the core), run 18 | `make utilization` |
-| Outline | 1.4:1, east-west, fixed at RTL freeze | core 247.968 x 177.120 um, die 252.288 x 181.440 um (45,775 um2), run 18 | floorplan check |
-| Scan chains | 16, within 1%, lockup where clocks change | 1,167 to 1,168 flops (0.09%), one lockup latch, run 18 | `make scan-shift`, floorplan check |
-| March C- on 26 macros, APB and TAP | passes on the final netlist | passes in four states from X through both paths, run 18 | `make bist-gate` |
-| Static IR drop | at most 2.4% per rail at the heavier workload's power | 2.19% VDD, 2.02% VSS on the walk storm (145.37 mW), run 18; BIST 139.52 mW, 2.18% and 2.01%, run 17; hot spots at the south-east walk cache | whole run, `signoff run --only power,ir` |
-| Liberty models | agree with flat timing | all 4,484 arcs within 5% or 5 ps at SS, TT and FF, run 18 | `make liberty-check` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20, run 18 (runs/mutants.rst) | whole run |
-| Coverage | 90% of lines and branches | 99.87% of lines, 99.73% of branches, run 18 | whole run |
-| Equivalence | final netlist equal to the RTL | EQUIVALENT (scan_en held at 0), run 18 | `make equivalence` |
+| Target | Specification | Measured, release 1.0 | ECO 1 (release 1.1), run 20 | Run |
+|---|---|---|---|---|
+| Size | about 80,000 cells | 84,156 synthesized cells in the flow (sign-off counts 84,130; 89,385 at 16 contexts), run 18 | 84,239 synthesized cells of the patched RTL, as sign-off counts them | `make flow-synth`, whole run |
+| Throughput, all hits | at most 2 cycles a translation | 2.00, run 18 | 2.00, also with three ports open beside a fenced one | bench `test=hit` in the whole run |
+| Hit latency | at most 10 cycles | 9, the worst of primary and secondary hits, run 18 (by design, primary 8 and secondary 9: the specification, section Hit pipeline) | 9 | bench `test=hit` in the whole run |
+| Setup at SS, func, capture, mbist | closed | sign-off +26.3 ps in every one of them; the flow +23.2 ps routed (TNS 0), run 18 | sign-off +26.7 ps; the flow +23.2 ps | whole run, `make flow-routed-check` |
+| Setup at SS, shift | closed | sign-off +4,608.1 ps at registers, +3,815.6 ps at the `tdo` output, run 18 | sign-off +3,815.6 ps at the `tdo` output | whole run |
+| Hold at FF, every mode | closed | sign-off +11.6 ps, run 18; the flow +7.2 ps in shift, +12.3 ps in the others, run 18 | sign-off +11.6 ps; the flow +12.3 ps in every mode | whole run, `make flow-routed-check` |
+| Router DRC, sign-off drc | none | 0 router violations, run 18; drc passes with the default draw (99 of the 494 windows) and seeds 5 to 8, run 18, and with seeds 1 to 4 on run 17's GDS, which differs from run 18's only in its dates: 297 distinct windows in all | 0 router violations; drc passes with the default draw | `make flow-routed-check`, whole run, `signoff run --only drc --seed N` |
+| Global-route overflow | none | 0 tracks after global route and after the ECO, run 18 | 0 | `make flow-routed-check` |
+| Clock-pin slew | under 60 ps at TT, tree built to 60 ps at SS | every pin of the clk, pclk and tck trees at most 55.1 ps at SS, 45.0 ps at TT, 41.5 ps at FF, run 18 | 55.1 ps at SS, 45.1 ps at TT, 41.6 ps at FF | `make clock-slew` |
+| SLVT share | at most 32% | 12.4% of final cells, run 18 | 12.4% | `make slvt-share` |
+| Starting utilization | 66% | 67.9% placed, 69.5% final (cells, taps and macros over the core), run 18 | 69.5% final | `make utilization` |
+| Outline | 1.4:1, east-west, fixed at RTL freeze | core 247.968 x 177.120 um, die 252.288 x 181.440 um (45,775 um2), run 18 | unchanged (frozen check) | floorplan check |
+| Scan chains | 16, within 1%, lockup where clocks change | 1,167 to 1,168 flops (0.09%), one lockup latch, run 18 | 1,167 to 1,171 flops (0.34%), one lockup latch | `make scan-shift`, floorplan check |
+| March C- on 26 macros, APB and TAP | passes on the final netlist | passes in four states from X through both paths, run 18 | passes in four states from X through both paths | `make bist-gate` |
+| Static IR drop | at most 2.4% per rail at the heavier workload's power | 2.19% VDD, 2.02% VSS on the walk storm (145.37 mW), run 18; BIST 139.52 mW, 2.18% and 2.01%, run 17; hot spots at the south-east walk cache | 2.19% on the walk storm (145.38 mW) | whole run, `signoff run --only power,ir` |
+| Liberty models | agree with flat timing | all 4,484 arcs within 5% or 5 ps at SS, TT and FF, run 18 | all 4,484 arcs within the bounds at SS, TT and FF | `make liberty-check` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20, run 18 (runs/mutants.rst) | 30 of 30, 19 of 20 | whole run |
+| Coverage | 90% of lines and branches | 99.87% of lines, 99.73% of branches, run 18 | 99.87% of lines, 99.74% of branches | whole run |
+| Equivalence | final netlist equal to the RTL | EQUIVALENT (scan_en held at 0), run 18 | final netlist EQUIVALENT to the patched RTL | `make equivalence` |
 
 ## What is closed and what is open
 
 Closed:
 
-- release 1.0: `make signoff` with `--release` from a clean checkout of a2bf3be, SIGNOFF PASS with 30 checks passed and every own check passing, run 18 (runs/release.rst);
+- release 1.0: `make signoff` (now `make signoff-1.0`) with `--release` from a clean checkout of a2bf3be, SIGNOFF PASS with 30 checks passed and every own check passing, run 18 (runs/release.rst);
 - the specification, interface, integration notes, design-review table and protocol models in `doc/`;
 - the RTL, frozen at commit a0f04f6: every unit at full size, with the protocol models' late-merge rule; the testbench's nine runs pass, from a zero start and from random and all-ones starts;
 - coverage, the mutant bars, the reference model and its self-test, and a bench case for every Murphi counterexample;
@@ -87,8 +105,15 @@ Closed:
 - review row R10 (the macro clock lead): not built as planned; hold at all 2,258 macro inputs is met with 79 hold buffers there (doc/design_review.rst);
 - the integration and test notes (`doc/integration.rst`, `doc/test.rst`) with tables generated from run 17, which `make integration-tables` on run 18 left unchanged.
 
+- release 1.0.1: the same target on a clean clone of 8b1c835 with the sign-off's patience at 8, SIGNOFF PASS, WHOLE RUN PASS and OWN CHECKS PASS, run 19 (runs/release.rst);
+- ECO 1 (release 1.1): the documents, the patches in `eco/`, the ECO stages on the release layout, the fence benches (`test=fence_ports`, `fence_resets`, `fence_registers`; `make fence-xcheck` in four states on the netlist) and the whole run of `signoff/ptw_eco1.toml` with every own check, run 20 (runs/eco1.rst); design review rows E1 to E3 (doc/design_review.rst).
+
 Open:
 
+- release 1.1's release run from a clean checkout, first thing in a session;
+- an APB read whose setup phase falls in the two pclk cycles after `presetn` rises reads 0, in release 1.0 and 1.1; the interface states it, and no RTL fix has been made (doc/design_review.rst, section Later findings);
+- with `--seed 2`, sign-off's mutant draw was caught 20 of 30 and 15 of 20 by the bench of run 20; with `eco/tb_mutants.patch` 26 of 30 and 18 of 20, four survivors judged equivalent and three not catchable at the ports (runs/mutants_seed2.rst); the released bench, which is frozen, keeps the weaker figures;
+- the scan checks hold a fenced port's inputs at known values; on a die with a dead core its payload flops can capture X in scan capture, which the tester must mask (doc/test.rst);
 - the flow's extraction has no via resistance, so at single endpoints it read up to 14 ps more hold slack than sign-off on run 14 (runs/timing_correlation.rst);
 - one surviving control mutant (`mark_result` in a context), for which no input that changes an output has been found (runs/mutants.rst);
 - the fakeram macros have no layout in the kit, so the GDS holds them as empty cells, and sign-off charges each macro its Liberty power on top of the specification's macro power;
@@ -99,7 +124,7 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`: the model self-test, `signoff run --only lock,design,bench`, the mutant and coverage checks, the flow from synthesis through detailed routing and the ECO stage, the routed checks (router DRC, slack in every mode and corner, overflow, unrouted nets), `signoff run --early` on the placed DEF, the floorplan and scan check, the equivalence proof of the final netlist against the RTL, and the scan shift and four-state reset checks on the final netlist. An own check that fails passes CI only where `signoff/pending` lists its key.
+The test command is `bash .ci/run`, which runs `make ci`: the model self-test, `signoff run --only lock,design,bench`, the mutant and coverage checks, the flow from synthesis through detailed routing and the ECO stage, the routed checks (router DRC, slack in every mode and corner, overflow, unrouted nets), `signoff run --early` on the placed DEF, the floorplan and scan check, the equivalence proof of the final netlist against the RTL, and the scan shift and four-state reset checks on the final netlist; then ECO 1: `signoff run --only lock,design,bench` on `signoff/ptw_eco1.toml` with the patched bench, the ECO stages, their routed checks, the equivalence proof of the ECO's netlist against the patched RTL and the fence X check. An own check that fails passes CI only where `signoff/pending` lists its key.
 
 | Command | Does |
 |---|---|
@@ -109,7 +134,12 @@ The test command is `bash .ci/run`, which runs `make ci`: the model self-test, `
 | `make early` | `signoff run --early` on the placed DEF |
 | `make check` | floorplan rules, routed checks, equivalence, scan shift, reset X check |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode, chain and BIST descriptions |
-| `make signoff` | the whole flow to GDS, the whole sign-off run, then every own check |
+| `make eco1` | ECO 1 on the release's final database in `build/eco1`, to GDS |
+| `make eco1-handoff`, `make eco1-handoff-commit` | the ECO's hand-off views in `build/eco1/handoff`; the LEF and Liberty copied to `handoff/eco1` |
+| `make eco1-checks` | every own check on the ECO's netlist and layout |
+| `make fence-xcheck` | four-state fence check on the ECO's netlist |
+| `make signoff` | release 1.1: the flow, ECO 1, the whole run of `signoff/ptw_eco1.toml`, then every own check on the ECO |
+| `make signoff-1.0` | release 1.0 as signed off: the flow, the whole run of `signoff/ptw.toml`, every own check |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | the Murphi protocol models (outside CI, needs Debian's rumur) |
 
@@ -129,7 +159,9 @@ The project needs the sign-off command `signoff`, Verilator, OpenROAD, KLayout, 
 | `flow/` | layout stages and their settings, hand-off rules |
 | `tools/` | everything that names the tools, with their versions |
 | `scripts/` | own checks and utilities |
-| `tests/gate/` | gate-level scan shift, reset X check and BIST benches |
+| `tests/gate/` | gate-level scan shift, reset X check, fence X check and BIST benches |
+| `eco/` | ECO 1: the RTL, bench, model and case patches, the design file of the patched copy, and the ECO's stages |
+| `handoff/` | the committed LEF and Liberty models of release 1.0, and of ECO 1 in `handoff/eco1` |
 | `signoff/` | sign-off configuration, locked limits, feed points, pending list |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
 | `runs/` | table of runs, run records, layout picture, the release's SHA-256 list and the small scripts that made the release record's sums, GDS comparison and DRC window count |
