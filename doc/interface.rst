@@ -269,7 +269,7 @@ The port sees the fence through a clk copy of PORT_FENCE, which is loaded on eve
 Case                                                        Outcome
 ==========================================================  =====================================================================
 A fenced port with ``req_valid`` high, random or X          ``req_ready`` stays 0 on every cycle. No request is taken, and ``rsp_valid`` stays 0 (unless a response is owed, below).
-An unfenced port next to fenced ones                        As in release 1.0: ready rises within three cycles of ENABLE, a request in its first cycle of ready is taken, and hits take 2 cycles each and 9 cycles at most.
+An unfenced port next to fenced ones                        As in release 1.0: ready rises in the cycle in which ENABLE reaches clk (at most three clk cycles after the APB write), a request in its first cycle of ready is taken, and hits take 2 cycles each and 9 cycles at most.
 PORT_FENCE written while ENABLE is 1                        The register takes the value and a read returns it at once. The ports keep the old fence until clk next sees ENABLE low.
 A response owed to a port when it is fenced                 Delivered as usual: ``rsp_valid`` rises and the response waits for ``rsp_ready``. A request taken before the fence changed is answered.
 ``presetn`` alone, with a fence set                         PORT_FENCE and CTRL clear to 0. Within three clk cycles the walker sees ENABLE fall and every ready is 0. The copy then follows PORT_FENCE = 0, so software writes PORT_FENCE again before it sets ENABLE.
