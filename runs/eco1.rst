@@ -1,5 +1,5 @@
-ECO 1: the core port fence on the release 1.0 layout (run 20)
-=============================================================
+ECO 1: the core port fence on the release 1.0 layout (runs 20 and 21)
+=====================================================================
 
 ECO 1 adds PORT_FENCE and a fence in each core port (Kilikiti-PTW
 specification, section Core port fence (release 1.1)) to the routed release
@@ -229,3 +229,15 @@ What was not done or not seen to fail
   were never seen to fail; sign-off's frozen check covers the same ground.
 - The repair stage buffers paths of the release that the ECO's loads slowed,
   so 24 new buffers sit on start nets, as the ``[frozen]`` table allows.
+
+Release run (run 21)
+--------------------
+
+Release 1.1 is ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=10`` on a
+clean clone of commit 1194239 with an empty build folder and an empty HOME
+(runs/release.rst, section Release 1.1). It ended ``SIGNOFF PASS ptw_eco1:
+31 passed; not applicable: antenna, levels, faults``, ``WHOLE RUN PASS`` and
+``OWN CHECKS PASS`` in 86 min 54 s. Record found all 22 figures equal to
+run 20's, the final DEF is again 719ed634..., and 15 of the 16 hand-off
+files equal run 20's byte for byte; the GDS differs only in its dated
+headers. Their sums are in ``runs/release_1.1_sha256.txt``.

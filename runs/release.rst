@@ -1,3 +1,91 @@
+Release 1.1: ECO 1 from a clean checkout (run 21)
+=================================================
+
+Release 1.1 is commit 1194239: release 1.0's layout with ECO 1, the core
+port fence (runs/eco1.rst). Run 21 built it from a clean clone with an empty
+build folder and an empty HOME, started at the beginning of a session::
+
+    git clone <main> <new folder beside the project's checkout> && cd <that folder>
+    ln -s <new empty folder under /var/cache> build
+    env HOME=<new empty folder> make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=10
+
+That one target ran the release 1.0 flow to its final database, the ECO
+stages on it (synthesis of the patched RTL, changed points, cones, route,
+fill, repair, final database, timing, chains, GDS and views), the whole run
+of ``signoff/ptw_eco1.toml`` with ``--release`` at ``-j 10``, and the 14 own
+checks on the ECO's netlist and layout. No other job ran beside it: the
+only other commands in that time were listings and the removal of two old
+build folders at its start.
+
+=================================================  ============  ============  ============
+Part                                               Start (UTC)   End (UTC)     Elapsed
+=================================================  ============  ============  ============
+Flow, ECO stages and views for ``rebuilt``         09:05:37      09:12:47      7 min 10 s
+Whole sign-off run, ``--release -j 10``            09:12:47      10:21:53      69 min 6 s
+Own checks, 14 in one loop                         10:21:53      10:32:31      10 min 38 s
+The whole target                                   09:05:37      10:32:31      86 min 54 s
+=================================================  ============  ============  ============
+
+The audits' own times, from the start of each (its command file) to the last
+line of its log (``SCRIPT FINISHED``), beside those of run 20, the whole run
+with ``--record`` on the same layout:
+
+=======  ===========  ===========
+Mode     Run 20       Run 21
+=======  ===========  ===========
+func     39 min 52 s  44 min 11 s
+capture  43 min 55 s  50 min 56 s
+mbist    39 min 24 s  45 min 38 s
+shift    40 min 10 s  44 min 41 s
+=======  ===========  ===========
+
+The slowest, 50 min 56 s, is 32% of the 160 min time-out (patience 8). The
+last lines of the whole run and the target::
+
+    PASS  exceptions   3 of 3 items passed, 4124 s
+    PASS  clocks       44 of 44 items passed, 4126 s
+    PASS  constrained  33 of 33 items passed, 4126 s
+    PASS  sdc          40 of 40 items passed, 4128 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+            note: cells_added = 201, with no bound
+            note: cells_removed = 63, with no bound
+            note: nets_rerouted = 621, with no bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS ptw_eco1: 31 passed; not applicable: antenna, levels, faults
+    WHOLE RUN PASS
+    OWN CHECKS PASS
+
+Run 20 printed "30 passed" with record not applicable, since it wrote the
+figures; here record compared all 22 figures with the ``ptw_eco1`` rows of
+``runs/signoff.csv`` and found them equal. ``report.json`` reads verdict
+PASS, ``release`` true and nothing in ``not_run``, and the target exited 0.
+Its figures: setup at SS +26.7 ps in func, capture and mbist and +3,815.6 ps
+in shift; hold +31.9 ps at SS, +20.6 ps at TT, +11.6 ps at FF; mutants 30 of
+30 and 19 of 20 in control; 99.87% of lines and 99.74% of branches; hit
+interval 2 and latency 9; IR drop 2.19% at 145.38 mW; cells_moved 0.
+
+The own checks, in the same target: routed checks (router DRC 0 after
+route, ECO and final; overflow 0; setup +23.16 ps at SS and hold +12.27 ps
+at FF in func, capture and mbist, shift +3,804.66 and +12.27 ps),
+equivalence of the final netlist with the patched RTL, scan shift through 16
+chains, BIST through APB and the TAP, four-state reset, the fence X check,
+SLVT 12.4%, utilization 69.5% final, clock-pin slew 55.1, 45.1 and 41.6 ps
+at SS, TT and FF, floorplan, feed points, SDF scan capture at SS and FF, and
+the Liberty models against flat timing. All passed.
+
+Its views
+---------
+
+``runs/release_1.1_sha256.txt`` (written by ``runs/release_sums.sh`` from
+``build/eco1/handoff`` of run 21) lists all 16 hand-off files. The final
+DEF is 719ed634..., as in run 20. Against run 20's build, 15 of the 16
+files are byte for byte the same; the GDS (523f7640...) differs, and
+``runs/gds_same_but_dates.py`` read it and run 20's GDS the same in
+18,276,861 records, with 311 dated headers left out. The LEF is release
+1.0's (8ffb0de6...).
+
 Release 1.0.1: the sign-off time-out (run 19)
 =============================================
 

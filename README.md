@@ -2,13 +2,13 @@
 
 Kilikiti-PTW is the guest hashed-page-table walker of one four-core cluster. A core sends a guest virtual address, a partition ID and a page size, and gets back the 40-bit host real page, attributes and a fault code. The walker folds the virtual page into a primary and a secondary group of the partition's hashed table, translates every guest real address through the host's four-level radix tables, and keeps three caches (groups, host translations, host directory entries) and 13 walk contexts. It is one flat block on ASAP7 at 1.175 GHz, with 26 SRAM macros, sixteen scan chains, March C- BIST and a JTAG TAP.
 
-Release 1.0 (and 1.0.1, which changes only the sign-off settings) is the signed-off block. Release 1.1 adds a fence for each core port, made as an ECO on the release 1.0 layout (ECO 1). ECO 1 is signed off in run 20; its release run from a clean checkout has not been made yet.
+Release 1.1 is the signed-off block: release 1.0's layout with a fence for each core port, made as an ECO on it (ECO 1), signed off from a clean checkout in run 21. Release 1.0 (and 1.0.1, which changes only the sign-off settings) stays as released, and `make signoff-1.0` repeats it.
 
 ![Routed layout](runs/layout.png)
 
 The picture shows the routed layout: group data macros along the north edge, host translation and walk cache macros along the south, core ports on the west edge and the AXI and invalidation ports on the east, with the M7 to M9 power straps and the clock tree.
 
-## ECO 1: the core port fence (release 1.1, not yet released)
+## Release 1.1: ECO 1, the core port fence
 
 A cluster whose core failed test can be sold with that core turned off, while the dead core's wires hold garbage or X. PORT_FENCE (APB 0x018) fences core ports one by one: a fenced port holds `req_ready` at 0 and never takes a request (Kilikiti-PTW interface, section Port fence). ID reads 0x50540002 and the IDCODE 0x2A7EC0D3. The frozen RTL, bench and model stay as released; their changes are patches in `eco/`, which make applies to a copy under `build/eco1`. `make eco1` runs the ECO on the release's final database: synthesis of the patched RTL with the release's script, the changed points from an equivalence run of the two netlists (15, the four `req_ready` outputs among them, no payload register), their cones copied in with eight new scan flops, dead gates removed, new cells placed with every start cell locked, routing, fill, a repair stage that leaves every start cell and start net alone, and the final database, timing, GDS and views (runs/eco1.rst).
 
@@ -22,7 +22,31 @@ OWN CHECKS PASS
 
 201 cells were added and 63 removed, no start cell moved, 621 nets were routed again, and the LEF is byte for byte the release's. Its figures are in `runs/signoff.csv` under `ptw_eco1`. `eco/tb_mutants.patch`, sharper bench checks for the survivors of a second mutant draw (runs/mutants_seed2.rst), came after run 20 and changes none of its figures or its layout.
 
-Still to do for release 1.1: the release run (`make signoff SIGNOFF_ARGS=--release` from a clean clone, started first thing in a session), its SHA-256 list and this section's renaming.
+Release 1.1 is commit 1194239. Run 21 built it from a clean clone with an empty build folder and an empty HOME, started at the beginning of a session, in one target, `make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=10`: the release 1.0 flow to its final database, the ECO stages and views, the whole run of `signoff/ptw_eco1.toml` with `--release`, then every own check on the ECO's netlist and layout. Nothing else ran beside it. It took 86 min 54 s: flow and ECO 7 min 10 s, whole run 69 min 6 s, own checks 10 min 38 s (runs/release.rst, section Release 1.1). Its verdict lines:
+
+```
+SIGNOFF PASS ptw_eco1: 31 passed; not applicable: antenna, levels, faults
+WHOLE RUN PASS
+OWN CHECKS PASS
+```
+
+The record check found all 22 figures equal to run 20's rows in `runs/signoff.csv`, and `report.json` reads `release` true with nothing in `not_run`. The final DEF is run 20's (719ed634...), and 15 of the 16 hand-off files in `build/eco1/handoff` are byte for byte run 20's; the GDS differs only in its header dates (`runs/gds_same_but_dates.py`). Between 1194239 and the commit that adds this section, only the README and `runs/` changed.
+
+SHA-256 of release 1.1's hand-off views from run 21 (all 16 files in `runs/release_1.1_sha256.txt`, written by `runs/release_sums.sh`):
+
+| File | SHA-256 |
+|---|---|
+| `ptw_top.gds` | 523f7640049672be3638fa1fdbc371081b200a02d2f5d5b428fc4df4c5989c0d |
+| `ptw_top.v` (final netlist) | 0af971ebddf22a88190e519215823d80f4e6f123ac34ea391cc608cd3ffbe679 |
+| `ptw_top.lef` | 8ffb0de6a8f1a74f93511d23ac39cc57fb5f9234ab2af695894fcdbdac0adc17 |
+| `ptw_top_SS.lib` | fd57fb14cfdddb775716a7eb0c091c19c00595501b9c59e4e93cde28f37f764f |
+| `ptw_top_TT.lib` | 34af700880606922146215ce755ee48f96892ef2ba706ae49789bbbcc9cec3e5 |
+| `ptw_top_FF.lib` | b348c705fb1fab82e636b34aea09139dff07910bc7ac45d5f9e8bb51c2936026 |
+| `ptw_top_SS.spef` | 983fac576d373885afa8320b772ea8e47a07b693b7d17a477183d7e3069cfaea |
+| `ptw_top_TT.spef` | 975cb16771cf1300f59daaf48896c50036b590934fa48212c88e8ef00615f8c9 |
+| `ptw_top_FF.spef` | 18a381616c724c135643a153da4fc9da1699042c4a3544d3496e3bdf672dd504 |
+
+The LEF is release 1.0's. The committed copies of the LEF and the three Liberty models in `handoff/eco1`, beside release 1.0's in `handoff/`, are byte for byte run 21's; the GDS, netlist and SPEF are built, not committed.
 
 ## Release 1.0.1
 
@@ -67,9 +91,9 @@ Three builds of this layout (run 17, a first release attempt on b1cb051 and run 
 
 ## Targets and results
 
-The ECO 1 column comes from run 20 (runs/eco1.rst); its layout is run 17's with the ECO. Figures marked run 18 come from the release run above on commit a2bf3be; its layout is run 17's (`make flow-routed-check` at 8 threads on commit 8bb2982), which adds the clock-tree sizing, the walk-cache M7 bridges and the global router's M6 setting (runs/closure_final.rst). Figures marked run 17 come from runs on that layout that the release run does not repeat. Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks. `bash .ci/run` on a clean clone of fb3b437 with an empty HOME passed in 24 min 59 s and rebuilt run 17's final DEF byte for byte (runs/release.rst).
+The release 1.1 column comes from run 21, the release run on commit 1194239, whose figures equal run 20's, the ECO's whole run with `--record` (runs/eco1.rst); its layout is run 17's with the ECO. Figures marked run 18 come from the release run above on commit a2bf3be; its layout is run 17's (`make flow-routed-check` at 8 threads on commit 8bb2982), which adds the clock-tree sizing, the walk-cache M7 bridges and the global router's M6 setting (runs/closure_final.rst). Figures marked run 17 come from runs on that layout that the release run does not repeat. Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks. `bash .ci/run` on a clean clone of fb3b437 with an empty HOME passed in 24 min 59 s and rebuilt run 17's final DEF byte for byte (runs/release.rst).
 
-| Target | Specification | Measured, release 1.0 | ECO 1 (release 1.1), run 20 | Run |
+| Target | Specification | Measured, release 1.0 | Release 1.1 (ECO 1), run 21 | Run |
 |---|---|---|---|---|
 | Size | about 80,000 cells | 84,156 synthesized cells in the flow (sign-off counts 84,130; 89,385 at 16 contexts), run 18 | 84,239 synthesized cells of the patched RTL, as sign-off counts them | `make flow-synth`, whole run |
 | Throughput, all hits | at most 2 cycles a translation | 2.00, run 18 | 2.00, also with three ports open beside a fenced one | bench `test=hit` in the whole run |
@@ -106,11 +130,11 @@ Closed:
 - the integration and test notes (`doc/integration.rst`, `doc/test.rst`) with tables generated from run 17, which `make integration-tables` on run 18 left unchanged.
 
 - release 1.0.1: the same target on a clean clone of 8b1c835 with the sign-off's patience at 8, SIGNOFF PASS, WHOLE RUN PASS and OWN CHECKS PASS, run 19 (runs/release.rst);
+- release 1.1: the same target on a clean clone of 1194239, SIGNOFF PASS ptw_eco1 with 31 checks passed (record among them), WHOLE RUN PASS and OWN CHECKS PASS, run 21 (runs/release.rst);
 - ECO 1 (release 1.1): the documents, the patches in `eco/`, the ECO stages on the release layout, the fence benches (`test=fence_ports`, `fence_resets`, `fence_registers`; `make fence-xcheck` in four states on the netlist) and the whole run of `signoff/ptw_eco1.toml` with every own check, run 20 (runs/eco1.rst); design review rows E1 to E3 (doc/design_review.rst).
 
 Open:
 
-- release 1.1's release run from a clean checkout, first thing in a session;
 - an APB read whose setup phase falls in the two pclk cycles after `presetn` rises reads 0, in release 1.0 and 1.1; the interface states it, and no RTL fix has been made (doc/design_review.rst, section Later findings);
 - with `--seed 2`, sign-off's mutant draw was caught 20 of 30 and 15 of 20 by the bench of run 20; with `eco/tb_mutants.patch` 26 of 30 and 18 of 20, four survivors judged equivalent and three not catchable at the ports (runs/mutants_seed2.rst); the released bench, which is frozen, keeps the weaker figures;
 - the scan checks hold a fenced port's inputs at known values; on a die with a dead core its payload flops can capture X in scan capture, which the tester must mask (doc/test.rst);
