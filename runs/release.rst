@@ -86,6 +86,40 @@ files are byte for byte the same; the GDS (523f7640...) differs, and
 18,276,861 records, with 311 dated headers left out. The LEF is release
 1.0's (8ffb0de6...).
 
+DRC with other seeds on release 1.1
+-----------------------------------
+
+After run 21, ``signoff run signoff/ptw_eco1.toml --only drc --seed N -j 3
+--out build/signoff/drc21_seedN`` in the same clone judged release 1.1's GDS
+with seeds 1 to 12, four at a time, from 10:39 to 12:04 UTC, with nothing
+else running:
+
+======  ============  ==========================================  ========
+Seed    Windows       Markers in rules that stock blocks break    Result
+======  ============  ==========================================  ========
+1       99 of 494     151,127 in 17 rules, not judged             pass
+2       99 of 494     149,161 in 17 rules, not judged             pass
+3       99 of 494     148,807 in 16 rules, not judged             pass
+4       99 of 494     148,860 in 16 rules, not judged             pass
+5       99 of 494     149,083 in 16 rules, not judged             pass
+6       99 of 494     151,617 in 17 rules, not judged             pass
+7       99 of 494     146,581 in 16 rules, not judged             pass
+8       99 of 494     149,753 in 16 rules, not judged             pass
+9       99 of 494     147,349 in 17 rules, not judged             pass
+10      99 of 494     146,987 in 17 rules, not judged             pass
+11      99 of 494     153,399 in 16 rules, not judged             pass
+12      99 of 494     141,346 in 17 rules, not judged             pass
+======  ============  ==========================================  ========
+
+``$PYTHON_EXE runs/drc_windows.py`` over run 21's default draw and the
+twelve seeds counted 318 distinct windows of the 494; the seeds added 61,
+43, 28, 22, 15, 9, 13, 6, 9, 5, 4 and 4 windows not drawn before. The first
+four seeds drew 97 of the windows that they drew on run 17's GDS. 176
+windows of release 1.1's GDS have not been judged by sign-off's deck. Which
+of them lie over the macros was not settled: mapping the drawn windows'
+well-layer boxes onto an even 26 by 19 grid of the die gave 15 collisions,
+so the grid that the deck uses is not known here.
+
 Release 1.0.1: the sign-off time-out (run 19)
 =============================================
 
