@@ -148,7 +148,7 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`: the model self-test, `signoff run --only lock,design,bench`, the mutant and coverage checks, the flow from synthesis through detailed routing and the ECO stage, the routed checks (router DRC, slack in every mode and corner, overflow, unrouted nets), `signoff run --early` on the placed DEF, the floorplan and scan check, the equivalence proof of the final netlist against the RTL, and the scan shift and four-state reset checks on the final netlist; then ECO 1: `signoff run --only lock,design,bench` on `signoff/ptw_eco1.toml` with the patched bench, the ECO stages, their routed checks, the equivalence proof of the ECO's netlist against the patched RTL and the fence X check. An own check that fails passes CI only where `signoff/pending` lists its key. `bash .ci/run` with an empty HOME on a clean clone of 0ae9ffa, the first commit with the ECO in CI, passed in 21 min 17 s and rebuilt the release's final DEF (fc663efa...) and the ECO's (719ed634...) byte for byte; the later commits of this session change only documents and records.
+The test command is `bash .ci/run`, which runs `make ci`: the model self-test, `signoff run --only lock,design,bench`, the mutant and coverage checks, the flow from synthesis through detailed routing and the ECO stage, the routed checks (router DRC, slack in every mode and corner, overflow, unrouted nets), `signoff run --early` on the placed DEF, the floorplan and scan check, the equivalence proof of the final netlist against the RTL, and the scan shift and four-state reset checks on the final netlist; then ECO 1: `signoff run --only lock,design,bench` on `signoff/ptw_eco1.toml` with the patched bench, the ECO stages, their routed checks, the equivalence proof of the ECO's netlist against the patched RTL and the fence X check. An own check that fails passes CI only where `signoff/pending` lists its key. `bash .ci/run` with an empty HOME on a clean clone of 0ae9ffa, the first commit with the ECO in CI, passed in 21 min 17 s and rebuilt the release's final DEF (fc663efa...) and the ECO's (719ed634...) byte for byte. On a clean clone of e3cca0c, after the release 1.1 run, it passed in 26 min 58 s with nothing else running and rebuilt both DEFs byte for byte again; the commit that adds this sentence changes only the README.
 
 | Command | Does |
 |---|---|
