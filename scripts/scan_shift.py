@@ -335,10 +335,31 @@ def trace_chains(netlist, count):
     return chains, errors
 
 
+def tie_driven(netlist, net):
+    if net is None or netlist.ports.get(net) == "input":
+        return False
+    drivers = netlist.drivers.get(net, [])
+    if len(drivers) != 1:
+        return False
+    instance, pin = drivers[0]
+    master = netlist.instances[instance][0]
+    return (master.startswith("TIELO") and pin == "L") or (master.startswith("TIEHI") and pin == "H")
+
+
+# Spare flops are exempted by their connections, not their names: SI and SE
+# both on tie cells. A used spare whose SI was cut from its tie net and left
+# off its chain is still loose.
 def unchained_flops(netlist, chains):
     listed = {flop for chain in chains for flop in chain["flops"]}
-    return sorted(name for name, (master, _) in netlist.instances.items()
-                  if master.startswith("SDFH") and name not in listed)
+    loose, held = [], []
+    for name, (master, _) in sorted(netlist.instances.items()):
+        if not master.startswith("SDFH") or name in listed:
+            continue
+        if tie_driven(netlist, netlist.pin_net(name, "SI")) and tie_driven(netlist, netlist.pin_net(name, "SE")):
+            held.append(name)
+        else:
+            loose.append(name)
+    return loose, held
 
 
 # SIMULATION RESULT
@@ -422,13 +443,13 @@ def prepare(arguments, work):
 
     # Trace
     chains, errors = trace_chains(netlist, arguments.chains)
-    loose = unchained_flops(netlist, chains)
+    loose, held = unchained_flops(netlist, chains)
     lengths = [len(chain["flops"]) for chain in chains]
     trace = {"generated_by": "scripts/scan_shift.py prepare", "netlist": arguments.netlist,
              "chains": [{key: chain[key] for key in ("index", "end", "lockups", "polarity", "error")}
                         | {"length": len(chain["flops"]), "first": chain["flops"][:1],
                            "last": chain["flops"][-1:]} for chain in chains],
-             "unchained": loose, "errors": errors}
+             "unchained": loose, "held_by_ties": held, "errors": errors}
     (work / "trace.json").write_text(json.dumps(trace, indent=1) + "\n")
 
     # Simulation inputs
@@ -438,7 +459,7 @@ def prepare(arguments, work):
     (work / "files.f").write_text("\n".join(files) + "\n")
     (work / "shift_cycles").write_text(f"{shift_cycles}\n")
     print(f"TRACE {arguments.netlist}: {sum(lengths)} flops on {len(chains)} chains, "
-          f"{len(loose)} scan flops on none, {len(errors)} faults")
+          f"{len(loose)} scan flops on none, {len(held)} spare flops held by tie cells, {len(errors)} faults")
     for error in errors:
         print(f"TRACE FAULT {error}")
     # Trace faults fail only in the check step, so that the simulation still
@@ -450,6 +471,9 @@ def check(arguments, work):
     # Trace
     trace = json.loads((work / "trace.json").read_text())
     failures = list(trace["errors"])
+    held = trace["held_by_ties"]
+    print(f"SPARES {len(held)} spare flops held by tie cells, off the chains"
+          + (f": {', '.join(held[:4])}{', ...' if len(held) > 4 else ''}" if held else ""))
     if trace["unchained"]:
         failures.append(f"{len(trace['unchained'])} scan flops on no chain, such as {trace['unchained'][0]}")
 
