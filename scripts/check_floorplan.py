@@ -67,6 +67,23 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_outputs(paths):
+    outputs = {}
+    for path in paths:
+        name = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name, pin = words[1], None
+            elif name and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif name and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                outputs.setdefault(name, set()).add(pin)
+            elif name and words[:2] == ["END", name]:
+                name = None
+    return outputs
+
+
 def read_def(path):
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -95,13 +112,23 @@ def read_def(path):
         layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
         place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         use = re.search(r"\+\s+USE\s+(\S+)", entry)
+        direction = re.search(r"\+\s+DIRECTION\s+(\S+)", entry)
         pins.append({"name": name.group(1).replace("\\", ""),
+                     "direction": direction.group(1) if direction else None,
                      "layer": layer.group(1) if layer else None,
                      "x": int(place.group(1)) / units if place else None,
                      "y": int(place.group(2)) / units if place else None,
                      "use": use.group(1) if use else "SIGNAL"})
     nets = re.search(r"\nNETS \d+ ;(.*?)\nEND NETS", text, re.S)
     routed_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", nets.group(1))) if nets else set()
+    connections = {}
+    for entry in nets.group(1).split(";") if nets else []:
+        head = re.split(r"\s\+\s", entry, maxsplit=1)[0]
+        name = re.search(r"-\s+(\S+)", head)
+        if name:
+            connections[name.group(1).replace("\\", "")] = [
+                (component.replace("\\", ""), pin.replace("\\", ""))
+                for component, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
     special = re.search(r"\nSPECIALNETS \d+ ;(.*?)\nEND SPECIALNETS", text, re.S)
     special_layers = {}
     if special:
@@ -110,7 +137,7 @@ def read_def(path):
             if name:
                 special_layers[name.group(1)] = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", entry))
     return {"die": die, "components": components, "pins": pins,
-            "routed_layers": routed_layers, "special_layers": special_layers}
+            "routed_layers": routed_layers, "special_layers": special_layers, "connections": connections}
 
 
 def read_key_values(path):
@@ -143,6 +170,7 @@ def main():
     settings = read_make_settings(args.config)
     try:
         sizes = read_lef_sizes(args.lef)
+        outputs = read_lef_outputs(args.lef)
     except OSError as error:
         results.check("lef", False, str(error))
         print(f"{results.passed} passed, {results.failed} failed")
@@ -315,7 +343,27 @@ def main():
         lengths = [c["length"] for c in chains]
         spread = (max(lengths) - min(lengths)) / max(lengths)
         results.check("chain balance", spread <= 0.01, f"{min(lengths)} to {max(lengths)} flops, {100 * spread:.2f}%")
-        scan_flops = sum(1 for c in cells if c["master"].startswith("SDFH"))
+        # Spare flops are left out by their connections, not their names: SI
+        # and SE both on nets whose one driver is a tie cell.
+        masters = {c["name"]: c["master"] for c in layout["components"]}
+        inputs = {p["name"] for p in layout["pins"] if p["direction"] == "INPUT"}
+        pin_nets = {terminal: net for net, terminals in layout["connections"].items() for terminal in terminals}
+
+        def tie_driven(net):
+            drivers = [(component, pin) for component, pin in layout["connections"].get(net, [])
+                       if (component == "PIN" and pin in inputs)
+                       or pin in outputs.get(masters.get(component), ())]
+            if len(drivers) != 1 or drivers[0][0] == "PIN":
+                return False
+            master = masters[drivers[0][0]]
+            return (master.startswith("TIELO") and drivers[0][1] == "L") or (master.startswith("TIEHI") and drivers[0][1] == "H")
+
+        chained = {cell["name"] for chain in chains for cell in chain["cells"]}
+        scan_cells = [c["name"] for c in cells if c["master"].startswith("SDFH")]
+        held = [name for name in scan_cells if name not in chained
+                and tie_driven(pin_nets.get((name, "SI"))) and tie_driven(pin_nets.get((name, "SE")))]
+        loose = sorted(set(scan_cells) - chained - set(held))
+        scan_flops = len(scan_cells) - len(held)
         async_patterns = settings.get("ASYNC_FLOPS", "").split()
         plain = [c["name"] for c in cells if c["master"].startswith("DFF") and not c["master"].startswith("DFFASR")]
         stray_async = [c["name"] for c in cells if c["master"].startswith("DFFASR")
@@ -323,7 +371,11 @@ def main():
         results.check("flops off the chains", not plain and not stray_async,
                       "only the reset synchronizers and the TAP" if not plain and not stray_async
                       else f"{len(plain)} flops without scan {plain[:3]}, {len(stray_async)} stray clears {stray_async[:3]}")
-        results.check("every scan flop on a chain", sum(lengths) == scan_flops, f"{sum(lengths)} on chains, {scan_flops} SDFH placed")
+        results.check("every scan flop on a chain", sum(lengths) == scan_flops and not loose,
+                      f"{sum(lengths)} on chains, {scan_flops} SDFH placed, {len(held)} spare flops held by tie cells"
+                      + (f", {len(loose)} off the chains {loose[:3]}" if loose else ""))
+        if held:
+            print(f"NOTE spare flops held by tie cells: {', '.join(sorted(held)[:4])}{', ...' if len(held) > 4 else ''}")
         missing_lockups = []
         extra_lockups = []
         wrong_clock = []
