@@ -11,6 +11,10 @@ export SYNTH_LEAK_PRICE ?= 0.1
 # COMMANDS
 SYNTH_RUN = $(SYNTH_EXE) tools/synth.tcl
 PNR_RUN = $(PNR_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit
+# laypnr's extraction leaves out the cut layers' resistance, even when the
+# database gives it (tools/README.rst), so the extraction with via resistances
+# runs in OpenROAD, from the final DEF.
+VIA_EXTRACT_RUN = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 # Extraction option that keeps the parasitics of a layout with shorts or opens
 PNR_EXTRACT_KEEP_FAULTS = -allow_connection_faults
 # The router's own repair options for ECO 1's repair stage: no cell moves, no
