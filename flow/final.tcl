@@ -70,5 +70,10 @@ report_wire_length -summary -detailed_route >> $::env(REPORTS_DIR)/6_final.txt
 # PARASITICS
 # Shorts left by the router would stop the extraction. They are kept, so that
 # timing is still reported, and the routed checks fail on them.
+# FINAL_SPEF moves this extraction aside where another one gives 6_final.spef.
 extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$::env(EXTRACT_KEEP_FAULTS)
-write_spef $::env(RESULTS_DIR)/6_final.spef
+if {[info exists ::env(FINAL_SPEF)] && $::env(FINAL_SPEF) ne ""} {
+  write_spef $::env(FINAL_SPEF)
+} else {
+  write_spef $::env(RESULTS_DIR)/6_final.spef
+}

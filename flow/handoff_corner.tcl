@@ -22,9 +22,15 @@ set_propagated_clock [all_clocks]
 # PARASITICS
 # The kit has one set of extraction rules, so every corner gets the same RC.
 # The SPEF is read back after the SDC, whose loads it would otherwise miss.
+# HANDOFF_SPEF_SOURCE names a finished extraction to take in place of the
+# router's.
 source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(HANDOFF_EXTRACT_ARGS)
-write_spef $::env(HANDOFF_SPEF)
+if {[info exists ::env(HANDOFF_SPEF_SOURCE)] && $::env(HANDOFF_SPEF_SOURCE) ne ""} {
+  file copy -force $::env(HANDOFF_SPEF_SOURCE) $::env(HANDOFF_SPEF)
+} else {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules {*}$::env(HANDOFF_EXTRACT_ARGS)
+  write_spef $::env(HANDOFF_SPEF)
+}
 read_spef $::env(HANDOFF_SPEF)
 
 # MODEL
