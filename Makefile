@@ -8,6 +8,7 @@ include tests/gate/gate.mk
 include formal/model.mk
 include doc/tables.mk
 include eco/eco.mk
+include eco/eco2.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
@@ -57,7 +58,7 @@ eco1-ci: eco1-bench eco1-layout
 	$(LISTED) eco1_fence_xcheck $(eco1_fence_xcheck)
 
 # CONTINUOUS INTEGRATION
-ci: model-selftest bench mutants coverage flow early check eco1-ci
+ci: model-selftest bench mutants coverage flow early check eco1-ci eco2-ci
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then every own check on it. All
@@ -108,10 +109,17 @@ define signoff_run
 	[ $$whole = 0 ] && [ $$own = 0 ]
 endef
 
-.PHONY: signoff-1.0
-# Release 1.1: the release 1.0 flow, ECO 1 on its final database, the whole
-# run of the ECO's configuration and every own check on the ECO's layout.
-signoff: $(SIGNOFF_LAYOUT) flow-timing eco1 eco1-handoff $(ECO1_FLOORPLAN)/scan_chains.json
+.PHONY: signoff-1.0 signoff-1.1
+# Release 1.2: the release 1.0 flow, ECO 1 on its final database, ECO 2 on
+# ECO 1's, the whole run of ECO 2's configuration and every own check on
+# ECO 2's layout.
+signoff: $(SIGNOFF_LAYOUT) flow-timing eco1 eco2 eco2-handoff $(ECO2_FLOORPLAN)/scan_chains.json
+	$(call signoff_run,ptw_eco2,$(ECO2_OWN_CHECKS))
+
+# Release 1.1 as it was signed off: the release 1.0 flow, ECO 1 on its final
+# database, the whole run of ECO 1's configuration and every own check on
+# ECO 1's layout.
+signoff-1.1: $(SIGNOFF_LAYOUT) flow-timing eco1 eco1-handoff $(ECO1_FLOORPLAN)/scan_chains.json
 	$(call signoff_run,ptw_eco1,$(ECO1_OWN_CHECKS))
 
 # Release 1.0 as it was signed off: the flow's layout, the whole run of the

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the core-port arcs of two timing views of the block, pin group by pin group."""
+"""Compare the arcs of two timing views of the block, pin group by pin group."""
 
 import argparse
 import re
@@ -22,6 +22,31 @@ GROUPS = {
     "req_ready, clock to output": (("core*_req_ready",), "rising_edge", "output"),
     "rsp_valid, clock to output": (("core*_rsp_valid",), "rising_edge", "output"),
 }
+
+# Every other interface, a row for each kind of arc that its pins have
+FAMILIES = {
+    "AXI": ("axi_*",),
+    "invalidation": ("inv_*",),
+    "APB": ("apb_*",),
+    "scan": ("scan_*",),
+    "JTAG": ("tdi", "tms", "tdo", "trst_n"),
+    "resets": ("rst_n", "presetn"),
+}
+KIND_NAMES = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "clock to output",
+              "recovery_rising": "recovery", "removal_rising": "removal", "combinational": "combinational"}
+
+
+def family_groups(pins):
+    groups = {}
+    for family, patterns in FAMILIES.items():
+        kinds = set()
+        for name, (direction, arcs) in pins.items():
+            if any(fnmatch(name, pattern) for pattern in patterns):
+                kinds.update((direction, kind) for kind, values in arcs.items() if values)
+        for direction, kind in sorted(kinds):
+            label = f"{family} {direction}s, {KIND_NAMES.get(kind, kind)}"
+            groups[label] = (patterns, kind, direction)
+    return groups
 
 
 def read_pins(path):
@@ -77,13 +102,13 @@ def main():
     after = read_pins(args.after)
     if sorted(before) != sorted(after):
         sys.exit("compare_views: the two views have different pins")
-    print(f"{'arcs at ' + args.corner:28} {'entries':>7} {'release min..max ps':>20} {'ECO min..max ps':>20} "
+    print(f"{'arcs at ' + args.corner:34} {'entries':>7} {'release min..max ps':>20} {'ECO min..max ps':>20} "
           f"{'entry change ps':>16}")
-    for label, (patterns, kind, direction) in GROUPS.items():
+    for label, (patterns, kind, direction) in {**GROUPS, **family_groups(before)}.items():
         values, values_after, changes = group_values(before, after, patterns, kind, direction)
         if not values:
             sys.exit(f"compare_views: {label}: no arc in the release view")
-        print(f"{label:28} {len(values):7} {min(values):9.2f}..{max(values):<9.2f} "
+        print(f"{label:34} {len(values):7} {min(values):9.2f}..{max(values):<9.2f} "
               f"{min(values_after):9.2f}..{max(values_after):<9.2f} {min(changes):+7.2f}..{max(changes):+.2f}")
 
 
