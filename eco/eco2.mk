@@ -44,7 +44,7 @@ ECO2_ENV = RESULTS_DIR=$(ECO2_DIR) REPORTS_DIR=$(ECO2_DIR)/reports
 # Fill removed, the APB group and the tile groups placed in free sites with
 # every start cell locked, tie nets made and the spare flops' clock pins
 # joined to their nearest leaf nets, which are routed again globally.
-$(eval $(call eco2_hash,5_1_grt,$(ECO2_START) eco/eco2_spares.tcl $(ROUTE_SCRIPTS) eco/eco2.mk,$(call values,$(ROUTE_VARS) $(SPARE_VARS))))
+$(eval $(call eco2_hash,5_1_grt,$(ECO2_START) eco/eco2_spares.tcl $(ROUTE_SCRIPTS),$(call values,$(ROUTE_VARS) $(SPARE_VARS))))
 $(ECO2_DIR)/5_1_grt.odb: $(ECO2_DIR)/5_1_grt.hash
 	$(call eco2_stage,5_1_grt,$(STAGE_TIME) env $(ECO2_ENV) FLOW_CORNERS=slow ECO2_START=$(ECO2_START) $(PNR_RUN) eco/eco2_spares.tcl)
 $(ECO2_DIR)/5_1_place.def: $(ECO2_DIR)/5_1_grt.odb
@@ -197,15 +197,21 @@ eco2-ci: eco2-layout $(ECO2_DIR)/1_synth.v
 ECO2_RC_DIR = $(ECO2_DIR)_rc11
 ECO2_COMPARE = $(ECO2_DIR)/compare
 .PHONY: eco2-compare
-eco2-compare: eco2-handoff
-	$(MAKE) --no-print-directory eco2-handoff ECO2_DIR=$(ECO2_RC_DIR) ECO2_VIAS=0
+eco2-compare: eco2-handoff eco2-layout
+	$(MAKE) --no-print-directory eco2-layout eco2-handoff ECO2_DIR=$(ECO2_RC_DIR) ECO2_VIAS=0
 	mkdir -p $(ECO2_COMPARE)
+	@{ echo "mode corner | setup, hold ps: release 1.1 | ECO 2, release 1.1's extraction | ECO 2, via resistances"; \
+	  for mode in $(TIMING_MODES); do for corner in $(FINAL_CORNERS); do \
+	    echo "$$mode $$corner $$(for dir in $(ECO1_DIR) $(ECO2_RC_DIR) $(ECO2_DIR); do \
+	      awk '/^setup_wns_ps/ {setup = $$2} /^hold_wns_ps/ {hold = $$2} END {printf "| %s %s ", setup, hold}' \
+	        $$dir/reports/6_timing_$${mode}_$$corner.txt; done)"; \
+	  done; done; } | tee $(ECO2_COMPARE)/slack.txt
 	@status=0; for corner in $(HANDOFF_CORNERS); do \
 	  $(PYTHON) scripts/compare_views.py --corner $$corner $(ECO1_COMMITTED)/$(DESIGN_NAME)_$$corner.lib \
 	    $(ECO2_RC_DIR)/handoff/$(DESIGN_NAME)_$$corner.lib > $(ECO2_COMPARE)/spares_$$corner.txt || status=1; \
 	  $(PYTHON) scripts/compare_views.py --corner $$corner $(ECO2_RC_DIR)/handoff/$(DESIGN_NAME)_$$corner.lib \
 	    $(ECO2_HANDOFF)/$(DESIGN_NAME)_$$corner.lib > $(ECO2_COMPARE)/vias_$$corner.txt || status=1; \
-	done; cat $(ECO2_COMPARE)/*.txt; exit $$status
+	done; cat $(ECO2_COMPARE)/spares_*.txt $(ECO2_COMPARE)/vias_*.txt; exit $$status
 
 # LEAF NETS THAT GAINED A SPARE FLOP
 # Clock-pin slew, arrival and the registers' hold and setup slack on each
@@ -226,3 +232,24 @@ eco2-leaves: $(ECO2_LEAVES) eco2-compare
 	  $(call leaf_session,spares,$(ECO2_RC_DIR)/6_final.odb,$(ECO2_RC_DIR)/6_final.spef,$(corner))$(newline)\
 	  $(call leaf_session,vias,$(ECO2_DIR)/6_final.odb,$(ECO2_DIR)/6_final.spef,$(corner))$(newline))
 	$(PYTHON) scripts/leaf_summary.py $(ECO2_COMPARE) --corners $(LEAF_CORNERS) | tee $(ECO2_COMPARE)/leaf_summary.txt
+
+# A USED SPARE LEFT OFF ITS CHAIN
+# A copy of the ECO's netlist and placed DEF in which one spare flop's scan
+# input is cut from its tie net must fail both scan checks, each naming it.
+ECO2_CUT = $(ECO2_DIR)/cut_spare
+ECO2_CUT_FLOP = spare_t0_0_flop0
+.PHONY: eco2-cut-spare
+eco2-cut-spare: $(ECO2_FLOORPLAN)/scan_chains.json
+	rm -rf $(ECO2_CUT) && mkdir -p $(ECO2_CUT)/floorplan
+	$(PYTHON) scripts/cut_spare.py --netlist $(ECO2_DIR)/6_final.v --def $(ECO2_FLOORPLAN)/3_place.def --flop $(ECO2_CUT_FLOP) \
+	  --out-netlist $(ECO2_CUT)/6_final.v --out-def $(ECO2_CUT)/floorplan/3_place.def
+	cp -r $(ECO2_FLOORPLAN)/reports $(ECO2_FLOORPLAN)/scan_chains.json $(ECO2_CUT)/floorplan/
+	cp $(ECO2_DIR)/scan_chains.json $(ECO2_CUT)/
+	$(ECO2_MAKE) GATE_DIR=$(ECO2_CUT)/gate scan-shift NETLIST=$(ECO2_CUT)/6_final.v > $(ECO2_CUT)/scan_shift.log 2>&1; \
+	  status=$$?; grep "SCAN" $(ECO2_CUT)/scan_shift.log | tail -3; \
+	  [ $$status != 0 ] && grep -q "$(ECO2_CUT_FLOP)" $(ECO2_CUT)/scan_shift.log
+	$(PYTHON) scripts/check_floorplan.py --flow-dir $(ECO2_CUT)/floorplan --config flow/config.mk --pdn $(PDN_TCL) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) > $(ECO2_CUT)/floorplan.log 2>&1; \
+	  status=$$?; grep "scan flop" $(ECO2_CUT)/floorplan.log; \
+	  [ $$status != 0 ] && grep -q "$(ECO2_CUT_FLOP)" $(ECO2_CUT)/floorplan.log
+	@echo "ECO2 CUT SPARE PASS: both scan checks fail on $(ECO2_CUT_FLOP) with its scan input cut"
