@@ -312,7 +312,7 @@ Test mode is the output of the TAP's SCAN_MODE register, and BIST active is ``bi
 Scan
 ----
 
-- Sixteen chains (``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``) hold every clk and pclk flip-flop. The TAP's flip-flops and the reset synchronizers' flip-flops stay off the chains, since they are cleared asynchronously.
+- Sixteen chains (``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``) hold every clk and pclk flip-flop. The TAP's flip-flops and the reset synchronizers' flip-flops stay off the chains, since they are cleared asynchronously. From release 1.2 the spare flip-flops, whose scan input and enable are tied, are also off the chains (section Spare cells).
 - The chains are stitched by placement after the first global placement. Their lengths are within 1% of each other (the longest less the shortest is at most 1% of the longest). At about 17,000 flip-flops a chain holds about 1,060, so the spread may be 10 flip-flops.
 - A lockup latch is placed wherever a chain passes from one clock to the other.
 - Clock gates take ``scan_en`` on their test enable.
@@ -344,6 +344,103 @@ Release 1.1 adds PORT_FENCE, so that a cluster whose core failed test can be sol
 - The TAP's IDCODE version field becomes 2 (0x2A7EC0D3), so a tester can tell release 1.1.
 
 The ECO adds eight flip-flops: four at pclk beside the APB registers and four at clk beside the core ports that they fence. They are scan flip-flops on the nearest chains of their clock, so the chains keep their 1% spread. Nothing else changes: arbitration, merge, invalidation, BIST, the TAP and the hit pipeline keep their release 1.0 behaviour and latency.
+
+Spare cells (release 1.2)
+-------------------------
+
+Release 1.2 adds spare gates and flip-flops over the standard-cell area of the release 1.1 layout, so that a fix found later can be made in metal alone. Function, ports, pins and the chains are those of release 1.1. The change is ECO 2 (section Release 1.2 of the README), made by ``eco/eco2_spares.tcl``.
+
+A group holds fourteen cells of the design's own library subset, all RVT, the flavor of 77,883 of the 101,858 cells of release 1.1:
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 22 10 38 30
+
+   * - Cell
+     - Count
+     - Instances
+     - Inputs held by
+   * - ``INVx1``
+     - 2
+     - ``inv0``, ``inv1``
+     - tie-low
+   * - ``BUFx4``
+     - 1
+     - ``buf``
+     - tie-low
+   * - ``NAND2x1``
+     - 2
+     - ``nand0``, ``nand1``
+     - tie-high
+   * - ``NOR2x1``
+     - 2
+     - ``nor0``, ``nor1``
+     - tie-low
+   * - ``AOI22x1``
+     - 1
+     - ``aoi22``
+     - tie-low
+   * - ``OAI22x1``
+     - 1
+     - ``oai22``
+     - tie-high
+   * - ``XOR2x1``
+     - 1
+     - ``xor``
+     - tie-high
+   * - ``SDFHx1``
+     - 2
+     - ``flop0``, ``flop1``
+     - tie-low on D, SI and SE; CLK on a leaf net
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - ``tielo``, ``tiehi``
+     - none
+
+A group takes 6.75 um of row (1.82 um2). Instances are named ``spare_<group>_<cell>`` and the tie nets ``spare_<group>_lo`` and ``spare_<group>_hi``, so the one pattern ``spare*`` finds them. Every spare input is held by the group's own tie cells, never by a rail, and every spare output is left open.
+
+``SDFHx1`` is the one exception to the don't-use list. The list bars every scan flop so that synthesis maps plain flops, which the flow then swaps for ``SDFH``. A spare flop must already be the scan flop that the swap puts in, so that a used spare can join a chain, and ``SDFHx1`` is its smallest drive.
+
+Each spare flop's clock pin joins the nearest leaf net of its clock (``pclk`` for the APB group, ``clk`` for the others), since a register clock pin with no clock fails the timing check of every mode. A leaf net here clocks registers and reaches the clock port through buffers and inverters alone, so a spare flop is never behind a clock gate. The 148 spare flops joined 81 leaf nets, at a median of 1.9 um (mean 4.4 um) from the net's nearest pin. In the north band's channels the registers are on gated clocks, and there the nearest ungated leaf is up to 34.6 um away (group ``t1_8``). The spare flops are on no chain, so the sixteen chains stay as in release 1.1.
+
+Placement
+~~~~~~~~~
+
+Fill is removed and every start cell is locked. Spares go into free row sites, two sites clear of any clock tree buffer or gate, and are legalized without moving a start cell.
+
+- The APB group is placed first, at the free sites nearest the centroid of the 32 ``apb_prdata`` registers, the ``apb_pslverr`` register and the gate that drives ``apb_pready``'s port buffer, all found by query. Every cell of the group lies within 8.6 um of that point. The release 1.3 fix of the first APB read after ``presetn`` fits its cells (one flip-flop, two inverters and two NOR2 gates), as the ECO 2 run record shows on the release 1.1 netlist.
+- The core is cut into 12 x 9 tiles of 20.66 x 19.68 um. A tile whose area is at least 40% standard-cell rows gets one group at the free sites nearest its centre. That is 73 of the 108 tiles. The other 35 lie mostly over macros and their halos.
+
+The 40% threshold sets the count at about 1% of the cells. Trial placements of the groups on the release 1.1 layout gave:
+
+.. list-table:: Tile threshold
+   :header-rows: 1
+
+   * - Rows in the tile
+     - Groups
+     - Worst distance
+     - 99th percentile
+   * - 50% or more
+     - 60
+     - 68.3 um
+     - 53.7 um
+   * - 40% or more
+     - 74
+     - 30.6 um
+     - 21.5 um
+   * - 30% or more
+     - 87
+     - 22.3 um
+     - 18.8 um
+
+With 40%, release 1.2 has 74 groups of 14 cells (1,036 cells, 1.0% of 101,858, 134.9 um2). Utilization rises from 69.1% to 69.4%. The distance is Manhattan, from each of the 101,841 logic cells' centres to the centre of the nearest group: median 10.2 um, 99th percentile 21.5 um, worst 30.6 um.
+
+Using a spare
+~~~~~~~~~~~~~
+
+- A used gate's inputs are cut from the tie net and joined to the fix's nets, and its output drives the loads. Unused inputs stay on the tie net, and a NAND or OAI input can be held high from the group's ``spare_<group>_hi``.
+- A used flop keeps its clock pin, which is already on a leaf net. D, SI and SE are cut from the tie net. The flop joins the nearest chain of its clock: SI from the flop ahead of it, its QN to the SI of the flop after it, and SE on that region's ``scan_en`` net. The chain's length changes by one and must stay within the 1% balance of section Scan, and since ``SDFHx1`` stores the complement on QN, the chain's polarity is traced again and the chain description written again from the ECO's database.
+- The scan shift and floorplan checks exempt a flop only while its SI and SE are both on a net driven by a tie cell. A used flop whose scan input has left the tie net therefore fails both until it is on a chain. A used flop whose SI and SE are still tied passes them, so that case must be kept out by the ECO's own review.
 
 Floorplan
 ---------

@@ -86,6 +86,8 @@ The chain description is ``scan_chains.json`` of the hand-off views. The stitchi
 
 Release 1.1 adds eight scan flip-flops, the four PORT_FENCE bits and their four clk copies, each stitched just ahead of a neighbour of its own clock. Chain 15 takes the PORT_FENCE bits, and chains 6 and 7 two copies each, so the chains hold 1,167 to 1,171 flip-flops (0.34%), a load takes 1,171 shift cycles, and every chain keeps its polarity. The chain description of release 1.1 is traced from the ECO's final database. On a die sold with a core turned off, that port's payload flip-flops can capture X from the dead core's wires, so the tester masks them there.
 
+Release 1.2 adds 148 spare ``SDFHx1`` flip-flops, two in each of the 74 spare groups (Kilikiti-PTW specification, section Spare cells). They are on no chain. Their D, SI and SE are held low by the group's tie cell and their QN is open, so a chain through them would shift and capture only constants and observe nothing, and stitching them would lengthen every chain by about nine flip-flops for no coverage. The chains, their order and polarity, and the chain description are those of release 1.1, traced again from the release 1.2 database. A spare flop that a later metal-only ECO uses is stitched into the nearest chain of its clock at that time, and the chain description is written again.
+
 Pattern generation
 ------------------
 
@@ -113,6 +115,8 @@ Stuck-at and transition patterns are not part of this release, and no fault cove
      - ``ptw_top_shift.sdc`` and ``ptw_top_capture.sdc`` for the timing of shift and at-speed capture
 
 The TAP's flip-flops are not scanned and hold test mode throughout, so the tool must treat the SCAN_MODE register as a constant 1 and ``trst_n`` as held high. The macros are tested only by BIST.
+
+From release 1.2 the spare cells (``spare_*``, 1,036 cells) are in the netlist. Every input of a spare is tied and every output is open, so each stuck-at and transition fault on them is untestable: a fault on a tied input or on the tie cell is never excited, and a fault on an open output is never observed. The 43 pins of each group give 86 stuck-at faults, 6,364 over the 74 groups. The tool must class them as untestable (tied or unobserved) rather than count them as missed faults, or the coverage figure is lowered by their share. A spare flop's clock pin is a load on a live leaf net, so faults of that net stay testable through the functional flip-flops on it.
 
 BIST
 ----
