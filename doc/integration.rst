@@ -350,6 +350,58 @@ Release 1.1 is ECO 1, the core port fence, made on the release 1.0 layout. For c
 
 - A fenced core's request inputs still reach the payload registers of its port, which load with the release 1.0 enable and are on the scan chains. In scan capture those flip-flops can take X from an unpowered core, so the tester masks them on such a die, or the top clamps the dead core's outputs. Functional operation is not affected, because the valid bit of a fenced port never sets.
 
+Release 1.2
+-----------
+
+Release 1.2 is ECO 2, which adds 74 groups of spare cells (1,036 cells) to the release 1.1 layout so that later fixes can be made in metal alone (Kilikiti-PTW specification, section Spare cells). It changes no function. For chip integration it changes the following, and nothing else:
+
+- No pin, bump, strap, outline or macro moves. The LEF of release 1.2 (``handoff/eco2/ptw_top.lef``) is byte for byte release 1.1's.
+- ID and IDCODE read as in release 1.1, since the RTL is release 1.1's. A tester tells the releases apart only by the GDS and netlist sums in the README.
+- The spare flip-flops are on no chain, and the chain description is release 1.1's, traced again from the release 1.2 database.
+- The SPEF files and the Liberty models of ``handoff/eco2`` come from an extraction that includes the kit's via resistances (17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8), as sign-off's extraction does. Releases 1.0 and 1.1 stay as released, without them. The extraction is OpenROAD's, made from the final DEF, so it also splits capacitance between ground and coupling as sign-off's does, which the router's own extraction did not (runs/timing_correlation.rst). The three SPEF files still carry the same resistance and capacitance.
+
+The views were built twice on the same layout, first with release 1.1's extraction and then with the via resistances (``make eco2-compare``, ECO 2 run record). The table gives, for each interface, the largest change of any table entry against release 1.1 (``scripts/compare_views.py``).
+
+.. list-table:: Largest change of an arc entry against release 1.1 (ps)
+   :header-rows: 1
+   :widths: 34 8 29 29
+
+   * - Arcs
+     - Corner
+     - Spares alone
+     - Spares and the via-resistance extraction
+   * - Core ports, every group
+     - SS
+     - -3.81 to +3.36
+     - -6.54 to +9.27
+   * - Core ports, every group
+     - FF
+     - -1.94 to +1.63
+     - -4.01 to +5.05
+   * - AXI outputs, clock to output
+     - SS
+     - +0.38 to +19.18
+     - -42.07 to +28.98
+   * - AXI outputs, clock to output
+     - FF
+     - -0.60 to +17.78
+     - -3.32 to +18.87
+   * - AXI and invalidation inputs
+     - SS
+     - -6.40 to +5.78
+     - -17.40 to +12.80
+   * - APB outputs, clock to output
+     - SS
+     - 0.00 to +1.90
+     - -15.27 to +38.19
+   * - Scan and JTAG
+     - SS
+     - -5.12 to +4.98
+     - -17.39 to +3.26
+
+The spares alone move the models by their clock-pin load and the rerouted leaf nets. On the 81 leaf nets that gained a spare flop, the latest clock arrival rose by up to 6.2 ps at SS, and the AXI outputs' least clock-to-output rose from 420.5 to 425.2 ps at SS. The larger moves in the last column are the extraction's. The top must take the release 1.2 models in place of release 1.1's.
+
+
 IDCODE
 ------
 
