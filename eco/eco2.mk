@@ -184,11 +184,13 @@ eco2-checks: eco2 eco2-handoff $(ECO2_FLOORPLAN)/scan_chains.json
 	  $(LISTED) $(check) $($(check)) || { own=1; echo "OWN CHECK FAILED $(check)"; }; ) \
 	echo "ECO2 OWN CHECKS $$( [ $$own = 0 ] && echo PASS || echo FAIL )"; [ $$own = 0 ]
 
-# The ECO's stages, their routed checks and the equivalence proof. The bench
-# is ECO 1's, which CI runs already.
+# The ECO's stages, their routed checks, the equivalence proof and the scan
+# checks on a spare cut from its tie net. The bench is ECO 1's, which CI runs
+# already.
 eco2-ci: eco2-layout $(ECO2_DIR)/1_synth.v
 	$(MAKE) --no-print-directory eco2-routed-check
 	$(LISTED) eco2_equivalence $(eco2_equivalence)
+	$(MAKE) --no-print-directory eco2-cut-spare
 
 # VIEW COMPARISONS
 # The ECO's views with release 1.1's extraction against handoff/eco1 show the
