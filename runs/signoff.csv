@@ -39,3 +39,23 @@ ptw_eco1,setup_slack_ns,0.026703
 ptw_eco1,synth_cells,84239
 ptw_eco1,timed_endpoints,158391
 ptw_eco1,wire_length_um,1.09117e+06
+ptw_eco2,bench_bist_end_ns,2515.3
+ptw_eco2,bench_bist_start_ns,363.3
+ptw_eco2,bench_hit_interval,2
+ptw_eco2,bench_hit_latency,9
+ptw_eco2,bench_storm_end_ns,7637.4
+ptw_eco2,bench_storm_start_ns,1489.8
+ptw_eco2,cell_area_um2,15088.6
+ptw_eco2,core_area_um2,43920.1
+ptw_eco2,core_aspect,1.4
+ptw_eco2,die_area_um2,45775.1
+ptw_eco2,excepted_endpoints,12964
+ptw_eco2,exceptions,50
+ptw_eco2,hold_slack_ns,0.011588
+ptw_eco2,max_delays_ns,54.851
+ptw_eco2,period_ns,0.851
+ptw_eco2,power_mw,145.667
+ptw_eco2,setup_slack_ns,0.030608
+ptw_eco2,synth_cells,84239
+ptw_eco2,timed_endpoints,158391
+ptw_eco2,wire_length_um,1.09264e+06
