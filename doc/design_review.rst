@@ -176,10 +176,58 @@ The plan of ECO 1 (the core port fence of release 1.1) was reviewed in the same 
 
 Smaller points taken into the plan: a repair stage after the ECO locks start cells as the placement of new cells does, the chain description is traced again from the ECO database, the ECO's hand-off views go beside the release's, and ID and the IDCODE carry version 2.
 
+ECO 2 review
+------------
+
+The plan of ECO 2 (the spare cells of release 1.2) came with five faults found in it, each with its fix, across ordinary operation, limits and mode changes, and the budgets. The fixes are in the Kilikiti-PTW specification, section Spare cells (release 1.2), and in the ECO's scripts. The status is that of the runs named in the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 24 6
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - Spare flops with their clock pin tied low are register clock pins with no clock. Sign-off's constrained check lists them in every mode, and nothing before the whole run reads it.
+     - high
+     - Each spare flop's clock pin joins the nearest leaf net of its clock (``pclk`` for the APB group, ``clk`` for the others), a net that reaches the clock port through buffers and inverters alone. Data, scan input and scan enable stay tied. The frozen check keeps ``spare*`` as its one exception, and the slew, arrival and hold on the 81 leaf nets that gained a spare flop are compared with release 1.1 (``make eco2-leaves``).
+     - ``signoff run --only timing`` on the first ECO 2 layout before any whole run; the whole run's timing checks; ``make clock-slew`` at SS, TT and FF; the leaf-net table of the ECO 2 run record.
+     - passes in run 22
+   * - S2
+     - The don't-use list bars ``SDF*``, yet the spares must be scan flops. Spare ``SDFH`` cells off the chains fail the scan shift check and the floorplan check's "every scan flop on a chain", and exempting them by the ``spare_`` name would let a used spare left off its chain in a later ECO pass.
+     - medium
+     - ``SDFHx1`` is the one exception to the don't-use list. The scan shift and floorplan checks exempt a flop only while its scan input and scan enable are both on a net driven by a tie cell.
+     - Both checks on the ECO 2 layout (148 spare flops held by tie cells); ``make eco2-cut-spare``, in which both checks fail and name ``spare_t0_0_flop0`` once its scan input is cut from the tie net.
+     - passes in run 22
+   * - S3
+     - The APB registers sit where the rows are full, and a tile rule with no start cell moved could leave the release 1.3 fix of the first APB read after ``presetn`` with no spare within reach.
+     - medium
+     - The APB group is placed first, at the free sites nearest the read-data registers and the ready gate, and its distance is reported. The 1.3 fix is mapped onto its cells on the release 1.1 netlist. The other groups sit nearest their tile's centre, and the distances from every logic cell to its nearest group are measured.
+     - ``5_1_edit.txt`` of the ECO 2 layout: APB group within 8.6 um of its target, worst distance 30.6 um and 99th percentile 21.5 um; the mapping of the 1.3 fix in the ECO 2 run record (one flip-flop, two inverters and two NOR2 of the APB group).
+     - passes in run 22
+   * - S4
+     - With only a detailed route of the new nets and no repair stage, the routed checks, which read the global-route log and the ``5_4_eco`` reports, cannot run, and new nets have no global-route guides.
+     - low
+     - ECO 2 keeps ECO 1's stage names: an incremental global route in the placement stage, and a ``5_4_eco`` stage that reports timing, congestion and router DRC and repairs nothing.
+     - ``make eco2-routed-check`` in CI and in ``make signoff``.
+     - passes in run 22
+   * - S5
+     - Moving the extraction to via resistances in the same release moves every arc of the views, so the spares' own effect on them cannot be told apart.
+     - low
+     - The views are built first with release 1.1's extraction and compared with release 1.1's, then with the via resistances, each with its own table, and the flow's timing is correlated with sign-off's again.
+     - ``make eco2-compare`` and the correlation table of the ECO 2 run record.
+     - both tables made on run 22; the correlation script still fails by 0.02 ps of hold
+
+Smaller points taken into the plan: the group count is derived from the placed layout (74 groups, 1.0% of the cells), the spares are RVT so the SLVT share falls, the rules for using a spare say that a used flop changes its chain's length and polarity, and CI runs the ECO 2 stages, their routed checks and the equivalence proof without a second bench.
+
 Later findings
 --------------
 
-The benches written for release 1.1 found two things that the reviews did not. The RTL of release 1.1 keeps the first, and the interface now states both.
+The benches written for release 1.1 found two things that the reviews did not. The RTL of releases 1.1 and 1.2 keeps the first, and the interface now states both. Release 1.2's APB group of spare cells is placed to hold its fix (section ECO 2 review, row S3).
 
 - An APB read whose setup phase falls in the two pclk cycles after ``presetn`` rises reads 0, since the read data register is still in reset when it loads. The interface now states it, and software waits two pclk cycles before its first read. This is in release 1.0 as well.
 - The interface's bound on the ready after a reset was open to two readings. It now gives the edges: the fourth clk edge after ``rst_n`` rises, and the second pclk edge after ``presetn``.

@@ -2,11 +2,25 @@
 
 Kilikiti-PTW is the guest hashed-page-table walker of one four-core cluster. A core sends a guest virtual address, a partition ID and a page size, and gets back the 40-bit host real page, attributes and a fault code. The walker folds the virtual page into a primary and a secondary group of the partition's hashed table, translates every guest real address through the host's four-level radix tables, and keeps three caches (groups, host translations, host directory entries) and 13 walk contexts. It is one flat block on ASAP7 at 1.175 GHz, with 26 SRAM macros, sixteen scan chains, March C- BIST and a JTAG TAP.
 
-Release 1.1 is the signed-off block: release 1.0's layout with a fence for each core port, made as an ECO on it (ECO 1), signed off from a clean checkout in run 21. Release 1.0 (and 1.0.1, which changes only the sign-off settings) stays as released, and `make signoff-1.0` repeats it.
+Release 1.1 is the signed-off block: release 1.0's layout with a fence for each core port, made as an ECO on it (ECO 1), signed off from a clean checkout in run 21. Release 1.0 (and 1.0.1, which changes only the sign-off settings) stays as released, and `make signoff-1.0` repeats it; `make signoff-1.1` repeats release 1.1. ECO 2 adds spare cells to release 1.1's layout for later metal-only fixes; it passed its whole sign-off run with every own check in run 22, and becomes release 1.2 once its release run from a clean checkout has been made.
 
 ![Routed layout](runs/layout.png)
 
 The picture shows the routed layout: group data macros along the north edge, host translation and walk cache macros along the south, core ports on the west edge and the AXI and invalidation ports on the east, with the M7 to M9 power straps and the clock tree.
+
+## ECO 2: spare cells (release 1.2, not yet released)
+
+Release 1.1 has no spare cells, so any later fix would change the base layers. ECO 2 adds 74 groups of fourteen RVT cells (two inverters, a BUFx4, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, two SDFHx1 and a tie-low and a tie-high cell) in free sites of the release 1.1 layout, with no change of function (Kilikiti-PTW specification, section Spare cells). One group sits nearest the APB read-data and ready logic, where the planned release 1.3 fix of the first APB read after `presetn` maps onto five of its cells; the others sit one in each 20 um tile that rows cover to 40%. Every spare input is tied within its group, the spare flops' clocks join their nearest ungated leaf nets, and the flops are on no chain; the scan checks exempt them by those connections, not by name. `make eco2` runs the ECO from ECO 1's final database as stages with ECO 1's names, and from ECO 2 on the stages' timing and the hand-off SPEF and Liberty come from an extraction with the kit's via resistances (runs/eco2.rst, `tools/README.rst`).
+
+Run 22 is `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10` on commit 32bb42e: the whole run of `signoff/ptw_eco2.toml`, which includes the locked limits and freezes logic, placement, pins, pin order, outline and clock tree against release 1.1's final DEF with `spare*` as the one exception, then every own check on the ECO's netlist and layout. It took 69 min 14 s. Its lines:
+
+```
+SIGNOFF PASS ptw_eco2: 30 passed; not applicable: antenna, levels, faults, record
+WHOLE RUN PASS
+OWN CHECKS PASS
+```
+
+1,036 cells were added and none moved, removed or resized; 774 nets were routed again; the LEF is byte for byte release 1.1's. Its figures are in `runs/signoff.csv` under `ptw_eco2`. The release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone started at the beginning of a session, has not been made.
 
 ## Release 1.1: ECO 1, the core port fence
 
@@ -91,29 +105,29 @@ Three builds of this layout (run 17, a first release attempt on b1cb051 and run 
 
 ## Targets and results
 
-The release 1.1 column comes from run 21, the release run on commit 1194239, whose figures equal run 20's, the ECO's whole run with `--record` (runs/eco1.rst); its layout is run 17's with the ECO. Figures marked run 18 come from the release run above on commit a2bf3be; its layout is run 17's (`make flow-routed-check` at 8 threads on commit 8bb2982), which adds the clock-tree sizing, the walk-cache M7 bridges and the global router's M6 setting (runs/closure_final.rst). Figures marked run 17 come from runs on that layout that the release run does not repeat. Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks. `bash .ci/run` on a clean clone of fb3b437 with an empty HOME passed in 24 min 59 s and rebuilt run 17's final DEF byte for byte (runs/release.rst).
+The ECO 2 column comes from run 22, the whole run with `--record` on commit 32bb42e and the own checks of the same target (runs/eco2.rst); its flow timing is on the extraction with via resistances. The release 1.1 column comes from run 21, the release run on commit 1194239, whose figures equal run 20's, the ECO's whole run with `--record` (runs/eco1.rst); its layout is run 17's with the ECO. Figures marked run 18 come from the release run above on commit a2bf3be; its layout is run 17's (`make flow-routed-check` at 8 threads on commit 8bb2982), which adds the clock-tree sizing, the walk-cache M7 bridges and the global router's M6 setting (runs/closure_final.rst). Figures marked run 17 come from runs on that layout that the release run does not repeat. Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks. `bash .ci/run` on a clean clone of fb3b437 with an empty HOME passed in 24 min 59 s and rebuilt run 17's final DEF byte for byte (runs/release.rst).
 
-| Target | Specification | Measured, release 1.0 | Release 1.1 (ECO 1), run 21 | Run |
-|---|---|---|---|---|
-| Size | about 80,000 cells | 84,156 synthesized cells in the flow (sign-off counts 84,130; 89,385 at 16 contexts), run 18 | 84,239 synthesized cells of the patched RTL, as sign-off counts them | `make flow-synth`, whole run |
-| Throughput, all hits | at most 2 cycles a translation | 2.00, run 18 | 2.00, also with three ports open beside a fenced one | bench `test=hit` in the whole run |
-| Hit latency | at most 10 cycles | 9, the worst of primary and secondary hits, run 18 (by design, primary 8 and secondary 9: the specification, section Hit pipeline) | 9 | bench `test=hit` in the whole run |
-| Setup at SS, func, capture, mbist | closed | sign-off +26.3 ps in every one of them; the flow +23.2 ps routed (TNS 0), run 18 | sign-off +26.7 ps; the flow +23.2 ps | whole run, `make flow-routed-check` |
-| Setup at SS, shift | closed | sign-off +4,608.1 ps at registers, +3,815.6 ps at the `tdo` output, run 18 | sign-off +3,815.6 ps at the `tdo` output | whole run |
-| Hold at FF, every mode | closed | sign-off +11.6 ps, run 18; the flow +7.2 ps in shift, +12.3 ps in the others, run 18 | sign-off +11.6 ps; the flow +12.3 ps in every mode | whole run, `make flow-routed-check` |
-| Router DRC, sign-off drc | none | 0 router violations, run 18; drc passes with the default draw (99 of the 494 windows) and seeds 5 to 8, run 18, and with seeds 1 to 4 on run 17's GDS, which differs from run 18's only in its dates: 297 distinct windows in all | 0 router violations; drc passes with the default draw and seeds 1 to 12 after run 21: 318 distinct windows | `make flow-routed-check`, whole run, `signoff run --only drc --seed N` |
-| Global-route overflow | none | 0 tracks after global route and after the ECO, run 18 | 0 | `make flow-routed-check` |
-| Clock-pin slew | under 60 ps at TT, tree built to 60 ps at SS | every pin of the clk, pclk and tck trees at most 55.1 ps at SS, 45.0 ps at TT, 41.5 ps at FF, run 18 | 55.1 ps at SS, 45.1 ps at TT, 41.6 ps at FF | `make clock-slew` |
-| SLVT share | at most 32% | 12.4% of final cells, run 18 | 12.4% | `make slvt-share` |
-| Starting utilization | 66% | 67.9% placed, 69.5% final (cells, taps and macros over the core), run 18 | 69.5% final | `make utilization` |
-| Outline | 1.4:1, east-west, fixed at RTL freeze | core 247.968 x 177.120 um, die 252.288 x 181.440 um (45,775 um2), run 18 | unchanged (frozen check) | floorplan check |
-| Scan chains | 16, within 1%, lockup where clocks change | 1,167 to 1,168 flops (0.09%), one lockup latch, run 18 | 1,167 to 1,171 flops (0.34%), one lockup latch | `make scan-shift`, floorplan check |
-| March C- on 26 macros, APB and TAP | passes on the final netlist | passes in four states from X through both paths, run 18 | passes in four states from X through both paths | `make bist-gate` |
-| Static IR drop | at most 2.4% per rail at the heavier workload's power | 2.19% VDD, 2.02% VSS on the walk storm (145.37 mW), run 18; BIST 139.52 mW, 2.18% and 2.01%, run 17; hot spots at the south-east walk cache | 2.19% on the walk storm (145.38 mW) | whole run, `signoff run --only power,ir` |
-| Liberty models | agree with flat timing | all 4,484 arcs within 5% or 5 ps at SS, TT and FF, run 18 | all 4,484 arcs within the bounds at SS, TT and FF | `make liberty-check` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20, run 18 (runs/mutants.rst) | 30 of 30, 19 of 20 | whole run |
-| Coverage | 90% of lines and branches | 99.87% of lines, 99.73% of branches, run 18 | 99.87% of lines, 99.74% of branches | whole run |
-| Equivalence | final netlist equal to the RTL | EQUIVALENT (scan_en held at 0), run 18 | final netlist EQUIVALENT to the patched RTL | `make equivalence` |
+| Target | Specification | Measured, release 1.0 | Release 1.1 (ECO 1), run 21 | ECO 2, run 22 | Run |
+|---|---|---|---|---|---|
+| Size | about 80,000 cells | 84,156 synthesized cells in the flow (sign-off counts 84,130; 89,385 at 16 contexts), run 18 | 84,239 synthesized cells of the patched RTL, as sign-off counts them | 84,239 (release 1.1's netlist) | `make flow-synth`, whole run |
+| Throughput, all hits | at most 2 cycles a translation | 2.00, run 18 | 2.00, also with three ports open beside a fenced one | 2.00 | bench `test=hit` in the whole run |
+| Hit latency | at most 10 cycles | 9, the worst of primary and secondary hits, run 18 (by design, primary 8 and secondary 9: the specification, section Hit pipeline) | 9 | 9 | bench `test=hit` in the whole run |
+| Setup at SS, func, capture, mbist | closed | sign-off +26.3 ps in every one of them; the flow +23.2 ps routed (TNS 0), run 18 | sign-off +26.7 ps; the flow +23.2 ps | sign-off +30.6 ps; the flow +29.9 ps on the via-resistance extraction | whole run, `make flow-routed-check` |
+| Setup at SS, shift | closed | sign-off +4,608.1 ps at registers, +3,815.6 ps at the `tdo` output, run 18 | sign-off +3,815.6 ps at the `tdo` output | sign-off +3,815.6 ps at `tdo` | whole run |
+| Hold at FF, every mode | closed | sign-off +11.6 ps, run 18; the flow +7.2 ps in shift, +12.3 ps in the others, run 18 | sign-off +11.6 ps; the flow +12.3 ps in every mode | sign-off +11.6 ps; the flow +11.6 ps in every mode | whole run, `make flow-routed-check` |
+| Router DRC, sign-off drc | none | 0 router violations, run 18; drc passes with the default draw (99 of the 494 windows) and seeds 5 to 8, run 18, and with seeds 1 to 4 on run 17's GDS, which differs from run 18's only in its dates: 297 distinct windows in all | 0 router violations; drc passes with the default draw and seeds 1 to 12 after run 21: 318 distinct windows | 0 router violations; drc passes with the default draw | `make flow-routed-check`, whole run, `signoff run --only drc --seed N` |
+| Global-route overflow | none | 0 tracks after global route and after the ECO, run 18 | 0 | 0 | `make flow-routed-check` |
+| Clock-pin slew | under 60 ps at TT, tree built to 60 ps at SS | every pin of the clk, pclk and tck trees at most 55.1 ps at SS, 45.0 ps at TT, 41.5 ps at FF, run 18 | 55.1 ps at SS, 45.1 ps at TT, 41.6 ps at FF | 56.3 ps at SS, 47.3 ps at TT, 43.8 ps at FF | `make clock-slew` |
+| SLVT share | at most 32% | 12.4% of final cells, run 18 | 12.4% | 12.2% | `make slvt-share` |
+| Starting utilization | 66% | 67.9% placed, 69.5% final (cells, taps and macros over the core), run 18 | 69.5% final | 69.8% final | `make utilization` |
+| Outline | 1.4:1, east-west, fixed at RTL freeze | core 247.968 x 177.120 um, die 252.288 x 181.440 um (45,775 um2), run 18 | unchanged (frozen check) | unchanged (frozen check) | floorplan check |
+| Scan chains | 16, within 1%, lockup where clocks change | 1,167 to 1,168 flops (0.09%), one lockup latch, run 18 | 1,167 to 1,171 flops (0.34%), one lockup latch | 1,167 to 1,171 flops (0.34%), 148 spare flops off the chains, held by tie cells | `make scan-shift`, floorplan check |
+| March C- on 26 macros, APB and TAP | passes on the final netlist | passes in four states from X through both paths, run 18 | passes in four states from X through both paths | passes in four states from X through both paths | `make bist-gate` |
+| Static IR drop | at most 2.4% per rail at the heavier workload's power | 2.19% VDD, 2.02% VSS on the walk storm (145.37 mW), run 18; BIST 139.52 mW, 2.18% and 2.01%, run 17; hot spots at the south-east walk cache | 2.19% on the walk storm (145.38 mW) | 2.19% VDD, 2.03% VSS on the walk storm (145.67 mW) | whole run, `signoff run --only power,ir` |
+| Liberty models | agree with flat timing | all 4,484 arcs within 5% or 5 ps at SS, TT and FF, run 18 | all 4,484 arcs within the bounds at SS, TT and FF | all 4,484 arcs within the bounds at SS, TT and FF | `make liberty-check` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20, run 18 (runs/mutants.rst) | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | whole run |
+| Coverage | 90% of lines and branches | 99.87% of lines, 99.73% of branches, run 18 | 99.87% of lines, 99.74% of branches | 99.87% of lines, 99.74% of branches | whole run |
+| Equivalence | final netlist equal to the RTL | EQUIVALENT (scan_en held at 0), run 18 | final netlist EQUIVALENT to the patched RTL | final netlist EQUIVALENT to the patched RTL | `make equivalence` |
 
 ## What is closed and what is open
 
@@ -132,15 +146,19 @@ Closed:
 - release 1.0.1: the same target on a clean clone of 8b1c835 with the sign-off's patience at 8, SIGNOFF PASS, WHOLE RUN PASS and OWN CHECKS PASS, run 19 (runs/release.rst);
 - release 1.1: the same target on a clean clone of 1194239, SIGNOFF PASS ptw_eco1 with 31 checks passed (record among them), WHOLE RUN PASS and OWN CHECKS PASS, run 21 (runs/release.rst);
 - ECO 1 (release 1.1): the documents, the patches in `eco/`, the ECO stages on the release layout, the fence benches (`test=fence_ports`, `fence_resets`, `fence_registers`; `make fence-xcheck` in four states on the netlist) and the whole run of `signoff/ptw_eco1.toml` with every own check, run 20 (runs/eco1.rst); design review rows E1 to E3 (doc/design_review.rst).
+- ECO 2 (release 1.2 to be): the spare-cell section of the specification, the integration and test notes, the ECO stages on the release 1.1 layout (74 groups, 1,036 cells, no start cell moved), `signoff run --only timing` on the first ECO 2 layout before the whole run, the scan checks' exemption of spare flops by their tie connections and their failure on a cut spare (`make eco2-cut-spare`), the two view comparisons, the leaf-net table, the 1.3 fix mapped onto the APB group, and the whole run of `signoff/ptw_eco2.toml` with `--record` and every own check, run 22 (runs/eco2.rst); design review rows S1 to S5 (doc/design_review.rst).
 
 Open:
 
-- an APB read whose setup phase falls in the two pclk cycles after `presetn` rises reads 0, in release 1.0 and 1.1; the interface states it, and no RTL fix has been made (doc/design_review.rst, section Later findings);
+- release 1.2: the release run of ECO 2 from a clean checkout, to be started at the beginning of a session;
+- an APB read whose setup phase falls in the two pclk cycles after `presetn` rises reads 0, in releases 1.0, 1.1 and 1.2; the interface states it, and no RTL fix has been made; ECO 2's APB spare group holds the planned fix, mapped on the netlist but not built or simulated (runs/eco2.rst);
 - with `--seed 2`, sign-off's mutant draw was caught 20 of 30 and 15 of 20 by the bench of run 20; with `eco/tb_mutants.patch` 26 of 30 and 18 of 20, four survivors judged equivalent and three not catchable at the ports (runs/mutants_seed2.rst); the released bench, which is frozen, keeps the weaker figures;
 - the scan checks hold a fenced port's inputs at known values; on a die with a dead core its payload flops can capture X in scan capture, which the tester must mask (doc/test.rst);
-- the flow's extraction has no via resistance, so at single endpoints it read up to 14 ps more hold slack than sign-off on run 14 (runs/timing_correlation.rst);
+- the router's extraction has no via resistance, so at single endpoints it read up to 14 ps more hold slack than sign-off on run 14 (runs/timing_correlation.rst); from ECO 2 on the timing and hand-off extraction is OpenROAD's with the kit's via resistances, and on run 22 the flow and sign-off name the same worst endpoints, with the flow 0.02 ps above sign-off in hold at SS and 0.007 ps at FF, which the comparison script still fails; ECO 2's check stage and releases 1.0 and 1.1 keep the router's extraction;
+- the scan checks exempt a spare flop whose scan input and enable are tied, so a spare used as logic in a later ECO while those stay tied would pass them unscanned;
 - one surviving control mutant (`mark_result` in a context), for which no input that changes an output has been found (runs/mutants.rst);
 - the fakeram macros have no layout in the kit, so the GDS holds them as empty cells, and sign-off charges each macro its Liberty power on top of the specification's macro power;
+- on ECO 2's GDS only the default drc draw has run;
 - sign-off's drc judges 99 of the die's 494 windows a draw; on release 1.0 nine draws passed and covered 297 distinct windows, and on release 1.1's GDS thirteen draws (the default and seeds 1 to 12) passed and covered 318, the last four seeds adding 9, 5, 4 and 4, so 176 windows of release 1.1 have not been judged (runs/release.rst);
 - the GDS carries the time it was written, so each build has another SHA-256 even where the layout is the same.
 
@@ -148,7 +166,7 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`: the model self-test, `signoff run --only lock,design,bench`, the mutant and coverage checks, the flow from synthesis through detailed routing and the ECO stage, the routed checks (router DRC, slack in every mode and corner, overflow, unrouted nets), `signoff run --early` on the placed DEF, the floorplan and scan check, the equivalence proof of the final netlist against the RTL, and the scan shift and four-state reset checks on the final netlist; then ECO 1: `signoff run --only lock,design,bench` on `signoff/ptw_eco1.toml` with the patched bench, the ECO stages, their routed checks, the equivalence proof of the ECO's netlist against the patched RTL and the fence X check. An own check that fails passes CI only where `signoff/pending` lists its key. `bash .ci/run` with an empty HOME on a clean clone of 0ae9ffa, the first commit with the ECO in CI, passed in 21 min 17 s and rebuilt the release's final DEF (fc663efa...) and the ECO's (719ed634...) byte for byte. On a clean clone of e3cca0c, after the release 1.1 run, it passed in 26 min 58 s with nothing else running and rebuilt both DEFs byte for byte again; the commit that adds this sentence changes only the README.
+The test command is `bash .ci/run`, which runs `make ci`: the model self-test, `signoff run --only lock,design,bench`, the mutant and coverage checks, the flow from synthesis through detailed routing and the ECO stage, the routed checks (router DRC, slack in every mode and corner, overflow, unrouted nets), `signoff run --early` on the placed DEF, the floorplan and scan check, the equivalence proof of the final netlist against the RTL, and the scan shift and four-state reset checks on the final netlist; then ECO 1: `signoff run --only lock,design,bench` on `signoff/ptw_eco1.toml` with the patched bench, the ECO stages, their routed checks, the equivalence proof of the ECO's netlist against the patched RTL and the fence X check; then ECO 2: its stages, their routed checks, the equivalence proof of its netlist against the patched RTL, and the two scan checks on a copy with one spare cut from its tie net, which must fail (the bench is ECO 1's and is not run again). An own check that fails passes CI only where `signoff/pending` lists its key. `bash .ci/run` with an empty HOME on a clean clone of 0ae9ffa, the first commit with the ECO in CI, passed in 21 min 17 s and rebuilt the release's final DEF (fc663efa...) and the ECO's (719ed634...) byte for byte. On a clean clone of e3cca0c, after the release 1.1 run, it passed in 26 min 58 s with nothing else running and rebuilt both DEFs byte for byte again; the commit that adds this sentence changes only the README.
 
 | Command | Does |
 |---|---|
@@ -162,7 +180,13 @@ The test command is `bash .ci/run`, which runs `make ci`: the model self-test, `
 | `make eco1-handoff`, `make eco1-handoff-commit` | the ECO's hand-off views in `build/eco1/handoff`; the LEF and Liberty copied to `handoff/eco1` |
 | `make eco1-checks` | every own check on the ECO's netlist and layout |
 | `make fence-xcheck` | four-state fence check on the ECO's netlist |
-| `make signoff` | release 1.1: the flow, ECO 1, the whole run of `signoff/ptw_eco1.toml`, then every own check on the ECO |
+| `make eco2` | ECO 2 on ECO 1's final database in `build/eco2`, to GDS |
+| `make eco2-handoff`, `make eco2-handoff-commit` | ECO 2's hand-off views in `build/eco2/handoff`; the LEF and Liberty copied to `handoff/eco2` |
+| `make eco2-checks` | every own check on ECO 2's netlist and layout |
+| `make eco2-compare`, `make eco2-leaves` | ECO 2 built again with release 1.1's extraction in `build/eco2_rc11`, the view and slack comparisons, and the leaf nets that gained a spare flop |
+| `make eco2-cut-spare` | the scan shift and floorplan checks on a copy with one spare flop's scan input cut, which must fail |
+| `make signoff` | release 1.2: the flow, ECO 1, ECO 2, the whole run of `signoff/ptw_eco2.toml`, then every own check on ECO 2 |
+| `make signoff-1.1` | release 1.1 as signed off: the flow, ECO 1, the whole run of `signoff/ptw_eco1.toml`, every own check on ECO 1 |
 | `make signoff-1.0` | release 1.0 as signed off: the flow, the whole run of `signoff/ptw.toml`, every own check |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | the Murphi protocol models (outside CI, needs Debian's rumur) |
@@ -184,8 +208,8 @@ The project needs the sign-off command `signoff`, Verilator, OpenROAD, KLayout, 
 | `tools/` | everything that names the tools, with their versions |
 | `scripts/` | own checks and utilities |
 | `tests/gate/` | gate-level scan shift, reset X check, fence X check and BIST benches |
-| `eco/` | ECO 1: the RTL, bench, model and case patches, the design file of the patched copy, and the ECO's stages |
-| `handoff/` | the committed LEF and Liberty models of release 1.0, and of ECO 1 in `handoff/eco1` |
+| `eco/` | ECO 1: the RTL, bench, model and case patches, the design file of the patched copy, and the ECO's stages; ECO 2's stages |
+| `handoff/` | the committed LEF and Liberty models of release 1.0, of ECO 1 in `handoff/eco1` and of ECO 2 in `handoff/eco2` |
 | `signoff/` | sign-off configuration, locked limits, feed points, pending list |
 | `doc/` | specification, interface, integration notes, design review, protocol models |
 | `runs/` | table of runs, run records, layout picture, the release's SHA-256 list and the small scripts that made the release record's sums, GDS comparison and DRC window count |
