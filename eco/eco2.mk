@@ -255,3 +255,11 @@ eco2-cut-spare: $(ECO2_FLOORPLAN)/scan_chains.json
 	  status=$$?; grep "scan flop" $(ECO2_CUT)/floorplan.log; \
 	  [ $$status != 0 ] && grep -q "$(ECO2_CUT_FLOP)" $(ECO2_CUT)/floorplan.log
 	@echo "ECO2 CUT SPARE PASS: both scan checks fail on $(ECO2_CUT_FLOP) with its scan input cut"
+
+# PICTURE
+# The spare groups over the macros, from the placed DEF, for the run record
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_DIR)/5_1_place.def scripts/spare_picture.py scripts/shrink_picture.py
+	$(PYTHON) scripts/spare_picture.py $< --lef $(ADDITIONAL_LEFS) --out $(ECO2_DIR)/spares.ppm
+	$(PYTHON) scripts/shrink_picture.py $(ECO2_DIR)/spares.ppm runs/eco2_spares.png --factor 2
+	rm -f $(ECO2_DIR)/spares.ppm

@@ -50,7 +50,12 @@ The placement stage's report (``build/eco2/reports/5_1_edit.txt``):
     apb_target_cells 34 ready_driver _117555_
     apb_group_farthest_um 8.59
 
-A tile gets a group when standard-cell rows cover 40% of it. Trial runs of
+.. image:: eco2_spares.png
+
+The picture (``make eco2-picture``, from the placed DEF) shows the macros in
+grey, the tile groups in red and the APB group in blue, between the host-cache
+macro pairs on the south edge. A tile gets a group when standard-cell rows
+cover 40% of it. Trial runs of
 the placement stage with 50% and with 30% gave 60 groups (worst distance
 68.3 um) and 87 groups (22.3 um); the specification's table has the three.
 The legalizer moved no spare from the site the stage chose. The first build
