@@ -433,7 +433,7 @@ The 40% threshold sets the count at about 1% of the cells. Trial placements of t
      - 22.3 um
      - 18.8 um
 
-With 40%, release 1.2 has 74 groups of 14 cells (1,036 cells, 1.0% of 101,858, 134.9 um2). Utilization rises from 69.1% to 69.4%. The distance is Manhattan, from each of the 101,841 logic cells' centres to the centre of the nearest group: median 10.2 um, 99th percentile 21.5 um, worst 30.6 um.
+With 40%, release 1.2 has 74 groups of 14 cells (1,036 cells, 1.0% of 101,858, 134.9 um2). Utilization rises by 0.3 points, from 69.5% to 69.8% of the core as the utilization check counts it (cells, taps and macros). The distance is Manhattan, from each of the 101,841 logic cells' centres to the centre of the nearest group: median 10.2 um, 99th percentile 21.5 um, worst 30.6 um.
 
 Using a spare
 ~~~~~~~~~~~~~
