@@ -28,3 +28,15 @@ if {$cuts == 0} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(EXTRACT_SPEF)
+
+# The SPEF carries the time it was written, so two builds of one layout would
+# differ. The date is cleared, as the router leaves it.
+set file [open $::env(EXTRACT_SPEF)]
+set text [read $file]
+close $file
+if {![regsub {\*DATE "[^"\n]*"} $text {*DATE ""} text]} {
+  error "no *DATE line in $::env(EXTRACT_SPEF)"
+}
+set file [open $::env(EXTRACT_SPEF) w]
+puts -nonewline $file $text
+close $file
