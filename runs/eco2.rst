@@ -318,5 +318,10 @@ Not run, failed, weak
   which was not touched. The capture targets rebuild the flow unless their
   final files are protected with ``-o``, as ``ECO1_MAKE`` and ``ECO2_MAKE``
   do.
+- OpenROAD writes the time into the SPEF's ``*DATE`` line, so the first
+  builds' SPEF differed between builds of one layout. Since commit 736913e the
+  extraction stage clears it, as the router does; the SPEF of a CI build of
+  327945e with its date cleared equals the working build's
+  (27d1b3fbac21...). Run 22's SPEF still carried its date.
 - The release run of release 1.2 (``--release`` on a clean clone) has not
   been made.
