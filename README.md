@@ -20,7 +20,7 @@ WHOLE RUN PASS
 OWN CHECKS PASS
 ```
 
-1,036 cells were added and none moved, removed or resized; 774 nets were routed again; the LEF is byte for byte release 1.1's. Its figures are in `runs/signoff.csv` under `ptw_eco2`. The release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone started at the beginning of a session, has not been made.
+1,036 cells were added and none moved, removed or resized; 774 nets were routed again; the final DEF is 848f49a3..., and the LEF is byte for byte release 1.1's. Its figures are in `runs/signoff.csv` under `ptw_eco2`. The release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone started at the beginning of a session, has not been made.
 
 ## Release 1.1: ECO 1, the core port fence
 
@@ -166,7 +166,7 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`: the model self-test, `signoff run --only lock,design,bench`, the mutant and coverage checks, the flow from synthesis through detailed routing and the ECO stage, the routed checks (router DRC, slack in every mode and corner, overflow, unrouted nets), `signoff run --early` on the placed DEF, the floorplan and scan check, the equivalence proof of the final netlist against the RTL, and the scan shift and four-state reset checks on the final netlist; then ECO 1: `signoff run --only lock,design,bench` on `signoff/ptw_eco1.toml` with the patched bench, the ECO stages, their routed checks, the equivalence proof of the ECO's netlist against the patched RTL and the fence X check; then ECO 2: its stages, their routed checks, the equivalence proof of its netlist against the patched RTL, and the two scan checks on a copy with one spare cut from its tie net, which must fail (the bench is ECO 1's and is not run again). An own check that fails passes CI only where `signoff/pending` lists its key. `bash .ci/run` with an empty HOME on a clean clone of 0ae9ffa, the first commit with the ECO in CI, passed in 21 min 17 s and rebuilt the release's final DEF (fc663efa...) and the ECO's (719ed634...) byte for byte. On a clean clone of e3cca0c, after the release 1.1 run, it passed in 26 min 58 s with nothing else running and rebuilt both DEFs byte for byte again; the commit that adds this sentence changes only the README.
+The test command is `bash .ci/run`, which runs `make ci`: the model self-test, `signoff run --only lock,design,bench`, the mutant and coverage checks, the flow from synthesis through detailed routing and the ECO stage, the routed checks (router DRC, slack in every mode and corner, overflow, unrouted nets), `signoff run --early` on the placed DEF, the floorplan and scan check, the equivalence proof of the final netlist against the RTL, and the scan shift and four-state reset checks on the final netlist; then ECO 1: `signoff run --only lock,design,bench` on `signoff/ptw_eco1.toml` with the patched bench, the ECO stages, their routed checks, the equivalence proof of the ECO's netlist against the patched RTL and the fence X check; then ECO 2: its stages, their routed checks, the equivalence proof of its netlist against the patched RTL, and the two scan checks on a copy with one spare cut from its tie net, which must fail (the bench is ECO 1's and is not run again). An own check that fails passes CI only where `signoff/pending` lists its key. `bash .ci/run` with an empty HOME on a clean clone of 0ae9ffa, the first commit with the ECO in CI, passed in 21 min 17 s and rebuilt the release's final DEF (fc663efa...) and the ECO's (719ed634...) byte for byte. On a clean clone of e3cca0c, after the release 1.1 run, it passed in 26 min 58 s with nothing else running and rebuilt both DEFs byte for byte again. With ECO 2 in CI, a clean clone of 327945e passed in 26 min 37 s with an empty HOME and nothing heavy beside it, and rebuilt the release's and ECO 1's final DEFs byte for byte and ECO 2's as run 22's (848f49a3...).
 
 | Command | Does |
 |---|---|
