@@ -7,7 +7,108 @@ no change of function (Kilikiti-PTW specification, section Spare cells
 final database that ``make eco1`` rebuilds (``build/eco1/6_final.odb``, DEF
 719ed634...):
 
-===========.. list-table::
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Stage
+     - What it does
+     - Wall (s)
+   * - ``5_1_grt``
+     - fill removed; APB group, then one group a tile, in free sites with every start cell locked; tie nets; spare clock pins on their leaf nets; incremental global route
+     - 4
+   * - ``5_2_route``, ``5_3_fill``
+     - detailed route, fill (the release's scripts)
+     - 13
+   * - ``5_4_eco``
+     - timing, congestion and router DRC reported, nothing repaired
+     - 13
+   * - ``6_final``
+     - final database, DEF, netlist, the router's SPEF set aside
+     - 5
+   * - ``6_spef``
+     - extraction with via resistances, from the DEF
+     - 54
+   * - timing
+     - every mode at SS and FF, a session each
+     - about 40
+   * - ``scan_chains``, GDS, hand-off
+     - chains traced from the ECO's database, GDS merge, LEF, Liberty per corner, SPEF, SDC, netlist
+     - about 70
+
+All at 8 threads. The stages run in about 2 min 10 s from ECO 1's final
+database; the figures below are from commit 32bb42e.
+
+Spares
+------
+
+The placement stage's report (``build/eco2/reports/5_1_edit.txt``):
+
+::
+
+    groups 74
+    tiles 108 columns 12 rows 9 tile_um 20.66 19.68
+    tiles_without_group 35
+    cells_added 1036
+    cells_removed 0
+    spare_area_um2 134.86
+    start_cells_moved 0
+    spares_moved_by_legalizer 0
+    clock_nets_touched 81
+    logic_cells_measured 101841
+    distance_worst_um 30.59
+    distance_p99_um 21.49
+    distance_median_um 10.16
+    apb_target_um 77.32 16.95
+    apb_target_cells 34 ready_driver _117555_
+    apb_group_farthest_um 8.59
+
+.. image:: eco2_spares.png
+
+The picture (``make eco2-picture``, from the placed DEF) shows the macros in
+grey, the tile groups in red and the APB group in blue, between the host-cache
+macro pairs on the south edge. A tile gets a group when standard-cell rows
+cover 40% of it. Trial runs of
+the placement stage with 50% and with 30% gave 60 groups (worst distance
+68.3 um) and 87 groups (22.3 um); the specification's table has the three.
+The legalizer moved no spare from the site the stage chose. The first build
+joined three spare flops to leaf nets that clock only clock gates; the leaf
+rule now asks for register sinks, and those flops joined register leaves
+7.1, 7.3 and 4.3 um away.
+
+Sign-off's frozen check against the release 1.1 final DEF: logic, pins, pin
+order, outline, placement and clock tree kept, with ``frozen.except allows
+148 changes`` in logic and in clock tree (the spare flops). cells_added 1,036,
+cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 774.
+
+The structure check lists no spare: the tie nets feed only spare inputs and
+the open outputs are no category of its. The ECO therefore adds no
+``[[allow]]`` entry, since an entry whose names match nothing fails the
+check.
+
+The release 1.3 fix on the APB group
+------------------------------------
+
+The first APB read after ``presetn`` reads 0 when its setup phase comes
+while the pclk reset is still high, because the read data register loads
+only in the setup phase. The planned fix holds ``apb_pready`` low for the
+first pclk cycle after the reset falls and lets the read path see that
+cycle as a setup phase, so the read data load then:
+
+- ``missed`` is a pclk flop that takes the reset, so it is 1 in the first
+  cycle after the reset falls;
+- ``apb_pready`` = not reset and not ``missed``;
+- every use of ``apb_penable`` inside the block takes ``penable and not
+  missed``. In that cycle a read loads its data and ``apb_pslverr`` as in a
+  setup phase, and a write is not taken; in the next cycle ``apb_pready`` is
+  1 and the transfer ends once, with the data loaded.
+
+``apb_pready`` then rises on the third pclk edge after ``presetn`` rises, one
+later than in release 1.1. On the release 1.1 netlist (``build/eco1/6_final.v``,
+names unchanged in release 1.2) the fix maps onto five cells of the APB
+group:
+
+.. list-table::
    :header-rows: 1
    :widths: 22 26 52
 
@@ -84,14 +185,35 @@ Slack
 The flow's worst slack by mode and corner (``build/eco2/compare/slack.txt``),
 in ps:
 
-======  ======  ========================  =========================  ========================
-Mode    Corner  Release 1.1               ECO 2, 1.1's extraction    ECO 2, via resistances
-======  ======  ========================  =========================  ========================
-func    SS      +23.16 / +32.85           +19.55 / +32.84            +29.91 / +31.83
-func    FF      +191.81 / +12.27          +193.37 / +12.27           +192.69 / +11.59
-shift   SS      +3,804.66 / +32.85        +3,804.67 / +32.84         +3,804.96 / +31.83
-shift   FF      +3,896.89 / +12.27        +3,896.89 / +12.27         +3,897.23 / +11.59
-======  ======  ========================  =========================  ========================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 26 27 27
+
+   * - Mode
+     - Corner
+     - Release 1.1
+     - ECO 2, 1.1's extraction
+     - ECO 2, via resistances
+   * - func
+     - SS
+     - +23.16 / +32.85
+     - +19.55 / +32.84
+     - +29.91 / +31.83
+   * - func
+     - FF
+     - +191.81 / +12.27
+     - +193.37 / +12.27
+     - +192.69 / +11.59
+   * - shift
+     - SS
+     - +3,804.66 / +32.85
+     - +3,804.67 / +32.84
+     - +3,804.96 / +31.83
+   * - shift
+     - FF
+     - +3,896.89 / +12.27
+     - +3,896.89 / +12.27
+     - +3,897.23 / +11.59
 
 Setup / hold; capture and mbist read as func.
 
