@@ -348,7 +348,7 @@ The ECO adds eight flip-flops: four at pclk beside the APB registers and four at
 Spare cells (release 1.2)
 -------------------------
 
-Release 1.2 adds spare gates and flip-flops over the standard-cell area of the release 1.1 layout, so that a fix found later can be made in metal alone. Function, ports, pins and the chains are those of release 1.1. The change is ECO 2 (section Release 1.2 of the README), made by ``eco/eco2_spares.tcl``.
+Release 1.2 adds spare gates and flip-flops over the standard-cell area of the release 1.1 layout, so that a fix found later can be made in metal alone. Function, ports, pins and the chains are those of release 1.1. The change is ECO 2 (section ECO 2 of the README), made by ``eco/eco2_spares.tcl``.
 
 A group holds fourteen cells of the design's own library subset, all RVT, the flavor of 77,883 of the 101,858 cells of release 1.1:
 
