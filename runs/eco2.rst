@@ -364,5 +364,11 @@ Not run, failed, weak
   extraction stage clears it, as the router does; the SPEF of a CI build of
   327945e with its date cleared equals the working build's
   (27d1b3fbac21...). Run 22's SPEF still carried its date.
+- One CI run, on a clean clone of 204cbda, was stopped: the machine's disk
+  filled while ECO 1's equivalence proof ran, and the checker then sat in its
+  search for 17 minutes, where it needs 14 s, without writing a result. Old
+  build folders were removed, and the next clean clone (9f7073d) passed in
+  25 min 40 s. A checker that waits on a full disk instead of failing can
+  take CI over its time.
 - The release run of release 1.2 (``--release`` on a clean clone) has not
   been made.
