@@ -317,6 +317,12 @@ of 30 and 19 of 20; lines 99.87% and branches 99.74%; 84,239 synthesized cells.
 ``ptw_eco2``. The record check was not applicable, since the file had no
 ``ptw_eco2`` rows before this run.
 
+After run 22, ``signoff run signoff/ptw_eco2.toml --only drc --seed N -j 3``
+for seeds 1 to 4, four at a time, passed each draw in about 21 minutes. With
+the default draw they covered 253 distinct windows of the die's 494
+(``runs/drc_windows.py``; the seeds added 62, 43, 27 and 22), so 241 windows of
+ECO 2's GDS have not been judged.
+
 Every own check passed: router DRC 0 after route, ECO and final; overflow 0;
 flow setup +29.91 ps and hold +11.59 ps; equivalence with the patched RTL;
 scan shift on 16 chains with 148 spare flops held by tie cells; BIST through
