@@ -339,6 +339,30 @@ leaf rule still let three spare flops join nets that clock only clock gates:
 clocks, exceptions and sdc passing (setup +28.4 ps, hold +11.6 ps) in 87 min
 at ``-j 6``. No register clock pin was reported unclocked in any mode.
 
+The release run (run 23)
+------------------------
+
+Release 1.2 is commit 1616f1d. ``make signoff SIGNOFF_ARGS=--release
+SIGNOFF_JOBS=10`` on a clean clone with an empty build folder and an empty
+HOME, started at the beginning of a session with nothing beside it, rebuilt
+the release 1.0 flow, ECO 1 and ECO 2 (final DEF 848f49a3..., SPEF
+27d1b3fb...) and ended in 77 min 32 s::
+
+    PASS  frozen       7 of 7 items passed, 309 s
+            note: logic: frozen.except allows 148 changes
+            note: clock_tree: frozen.except allows 148 changes
+    PASS  goals        8 of 8 items passed, 0 s
+            note: cells_added = 1036, with no bound
+            note: nets_rerouted = 774, with no bound
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS ptw_eco2: 31 passed; not applicable: antenna, levels, faults
+    WHOLE RUN PASS
+    OWN CHECKS PASS
+
+The record check found the 20 figures of run 22 again, and every own check
+gave run 22's figures. Times, views and their SHA-256 sums are in
+release.rst, section Release 1.2, and ``runs/release_1.2_sha256.txt``.
+
 Not run, failed, weak
 ---------------------
 
@@ -376,5 +400,3 @@ Not run, failed, weak
   build folders were removed, and the next clean clone (9f7073d) passed in
   25 min 40 s. A checker that waits on a full disk instead of failing can
   take CI over its time.
-- The release run of release 1.2 (``--release`` on a clean clone) has not
-  been made.

@@ -1,3 +1,103 @@
+Release 1.2: ECO 2 from a clean checkout (run 23)
+=================================================
+
+Release 1.2 is commit 1616f1d: release 1.1's layout with ECO 2, 74 groups
+of spare cells (runs/eco2.rst). Run 23 built it from a clean clone with an
+empty build folder and an empty HOME, started at the beginning of a
+session::
+
+    git clone <main> <new folder beside the project's checkout> && cd <that folder>
+    ln -s <new empty folder under /var/cache> build
+    env HOME=<new empty folder> make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=10
+
+That one target ran the release 1.0 flow to its final database, ECO 1's
+stages and views on it, ECO 2's stages on ECO 1's final database (spares,
+route, fill, check stage, final database, extraction with the kit's via
+resistances, timing in every mode at SS and FF, chains, GDS and views), the
+whole run of ``signoff/ptw_eco2.toml`` with ``--release`` at ``-j 10``, and
+the own checks on ECO 2's netlist and layout. No other job ran beside it:
+the only other commands in that time were listings and reads of this
+document and the README.
+
+=================================================  ============  ============  ============
+Part                                               Start (UTC)   End (UTC)     Elapsed
+=================================================  ============  ============  ============
+Flow, ECO 1, ECO 2 and views for ``rebuilt``       18:40:16      18:47:58      7 min 42 s
+Whole sign-off run, ``--release -j 10``            18:47:58      19:47:20      59 min 22 s
+Own checks, in one loop                            19:47:20      19:57:48      10 min 28 s
+The whole target                                   18:40:16      19:57:48      77 min 32 s
+=================================================  ============  ============  ============
+
+The timing audits' own times at SS, from the start of each (its command
+file) to the last line of its log (``SCRIPT FINISHED``), beside those of run
+22, the whole run with ``--record`` on the same layout:
+
+=======  ===========  ===========
+Mode     Run 22       Run 23
+=======  ===========  ===========
+func     38 min 36 s  40 min 43 s
+capture  44 min 16 s  47 min 19 s
+mbist    38 min 20 s  40 min 19 s
+shift    38 min 44 s  40 min 38 s
+=======  ===========  ===========
+
+The slowest, 47 min 19 s, is 30% of the 160 min time-out (patience 8). The
+last lines of the whole run and the target::
+
+    PASS  mutants      2 of 2 items passed, 1600 s
+    PASS  exceptions   3 of 3 items passed, 3546 s
+    PASS  constrained  33 of 33 items passed, 3546 s
+    PASS  clocks       44 of 44 items passed, 3546 s
+    PASS  sdc          40 of 40 items passed, 3548 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+            note: cells_added = 1036, with no bound
+            note: nets_rerouted = 774, with no bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS ptw_eco2: 31 passed; not applicable: antenna, levels, faults
+    WHOLE RUN PASS
+    OWN CHECKS PASS
+
+Run 22 printed "30 passed" with record not applicable, since it wrote the
+figures; here record compared all 20 figures with the ``ptw_eco2`` rows of
+``runs/signoff.csv`` and found them equal. ``report.json`` reads verdict
+PASS, ``release`` true and nothing in ``not_run``, and the target exited 0.
+The frozen check against release 1.1's final DEF passed with 148 changes of
+logic and of the clock tree allowed by ``spare*`` (the spare flops); the
+goals cells_moved, cells_removed and cells_resized read 0. Its figures:
+setup at SS +30.6 ps in func, capture and mbist and +3,815.6 ps at ``tdo``
+in shift; hold +11.6 ps at FF; mutants 30 of 30 and 19 of 20 in control;
+99.87% of lines and 99.74% of branches; hit interval 2 and latency 9; IR
+drop 2.19% at 145.67 mW.
+
+The own checks, in the same target: routed checks (router DRC 0 after
+route, check stage and final; overflow 0; setup +29.91 ps at SS and hold
++11.59 ps at FF in func, capture and mbist, shift +3,804.96 and +11.59 ps),
+equivalence of the final netlist with the patched RTL, scan shift through 16
+chains with the 148 spare flops held by tie cells, BIST through APB and the
+TAP, four-state reset, the fence X check, SLVT 12.2% (12,604 of 102,894
+cells), utilization 69.8% final, clock-pin slew 56.3, 47.3 and 43.8 ps at
+SS, TT and FF, floorplan, feed points, SDF scan capture at SS and FF, and the
+Liberty models against flat timing (worst -15.47 ps against a 23.55 ps limit
+at SS). All passed, with run 22's figures.
+
+Its views
+---------
+
+``runs/release_1.2_sha256.txt`` (written by ``runs/release_sums.sh`` from
+``build/eco2/handoff`` of run 23) lists all 16 hand-off files. The final
+DEF is 848f49a3..., as in run 22, and ECO 1's final DEF under it is
+719ed634..., as in runs 20 and 21. Against the working build, whose views
+were last rebuilt after run 22 at commit 736913e, 15 of the 16 files are
+byte for byte the same; the GDS (52c66ee7...) differs, and
+``runs/gds_same_but_dates.py`` read it and the working build's GDS the same
+in 18,364,728 records, with 313 dated headers left out. The three SPEF files
+are one file (27d1b3fb...), since the kit has one set of extraction rules
+and the extraction stage clears the date line. The LEF is release 1.0's
+(8ffb0de6...), and the LEF and three Liberty models committed in
+``handoff/eco2`` are byte for byte run 23's.
+
 Release 1.1: ECO 1 from a clean checkout (run 21)
 =================================================
 

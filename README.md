@@ -2,13 +2,13 @@
 
 Kilikiti-PTW is the guest hashed-page-table walker of one four-core cluster. A core sends a guest virtual address, a partition ID and a page size, and gets back the 40-bit host real page, attributes and a fault code. The walker folds the virtual page into a primary and a secondary group of the partition's hashed table, translates every guest real address through the host's four-level radix tables, and keeps three caches (groups, host translations, host directory entries) and 13 walk contexts. It is one flat block on ASAP7 at 1.175 GHz, with 26 SRAM macros, sixteen scan chains, March C- BIST and a JTAG TAP.
 
-Release 1.1 is the signed-off block: release 1.0's layout with a fence for each core port, made as an ECO on it (ECO 1), signed off from a clean checkout in run 21. Release 1.0 (and 1.0.1, which changes only the sign-off settings) stays as released, and `make signoff-1.0` repeats it; `make signoff-1.1` repeats release 1.1. ECO 2 adds spare cells to release 1.1's layout for later metal-only fixes; it passed its whole sign-off run with every own check in run 22, and becomes release 1.2 once its release run from a clean checkout has been made.
+Release 1.2 is the signed-off block: release 1.1's layout with 74 groups of spare cells added as a second ECO on it (ECO 2), for later metal-only fixes, signed off from a clean checkout in run 23. Release 1.1 (release 1.0's layout with a fence for each core port, ECO 1) and release 1.0 (and 1.0.1, which changes only the sign-off settings) stay as released: `make signoff-1.1` repeats release 1.1 and `make signoff-1.0` release 1.0.
 
 ![Routed layout](runs/layout.png)
 
 The picture shows the routed layout: group data macros along the north edge, host translation and walk cache macros along the south, core ports on the west edge and the AXI and invalidation ports on the east, with the M7 to M9 power straps and the clock tree.
 
-## ECO 2: spare cells (release 1.2, not yet released)
+## Release 1.2: ECO 2, spare cells
 
 Release 1.1 has no spare cells, so any later fix would change the base layers. ECO 2 adds 74 groups of fourteen RVT cells (two inverters, a BUFx4, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, two SDFHx1 and a tie-low and a tie-high cell) in free sites of the release 1.1 layout, with no change of function (Kilikiti-PTW specification, section Spare cells). One group sits nearest the APB read-data and ready logic, where the planned release 1.3 fix of the first APB read after `presetn` maps onto five of its cells; the others sit one in each 20 um tile that rows cover to 40%. Every spare input is tied within its group, the spare flops' clocks join their nearest ungated leaf nets, and the flops are on no chain; the scan checks exempt them by those connections, not by name. `make eco2` runs the ECO from ECO 1's final database as stages with ECO 1's names, and from ECO 2 on the stages' timing and the hand-off SPEF and Liberty come from an extraction with the kit's via resistances (runs/eco2.rst, `tools/README.rst`).
 
@@ -20,7 +20,31 @@ WHOLE RUN PASS
 OWN CHECKS PASS
 ```
 
-1,036 cells were added and none moved, removed or resized; 774 nets were routed again; the final DEF is 848f49a3..., and the LEF is byte for byte release 1.1's. Its figures are in `runs/signoff.csv` under `ptw_eco2`. The release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone started at the beginning of a session, has not been made.
+1,036 cells were added and none moved, removed or resized; 774 nets were routed again; the final DEF is 848f49a3..., and the LEF is byte for byte release 1.1's. Its figures are in `runs/signoff.csv` under `ptw_eco2`. `signoff run signoff/ptw_eco2.toml --only timing` on the first ECO 2 layout, before any whole run, passed all eight timing checks.
+
+Release 1.2 is commit 1616f1d. Run 23 built it from a clean clone with an empty build folder and an empty HOME, started at the beginning of a session, in one target, `make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=10`: the release 1.0 flow to its final database, ECO 1's stages, ECO 2's stages, extraction and views, the whole run of `signoff/ptw_eco2.toml` with `--release`, then every own check on ECO 2's netlist and layout. Nothing else ran beside it. It took 77 min 32 s: flow, ECO 1 and ECO 2 7 min 42 s, whole run 59 min 22 s, own checks 10 min 28 s (runs/release.rst, section Release 1.2). Its verdict lines:
+
+```
+SIGNOFF PASS ptw_eco2: 31 passed; not applicable: antenna, levels, faults
+WHOLE RUN PASS
+OWN CHECKS PASS
+```
+
+The record check found all 20 figures equal to run 22's `ptw_eco2` rows in `runs/signoff.csv`, and `report.json` reads `release` true with nothing in `not_run`. The final DEF is run 22's (848f49a3...) and ECO 1's under it run 20's (719ed634...); 15 of the 16 hand-off files in `build/eco2/handoff` are byte for byte those of the working build, whose views were last rebuilt after run 22 at commit 736913e, once the SPEF's date line was cleared; the GDS differs only in its header dates (`runs/gds_same_but_dates.py`: 18,364,728 records, 313 dated headers left out). Between 1616f1d and the commit that adds this section, only the README and `runs/` changed.
+
+SHA-256 of release 1.2's hand-off views from run 23 (all 16 files in `runs/release_1.2_sha256.txt`, written by `runs/release_sums.sh`):
+
+| File | SHA-256 |
+|---|---|
+| `ptw_top.gds` | 52c66ee7982867ee345ac1ec61ff7a9e4ce10f416021ceac537b8ab1fdefb198 |
+| `ptw_top.v` (final netlist) | 52ee09bc2503a9c20ac5bf735f30772ba541e59092643824410758ab7d9fef74 |
+| `ptw_top.lef` | 8ffb0de6a8f1a74f93511d23ac39cc57fb5f9234ab2af695894fcdbdac0adc17 |
+| `ptw_top_SS.lib` | 7de5087b822e5fd5ad25a439c066504746f3205c1d18c21aae2c9ea8480d2296 |
+| `ptw_top_TT.lib` | 76aa5b805890128d4d266d83fdffb939191a0033fa3ce230d1eb4f72be0df867 |
+| `ptw_top_FF.lib` | 888a6e1c177757e64f7f141591d2be99dc0f752a4e7901ab5468b104c54cc32d |
+| `ptw_top_SS.spef`, `ptw_top_TT.spef`, `ptw_top_FF.spef` | 27d1b3fbac215df5cb29432283437ed8f2bc6f6f02f1f41658637d184f2407ad |
+
+The three SPEF files are one file, since the kit has one set of extraction rules and the extraction stage clears the date line. The LEF is release 1.0's. The committed copies of the LEF and the three Liberty models in `handoff/eco2` are byte for byte run 23's; the GDS, netlist and SPEF are built, not committed.
 
 ## Release 1.1: ECO 1, the core port fence
 
@@ -105,9 +129,9 @@ Three builds of this layout (run 17, a first release attempt on b1cb051 and run 
 
 ## Targets and results
 
-The ECO 2 column comes from run 22, the whole run with `--record` on commit 32bb42e and the own checks of the same target (runs/eco2.rst); its flow timing is on the extraction with via resistances. The release 1.1 column comes from run 21, the release run on commit 1194239, whose figures equal run 20's, the ECO's whole run with `--record` (runs/eco1.rst); its layout is run 17's with the ECO. Figures marked run 18 come from the release run above on commit a2bf3be; its layout is run 17's (`make flow-routed-check` at 8 threads on commit 8bb2982), which adds the clock-tree sizing, the walk-cache M7 bridges and the global router's M6 setting (runs/closure_final.rst). Figures marked run 17 come from runs on that layout that the release run does not repeat. Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks. `bash .ci/run` on a clean clone of fb3b437 with an empty HOME passed in 24 min 59 s and rebuilt run 17's final DEF byte for byte (runs/release.rst).
+The release 1.2 column comes from run 23, the release run on commit 1616f1d, whose sign-off figures equal those of run 22 (the ECO's whole run with `--record` on commit 32bb42e, runs/eco2.rst) and whose own checks gave run 22's figures; its flow timing is on the extraction with via resistances. The release 1.1 column comes from run 21, the release run on commit 1194239, whose figures equal run 20's, the ECO's whole run with `--record` (runs/eco1.rst); its layout is run 17's with the ECO. Figures marked run 18 come from the release run above on commit a2bf3be; its layout is run 17's (`make flow-routed-check` at 8 threads on commit 8bb2982), which adds the clock-tree sizing, the walk-cache M7 bridges and the global router's M6 setting (runs/closure_final.rst). Figures marked run 17 come from runs on that layout that the release run does not repeat. Timing is at SS with 5% OCV and 25 ps setup uncertainty, and hold at FF with 8 ps, on the extracted routed layout with propagated clocks. `bash .ci/run` on a clean clone of fb3b437 with an empty HOME passed in 24 min 59 s and rebuilt run 17's final DEF byte for byte (runs/release.rst).
 
-| Target | Specification | Measured, release 1.0 | Release 1.1 (ECO 1), run 21 | ECO 2, run 22 | Run |
+| Target | Specification | Measured, release 1.0 | Release 1.1 (ECO 1), run 21 | Release 1.2 (ECO 2), run 23 | Run |
 |---|---|---|---|---|---|
 | Size | about 80,000 cells | 84,156 synthesized cells in the flow (sign-off counts 84,130; 89,385 at 16 contexts), run 18 | 84,239 synthesized cells of the patched RTL, as sign-off counts them | 84,239 (release 1.1's netlist) | `make flow-synth`, whole run |
 | Throughput, all hits | at most 2 cycles a translation | 2.00, run 18 | 2.00, also with three ports open beside a fenced one | 2.00 | bench `test=hit` in the whole run |
@@ -146,11 +170,11 @@ Closed:
 - release 1.0.1: the same target on a clean clone of 8b1c835 with the sign-off's patience at 8, SIGNOFF PASS, WHOLE RUN PASS and OWN CHECKS PASS, run 19 (runs/release.rst);
 - release 1.1: the same target on a clean clone of 1194239, SIGNOFF PASS ptw_eco1 with 31 checks passed (record among them), WHOLE RUN PASS and OWN CHECKS PASS, run 21 (runs/release.rst);
 - ECO 1 (release 1.1): the documents, the patches in `eco/`, the ECO stages on the release layout, the fence benches (`test=fence_ports`, `fence_resets`, `fence_registers`; `make fence-xcheck` in four states on the netlist) and the whole run of `signoff/ptw_eco1.toml` with every own check, run 20 (runs/eco1.rst); design review rows E1 to E3 (doc/design_review.rst).
-- ECO 2 (release 1.2 to be): the spare-cell section of the specification, the integration and test notes, the ECO stages on the release 1.1 layout (74 groups, 1,036 cells, no start cell moved), `signoff run --only timing` on the first ECO 2 layout before the whole run, the scan checks' exemption of spare flops by their tie connections and their failure on a cut spare (`make eco2-cut-spare`), the two view comparisons, the leaf-net table, the 1.3 fix mapped onto the APB group, and the whole run of `signoff/ptw_eco2.toml` with `--record` and every own check, run 22 (runs/eco2.rst); design review rows S1 to S5 (doc/design_review.rst).
+- release 1.2: the same target on a clean clone of 1616f1d, SIGNOFF PASS ptw_eco2 with 31 checks passed (record among them), WHOLE RUN PASS and OWN CHECKS PASS, run 23 (runs/release.rst);
+- ECO 2 (release 1.2): the spare-cell section of the specification, the integration and test notes, the ECO stages on the release 1.1 layout (74 groups, 1,036 cells, no start cell moved), `signoff run --only timing` on the first ECO 2 layout before the whole run, the scan checks' exemption of spare flops by their tie connections and their failure on a cut spare (`make eco2-cut-spare`), the two view comparisons, the leaf-net table, the 1.3 fix mapped onto the APB group, and the whole run of `signoff/ptw_eco2.toml` with `--record` and every own check, run 22 (runs/eco2.rst); design review rows S1 to S5 (doc/design_review.rst).
 
 Open:
 
-- release 1.2: the release run of ECO 2 from a clean checkout, to be started at the beginning of a session;
 - an APB read whose setup phase falls in the two pclk cycles after `presetn` rises reads 0, in releases 1.0, 1.1 and 1.2; the interface states it, and no RTL fix has been made; ECO 2's APB spare group holds the planned fix, mapped on the netlist but not built or simulated (runs/eco2.rst);
 - with `--seed 2`, sign-off's mutant draw was caught 20 of 30 and 15 of 20 by the bench of run 20; with `eco/tb_mutants.patch` 26 of 30 and 18 of 20, four survivors judged equivalent and three not catchable at the ports (runs/mutants_seed2.rst); the released bench, which is frozen, keeps the weaker figures;
 - the scan checks hold a fenced port's inputs at known values; on a die with a dead core its payload flops can capture X in scan capture, which the tester must mask (doc/test.rst);
