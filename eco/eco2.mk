@@ -106,9 +106,11 @@ $(ECO2_DIR)/scan_chains.json: $(ECO2_DIR)/scan_chains.hash
 # THE RELEASE'S RULES ON THE ECO
 # As for ECO 1: a make of its own, pointed at the ECO's final files, whose
 # outputs are cleared whenever the final database or the parasitics change.
+# ECO1_DIR and ECO2_DIR are moved there to two different unused folders, so
+# that the ECO rules stay out of its way without defining one target twice.
 # The synthesis reference is the ECO 1 netlist of the patched RTL.
 ECO2_FINAL = $(addprefix $(ECO2_DIR)/,1_synth.v 6_final.odb 6_final.def 6_final.v 6_final.spef scan_chains.json)
-ECO2_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO2_DIR) ECO1_DIR=$(ECO2_DIR)/none ECO2_DIR=$(ECO2_DIR)/none \
+ECO2_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO2_DIR) ECO1_DIR=$(ECO2_DIR)/none/eco1 ECO2_DIR=$(ECO2_DIR)/none/eco2 \
   HANDOFF_DIR=$(ECO2_DIR)/handoff GATE_DIR=$(ECO2_DIR)/gate OWN_CHECK_DIR=$(ECO2_DIR)/checks \
   RTL_FILES="$(ECO1_RTL)" GATE_DESIGN=eco/design.json \
   GATE_PACKAGES="$(ECO1_SRC)/rtl/ptw_pkg.sv $(ECO1_SRC)/tb/ptw_fault_pkg.sv" \
