@@ -363,6 +363,9 @@ The record check found the 20 figures of run 22 again, and every own check
 gave run 22's figures. Times, views and their SHA-256 sums are in
 release.rst, section Release 1.2, and ``runs/release_1.2_sha256.txt``.
 
+After it, drc with seeds 1 to 12 passed on release 1.2's GDS: with the
+default draw, 319 distinct windows of 494 judged, 175 not (release.rst).
+
 Not run, failed, weak
 ---------------------
 

@@ -98,6 +98,37 @@ and the extraction stage clears the date line. The LEF is release 1.0's
 (8ffb0de6...), and the LEF and three Liberty models committed in
 ``handoff/eco2`` are byte for byte run 23's.
 
+DRC with other seeds on release 1.2
+-----------------------------------
+
+After run 23, ``signoff run signoff/ptw_eco2.toml --only drc --seed N -j 3
+--out build/signoff/drc23_seedN`` in the same clone judged release 1.2's GDS
+with seeds 1 to 12, four at a time, from 20:03 to 21:08 UTC, with nothing
+else running:
+
+======  ============  ==========================================  ========
+Seed    Windows       Markers in rules that stock blocks break    Result
+======  ============  ==========================================  ========
+1       99 of 494     151,639 in 17 rules, not judged             pass
+2       99 of 494     149,577 in 17 rules, not judged             pass
+3       99 of 494     148,988 in 16 rules, not judged             pass
+4       99 of 494     149,363 in 16 rules, not judged             pass
+5       99 of 494     149,197 in 16 rules, not judged             pass
+6       99 of 494     152,090 in 17 rules, not judged             pass
+7       99 of 494     146,944 in 16 rules, not judged             pass
+8       99 of 494     149,895 in 16 rules, not judged             pass
+9       99 of 494     147,742 in 17 rules, not judged             pass
+10      99 of 494     147,362 in 17 rules, not judged             pass
+11      99 of 494     153,666 in 16 rules, not judged             pass
+12      99 of 494     142,313 in 17 rules, not judged             pass
+======  ============  ==========================================  ========
+
+``$PYTHON_EXE runs/drc_windows.py`` over run 23's default draw and the
+twelve seeds counted 319 distinct windows of the 494; the seeds added 62,
+43, 27, 22, 16, 9, 14, 6, 9, 5, 4 and 3 windows not drawn before. The
+default draw and seeds 1 to 4 drew the same 253 windows as after run 22. 175
+windows of release 1.2's GDS have not been judged by sign-off's deck.
+
 Release 1.1: ECO 1 from a clean checkout (run 21)
 =================================================
 

@@ -139,7 +139,7 @@ The release 1.2 column comes from run 23, the release run on commit 1616f1d, who
 | Setup at SS, func, capture, mbist | closed | sign-off +26.3 ps in every one of them; the flow +23.2 ps routed (TNS 0), run 18 | sign-off +26.7 ps; the flow +23.2 ps | sign-off +30.6 ps; the flow +29.9 ps on the via-resistance extraction | whole run, `make flow-routed-check` |
 | Setup at SS, shift | closed | sign-off +4,608.1 ps at registers, +3,815.6 ps at the `tdo` output, run 18 | sign-off +3,815.6 ps at the `tdo` output | sign-off +3,815.6 ps at `tdo` | whole run |
 | Hold at FF, every mode | closed | sign-off +11.6 ps, run 18; the flow +7.2 ps in shift, +12.3 ps in the others, run 18 | sign-off +11.6 ps; the flow +12.3 ps in every mode | sign-off +11.6 ps; the flow +11.6 ps in every mode | whole run, `make flow-routed-check` |
-| Router DRC, sign-off drc | none | 0 router violations, run 18; drc passes with the default draw (99 of the 494 windows) and seeds 5 to 8, run 18, and with seeds 1 to 4 on run 17's GDS, which differs from run 18's only in its dates: 297 distinct windows in all | 0 router violations; drc passes with the default draw and seeds 1 to 12 after run 21: 318 distinct windows | 0 router violations; drc passes with the default draw and seeds 1 to 4: 253 distinct windows | `make flow-routed-check`, whole run, `signoff run --only drc --seed N` |
+| Router DRC, sign-off drc | none | 0 router violations, run 18; drc passes with the default draw (99 of the 494 windows) and seeds 5 to 8, run 18, and with seeds 1 to 4 on run 17's GDS, which differs from run 18's only in its dates: 297 distinct windows in all | 0 router violations; drc passes with the default draw and seeds 1 to 12 after run 21: 318 distinct windows | 0 router violations; drc passes with the default draw of run 23 and seeds 1 to 12 after it: 319 distinct windows | `make flow-routed-check`, whole run, `signoff run --only drc --seed N` |
 | Global-route overflow | none | 0 tracks after global route and after the ECO, run 18 | 0 | 0 | `make flow-routed-check` |
 | Clock-pin slew | under 60 ps at TT, tree built to 60 ps at SS | every pin of the clk, pclk and tck trees at most 55.1 ps at SS, 45.0 ps at TT, 41.5 ps at FF, run 18 | 55.1 ps at SS, 45.1 ps at TT, 41.6 ps at FF | 56.3 ps at SS, 47.3 ps at TT, 43.8 ps at FF | `make clock-slew` |
 | SLVT share | at most 32% | 12.4% of final cells, run 18 | 12.4% | 12.2% | `make slvt-share` |
@@ -182,7 +182,7 @@ Open:
 - the scan checks exempt a spare flop whose scan input and enable are tied, so a spare used as logic in a later ECO while those stay tied would pass them unscanned;
 - one surviving control mutant (`mark_result` in a context), for which no input that changes an output has been found (runs/mutants.rst);
 - the fakeram macros have no layout in the kit, so the GDS holds them as empty cells, and sign-off charges each macro its Liberty power on top of the specification's macro power;
-- on ECO 2's GDS the default drc draw and seeds 1 to 4 passed (`signoff run --only drc --seed N`, after run 22) and covered 253 distinct windows of 494 (`runs/drc_windows.py`), so 241 windows of ECO 2 have not been judged;
+- on release 1.2's GDS the default drc draw of run 23 and seeds 1 to 12 after it passed (`signoff run --only drc --seed N`) and covered 319 distinct windows of 494 (`runs/drc_windows.py`), the last four seeds adding 9, 5, 4 and 3, so 175 windows of release 1.2 have not been judged by sign-off's deck (runs/release.rst);
 - sign-off's drc judges 99 of the die's 494 windows a draw; on release 1.0 nine draws passed and covered 297 distinct windows, and on release 1.1's GDS thirteen draws (the default and seeds 1 to 12) passed and covered 318, the last four seeds adding 9, 5, 4 and 4, so 176 windows of release 1.1 have not been judged (runs/release.rst);
 - the GDS carries the time it was written, so each build has another SHA-256 even where the layout is the same.
 
