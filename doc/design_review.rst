@@ -200,8 +200,8 @@ The plan of ECO 2 (the spare cells of release 1.2) came with five faults found i
    * - S2
      - The don't-use list bars ``SDF*``, yet the spares must be scan flops. Spare ``SDFH`` cells off the chains fail the scan shift check and the floorplan check's "every scan flop on a chain", and exempting them by the ``spare_`` name would let a used spare left off its chain in a later ECO pass.
      - medium
-     - ``SDFHx1`` is the one exception to the don't-use list. The scan shift and floorplan checks exempt a flop only while its scan input and scan enable are both on a net driven by a tie cell.
-     - Both checks on the ECO 2 layout (148 spare flops held by tie cells); ``make eco2-cut-spare``, in which both checks fail and name ``spare_t0_0_flop0`` once its scan input is cut from the tie net.
+     - ``SDFHx1`` is the one exception to the don't-use list. The scan shift and floorplan checks exempt a flop only while its scan input and scan enable are both on a net driven by a tie cell; after the release 1.2 run, also only while its D is on such a net and its QN drives nothing.
+     - Both checks on the ECO 2 layout (148 spare flops held by tie cells); ``make eco2-cut-spare``, in which both checks fail and name ``spare_t0_0_flop0`` once its scan input is cut from the tie net, and again once its QN drives ``spare_t0_0_inv0/A`` with D, SI and SE still tied (the second case after the release 1.2 run; the checks of release 1.2 passed it).
      - passes in run 22
    * - S3
      - The APB registers sit where the rows are full, and a tile rule with no start cell moved could leave the release 1.3 fix of the first APB read after ``presetn`` with no spare within reach.

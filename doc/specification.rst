@@ -440,7 +440,7 @@ Using a spare
 
 - A used gate's inputs are cut from the tie net and joined to the fix's nets, and its output drives the loads. Unused inputs stay on the tie net, and a NAND or OAI input can be held high from the group's ``spare_<group>_hi``.
 - A used flop keeps its clock pin, which is already on a leaf net. D, SI and SE are cut from the tie net. The flop joins the nearest chain of its clock: SI from the flop ahead of it, its QN to the SI of the flop after it, and SE on that region's ``scan_en`` net. The chain's length changes by one and must stay within the 1% balance of section Scan, and since ``SDFHx1`` stores the complement on QN, the chain's polarity is traced again and the chain description written again from the ECO's database.
-- The scan shift and floorplan checks exempt a flop only while its SI and SE are both on a net driven by a tie cell. A used flop whose scan input has left the tie net therefore fails both until it is on a chain. A used flop whose SI and SE are still tied passes them, so that case must be kept out by the ECO's own review.
+- The scan shift and floorplan checks exempt a flop only while its D, SI and SE are all on nets driven by a tie cell and its QN drives nothing. A used flop, whose D or QN has joined the fix's nets or whose scan input has left the tie net, therefore fails both until it is on a chain. (In release 1.2 itself the checks exempted a flop by SI and SE alone; the rule on D and QN came after the release 1.2 run, and the release 1.2 layout passes both rules.)
 
 Floorplan
 ---------

@@ -187,7 +187,7 @@ eco2-checks: eco2 eco2-handoff $(ECO2_FLOORPLAN)/scan_chains.json
 	echo "ECO2 OWN CHECKS $$( [ $$own = 0 ] && echo PASS || echo FAIL )"; [ $$own = 0 ]
 
 # The ECO's stages, their routed checks, the equivalence proof and the scan
-# checks on a spare cut from its tie net. The bench is ECO 1's, which CI runs
+# checks on a spare cut from its tie net and on a used spare. The bench is ECO 1's, which CI runs
 # already.
 eco2-ci: eco2-layout $(ECO2_DIR)/1_synth.v
 	$(MAKE) --no-print-directory eco2-routed-check
@@ -238,25 +238,37 @@ eco2-leaves: $(ECO2_LEAVES) eco2-compare
 	$(PYTHON) scripts/leaf_summary.py $(ECO2_COMPARE) --corners $(LEAF_CORNERS) | tee $(ECO2_COMPARE)/leaf_summary.txt
 
 # A USED SPARE LEFT OFF ITS CHAIN
-# A copy of the ECO's netlist and placed DEF in which one spare flop's scan
-# input is cut from its tie net must fail both scan checks, each naming it.
+# Copies of the ECO's netlist and placed DEF in which one spare flop is left
+# as a later ECO might leave it must fail both scan checks, each naming it:
+# one with its scan input cut from its tie net, one with D, SI and SE still
+# tied but its QN driving a spare inverter's input.
 ECO2_CUT = $(ECO2_DIR)/cut_spare
+ECO2_USED = $(ECO2_DIR)/used_spare
 ECO2_CUT_FLOP = spare_t0_0_flop0
+ECO2_USE_LOAD = spare_t0_0_inv0/A
+
+# $(call spare_case,folder,options of scripts/cut_spare.py)
+define spare_case
+	rm -rf $(1) && mkdir -p $(1)/floorplan
+	$(PYTHON) scripts/cut_spare.py --netlist $(ECO2_DIR)/6_final.v --def $(ECO2_FLOORPLAN)/3_place.def --flop $(ECO2_CUT_FLOP) $(2) \
+	  --out-netlist $(1)/6_final.v --out-def $(1)/floorplan/3_place.def
+	cp -r $(ECO2_FLOORPLAN)/reports $(ECO2_FLOORPLAN)/scan_chains.json $(1)/floorplan/
+	cp $(ECO2_DIR)/scan_chains.json $(1)/
+	$(ECO2_MAKE) GATE_DIR=$(1)/gate scan-shift NETLIST=$(1)/6_final.v > $(1)/scan_shift.log 2>&1; \
+	  status=$$?; grep "SCAN" $(1)/scan_shift.log | tail -3; \
+	  [ $$status != 0 ] && grep -q "$(ECO2_CUT_FLOP)" $(1)/scan_shift.log
+	$(PYTHON) scripts/check_floorplan.py --flow-dir $(1)/floorplan --config flow/config.mk --pdn $(PDN_TCL) \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) > $(1)/floorplan.log 2>&1; \
+	  status=$$?; grep "scan flop" $(1)/floorplan.log; \
+	  [ $$status != 0 ] && grep -q "$(ECO2_CUT_FLOP)" $(1)/floorplan.log
+endef
+
 .PHONY: eco2-cut-spare
 eco2-cut-spare: $(ECO2_FLOORPLAN)/scan_chains.json
-	rm -rf $(ECO2_CUT) && mkdir -p $(ECO2_CUT)/floorplan
-	$(PYTHON) scripts/cut_spare.py --netlist $(ECO2_DIR)/6_final.v --def $(ECO2_FLOORPLAN)/3_place.def --flop $(ECO2_CUT_FLOP) \
-	  --out-netlist $(ECO2_CUT)/6_final.v --out-def $(ECO2_CUT)/floorplan/3_place.def
-	cp -r $(ECO2_FLOORPLAN)/reports $(ECO2_FLOORPLAN)/scan_chains.json $(ECO2_CUT)/floorplan/
-	cp $(ECO2_DIR)/scan_chains.json $(ECO2_CUT)/
-	$(ECO2_MAKE) GATE_DIR=$(ECO2_CUT)/gate scan-shift NETLIST=$(ECO2_CUT)/6_final.v > $(ECO2_CUT)/scan_shift.log 2>&1; \
-	  status=$$?; grep "SCAN" $(ECO2_CUT)/scan_shift.log | tail -3; \
-	  [ $$status != 0 ] && grep -q "$(ECO2_CUT_FLOP)" $(ECO2_CUT)/scan_shift.log
-	$(PYTHON) scripts/check_floorplan.py --flow-dir $(ECO2_CUT)/floorplan --config flow/config.mk --pdn $(PDN_TCL) \
-	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) > $(ECO2_CUT)/floorplan.log 2>&1; \
-	  status=$$?; grep "scan flop" $(ECO2_CUT)/floorplan.log; \
-	  [ $$status != 0 ] && grep -q "$(ECO2_CUT_FLOP)" $(ECO2_CUT)/floorplan.log
+	$(call spare_case,$(ECO2_CUT),)
 	@echo "ECO2 CUT SPARE PASS: both scan checks fail on $(ECO2_CUT_FLOP) with its scan input cut"
+	$(call spare_case,$(ECO2_USED),--use $(ECO2_USE_LOAD))
+	@echo "ECO2 USED SPARE PASS: both scan checks fail on $(ECO2_CUT_FLOP) with its QN driving $(ECO2_USE_LOAD) and D, SI and SE tied"
 
 # PICTURE
 # The spare groups over the macros, from the placed DEF, for the run record

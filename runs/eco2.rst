@@ -373,11 +373,16 @@ Not run, failed, weak
   extraction, without via resistances, since its database is the router's.
   Its report (setup +19.55 ps, hold +12.27 ps in the flow SDC) is not the
   figure of record.
-- A spare that a later ECO uses as a gate while its flop's SI and SE stay
-  on the tie net is still exempted by the scan checks. The rule exempts by
-  connection as planned, and the case is named in the specification's rules
-  for using a spare.
-- ``make eco2-cut-spare`` shows the two scan checks failing on one cut spare.
+- In run 22 and in release 1.2 (run 23), a spare flop that a later ECO uses
+  while its SI and SE stay on the tie net would still have been exempted by
+  the scan checks. After run 23 the checks also want D on the tie net and QN
+  driving nothing, and ``make eco2-cut-spare`` gained a second copy, with
+  ``spare_t0_0_flop0``'s QN driving ``spare_t0_0_inv0/A`` and D, SI and SE
+  tied: both checks fail on it and name the flop, where the floorplan check of
+  release 1.2 passed it (148 flops held). On the release 1.2 layout both
+  checks still pass with 148 spare flops held.
+- ``make eco2-cut-spare`` shows the two scan checks failing on one cut spare
+  and on one used spare.
   The chain tracer (``scripts/scan_chains.tcl``) and the hand-off chain
   comparison do not judge coverage and pass on that copy too.
 - The flop of the 1.3 mapping and its rewiring were read from the netlist,

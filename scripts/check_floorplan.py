@@ -343,8 +343,9 @@ def main():
         lengths = [c["length"] for c in chains]
         spread = (max(lengths) - min(lengths)) / max(lengths)
         results.check("chain balance", spread <= 0.01, f"{min(lengths)} to {max(lengths)} flops, {100 * spread:.2f}%")
-        # Spare flops are left out by their connections, not their names: SI
-        # and SE both on nets whose one driver is a tie cell.
+        # Spare flops are left out by their connections, not their names: D,
+        # SI and SE all on nets whose one driver is a tie cell, and QN on no
+        # net or on one with no other terminal.
         masters = {c["name"]: c["master"] for c in layout["components"]}
         inputs = {p["name"] for p in layout["pins"] if p["direction"] == "INPUT"}
         pin_nets = {terminal: net for net, terminals in layout["connections"].items() for terminal in terminals}
@@ -360,8 +361,12 @@ def main():
 
         chained = {cell["name"] for chain in chains for cell in chain["cells"]}
         scan_cells = [c["name"] for c in cells if c["master"].startswith("SDFH")]
+        def unloaded(net):
+            return net is None or len(layout["connections"].get(net, [])) <= 1
+
         held = [name for name in scan_cells if name not in chained
-                and tie_driven(pin_nets.get((name, "SI"))) and tie_driven(pin_nets.get((name, "SE")))]
+                and all(tie_driven(pin_nets.get((name, pin))) for pin in ("D", "SI", "SE"))
+                and unloaded(pin_nets.get((name, "QN")))]
         loose = sorted(set(scan_cells) - chained - set(held))
         scan_flops = len(scan_cells) - len(held)
         async_patterns = settings.get("ASYNC_FLOPS", "").split()

@@ -346,16 +346,22 @@ def tie_driven(netlist, net):
     return (master.startswith("TIELO") and pin == "L") or (master.startswith("TIEHI") and pin == "H")
 
 
-# Spare flops are exempted by their connections, not their names: SI and SE
-# both on tie cells. A used spare whose SI was cut from its tie net and left
-# off its chain is still loose.
+def unloaded(netlist, net):
+    return net is None or (not netlist.loads.get(net) and netlist.ports.get(net) != "output")
+
+
+# Spare flops are exempted by their connections, not their names: D, SI and
+# SE all on tie cells and QN driving nothing. A used spare, whose SI was cut
+# from its tie net or whose D or QN joined logic, and which was left off its
+# chain, is loose.
 def unchained_flops(netlist, chains):
     listed = {flop for chain in chains for flop in chain["flops"]}
     loose, held = [], []
     for name, (master, _) in sorted(netlist.instances.items()):
         if not master.startswith("SDFH") or name in listed:
             continue
-        if tie_driven(netlist, netlist.pin_net(name, "SI")) and tie_driven(netlist, netlist.pin_net(name, "SE")):
+        if (all(tie_driven(netlist, netlist.pin_net(name, pin)) for pin in ("D", "SI", "SE"))
+                and unloaded(netlist, netlist.pin_net(name, "QN"))):
             held.append(name)
         else:
             loose.append(name)

@@ -171,7 +171,7 @@ Closed:
 - release 1.1: the same target on a clean clone of 1194239, SIGNOFF PASS ptw_eco1 with 31 checks passed (record among them), WHOLE RUN PASS and OWN CHECKS PASS, run 21 (runs/release.rst);
 - ECO 1 (release 1.1): the documents, the patches in `eco/`, the ECO stages on the release layout, the fence benches (`test=fence_ports`, `fence_resets`, `fence_registers`; `make fence-xcheck` in four states on the netlist) and the whole run of `signoff/ptw_eco1.toml` with every own check, run 20 (runs/eco1.rst); design review rows E1 to E3 (doc/design_review.rst).
 - release 1.2: the same target on a clean clone of 1616f1d, SIGNOFF PASS ptw_eco2 with 31 checks passed (record among them), WHOLE RUN PASS and OWN CHECKS PASS, run 23 (runs/release.rst);
-- ECO 2 (release 1.2): the spare-cell section of the specification, the integration and test notes, the ECO stages on the release 1.1 layout (74 groups, 1,036 cells, no start cell moved), `signoff run --only timing` on the first ECO 2 layout before the whole run, the scan checks' exemption of spare flops by their tie connections and their failure on a cut spare (`make eco2-cut-spare`), the two view comparisons, the leaf-net table, the 1.3 fix mapped onto the APB group, and the whole run of `signoff/ptw_eco2.toml` with `--record` and every own check, run 22 (runs/eco2.rst); design review rows S1 to S5 (doc/design_review.rst).
+- ECO 2 (release 1.2): the spare-cell section of the specification, the integration and test notes, the ECO stages on the release 1.1 layout (74 groups, 1,036 cells, no start cell moved), `signoff run --only timing` on the first ECO 2 layout before the whole run, the scan checks' exemption of spare flops by their tie connections and their failure on a cut spare (`make eco2-cut-spare`; after run 23 the exemption also wants D tied and QN unloaded, and the target fails both checks on a used spare too), the two view comparisons, the leaf-net table, the 1.3 fix mapped onto the APB group, and the whole run of `signoff/ptw_eco2.toml` with `--record` and every own check, run 22 (runs/eco2.rst); design review rows S1 to S5 (doc/design_review.rst).
 
 Open:
 
@@ -179,7 +179,6 @@ Open:
 - with `--seed 2`, sign-off's mutant draw was caught 20 of 30 and 15 of 20 by the bench of run 20; with `eco/tb_mutants.patch` 26 of 30 and 18 of 20, four survivors judged equivalent and three not catchable at the ports (runs/mutants_seed2.rst); the released bench, which is frozen, keeps the weaker figures;
 - the scan checks hold a fenced port's inputs at known values; on a die with a dead core its payload flops can capture X in scan capture, which the tester must mask (doc/test.rst);
 - the router's extraction has no via resistance, so at single endpoints it read up to 14 ps more hold slack than sign-off on run 14 (runs/timing_correlation.rst); from ECO 2 on the timing and hand-off extraction is OpenROAD's with the kit's via resistances, and on run 22 the flow and sign-off name the same worst endpoints, with the flow 0.02 ps above sign-off in hold at SS and 0.007 ps at FF, which the comparison script still fails; ECO 2's check stage and releases 1.0 and 1.1 keep the router's extraction;
-- the scan checks exempt a spare flop whose scan input and enable are tied, so a spare used as logic in a later ECO while those stay tied would pass them unscanned;
 - one surviving control mutant (`mark_result` in a context), for which no input that changes an output has been found (runs/mutants.rst);
 - the fakeram macros have no layout in the kit, so the GDS holds them as empty cells, and sign-off charges each macro its Liberty power on top of the specification's macro power;
 - on release 1.2's GDS the default drc draw of run 23 and seeds 1 to 12 after it passed (`signoff run --only drc --seed N`) and covered 319 distinct windows of 494 (`runs/drc_windows.py`), the last four seeds adding 9, 5, 4 and 3, so 175 windows of release 1.2 have not been judged by sign-off's deck (runs/release.rst);
@@ -190,7 +189,7 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`: the model self-test, `signoff run --only lock,design,bench`, the mutant and coverage checks, the flow from synthesis through detailed routing and the ECO stage, the routed checks (router DRC, slack in every mode and corner, overflow, unrouted nets), `signoff run --early` on the placed DEF, the floorplan and scan check, the equivalence proof of the final netlist against the RTL, and the scan shift and four-state reset checks on the final netlist; then ECO 1: `signoff run --only lock,design,bench` on `signoff/ptw_eco1.toml` with the patched bench, the ECO stages, their routed checks, the equivalence proof of the ECO's netlist against the patched RTL and the fence X check; then ECO 2: its stages, their routed checks, the equivalence proof of its netlist against the patched RTL, and the two scan checks on a copy with one spare cut from its tie net, which must fail (the bench is ECO 1's and is not run again). An own check that fails passes CI only where `signoff/pending` lists its key. `bash .ci/run` with an empty HOME on a clean clone of 0ae9ffa, the first commit with the ECO in CI, passed in 21 min 17 s and rebuilt the release's final DEF (fc663efa...) and the ECO's (719ed634...) byte for byte. On a clean clone of e3cca0c, after the release 1.1 run, it passed in 26 min 58 s with nothing else running and rebuilt both DEFs byte for byte again. With ECO 2 in CI, a clean clone of 327945e passed in 26 min 37 s with an empty HOME and nothing heavy beside it, and rebuilt the release's and ECO 1's final DEFs byte for byte and ECO 2's as run 22's (848f49a3...). A clean clone of 9f7073d, after the SPEF date was cleared, passed in 25 min 40 s and rebuilt the three final DEFs and ECO 2's SPEF (27d1b3fb...) byte for byte. After the release 1.2 run, a clean clone of 1fe6437 passed in 23 min 48 s with an empty HOME and nothing beside it, rebuilt the three final DEFs and ECO 2's SPEF byte for byte, and printed no make warning of a target defined twice; the commits after it change only the README.
+The test command is `bash .ci/run`, which runs `make ci`: the model self-test, `signoff run --only lock,design,bench`, the mutant and coverage checks, the flow from synthesis through detailed routing and the ECO stage, the routed checks (router DRC, slack in every mode and corner, overflow, unrouted nets), `signoff run --early` on the placed DEF, the floorplan and scan check, the equivalence proof of the final netlist against the RTL, and the scan shift and four-state reset checks on the final netlist; then ECO 1: `signoff run --only lock,design,bench` on `signoff/ptw_eco1.toml` with the patched bench, the ECO stages, their routed checks, the equivalence proof of the ECO's netlist against the patched RTL and the fence X check; then ECO 2: its stages, their routed checks, the equivalence proof of its netlist against the patched RTL, and the two scan checks on a copy with one spare flop cut from its tie net and on one with a spare flop's QN driving a spare inverter, which must both fail (the bench is ECO 1's and is not run again). An own check that fails passes CI only where `signoff/pending` lists its key. `bash .ci/run` with an empty HOME on a clean clone of 0ae9ffa, the first commit with the ECO in CI, passed in 21 min 17 s and rebuilt the release's final DEF (fc663efa...) and the ECO's (719ed634...) byte for byte. On a clean clone of e3cca0c, after the release 1.1 run, it passed in 26 min 58 s with nothing else running and rebuilt both DEFs byte for byte again. With ECO 2 in CI, a clean clone of 327945e passed in 26 min 37 s with an empty HOME and nothing heavy beside it, and rebuilt the release's and ECO 1's final DEFs byte for byte and ECO 2's as run 22's (848f49a3...). A clean clone of 9f7073d, after the SPEF date was cleared, passed in 25 min 40 s and rebuilt the three final DEFs and ECO 2's SPEF (27d1b3fb...) byte for byte. After the release 1.2 run, a clean clone of 1fe6437 passed in 23 min 48 s with an empty HOME and nothing beside it, rebuilt the three final DEFs and ECO 2's SPEF byte for byte, and printed no make warning of a target defined twice; the commits after it change only the README.
 
 | Command | Does |
 |---|---|
@@ -208,7 +207,7 @@ The test command is `bash .ci/run`, which runs `make ci`: the model self-test, `
 | `make eco2-handoff`, `make eco2-handoff-commit` | ECO 2's hand-off views in `build/eco2/handoff`; the LEF and Liberty copied to `handoff/eco2` |
 | `make eco2-checks` | every own check on ECO 2's netlist and layout |
 | `make eco2-compare`, `make eco2-leaves` | ECO 2 built again with release 1.1's extraction in `build/eco2_rc11`, the view and slack comparisons, and the leaf nets that gained a spare flop |
-| `make eco2-cut-spare` | the scan shift and floorplan checks on a copy with one spare flop's scan input cut, which must fail |
+| `make eco2-cut-spare` | the scan shift and floorplan checks on a copy with one spare flop's scan input cut and on one with its QN driving a spare inverter, D, SI and SE tied; both must fail |
 | `make signoff` | release 1.2: the flow, ECO 1, ECO 2, the whole run of `signoff/ptw_eco2.toml`, then every own check on ECO 2 |
 | `make signoff-1.1` | release 1.1 as signed off: the flow, ECO 1, the whole run of `signoff/ptw_eco1.toml`, every own check on ECO 1 |
 | `make signoff-1.0` | release 1.0 as signed off: the flow, the whole run of `signoff/ptw.toml`, every own check |
