@@ -189,7 +189,7 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`: the model self-test, `signoff run --only lock,design,bench`, the mutant and coverage checks, the flow from synthesis through detailed routing and the ECO stage, the routed checks (router DRC, slack in every mode and corner, overflow, unrouted nets), `signoff run --early` on the placed DEF, the floorplan and scan check, the equivalence proof of the final netlist against the RTL, and the scan shift and four-state reset checks on the final netlist; then ECO 1: `signoff run --only lock,design,bench` on `signoff/ptw_eco1.toml` with the patched bench, the ECO stages, their routed checks, the equivalence proof of the ECO's netlist against the patched RTL and the fence X check; then ECO 2: its stages, their routed checks, the equivalence proof of its netlist against the patched RTL, and the two scan checks on a copy with one spare flop cut from its tie net and on one with a spare flop's QN driving a spare inverter, which must both fail (the bench is ECO 1's and is not run again). An own check that fails passes CI only where `signoff/pending` lists its key. `bash .ci/run` with an empty HOME on a clean clone of 0ae9ffa, the first commit with the ECO in CI, passed in 21 min 17 s and rebuilt the release's final DEF (fc663efa...) and the ECO's (719ed634...) byte for byte. On a clean clone of e3cca0c, after the release 1.1 run, it passed in 26 min 58 s with nothing else running and rebuilt both DEFs byte for byte again. With ECO 2 in CI, a clean clone of 327945e passed in 26 min 37 s with an empty HOME and nothing heavy beside it, and rebuilt the release's and ECO 1's final DEFs byte for byte and ECO 2's as run 22's (848f49a3...). A clean clone of 9f7073d, after the SPEF date was cleared, passed in 25 min 40 s and rebuilt the three final DEFs and ECO 2's SPEF (27d1b3fb...) byte for byte. After the release 1.2 run, a clean clone of 1fe6437 passed in 23 min 48 s with an empty HOME and nothing beside it, rebuilt the three final DEFs and ECO 2's SPEF byte for byte, and printed no make warning of a target defined twice; the commits after it change only the README.
+The test command is `bash .ci/run`, which runs `make ci`: the model self-test, `signoff run --only lock,design,bench`, the mutant and coverage checks, the flow from synthesis through detailed routing and the ECO stage, the routed checks (router DRC, slack in every mode and corner, overflow, unrouted nets), `signoff run --early` on the placed DEF, the floorplan and scan check, the equivalence proof of the final netlist against the RTL, and the scan shift and four-state reset checks on the final netlist; then ECO 1: `signoff run --only lock,design,bench` on `signoff/ptw_eco1.toml` with the patched bench, the ECO stages, their routed checks, the equivalence proof of the ECO's netlist against the patched RTL and the fence X check; then ECO 2: its stages, their routed checks, the equivalence proof of its netlist against the patched RTL, and the two scan checks on a copy with one spare flop cut from its tie net and on one with a spare flop's QN driving a spare inverter, which must both fail (the bench is ECO 1's and is not run again). An own check that fails passes CI only where `signoff/pending` lists its key. `bash .ci/run` with an empty HOME on a clean clone of 0ae9ffa, the first commit with the ECO in CI, passed in 21 min 17 s and rebuilt the release's final DEF (fc663efa...) and the ECO's (719ed634...) byte for byte. On a clean clone of e3cca0c, after the release 1.1 run, it passed in 26 min 58 s with nothing else running and rebuilt both DEFs byte for byte again. With ECO 2 in CI, a clean clone of 327945e passed in 26 min 37 s with an empty HOME and nothing heavy beside it, and rebuilt the release's and ECO 1's final DEFs byte for byte and ECO 2's as run 22's (848f49a3...). A clean clone of 9f7073d, after the SPEF date was cleared, passed in 25 min 40 s and rebuilt the three final DEFs and ECO 2's SPEF (27d1b3fb...) byte for byte. After the release 1.2 run, a clean clone of 1fe6437 passed in 23 min 48 s with an empty HOME and nothing beside it, rebuilt the three final DEFs and ECO 2's SPEF byte for byte, and printed no make warning of a target defined twice. A clean clone of 6f517e5, with the stricter spare exemption and the used-spare copy, passed in 24 min 0 s the same way, both copies failing both scan checks as they must; the commits after it change only the README.
 
 | Command | Does |
 |---|---|
