@@ -9,6 +9,7 @@ include formal/model.mk
 include doc/tables.mk
 include eco/eco.mk
 include eco/eco2.mk
+include eco/eco3.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
