@@ -6,6 +6,19 @@ import sys
 # and without the tap cells, which have no function.
 source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
+
+# A spare flop that a metal-only change put to use keeps its spare name in
+# the layout. The checker gets the register's name from a file of pairs, so
+# that it pairs the flop with the register that the reference names.
+if len(sys.argv) > 3:
+    for line in open(sys.argv[3]):
+        if not line.strip():
+            continue
+        spare, register = line.split()
+        text, count = re.subn(rf"(\s){re.escape(spare)}(\s*\()",
+                              lambda match: f"{match.group(1)}\\{register} {match.group(2)}", text)
+        if count != 1:
+            sys.exit(f"{source}: {count} instances named {spare}")
 header_end = text.index(");")
 header = re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", text[:header_end])
 body = text[header_end:]

@@ -38,6 +38,8 @@ EQUIV_NETLIST ?= $(FLOW_DIR)/1_synth.v
 EQUIV_DIR ?= $(FLOW_DIR)/eqcheck
 EQUIV_CLOCKS = clk pclk tck
 EQUIV_WALL_S ?= 3600
+# Pairs of a used spare flop and its register, for a metal-only ECO
+EQUIV_REGISTER_NAMES ?=
 comma = ,
 empty =
 space = $(empty) $(empty)
@@ -51,7 +53,7 @@ equivalence: $(EQUIV_NETLIST) $(FLOW_DIR)/1_synth.v
 	  $(foreach lib,$(LIB_FILES) $(MACRO_LIB_FILES),--lib $(lib)) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings \
 	  -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
-	$(PYTHON) tools/eqcheck_netlist.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	$(PYTHON) tools/eqcheck_netlist.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v $(EQUIV_REGISTER_NAMES)
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
