@@ -31,7 +31,7 @@ diff -ruN a/tb/ptw_tb.sv b/tb/ptw_tb.sv
      $display("NOTE reads %0d, at most %0d outstanding, %0d responses", u_l2.reads_total, u_l2.outstanding_max,
               responses_total);
      if (total == 0) begin
-@@ -620,12 +624,40 @@
+@@ -620,12 +624,42 @@
      end
    end
  
@@ -41,10 +41,12 @@ diff -ruN a/tb/ptw_tb.sv b/tb/ptw_tb.sv
 +  // read on the falling edge after each of those edges.
 +  int release_edges = -1;                   // pclk edges since presetn rose, -1 while it is low
 +  int ready_edge = 3;
++  string release_mode = "";
 +
 +  always @(posedge presetn) begin
 +    release_edges = 0;
 +    ready_edge = test_mode_expected ? 1 : 3;
++    release_mode = test_mode_expected ? " in test mode" : "";
 +  end
 +
 +  always @(negedge presetn) release_edges = -1;
@@ -57,7 +59,7 @@ diff -ruN a/tb/ptw_tb.sv b/tb/ptw_tb.sv
 +    if (presetn === 1'b1 && release_edges >= 1 && release_edges <= ready_edge
 +        && apb_pready !== (release_edges == ready_edge)) begin
 +      fail($sformatf("apb_pready is %b after pclk edge %0d from presetn, expected to rise on edge %0d%s", apb_pready,
-+                     release_edges, ready_edge, test_mode_expected ? " in test mode" : ""));
++                     release_edges, ready_edge, release_mode));
 +    end
 +  end
 +
@@ -72,7 +74,7 @@ diff -ruN a/tb/ptw_tb.sv b/tb/ptw_tb.sv
      apb_psel = 1;
      apb_penable = 0;
      apb_pwrite = write;
-@@ -648,8 +680,13 @@
+@@ -648,8 +682,13 @@
      slverr = apb_sampled_error;
      apb_psel = 0;
      apb_penable = 0;
@@ -88,7 +90,7 @@ diff -ruN a/tb/ptw_tb.sv b/tb/ptw_tb.sv
      if (write && address == REG_CTRL && !data[0]) begin
        enable_expected = 0;
        disable_deadline = cycle + 6;
-@@ -892,12 +929,15 @@
+@@ -892,12 +931,15 @@
            repeat (pclk_cycles) @(posedge pclk);
            @(negedge pclk);
            presetn = 1;
@@ -109,7 +111,7 @@ diff -ruN a/tb/ptw_tb.sv b/tb/ptw_tb.sv
          end
        end
        begin
-@@ -1063,6 +1103,53 @@
+@@ -1063,6 +1105,57 @@
      fault_va.delete();
    endtask
  
@@ -128,11 +130,15 @@ diff -ruN a/tb/ptw_tb.sv b/tb/ptw_tb.sv
 +    int first_ready;
 +    int end_edge;
 +    int ended;
++    string kind;
++    string mode;
 +    string where;
 +    first_ready = reset_cycles + (test_mode_expected ? 2 : 4);
 +    end_edge = setup_edge + 1 > first_ready ? setup_edge + 1 : first_ready;
-+    where = $sformatf("apb %s %h with its setup on pclk edge %0d of a %0d-cycle presetn%s", write ? "write" : "read",
-+                      address, setup_edge, reset_cycles, test_mode_expected ? " in test mode" : "");
++    kind = write ? "write" : "read";
++    mode = test_mode_expected ? " in test mode" : "";
++    where = $sformatf("apb %s %h with its setup on pclk edge %0d of a %0d-cycle presetn%s", kind, address, setup_edge,
++                      reset_cycles, mode);
 +    @(negedge pclk);
 +    start = apb_completions;
 +    fork
@@ -163,7 +169,7 @@ diff -ruN a/tb/ptw_tb.sv b/tb/ptw_tb.sv
    // LOADING
  
    task automatic load_case();
-@@ -1116,7 +1203,7 @@
+@@ -1116,7 +1209,7 @@
        finish_run();
      end
      // The patched generator writes its cases here, beside the released ones in tests/cases.
@@ -172,7 +178,7 @@ diff -ruN a/tb/ptw_tb.sv b/tb/ptw_tb.sv
      load_case();
      @(negedge clk);
  
-@@ -1325,6 +1412,11 @@
+@@ -1325,6 +1418,11 @@
            err_listed();
            @(negedge clk);
          end
