@@ -134,3 +134,26 @@ $(1): $(CAPTURE_SDF_DIR)/$(DESIGN_NAME)_$(2).sdf
 endef
 $(eval $(call scan_capture,scan-capture-ss,SS))
 $(eval $(call scan_capture,scan-capture-ff,FF))
+
+# APB ACROSS PRESETN ON THE NETLIST
+# Release 1.3 on an ECO 3 netlist, from X: the apb_reset sweep, and the tap
+# case, which reads the IDCODE and ends with the same sweep. The bench and its
+# cases are the patched copy's.
+APB_GATE_DIR = $(GATE_DIR)/apb_reset
+APB_GATE_PACKAGES = $(ECO3_SRC)/rtl/ptw_pkg.sv $(ECO3_SRC)/tb/ptw_fault_pkg.sv
+APB_GATE_TESTS = apb_reset tap
+APB_GATE_SIM = timeout $(GATE_TIMEOUT) $(GATE_SIM_RUN) $(GATE_SIM_FILES) $(APB_GATE_DIR)/files.f $(GATE_SIM_TOP) ptw_tb
+
+.PHONY: eco3-apb-gate
+eco3-apb-gate: NETLIST = $(ECO3_DIR)/6_final.v
+eco3-apb-gate: GATE_DESIGN = eco/design_eco3.json
+eco3-apb-gate: eco3-src
+	$(PYTHON) scripts/apb_reset_gate.py prepare --netlist $(NETLIST) --work $(APB_GATE_DIR) \
+	  --kit-models $(KIT_MODELS) --design $(GATE_DESIGN) --sources $(APB_GATE_PACKAGES)
+	runs=""; \
+	for test in $(APB_GATE_TESTS); do \
+	  start=$$(date +%s); \
+	  $(APB_GATE_SIM) +test=$$test > $(APB_GATE_DIR)/$$test.log 2>&1; status=$$?; \
+	  runs="$$runs --run $$test $$status $$(( $$(date +%s) - start ))"; \
+	done; \
+	$(PYTHON) scripts/apb_reset_gate.py check --work $(APB_GATE_DIR) --cases $(ECO3_SRC)/tests/cases $$runs
