@@ -57,7 +57,7 @@ def sweep_steps(cases, test):
 def check_run(work, cases, test, status):
     log = work / f"{test}.log"
     if not log.exists():
-        return [f"no {log}"], None
+        return [f"no {log}"], ""
     failures = []
     lines = [line.rstrip() for line in log.read_text(errors="replace").splitlines()]
     if status != 0:
@@ -75,7 +75,8 @@ def check_run(work, cases, test, status):
     if expected and counted != [expected]:
         failures.append(f"the case has {expected} transfers across presetn, the bench reported "
                         f"{counted[0] if counted else 'none'}")
-    return failures, expected
+    sweep = f", {counted[0] if counted else 0} of {expected} transfers across presetn" if expected else ""
+    return failures, sweep
 
 
 def check(work, cases, runs):
@@ -84,12 +85,11 @@ def check(work, cases, runs):
     netlist = (work / "netlist.txt").read_text().strip() if (work / "netlist.txt").exists() else "unknown netlist"
     verdicts = []
     for test, status, seconds in runs:
-        failures, transfers = check_run(work, cases, test, int(status))
+        failures, sweep = check_run(work, cases, test, int(status))
         for failure in failures:
             print(f"APB GATE FAIL {test}: {failure}")
         verdict = "FAIL" if failures else "PASS"
         verdicts.append(verdict)
-        sweep = f", {transfers} transfers across presetn" if transfers else ""
         print(f"APB GATE {test} {verdict} ({netlist}, {seconds} s{sweep})")
     verdict = "PASS" if all(verdict == "PASS" for verdict in verdicts) else "FAIL"
     print(f"APB GATE {verdict}")
