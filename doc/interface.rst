@@ -194,7 +194,7 @@ APB offsets, 32-bit registers. A read of an unlisted offset returns zero with ``
 ======  ===============  ====  ==========  ============================================================
 Offset  Name             Type  Reset       Fields
 ======  ===============  ====  ==========  ============================================================
-0x000   ID               RO    0x50540002  [31:16] "PT", [15:0] version: 2 from release 1.1, 1 in release 1.0
+0x000   ID               RO    0x50540003  [31:16] "PT", [15:0] version, 3 in release 1.3 (earlier releases in section TAP)
 0x004   CTRL             RW    0           [0] ENABLE: take requests and invalidations
 0x008   PTAB_BASE_LO     RW    0           [31:16] partition table base bits 31:16
 0x00C   PTAB_BASE_HI     RW    0           [19:0] partition table base bits 51:32
@@ -210,7 +210,11 @@ Offset  Name             Type  Reset       Fields
 0x048   BIST_FAIL        RO    0           [25:0] fail bit of each macro
 ======  ===============  ====  ==========  ============================================================
 
-An APB read whose setup phase comes before ``apb_pready`` has risen after ``presetn`` reads 0, whatever the register holds, because the read data is registered at the end of the setup phase and the registers are still in reset then. Writes are not affected, since they are taken in the access phase. Software therefore starts its first read at least two pclk cycles after ``presetn`` rises. This holds in release 1.0 and 1.1.
+The read data and ``apb_pslverr`` are registered at the end of the setup phase, and a write is taken in the access phase. Every transfer ends in its first access cycle, except one that is pending when the pclk reset ends.
+
+From release 1.3, a transfer whose setup phase falls before ``apb_pready`` has risen after ``presetn`` waits with ``apb_pready`` low. Such a read loads its data and ``apb_pslverr`` on the edge on which ``apb_pready`` rises, as if that cycle were its setup phase, and the transfer then ends once, on the next edge. A read of ID returns the ID, a read of an unlisted offset returns zero with ``apb_pslverr`` high, and a write is taken once. Software need not wait before its first transfer.
+
+In releases 1.0 to 1.2, such a read ends as soon as ``apb_pready`` rises, with data 0 and ``apb_pslverr`` low whatever the offset, because the read data register is still in reset when it loads. APB does not allow this. Writes are not affected. Software for those releases starts its first read at least two pclk cycles after ``presetn`` rises.
 
 Software writes PTAB_BASE, PTAB_SIZE and PORT_FENCE only while ENABLE is 0 and STATUS[0] is 1. The clk side copies them while it sees ENABLE low. ERR_INFO and the ERR_VA words hold the first fault answered after ERR_STATUS[0] was last cleared. BIST_STATUS and BIST_FAIL are valid once DONE is 1 and stay until the next run starts.
 
@@ -224,7 +228,7 @@ IEEE 1149.1, a 4-bit instruction register that captures 0001, and ``tdo`` driven
 ===========  ======  ========  ==================================================
 Instruction  Code    DR bits   Meaning
 ===========  ======  ========  ==================================================
-IDCODE       0001    32        0x2A7EC0D3 (0x1A7EC0D3 in release 1.0); the reset instruction
+IDCODE       0001    32        identification code, release in bits 31:28; the reset instruction
 SCAN_MODE    0010    1         test mode; Update-DR sets it, it holds while ``tck`` is stopped
 BIST_CTRL    0011    1         Update-DR with 1 requests a March C- run
 BIST_STATUS  0100    28        captures {RUNNING, DONE, fail[25:0]}, fail in the low bits
@@ -232,6 +236,16 @@ BYPASS       1111    1         and every unlisted code
 ===========  ======  ========  ==================================================
 
 Bit 0 of each data register is shifted out first.
+
+ID (bits 15:0) and the IDCODE (bits 31:28) carry the release's version:
+
+=============  ==========  ==========
+Release        ID          IDCODE
+=============  ==========  ==========
+1.0, 1.0.1     0x50540001  0x1A7EC0D3
+1.1, 1.2       0x50540002  0x2A7EC0D3
+1.3            0x50540003  0x3A7EC0D3
+=============  ==========  ==========
 
 Where requests meet
 -------------------
@@ -292,8 +306,19 @@ Resets
 Reset          Minimum    Effect of this reset alone
 =============  =========  ===================================================================================
 ``rst_n``      16 clk     Clears the walker, its caches' valid bits, the AXI master and the invalidation unit. Outstanding reads are dropped: the L2 port and the fabric are reset with it. An unacknowledged invalidation is dropped. The APB registers keep their values and the clk side copies them again. A BIST run stops without DONE.
-``presetn``    4 pclk     Clears the APB registers to their reset values, PORT_FENCE included. The walker sees ENABLE fall within three clk cycles and stops taking requests; walks in flight finish.
+``presetn``    4 pclk     Clears the APB registers to their reset values, PORT_FENCE included. The walker sees ENABLE fall within three clk cycles and stops taking requests; walks in flight finish. An APB transfer pending at the end of the reset ends once with the register's value from release 1.3, and with data 0 in releases 1.0 to 1.2 (section Registers).
 ``trst_n``     1 ns low   Clears the TAP and test mode at once. A TAP BIST request not yet seen at clk is dropped.
 =============  =========  ===================================================================================
 
-The lengths count cycles of a running clock with the reset low. ``rst_n`` must be low for at least 16 clk cycles, which covers the two-flop synchronizer, the deepest pipeline (9 stages) and the APB copy. ``presetn`` must be low for 4 pclk cycles. Each reset may start in any cycle, in mid-transfer on any port. After the reset is released, a port's ready rises within five cycles of its clock: ``apb_pready`` on the second pclk edge after ``presetn`` rises, and, with ENABLE at 1, the core and invalidation readies on the fourth clk edge after ``rst_n`` rises (two edges in the reset synchronizer and two in ENABLE's). A request in the first cycle of ready is taken. In test mode the reset synchronizers are bypassed, so ``apb_pready`` rises with ``presetn`` and no pclk edge in between.
+The lengths count cycles of a running clock with the reset low. ``rst_n`` must be low for at least 16 clk cycles, which covers the two-flop synchronizer, the deepest pipeline (9 stages) and the APB copy. ``presetn`` must be low for 4 pclk cycles. Each reset may start in any cycle, in mid-transfer on any port. After the reset is released, a port's ready rises within five cycles of its clock. With ENABLE at 1, the core and invalidation readies rise on the fourth clk edge after ``rst_n`` rises (two edges in the reset synchronizer and two in ENABLE's), and a request in the first cycle of ready is taken. ``apb_pready`` rises on the pclk edge in the table below. In test mode the reset synchronizers are bypassed, so it rises earlier.
+
+===========  ========================  ==============================
+Release      ``apb_pready`` rises      In test mode
+===========  ========================  ==============================
+1.0 to 1.2   second pclk edge after    with ``presetn``, before any
+             ``presetn`` rises         pclk edge
+1.3          third pclk edge after     first pclk edge after
+             ``presetn`` rises         ``presetn`` rises
+===========  ========================  ==============================
+
+Release 1.3 holds ``apb_pready`` low for one more cycle, in which a pending read loads (section Registers).
