@@ -312,7 +312,7 @@ Test mode is the output of the TAP's SCAN_MODE register, and BIST active is ``bi
 Scan
 ----
 
-- Sixteen chains (``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``) hold every clk and pclk flip-flop. The TAP's flip-flops and the reset synchronizers' flip-flops stay off the chains, since they are cleared asynchronously. From release 1.2 the spare flip-flops, whose scan input and enable are tied, are also off the chains (section Spare cells).
+- Sixteen chains (``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``) hold every clk and pclk flip-flop. The TAP's flip-flops and the reset synchronizers' flip-flops stay off the chains, since they are cleared asynchronously. From release 1.2 the spare flip-flops, whose scan input and enable are tied, are also off the chains (section Spare cells), except the one that release 1.3 uses (section First APB transfer after reset (release 1.3)).
 - The chains are stitched by placement after the first global placement. Their lengths are within 1% of each other (the longest less the shortest is at most 1% of the longest). At about 17,000 flip-flops a chain holds about 1,060, so the spread may be 10 flip-flops.
 - A lockup latch is placed wherever a chain passes from one clock to the other.
 - Clock gates take ``scan_en`` on their test enable.
@@ -401,14 +401,14 @@ A group takes 6.75 um of row (1.82 um2). Instances are named ``spare_<group>_<ce
 
 ``SDFHx1`` is the one exception to the don't-use list. The list bars every scan flop so that synthesis maps plain flops, which the flow then swaps for ``SDFH``. A spare flop must already be the scan flop that the swap puts in, so that a used spare can join a chain, and ``SDFHx1`` is its smallest drive.
 
-Each spare flop's clock pin joins the nearest leaf net of its clock (``pclk`` for the APB group, ``clk`` for the others), since a register clock pin with no clock fails the timing check of every mode. A leaf net here clocks registers and reaches the clock port through buffers and inverters alone, so a spare flop is never behind a clock gate. The 148 spare flops joined 81 leaf nets, at a median of 1.9 um (mean 4.4 um) from the net's nearest pin. In the north band's channels the registers are on gated clocks, and there the nearest ungated leaf is up to 34.6 um away (group ``t1_8``). The spare flops are on no chain, so the sixteen chains stay as in release 1.1.
+Each spare flop's clock pin joins the nearest leaf net of its clock (``pclk`` for the APB group, ``clk`` for the others), since a register clock pin with no clock fails the timing check of every mode. A leaf net here clocks registers and reaches the clock port through buffers and inverters alone, so a spare flop is never behind a clock gate. The 148 spare flops joined 81 leaf nets, at a median of 1.9 um (mean 4.4 um) from the net's nearest pin. In the north band's channels the registers are on gated clocks, and there the nearest ungated leaf is up to 34.6 um away (group ``t1_8``). The spare flops are on no chain, so the sixteen chains stay as in release 1.1 until a spare flop is used.
 
 Placement
 ~~~~~~~~~
 
 Fill is removed and every start cell is locked. Spares go into free row sites, two sites clear of any clock tree buffer or gate, and are legalized without moving a start cell.
 
-- The APB group is placed first, at the free sites nearest the centroid of the 32 ``apb_prdata`` registers, the ``apb_pslverr`` register and the gate that drives ``apb_pready``'s port buffer, all found by query. Every cell of the group lies within 8.6 um of that point. The release 1.3 fix of the first APB read after ``presetn`` fits its cells (one flip-flop, two inverters and two NOR2 gates), as the ECO 2 run record shows on the release 1.1 netlist.
+- The APB group is placed first, at the free sites nearest the centroid of the 32 ``apb_prdata`` registers, the ``apb_pslverr`` register and the gate that drives ``apb_pready``'s port buffer, all found by query. Every cell of the group lies within 8.6 um of that point. The release 1.3 fix of the first APB read after ``presetn`` fits its cells (one flip-flop, two inverters and two NOR2 gates), as the ECO 2 run record shows on the release 1.1 netlist. Release 1.3 also takes the group's two NAND2 for ID bit 0.
 - The core is cut into 12 x 9 tiles of 20.66 x 19.68 um. A tile whose area is at least 40% standard-cell rows gets one group at the free sites nearest its centre. That is 73 of the 108 tiles. The other 35 lie mostly over macros and their halos.
 
 The 40% threshold sets the count at about 1% of the cells. Trial placements of the groups on the release 1.1 layout gave:
@@ -441,6 +441,108 @@ Using a spare
 - A used gate's inputs are cut from the tie net and joined to the fix's nets, and its output drives the loads. Unused inputs stay on the tie net, and a NAND or OAI input can be held high from the group's ``spare_<group>_hi``.
 - A used flop keeps its clock pin, which is already on a leaf net. D, SI and SE are cut from the tie net. The flop joins the nearest chain of its clock: SI from the flop ahead of it, its QN to the SI of the flop after it, and SE on that region's ``scan_en`` net. The chain's length changes by one and must stay within the 1% balance of section Scan, and since ``SDFHx1`` stores the complement on QN, the chain's polarity is traced again and the chain description written again from the ECO's database.
 - The scan shift and floorplan checks exempt a flop only while its D, SI and SE are all on nets driven by a tie cell and its QN drives nothing. A used flop, whose D or QN has joined the fix's nets or whose scan input has left the tie net, therefore fails both until it is on a chain. (In release 1.2 itself the checks exempted a flop by SI and SE alone; the rule on D and QN came after the release 1.2 run, and the release 1.2 layout passes both rules.)
+
+First APB transfer after reset (release 1.3)
+--------------------------------------------
+
+Releases 1.0 to 1.2 load the APB read data and ``apb_pslverr`` in the setup phase, and the pclk reset holds them at 0. A read whose setup phase falls while that reset is still high therefore ends with ``apb_pready`` high and data 0, which APB does not allow. Release 1.3 corrects this as the block's first metal-only ECO (ECO 3, described in the ECO 3 run record). The base layers, pins and outline are release 1.2's, and only metal and via shapes change. ID and the IDCODE carry version 3.
+
+Function
+~~~~~~~~
+
+- ``u_apb_regs.reset_missed`` is a pclk flip-flop whose D is the synchronized pclk reset. It is 1 throughout the reset and in the first pclk cycle after the reset falls, and 0 after that. It has no reset of its own.
+- ``apb_pready`` is NOT reset AND NOT ``reset_missed``, so it rises one pclk edge later after ``presetn`` than in releases 1.0 to 1.2, in test mode as well.
+- Inside the block ``apb_penable`` is taken as ``apb_penable`` AND NOT ``reset_missed``. In the cycle after the reset falls, a pending transfer is therefore seen as a setup phase, so a read loads its data and ``apb_pslverr``, and a write is not taken, because ``apb_pready`` is low. The transfer ends once, on the next edge, with the register's value.
+- ID reads version 3 and the IDCODE's version field (bits 31:28) is 3. The values of every release are in the Kilikiti-PTW interface, section TAP.
+
+What a master sees, with the edges of ``apb_pready``, is given in the Kilikiti-PTW interface, sections Registers and Resets. Hit latency, throughput, the port fence, BIST, the other ports and the minimum length of every reset stay as in release 1.1.
+
+Cells used
+~~~~~~~~~~
+
+The fix is mapped onto the release 1.2 final netlist, and the names below are that netlist's. The read fix takes five cells of the APB group, as the ECO 2 run record planned it on the release 1.1 netlist. The revision takes the group's two NAND2 and the XOR2 of one tile group.
+
+.. list-table:: Spares used by release 1.3
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - Spare
+     - Function
+     - Connections
+   * - ``spare_apb_flop0``
+     - ``reset_missed``, held inverted on QN
+     - D from ``net5328`` (the synchronized pclk reset). CLK stays on ``clknet_leaf_6_pclk``. SI, SE and QN join chain 15 (section Scan chain below), and QN also drives ``spare_apb_inv0``.
+   * - ``spare_apb_inv0``
+     - ``reset_missed``
+     - A from the flop's QN
+   * - ``spare_apb_inv1``
+     - NOT ``apb_penable``
+     - A from ``net13`` (``apb_penable`` behind ``input13``)
+   * - ``spare_apb_nor0``
+     - ``apb_penable`` AND NOT ``reset_missed``
+     - A from ``spare_apb_inv1``, B from ``spare_apb_inv0``. Drives the five internal loads of ``net13``.
+   * - ``spare_apb_nor1``
+     - ``apb_pready``
+     - A from ``net5328``, B from ``spare_apb_inv0``. Drives the port buffer ``output779`` in place of ``net779``, which keeps its other loads (the internal NOT reset).
+   * - ``spare_apb_nand0``
+     - NAND of the two ID decodes
+     - A from ``eco1__044838_``, B from ``eco1__034716_``
+   * - ``spare_apb_nand1``
+     - AND of the two ID decodes
+     - Both inputs from ``spare_apb_nand0``. Drives A3 of ``eco1__118408_`` in place of ``eco1__044838_``.
+   * - ``spare_t9_0_xor``
+     - IDCODE bit 28
+     - A from the output of ``eco1__107690_``, B from ``eco1__042194_``. Drives D of ``u_tap.dr_shift[28]``.
+
+ID bit 0 and IDCODE bit 28 are not a one-wire change. ECO 1's resynthesis left ID bit 0 at a constant 0, so no net in the cone of ``apb_prdata[0]`` is true only at offset 0x000. The load term of ``apb_prdata[0]`` is the AO32 ``eco1__118408_``, whose product input A3 (``eco1__044838_``) is 1 at offset 0x000, and the decode that ID bit 1 uses (``eco1__034716_``) is low exactly at offset 0x000. The two NAND2 form the AND of the two and drive A3. They lie 1.0 and 4.8 um from the AO32.
+
+``u_tap.dr_shift[28]`` takes its D from the AO32 ``eco1__107690_``, which is 0 in Capture-DR, so it has no IDCODE capture term. Bit 29's term ``eco1__042194_`` (Capture-DR with IDCODE in the instruction register) is added through the XOR2, which acts as an OR because the old input is 0 whenever the new term is 1. The XOR2 is that of the nearest tile group, ``t9_0``, 14.4 um away.
+
+Spares left
+~~~~~~~~~~~
+
+Of the 1,036 spare cells of release 1.2, 1,028 stay unused, 147 of the 148 spare flops among them. The APB group keeps ``spare_apb_flop1``, the AOI22, the OAI22, the XOR2 and the BUFx4, with its two tie cells. Group ``t9_0`` keeps every cell but its XOR2, and the other tile groups are unchanged.
+
+Scan chain
+~~~~~~~~~~
+
+The used flop is an ``SDFH`` on ``pclk``. It joins chain 15, which holds every pclk flip-flop, between ``u_apb_regs.apb_prdata[0]`` and ``u_apb_regs.ptab_base_lo[12]``. Its SI leaves the tie net for the net of ``apb_prdata[0]``'s QN, its QN drives the SI of ``ptab_base_lo[12]``, and its SE joins the ``scan_en`` net of the two. Both neighbours are on ``pclk``, so no lockup latch is added.
+
+.. list-table:: Chain 15
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - Length
+     - 1,171 flops
+     - 1,172 flops
+   * - Polarity, ``scan_in`` to ``scan_out``
+     - inverted
+     - true
+   * - Spread of the sixteen chains
+     - 1,167 to 1,171 flops (0.34%)
+     - 1,167 to 1,172 flops (0.43%)
+
+The flop drives the chain from QN alone, which adds one inversion and makes the chain true. The spread stays inside the 1% balance of section Scan. The chain description of release 1.3 is traced from the ECO's final database and differs from release 1.2's by this one flop.
+
+If the two new scan hops need a hold delay, it is taken from the APB group's BUFx4 or from a neighbouring group, because both inverters of the APB group carry the fix. The hold on these hops is reported in the ECO 3 run record.
+
+What stays frozen
+~~~~~~~~~~~~~~~~~
+
+The ECO starts from the ECO 2 final database and adds, removes, moves and resizes no cell, fill included. It cuts the used spare pins from their tie nets, joins them as mapped, and routes the touched nets again with an incremental global route and a detailed route of those nets. A ``5_4_eco`` stage reports timing with its own extraction with via resistances and repairs nothing.
+
+Sign-off's frozen check compares the layout with the release 1.2 final DEF and keeps base layers, pins, pin order, outline and clock tree with no exception. Cells added, removed, moved and resized are each held at 0, and the nets routed again are recorded. The used flop's clock pin was already a sink of its leaf net, so the clock tree is release 1.2's. The reference netlist of the equivalence and RTL checks is synthesized from the RTL with ECO 1's and ECO 3's patches, so both prove the metal fix against the new RTL. The LEF is release 1.2's.
+
+Spare-use rules
+~~~~~~~~~~~~~~~
+
+The fix follows section Spare cells, Using a spare:
+
+- Every input of a used gate is cut from its tie net and joined to the fix's nets. ``spare_apb_nand1`` takes both inputs from ``spare_apb_nand0``, so no used gate keeps a tied input.
+- The used flop keeps its clock pin. D, SI and SE are cut from the tie net, the flop joins the nearest chain of its clock, and the chain's length, polarity and description are traced again.
+- The scan shift and floorplan checks treat the used flop as a chain member. The other 147 spare flops stay exempt by their tie connections (D, SI and SE on tie nets, QN unloaded).
 
 Floorplan
 ---------
@@ -734,3 +836,5 @@ The plan's macro clock lead is not met. The tree stage hangs each macro on an un
    * - BIST on the final netlist
      - passes
      - passes through APB and the TAP in four states from X (``make bist-gate``)
+
+The table is release 1.0's. Releases 1.1 to 1.3 are ECOs on its layout, described in sections Core port fence (release 1.1), Spare cells (release 1.2) and First APB transfer after reset (release 1.3). Their sign-off figures are in the README and in the run records of the three ECOs.
