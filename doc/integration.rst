@@ -174,7 +174,7 @@ ERR_INFO, ERR_VA_LO and ERR_VA_HI hold the first fault answered since ERR_STATUS
 
 BIST is started and read through APB or the TAP as the Kilikiti-PTW test notes describe in section BIST. Software clears CTRL.ENABLE before it starts a run, because a start waits until the walker is idle.
 
-From release 1.1, a core that failed test is fenced off with PORT_FENCE, in the same steps as a move of the partition table: clear CTRL.ENABLE, read STATUS until bit 0 is 1 and bit 1 is 0, write PORT_FENCE, then set CTRL.ENABLE. ``presetn`` clears PORT_FENCE, so the boot code writes it again after every ``presetn`` and before ENABLE. ``rst_n`` alone needs nothing. The first read after ``presetn`` must wait two pclk cycles (Kilikiti-PTW interface, section Registers).
+From release 1.1, a core that failed test is fenced off with PORT_FENCE, in the same steps as a move of the partition table: clear CTRL.ENABLE, read STATUS until bit 0 is 1 and bit 1 is 0, write PORT_FENCE, then set CTRL.ENABLE. ``presetn`` clears PORT_FENCE, so the boot code writes it again after every ``presetn`` and before ENABLE. ``rst_n`` alone needs nothing. In releases 1.0 to 1.2 the first read after ``presetn`` must wait two pclk cycles. From release 1.3 it need not wait (Kilikiti-PTW interface, section Registers).
 
 Port timing
 -----------
@@ -401,11 +401,22 @@ The views were built twice on the same layout, first with release 1.1's extracti
 
 The spares alone move the models by their clock-pin load and the rerouted leaf nets. On the 81 leaf nets that gained a spare flop, the latest clock arrival rose by up to 6.2 ps at SS, and the AXI outputs' least clock-to-output rose from 420.5 to 425.2 ps at SS. The larger moves in the last column are the extraction's. The top must take the release 1.2 models in place of release 1.1's.
 
+Release 1.3
+-----------
+
+Release 1.3 is ECO 3, made in metal and vias alone on the release 1.2 layout with spare cells that release 1.2 placed (Kilikiti-PTW specification, section First APB transfer after reset (release 1.3)). An APB read that is pending when ``presetn`` ends now ends once with the register's value, where releases 1.0 to 1.2 ended it with data 0. For chip integration it changes the following, and nothing else:
+
+- No pin, bump, strap, outline, macro or cell moves. The LEF of release 1.3 (``handoff/eco3/ptw_top.lef``) carries release 1.2's pins and outline, and the ECO 3 run record compares the two files.
+- ``apb_pready`` rises one pclk edge later after ``presetn``: on the third edge, and in test mode on the first edge after ``presetn`` rises, where earlier releases raise it with ``presetn`` (Kilikiti-PTW interface, section Resets). A master that waits for ``apb_pready`` needs no change, and boot code no longer waits two pclk cycles before its first read. A top-level test that expects ``apb_pready`` on a fixed edge after ``presetn`` must take the later edge.
+- ID and the IDCODE carry version 3 (Kilikiti-PTW interface, section TAP). A tester program that compares the IDCODE must take the new value.
+- The chain description differs from release 1.2's by one flop on chain 15, which lengthens that chain to 1,172 flops and makes it true from ``scan_in`` to ``scan_out`` (Kilikiti-PTW test notes, section Scan chains).
+- The BIST description lists release 1.2's macros, March elements, registers and instructions. Its text for the IDCODE instruction is taken from the interface, which no longer names one release's code there. Generated from this interface, the description differs from release 1.2's in that text alone. Its ``idcode`` field is read from the release 1.0 RTL package, so it gives 0x1A7EC0D3 in every release, as release 1.2's description in ``build/eco2/handoff`` does. The tester takes the IDCODE from the interface.
+- The timing views are written from the ECO's layout with release 1.2's extraction with via resistances. The port buffer of ``apb_pready`` is now driven by a spare NOR2 of the APB group and the touched nets are routed again, so the APB arcs move. The ECO 3 run record compares the views with release 1.2's, and the top must take the release 1.3 models.
 
 IDCODE
 ------
 
-The IDCODE register reads 0x2A7EC0D3 from release 1.1 (0x1A7EC0D3 in release 1.0): version 0x2 in bits 31:28, part number 0xA7EC in bits 27:12, a placeholder manufacturer code of 0x069 in bits 11:1, and the mandatory 1 in bit 0. The manufacturer field must be set to the integrator's JEDEC identity code, which is ``IDCODE_VALUE`` in the RTL package and takes a new synthesis and layout run.
+The IDCODE register holds the release's version in bits 31:28 (3 in release 1.3, each release's code in the Kilikiti-PTW interface, section TAP), part number 0xA7EC in bits 27:12, a placeholder manufacturer code of 0x069 in bits 11:1, and the mandatory 1 in bit 0. The manufacturer field must be set to the integrator's JEDEC identity code, which is ``IDCODE_VALUE`` in the RTL package and takes a new synthesis and layout run.
 
 Regenerating the tables
 -----------------------
