@@ -30,6 +30,8 @@ The TAP has a 4-bit instruction register that captures 0001, and every data regi
 
 A second pass through the SCAN_MODE data register captures the current value at Capture-DR, so the tester can read test mode back on ``tdo`` while it writes 1 again. The gate-level scan testbench does so.
 
+After a TAP reset the instruction is IDCODE, so a Shift-DR from Run-Test/Idle reads the 32-bit code, bit 0 first. The tester tells the release from its version field in bits 31:28. Release 1.3 reads 0x3A7EC0D3, and the other releases' codes are in the Kilikiti-PTW interface, section TAP.
+
 In test mode:
 
 - the reset synchronizers are bypassed, and ``rst_n`` and ``presetn`` drive the clk and pclk domain resets directly,
@@ -78,7 +80,7 @@ Scan chains
 
 Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` on the south edge. A load takes 1,168 shift cycles, 11.7 us at 100 MHz. The TAP's flip-flops and the reset synchronizers' flip-flops are off the chains, because they are cleared asynchronously and ASAP7 has no scan flip-flop with an asynchronous clear.
 
-Chains 4 to 15 pass an odd number of inverting scan connections, so their ``scan_out`` is the complement of the bit shifted in. Chain 15 crosses from ``clk`` to ``pclk`` and holds the block's one lockup latch (``DLLx1_ASAP7_75t_R``), which holds the last ``clk`` bit for half a cycle.
+Chains 4 to 14 pass an odd number of inverting scan connections, so their ``scan_out`` is the complement of the bit shifted in. So does chain 15 up to release 1.2, and release 1.3 makes it true (below). Chain 15 crosses from ``clk`` to ``pclk`` and holds the block's one lockup latch (``DLLx1_ASAP7_75t_R``), which holds the last ``clk`` bit for half a cycle.
 
 .. include:: tables/scan_chains.rst
 
@@ -87,6 +89,26 @@ The chain description is ``scan_chains.json`` of the hand-off views. The stitchi
 Release 1.1 adds eight scan flip-flops, the four PORT_FENCE bits and their four clk copies, each stitched just ahead of a neighbour of its own clock. Chain 15 takes the PORT_FENCE bits, and chains 6 and 7 two copies each, so the chains hold 1,167 to 1,171 flip-flops (0.34%), a load takes 1,171 shift cycles, and every chain keeps its polarity. The chain description of release 1.1 is traced from the ECO's final database. On a die sold with a core turned off, that port's payload flip-flops can capture X from the dead core's wires, so the tester masks them there.
 
 Release 1.2 adds 148 spare ``SDFHx1`` flip-flops, two in each of the 74 spare groups (Kilikiti-PTW specification, section Spare cells). They are on no chain. Their D, SI and SE are held low by the group's tie cell and their QN is open, so a chain through them would shift and capture only constants and observe nothing, and stitching them would lengthen every chain by about nine flip-flops for no coverage. The chains, their order and polarity, and the chain description are those of release 1.1, traced again from the release 1.2 database. A spare flop that a later metal-only ECO uses is stitched into the nearest chain of its clock at that time, and the chain description is written again.
+
+Release 1.3 uses one spare flop, ``spare_apb_flop0``, as the pclk register ``u_apb_regs.reset_missed`` (Kilikiti-PTW specification, section First APB transfer after reset (release 1.3)). It is stitched into chain 15 between ``u_apb_regs.apb_prdata[0]`` and ``u_apb_regs.ptab_base_lo[12]``, both on ``pclk``, so no lockup latch is added. The flop passes the chain on from its QN, which adds one inversion.
+
+.. list-table:: Chain 15 in release 1.3
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - Length
+     - 1,171 flops
+     - 1,172 flops
+   * - ``scan_out`` against the bit shifted in
+     - complement
+     - same
+   * - Load of the longest chain
+     - 1,171 shift cycles
+     - 1,172 shift cycles
+
+The sixteen chains hold 1,167 to 1,172 flip-flops (0.43%). The chain description of release 1.3 is traced from the ECO's final database and differs from release 1.2's only in chain 15. The other 147 spare flops stay off the chains. The chain table above is generated from run 17 of release 1.0, so the ECOs' chains are given in the text.
 
 Pattern generation
 ------------------
@@ -117,6 +139,8 @@ Stuck-at and transition patterns are not part of this release, and no fault cove
 The TAP's flip-flops are not scanned and hold test mode throughout, so the tool must treat the SCAN_MODE register as a constant 1 and ``trst_n`` as held high. The macros are tested only by BIST.
 
 From release 1.2 the spare cells (``spare_*``, 1,036 cells) are in the netlist. Every input of a spare is tied and every output is open, so each stuck-at and transition fault on them is untestable: a fault on a tied input or on the tie cell is never excited, and a fault on an open output is never observed. The 43 pins of each group give 86 stuck-at faults, 6,364 over the 74 groups. The tool must class them as untestable (tied or unobserved) rather than count them as missed faults, or the coverage figure is lowered by their share. A spare flop's clock pin is a load on a live leaf net, so faults of that net stay testable through the functional flip-flops on it.
+
+From release 1.3 eight spares carry the fix: seven cells of the APB group and ``spare_t9_0_xor``. Their 24 pins are functional logic and the used flop is a chain member, so their faults are classed like any other. The untestable set is the other 1,028 spare cells, with 6,316 stuck-at faults. The tool must find it by connection (tied inputs, open outputs), not by the ``spare_`` name. ``spare_apb_nand1`` has both inputs on one net, so a stuck-at 1 on either input is redundant.
 
 BIST
 ----
@@ -161,4 +185,23 @@ APB and the TAP read the same held word. DONE and the fail bits stay until the n
 
 .. include:: tables/bist_fail_bits.rst
 
-The BIST description ``bist.json`` of the hand-off holds the same list with the March elements, the registers and the TAP instructions, and it is generated from the RTL and the Kilikiti-PTW interface.
+The BIST description ``bist.json`` of the hand-off holds the same list with the March elements, the registers and the TAP instructions, and it is generated from the RTL and the Kilikiti-PTW interface. Its ``idcode`` field comes from the release 1.0 RTL package and gives 0x1A7EC0D3 in every release, so the tester takes the IDCODE from section Entering test mode instead.
+
+APB after reset (release 1.3)
+-----------------------------
+
+Release 1.3 changes what a master sees after ``presetn`` (Kilikiti-PTW interface, sections Registers and Resets), which some released checks contradict. The ECO 3 patches of the bench, the reference model and the case generator change them, and the frozen bench stays as released:
+
+- ``test=tap`` checks in test mode that ``apb_pready`` rises on the first pclk edge after ``presetn`` rises, where it checked that it rises with ``presetn``.
+- The model and the case generator expect ID 0x50540003, and the bench expects IDCODE 0x3A7EC0D3.
+- The bound of three wait cycles on the first APB transfer after ``presetn`` exempts a transfer that started during the reset, which waits until the reset has ended.
+
+The patches also add ``test=apb_reset``. It places the setup phase of a transfer in each pclk cycle from ``presetn`` low to the fourth pclk edge after it rises, in functional mode and in test mode, with three kinds of transfer:
+
+- a read of ID,
+- a read of an unlisted offset, which must return ``apb_pslverr`` high and data 0,
+- a write and then a read of a table register.
+
+Each transfer is checked for its data and ``apb_pslverr``, for exactly one ending, and for the edge on which ``apb_pready`` rises. Only ID and an unlisted offset tell a correct read from the fault of releases 1.0 to 1.2, because after ``presetn`` every other readable register reads 0 with ``apb_pslverr`` low.
+
+The test runs on the RTL, and in sign-off's gate-level check on the synthesized and the final netlist. ``make eco3-apb-gate`` runs the same cases on the ECO 3 final netlist in the gate-level simulator from four start states, and ``make signoff`` runs it among its own checks. The results are in the ECO 3 run record.
