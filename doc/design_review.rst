@@ -224,10 +224,46 @@ The plan of ECO 2 (the spare cells of release 1.2) came with five faults found i
 
 Smaller points taken into the plan: the group count is derived from the placed layout (74 groups, 1.0% of the cells), the spares are RVT so the SLVT share falls, the rules for using a spare say that a used flop changes its chain's length and polarity, and CI runs the ECO 2 stages, their routed checks and the equivalence proof without a second bench.
 
+ECO 3 review
+------------
+
+The plan of ECO 3 (the first APB transfer after reset, release 1.3) came with three faults found in it, each with its fix, across ordinary operation, limits and mode changes, and the budgets. The fixes are in the Kilikiti-PTW specification, section First APB transfer after reset (release 1.3), in the ECO's scripts and in its bench, model and case patches. None of the covering runs had been made on the ECO 3 layout when these rows were written, so their status is left to the ECO 3 run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 24 6
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - The revision bump was planned as a one-bit rewire. ECO 1's resynthesis left ID bit 0 at 0, so no net in its cone is true only at offset 0x000, and IDCODE bit 28 has no Capture-DR and IDCODE term either. After the read fix the APB group has no inverter or NOR2 left. The ECO would then add cells, against ``cells_added`` at most 0, or fail equivalence on ``apb_prdata[0]`` and ``u_tap.dr_shift[28]``.
+     - medium
+     - Both bits are mapped on the release 1.2 netlist before layout work, from the decode nets that already load 1 into ID bit 1 and IDCODE bit 29 and from spares within reach, with an XOR2 usable as the OR. A bit that cannot be mapped stays at version 2, and the interface says which field carries the revision. Both were mapped: the group's two NAND2 as an AND for ID bit 0, and ``spare_t9_0_xor`` for IDCODE bit 28.
+     - The mapping table of the ECO 3 run record; equivalence of the final netlist with the patched RTL; bench reads of ID and IDCODE on the RTL and the final netlist.
+     - open, in the ECO 3 run record
+   * - M2
+     - Release 1.3 contradicts released checks: the bench's test-mode check that ``apb_pready`` rises with ``presetn``, ID 0x50540002 in the model and the case generator, IDCODE 0x2A7EC0D3 in the bench, and the bound of three waits on a first APB transfer, which a transfer started in reset exceeds. Adding cases alone leaves ``test=tap`` and every ID read failing.
+     - low
+     - The ECO 3 bench, model and case patches change those checks to release 1.3's behaviour and values, and the wait bound exempts a transfer started in reset.
+     - Every bench run of ``signoff/ptw_eco3.toml`` on the RTL and the netlists.
+     - open, in the ECO 3 run record
+   * - M3
+     - After ``presetn`` every readable register but ID reads 0, and ID's ``apb_pslverr`` is 0. A netlist that left the ``apb_pslverr`` cone on the ungated ``apb_penable`` would end a pending read of an unlisted offset with ``apb_pslverr`` 0 and pass every planned case.
+     - low
+     - Reads of an unlisted offset (``apb_pslverr`` 1, data 0) at every alignment to the reset, on the RTL and at gate level.
+     - ``test=apb_reset``, and the same cases on the ECO 3 final netlist from four start states (``make eco3-apb-gate``).
+     - open, in the ECO 3 run record
+
+Smaller points taken into the plan: ``reset_missed`` is 1 throughout the reset, not only in the cycle after it; the ``5_4_eco`` stage gets its own extraction with via resistances; and a hold delay on the new scan hops would come from the APB group's buffer or a neighbouring group, since the group's inverters serve the read fix.
+
 Later findings
 --------------
 
-The benches written for release 1.1 found two things that the reviews did not. The RTL of releases 1.1 and 1.2 keeps the first, and the interface now states both. Release 1.2's APB group of spare cells is placed to hold its fix (section ECO 2 review, row S3).
+The benches written for release 1.1 found two things that the reviews did not. The RTL of releases 1.1 and 1.2 keeps the first, and release 1.3 fixes it on release 1.2's APB group of spare cells (section ECO 3 review). The interface states both.
 
-- An APB read whose setup phase falls in the two pclk cycles after ``presetn`` rises reads 0, since the read data register is still in reset when it loads. The interface now states it, and software waits two pclk cycles before its first read. This is in release 1.0 as well.
-- The interface's bound on the ready after a reset was open to two readings. It now gives the edges: the fourth clk edge after ``rst_n`` rises, and the second pclk edge after ``presetn``.
+- An APB read whose setup phase falls in the two pclk cycles after ``presetn`` rises reads 0, since the read data register is still in reset when it loads. This is in release 1.0 as well. Software for releases 1.0 to 1.2 waits two pclk cycles before its first read, and from release 1.3 such a read ends with the register's value.
+- The interface's bound on the ready after a reset was open to two readings. It now gives the edges: the fourth clk edge after ``rst_n`` rises, and for ``presetn`` the pclk edge of each release.
