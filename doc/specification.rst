@@ -492,7 +492,7 @@ The fix is mapped onto the release 1.2 final netlist, and the names below are th
      - Both inputs from ``spare_apb_nand0``. Drives A3 of ``eco1__118408_`` in place of ``eco1__044838_``.
    * - ``spare_t9_0_xor``
      - IDCODE bit 28
-     - A from the output of ``eco1__107690_``, B from ``eco1__042194_``. Drives D of ``u_tap.dr_shift[28]``.
+     - A from ``eco1__042193_`` (the output of ``eco1__107690_``), B from ``eco1__042194_``. Drives D of ``u_tap.dr_shift[28]`` in place of ``eco1__042193_``.
 
 ID bit 0 and IDCODE bit 28 are not a one-wire change. ECO 1's resynthesis left ID bit 0 at a constant 0, so no net in the cone of ``apb_prdata[0]`` is true only at offset 0x000. The load term of ``apb_prdata[0]`` is the AO32 ``eco1__118408_``, whose product input A3 (``eco1__044838_``) is 1 at offset 0x000, and the decode that ID bit 1 uses (``eco1__034716_``) is low exactly at offset 0x000. The two NAND2 form the AND of the two and drive A3. They lie 1.0 and 4.8 um from the AO32.
 
