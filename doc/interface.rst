@@ -212,9 +212,9 @@ Offset  Name             Type  Reset       Fields
 
 The read data and ``apb_pslverr`` are registered at the end of the setup phase, and a write is taken in the access phase. Every transfer ends in its first access cycle, except one that is pending when the pclk reset ends.
 
-From release 1.3, a transfer whose setup phase falls before ``apb_pready`` has risen after ``presetn`` waits with ``apb_pready`` low. Such a read loads its data and ``apb_pslverr`` on the edge on which ``apb_pready`` rises, as if that cycle were its setup phase, and the transfer then ends once, on the next edge. A read of ID returns the ID, a read of an unlisted offset returns zero with ``apb_pslverr`` high, and a write is taken once. Software need not wait before its first transfer.
+From release 1.3, a transfer whose setup phase falls before ``apb_pready`` has risen after ``presetn`` ends once, on the pclk edge after the one on which ``apb_pready`` rises. A read loads its data and ``apb_pslverr`` on the edge on which ``apb_pready`` rises, as in a setup phase. A read of ID therefore returns the ID, a read of an unlisted offset returns zero with ``apb_pslverr`` high, and a write is taken once. Software need not wait before its first transfer.
 
-In releases 1.0 to 1.2, such a read ends as soon as ``apb_pready`` rises, with data 0 and ``apb_pslverr`` low whatever the offset, because the read data register is still in reset when it loads. APB does not allow this. Writes are not affected. Software for those releases starts its first read at least two pclk cycles after ``presetn`` rises.
+In releases 1.0 to 1.2, such a read ends on the same edge relative to ``apb_pready``, but with data 0 and ``apb_pslverr`` low whatever the offset, because the read data register is still in reset when it loads. APB does not allow this. Writes are not affected. Software for those releases starts its first read at least two pclk cycles after ``presetn`` rises.
 
 Software writes PTAB_BASE, PTAB_SIZE and PORT_FENCE only while ENABLE is 0 and STATUS[0] is 1. The clk side copies them while it sees ENABLE low. ERR_INFO and the ERR_VA words hold the first fault answered after ERR_STATUS[0] was last cleared. BIST_STATUS and BIST_FAIL are valid once DONE is 1 and stay until the next run starts.
 
