@@ -16,7 +16,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT = build/signoff
 LISTED = scripts/listed_miss.sh
 
-.PHONY: ci bench mutants coverage cases model-selftest early check signoff eco1-bench eco1-ci
+.PHONY: ci bench mutants coverage cases model-selftest early check signoff eco1-bench eco1-ci eco3-bench eco3-ci
 
 # FUNCTION
 cases:
@@ -58,8 +58,21 @@ eco1-ci: eco1-bench eco1-layout
 	$(LISTED) eco1_equivalence $(eco1_equivalence)
 	$(LISTED) eco1_fence_xcheck $(eco1_fence_xcheck)
 
+# ECO 3
+# The release 1.3 bench, which holds ECO 1's cases with ECO 3's changed
+# checks and the APB reset sweep, then ECO 3's stages on ECO 2's final
+# database, their routed checks, the equivalence proof against the ECO 3 RTL
+# and the sweep on the final netlist in four states.
+eco3-bench: eco3-src
+	$(SIGNOFF) run signoff/ptw_eco3.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco3_bench
+
+eco3-ci: eco3-bench eco3-layout $(ECO3_DIR)/register_names.txt
+	$(MAKE) --no-print-directory eco3-routed-check
+	$(LISTED) eco3_equivalence $(eco3_equivalence)
+	$(LISTED) eco3_apb_gate $(eco3_apb_gate)
+
 # CONTINUOUS INTEGRATION
-ci: model-selftest bench mutants coverage flow early check eco1-ci eco2-ci
+ci: model-selftest bench mutants coverage flow early check eco1-ci eco2-ci eco3-ci
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then every own check on it. All
@@ -110,11 +123,17 @@ define signoff_run
 	[ $$whole = 0 ] && [ $$own = 0 ]
 endef
 
-.PHONY: signoff-1.0 signoff-1.1
-# Release 1.2: the release 1.0 flow, ECO 1 on its final database, ECO 2 on
-# ECO 1's, the whole run of ECO 2's configuration and every own check on
-# ECO 2's layout.
-signoff: $(SIGNOFF_LAYOUT) flow-timing eco1 eco2 eco2-handoff $(ECO2_FLOORPLAN)/scan_chains.json
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2
+# Release 1.3: the release 1.0 flow, ECO 1 on its final database, ECO 2 on
+# ECO 1's, ECO 3 on ECO 2's, the whole run of ECO 3's configuration and every
+# own check on ECO 3's layout.
+signoff: $(SIGNOFF_LAYOUT) flow-timing eco1 eco2 eco3 eco3-handoff $(ECO3_FLOORPLAN)/scan_chains.json
+	$(call signoff_run,ptw_eco3,$(ECO3_OWN_CHECKS))
+
+# Release 1.2 as it was signed off: the release 1.0 flow, ECO 1 and ECO 2,
+# the whole run of ECO 2's configuration and every own check on ECO 2's
+# layout.
+signoff-1.2: $(SIGNOFF_LAYOUT) flow-timing eco1 eco2 eco2-handoff $(ECO2_FLOORPLAN)/scan_chains.json
 	$(call signoff_run,ptw_eco2,$(ECO2_OWN_CHECKS))
 
 # Release 1.1 as it was signed off: the release 1.0 flow, ECO 1 on its final

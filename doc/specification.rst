@@ -486,15 +486,15 @@ The fix is mapped onto the release 1.2 final netlist, and the names below are th
      - A from ``net5328``, B from ``spare_apb_inv0``. Drives the port buffer ``output779`` in place of ``net779``, which keeps its other loads (the internal NOT reset).
    * - ``spare_apb_nand0``
      - NAND of the two ID decodes
-     - A from ``eco1__044838_``, B from ``eco1__034716_``
+     - A from ``eco1__044837_``, B from ``eco1__034716_``
    * - ``spare_apb_nand1``
      - AND of the two ID decodes
-     - Both inputs from ``spare_apb_nand0``. Drives A3 of ``eco1__118408_`` in place of ``eco1__044838_``.
+     - Both inputs from ``spare_apb_nand0``. Drives A1 of ``eco1__118408_`` in place of ``eco1__044837_``.
    * - ``spare_t9_0_xor``
      - IDCODE bit 28
      - A from ``eco1__042193_`` (the output of ``eco1__107690_``), B from ``eco1__042194_``. Drives D of ``u_tap.dr_shift[28]`` in place of ``eco1__042193_``.
 
-ID bit 0 and IDCODE bit 28 are not a one-wire change. ECO 1's resynthesis left ID bit 0 at a constant 0, so no net in the cone of ``apb_prdata[0]`` is true only at offset 0x000. The load term of ``apb_prdata[0]`` is the AO32 ``eco1__118408_``, whose product input A3 (``eco1__044838_``) is 1 at offset 0x000, and the decode that ID bit 1 uses (``eco1__034716_``) is low exactly at offset 0x000. The two NAND2 form the AND of the two and drive A3. They lie 1.0 and 4.8 um from the AO32.
+ID bit 0 and IDCODE bit 28 are not a one-wire change. ECO 1's resynthesis left ID bit 0 at a constant 0, so no net in the cone of ``apb_prdata[0]`` is true only at offset 0x000. The load term of ``apb_prdata[0]`` is the AO32 ``eco1__118408_``, whose product inputs are all 1 at offset 0x000, and the decode that ID bit 1 uses (``eco1__034716_``) is low exactly at offset 0x000. The two NAND2 form the AND of its first product input (``eco1__044837_``) and that decode and drive A1 in its place. They lie within 4.9 um of the gates that they join.
 
 ``u_tap.dr_shift[28]`` takes its D from the AO32 ``eco1__107690_``, which is 0 in Capture-DR, so it has no IDCODE capture term. Bit 29's term ``eco1__042194_`` (Capture-DR with IDCODE in the instruction register) is added through the XOR2, which acts as an OR because the old input is 0 whenever the new term is 1. The XOR2 is that of the nearest tile group, ``t9_0``, 14.4 um away.
 
@@ -506,7 +506,7 @@ Of the 1,036 spare cells of release 1.2, 1,028 stay unused, 147 of the 148 spare
 Scan chain
 ~~~~~~~~~~
 
-The used flop is an ``SDFH`` on ``pclk``. It joins chain 15, which holds every pclk flip-flop, between ``u_apb_regs.apb_prdata[0]`` and ``u_apb_regs.ptab_base_lo[12]``. Its SI leaves the tie net for the net of ``apb_prdata[0]``'s QN, its QN drives the SI of ``ptab_base_lo[12]``, and its SE joins the ``scan_en`` net of the two. Both neighbours are on ``pclk``, so no lockup latch is added.
+The used flop is an ``SDFH`` on ``pclk``. It joins chain 15, which holds every pclk flip-flop, between ``u_apb_regs.ptab_base_lo[15]`` and ``u_apb_regs.apb_prdata[31]``, the pclk segment whose two flops lie nearest it (2.4 and 2.3 um). Its SI leaves the tie net for the net of ``ptab_base_lo[15]``'s QN, its QN drives the SI of ``apb_prdata[31]``, and its SE joins the ``scan_en`` net of ``apb_prdata[31]``. Both neighbours are on ``pclk``, so no lockup latch is added.
 
 .. list-table:: Chain 15
    :header-rows: 1

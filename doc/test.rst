@@ -90,7 +90,7 @@ Release 1.1 adds eight scan flip-flops, the four PORT_FENCE bits and their four 
 
 Release 1.2 adds 148 spare ``SDFHx1`` flip-flops, two in each of the 74 spare groups (Kilikiti-PTW specification, section Spare cells). They are on no chain. Their D, SI and SE are held low by the group's tie cell and their QN is open, so a chain through them would shift and capture only constants and observe nothing, and stitching them would lengthen every chain by about nine flip-flops for no coverage. The chains, their order and polarity, and the chain description are those of release 1.1, traced again from the release 1.2 database. A spare flop that a later metal-only ECO uses is stitched into the nearest chain of its clock at that time, and the chain description is written again.
 
-Release 1.3 uses one spare flop, ``spare_apb_flop0``, as the pclk register ``u_apb_regs.reset_missed`` (Kilikiti-PTW specification, section First APB transfer after reset (release 1.3)). It is stitched into chain 15 between ``u_apb_regs.apb_prdata[0]`` and ``u_apb_regs.ptab_base_lo[12]``, both on ``pclk``, so no lockup latch is added. The flop passes the chain on from its QN, which adds one inversion.
+Release 1.3 uses one spare flop, ``spare_apb_flop0``, as the pclk register ``u_apb_regs.reset_missed`` (Kilikiti-PTW specification, section First APB transfer after reset (release 1.3)). It is stitched into chain 15 between ``u_apb_regs.ptab_base_lo[15]`` and ``u_apb_regs.apb_prdata[31]``, both on ``pclk``, so no lockup latch is added. The flop passes the chain on from its QN, which adds one inversion.
 
 .. list-table:: Chain 15 in release 1.3
    :header-rows: 1

@@ -91,8 +91,7 @@
       "+test=review",
       "+test=fence_ports",
       "+test=fence_resets",
-      "+test=fence_registers",
-      "+test=apb_reset"
+      "+test=fence_registers"
     ]
   },
   "spec": "doc/specification.rst",

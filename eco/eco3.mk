@@ -164,12 +164,15 @@ eco3-handoff-commit: eco3-handoff
 	cp $(addprefix $(ECO3_HANDOFF)/,$(COMMITTED_VIEWS)) $(ECO3_COMMITTED)/
 
 # FLOORPLAN VIEW
-# The edited DEF with its placement unchanged, the ECO's chains, and the
-# release's floorplan database and placed timing reports.
+# The edited DEF without fill, the ECO's chains, and the release's
+# floorplan database and placed timing reports.
 ECO3_FLOORPLAN = $(ECO3_DIR)/floorplan
-$(ECO3_FLOORPLAN)/scan_chains.json: $(ECO3_DIR)/final.stamp
+$(ECO3_DIR)/5_1_place_nofill.def: $(ECO3_DIR)/5_1_grt.odb eco/eco3_placed_view.tcl
+	$(call eco3_stage,5_1_placed_view,env $(ECO3_ENV) $(PNR_RUN) eco/eco3_placed_view.tcl)
+
+$(ECO3_FLOORPLAN)/scan_chains.json: $(ECO3_DIR)/final.stamp $(ECO3_DIR)/5_1_place_nofill.def
 	rm -rf $(ECO3_FLOORPLAN) && mkdir -p $(ECO3_FLOORPLAN)/reports
-	cp $(ECO3_DIR)/5_1_place.def $(ECO3_FLOORPLAN)/3_place.def
+	cp $(ECO3_DIR)/5_1_place_nofill.def $(ECO3_FLOORPLAN)/3_place.def
 	cp $(FLOW_DIR)/reports/3_database.txt $(foreach mode,$(TIMING_MODES),$(FLOW_DIR)/reports/3_timing_$(mode).txt) $(ECO3_FLOORPLAN)/reports/
 	cp $(ECO3_DIR)/scan_chains.json $@
 
@@ -189,8 +192,10 @@ eco3_sources = $(MAKE) --no-print-directory sources-check FINAL_DEF=$(ECO3_DIR)/
 eco3_floorplan = $(PYTHON) scripts/check_floorplan.py --flow-dir $(ECO3_FLOORPLAN) --config flow/config.mk --pdn $(PDN_TCL) \
   --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 eco3_liberty = $(ECO3_MAKE) liberty-check
-ECO3_OWN_CHECKS = eco3_routed eco3_equivalence eco3_scan_shift eco3_bist eco3_reset_xcheck eco3_fence_xcheck eco3_slvt_share \
-  eco3_utilization eco3_clock_slew eco3_floorplan eco3_sources eco3_capture_ss eco3_capture_ff eco3_liberty
+# The APB transfers across presetn and the IDCODE, in four states
+eco3_apb_gate = $(MAKE) --no-print-directory eco3-apb-gate NETLIST=$(ECO3_DIR)/6_final.v GATE_DIR=$(ECO3_DIR)/gate
+ECO3_OWN_CHECKS = eco3_routed eco3_equivalence eco3_scan_shift eco3_bist eco3_reset_xcheck eco3_fence_xcheck eco3_apb_gate \
+  eco3_slvt_share eco3_utilization eco3_clock_slew eco3_floorplan eco3_sources eco3_capture_ss eco3_capture_ff eco3_liberty
 
 .PHONY: eco3 eco3-checks eco3-routed-check eco3-ci
 eco3-routed-check:
@@ -205,3 +210,25 @@ eco3-checks: eco3 eco3-handoff $(ECO3_FLOORPLAN)/scan_chains.json
 	@own=0; $(foreach check,$(ECO3_OWN_CHECKS),echo "OWN CHECK $(check) $$(date -u +%FT%TZ)"; \
 	  $(LISTED) $(check) $($(check)) || { own=1; echo "OWN CHECK FAILED $(check)"; }; ) \
 	echo "ECO3 OWN CHECKS $$( [ $$own = 0 ] && echo PASS || echo FAIL )"; [ $$own = 0 ]
+
+# SLACK AT THE FIX
+# Setup and hold at every endpoint of the fix and at the two new scan hops,
+# before (release 1.2) and after, in func and shift at SS and FF.
+ECO3_COMPARE_DIR = $(ECO3_DIR)/compare_slack
+ECO3_PATH_MODES = func shift
+$(ECO3_COMPARE_DIR)/pins.txt: $(ECO3_DIR)/edits.txt
+	@mkdir -p $(ECO3_COMPARE_DIR)
+	{ awk '$$1 == "connect" && ($$3 == "D" || $$3 == "SI") {print $$2 "/" $$3}' $<; \
+	  echo 'u_apb_regs.apb_prdata*/D'; echo 'u_apb_regs.apb_pslverr*/D'; echo 'u_apb_regs.ptab_size*/D'; echo 'apb_pready'; \
+	} | sed -e 's/\[/\\[/g' -e 's/\]/\\]/g' > $@
+# $(call path_session,label,database folder,mode,corner)
+path_session = env FLOW_CORNERS=$(4) PATHS_ODB=$(2)/6_final.odb PATHS_SPEF=$(2)/6_final.spef PATHS_SDC="$($(3)_SDC)" \
+  PATHS_PINS=$(ECO3_COMPARE_DIR)/pins.txt PATHS_REPORT=$(ECO3_COMPARE_DIR)/$(1)_$(3)_$(4).txt $(PNR_RUN) eco/eco3_paths.tcl \
+  > $(ECO3_COMPARE_DIR)/$(1)_$(3)_$(4).log 2>&1 || { tail -5 $(ECO3_COMPARE_DIR)/$(1)_$(3)_$(4).log; exit 1; }
+.PHONY: eco3-paths
+eco3-paths: $(ECO3_COMPARE_DIR)/pins.txt eco3-layout
+	$(foreach mode,$(ECO3_PATH_MODES),$(foreach corner,$(FINAL_CORNERS),$(call path_session,release,$(ECO2_DIR),$(mode),$(corner))$(newline)\
+	  $(call path_session,eco3,$(ECO3_DIR),$(mode),$(corner))$(newline)))
+	@for file in $(ECO3_COMPARE_DIR)/eco3_*.txt; do echo "== $$file"; paste -d' ' $${file/eco3_/release_} $$file \
+	  | awk '{printf "%-58s before setup %8s hold %8s | after setup %8s hold %8s\n", $$1, $$5, $$7, $$12, $$14}'; done \
+	  | tee $(ECO3_COMPARE_DIR)/summary.txt
