@@ -227,7 +227,7 @@ Smaller points taken into the plan: the group count is derived from the placed l
 ECO 3 review
 ------------
 
-The plan of ECO 3 (the first APB transfer after reset, release 1.3) came with three faults found in it, each with its fix, across ordinary operation, limits and mode changes, and the budgets. The fixes are in the Kilikiti-PTW specification, section First APB transfer after reset (release 1.3), in the ECO's scripts and in its bench, model and case patches. None of the covering runs had been made on the ECO 3 layout when these rows were written, so their status is left to the ECO 3 run record.
+The plan of ECO 3 (the first APB transfer after reset, release 1.3) came with three faults found in it, each with its fix, across ordinary operation, limits and mode changes, and the budgets. The fixes are in the Kilikiti-PTW specification, section First APB transfer after reset (release 1.3), in the ECO's scripts and in its bench, model and case patches. Each row's covering runs were made on the ECO 3 layout in run 24 (ECO 3 run record).
 
 .. list-table::
    :header-rows: 1
@@ -244,19 +244,19 @@ The plan of ECO 3 (the first APB transfer after reset, release 1.3) came with th
      - medium
      - Both bits are mapped on the release 1.2 netlist before layout work, from the decode nets that already load 1 into ID bit 1 and IDCODE bit 29 and from spares within reach, with an XOR2 usable as the OR. A bit that cannot be mapped stays at version 2, and the interface says which field carries the revision. Both were mapped: the group's two NAND2 as an AND for ID bit 0, and ``spare_t9_0_xor`` for IDCODE bit 28.
      - The mapping table of the ECO 3 run record; equivalence of the final netlist with the patched RTL; bench reads of ID and IDCODE on the RTL and the final netlist.
-     - open, in the ECO 3 run record
+     - closed: equiv, rtl, bench and gatesim of run 24, the own equivalence proof and ``make eco3-apb-gate`` on the final netlist
    * - M2
      - Release 1.3 contradicts released checks: the bench's test-mode check that ``apb_pready`` rises with ``presetn``, ID 0x50540002 in the model and the case generator, IDCODE 0x2A7EC0D3 in the bench, and the bound of three waits on a first APB transfer, which a transfer started in reset exceeds. Adding cases alone leaves ``test=tap`` and every ID read failing.
      - low
      - The ECO 3 bench, model and case patches change those checks to release 1.3's behaviour and values, and the wait bound exempts a transfer started in reset.
      - Every bench run of ``signoff/ptw_eco3.toml`` on the RTL and the netlists.
-     - open, in the ECO 3 run record
+     - closed: bench and gatesim of run 24
    * - M3
      - After ``presetn`` every readable register but ID reads 0, and ID's ``apb_pslverr`` is 0. A netlist that left the ``apb_pslverr`` cone on the ungated ``apb_penable`` would end a pending read of an unlisted offset with ``apb_pslverr`` 0 and pass every planned case.
      - low
      - Reads of an unlisted offset (``apb_pslverr`` 1, data 0) at every alignment to the reset, on the RTL and at gate level.
-     - ``test=apb_reset``, and the same cases on the ECO 3 final netlist from four start states (``make eco3-apb-gate``).
-     - open, in the ECO 3 run record
+     - ``test=apb_reset`` (also at the end of ``test=tap``, which sign-off runs), and the same cases on the ECO 3 final netlist in four-state simulation from X (``make eco3-apb-gate``); a netlist with the ungated ``apb_pslverr`` load fails them on twelve reads.
+     - closed: run 24 and its own checks
 
 Smaller points taken into the plan: ``reset_missed`` is 1 throughout the reset, not only in the cycle after it; the ``5_4_eco`` stage gets its own extraction with via resistances; and a hold delay on the new scan hops would come from the APB group's buffer or a neighbouring group, since the group's inverters serve the read fix.
 

@@ -321,4 +321,4 @@ Release      ``apb_pready`` rises      In test mode
              ``presetn`` rises         ``presetn`` rises
 ===========  ========================  ==============================
 
-Release 1.3 holds ``apb_pready`` low for one more cycle, in which a pending read loads (section Registers).
+Release 1.3 holds ``apb_pready`` low for one more cycle, in which a pending read loads (section Registers). The table assumes a running pclk during the reset. In test mode, where the tester may stop pclk for the whole of ``presetn``, release 1.3 sees no edge in the reset, so ``apb_pready`` rises with ``presetn`` and a transfer set up during the reset ends with data 0, as in releases 1.0 to 1.2.

@@ -30,6 +30,7 @@ Run   Design                  Stage reached   WNS func (ps)    TNS (ps)    Hold 
 21    1194239, ECO 1, clone   release         +23.16           0           +12.27     0         0      84,239      release.rst
 22    32bb42e, ECO 2          whole sign-off  +29.91           0           +11.59     0         0      84,239      eco2.rst
 23    1616f1d, ECO 2, clone   release         +29.91           0           +11.59     0         0      84,239      release.rst
+24    c93cd85, ECO 3          whole sign-off  +29.91           0           +11.59     0         0      84,268      eco3.rst
 ====  ======================  ==============  ===============  ==========  =========  ========  =====  ==========  ==========================
 
 Cells are synthesized cells. Placed area of run 4: cells 14,106 um2, macros 15,392 um2, 67.2% of a 247.97 x 177.12 um core. Runs 7 and later are timed with propagated clocks on the extracted layout, hold at FF. Their overflow is in tracks over the global router's adjusted capacity, and DRC counts the router's violations after detailed routing (runs 8 to 10 have 23 after fill). Run 10 has the new power grid, whose static drop on the walk storm is 2.34% on VDD and 2.34% on VSS. Area of run 9: cells 15,117 um2 and macros 15,392 um2, 69.5% of the core.
@@ -49,3 +50,5 @@ Run 19 is release 1.0.1: the same target on a clean clone of 8b1c835, which sets
 Run 20 is ECO 1, the core port fence, on run 17's final database: 201 cells added, 63 removed, no start cell moved. Its setup and hold are the flow's after the ECO; the whole sign-off run with ``--record`` on ``signoff/ptw_eco1.toml`` reads +26.7 ps of setup at SS and +11.6 ps of hold at FF, and its cells are the patched RTL's synthesized cells as sign-off counts them. Run 21 is release 1.1: ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of 1194239, which rebuilt run 20's final DEF and passed the whole run and every own check (release.rst).
 
 Run 22 is ECO 2, 74 groups of spare cells (1,036 cells) on run 21's final database, no start cell moved, removed or resized. Its setup and hold are the flow's after the ECO, now timed on an extraction with the kit's via resistances; the whole sign-off run with ``--record`` on ``signoff/ptw_eco2.toml`` reads +30.6 ps of setup at SS and +11.6 ps of hold at FF and passed with every own check (eco2.rst). Run 23 is release 1.2: ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of 1616f1d, which rebuilt run 22's final DEF and SPEF byte for byte and passed the whole run, with every figure equal to run 22's, and every own check (release.rst).
+
+Run 24 is ECO 3, the metal-only fix of the first APB transfer after reset, on run 23's final database: eight spare cells joined, no cell added, removed, moved or resized, 22 nets routed again. Its setup and hold are the flow's after the ECO, on the extraction with via resistances; the whole sign-off run with ``--record`` on ``signoff/ptw_eco3.toml`` reads +30.6 ps of setup at SS and +11.6 ps of hold at FF and passed with every own check (eco3.rst). Its cells are those of the resynthesized ECO 3 RTL, the reference of its equivalence checks.

@@ -89,9 +89,13 @@ The times are of the simulation, and the counts are transfers checked of those t
 
 Sign-off's gatesim check (``--only gatesim``, ``build/signoff_eco3_gatesim``, 190 s) ran all 13 bench runs on the synthesized ECO 3 netlist from three random starts and from all ones, and every one passed, ``apb_reset`` and ``tap`` among them. Its final-netlist half ended in error, since ``build/eco3/6_final.def`` does not exist yet.
 
+Later runs
+----------
+
+The design file now lists twelve bench runs, sign-off's most, without ``+test=apb_reset``: ``test=tap`` ends with the same sweep, so sign-off's bench and gatesim checks still run it. ``make eco3-apb-gate`` on the ECO 3 final netlist (``build/eco3/6_final.v``, the fix in spare cells and metal) passed, 54 of 54 transfers in each run (ECO 3 run record).
+
 Not run
 -------
 
-- The ECO 3 final netlist, with the fix in spare cells and metal, which is the netlist that the target is for.
 - Timed simulation with SDF, and any start on a final netlist other than from X.
 - A ``presetn`` pulse longer than four pclk cycles, or one applied with pclk stopped.

@@ -59,3 +59,23 @@ ptw_eco2,setup_slack_ns,0.030608
 ptw_eco2,synth_cells,84239
 ptw_eco2,timed_endpoints,158391
 ptw_eco2,wire_length_um,1.09264e+06
+ptw_eco3,bench_bist_end_ns,2519.3
+ptw_eco3,bench_bist_start_ns,367.3
+ptw_eco3,bench_hit_interval,2
+ptw_eco3,bench_hit_latency,9
+ptw_eco3,bench_storm_end_ns,7641.7
+ptw_eco3,bench_storm_start_ns,1494.1
+ptw_eco3,cell_area_um2,15088.6
+ptw_eco3,core_area_um2,43920.1
+ptw_eco3,core_aspect,1.4
+ptw_eco3,die_area_um2,45775.1
+ptw_eco3,excepted_endpoints,12968
+ptw_eco3,exceptions,50
+ptw_eco3,hold_slack_ns,0.011588
+ptw_eco3,max_delays_ns,54.851
+ptw_eco3,period_ns,0.851
+ptw_eco3,power_mw,145.667
+ptw_eco3,setup_slack_ns,0.030608
+ptw_eco3,synth_cells,84268
+ptw_eco3,timed_endpoints,158399
+ptw_eco3,wire_length_um,1.09282e+06
