@@ -410,7 +410,7 @@ Release 1.3 is ECO 3, made in metal and vias alone on the release 1.2 layout wit
 - ``apb_pready`` rises one pclk edge later after ``presetn``: on the third edge, and in test mode on the first edge after ``presetn`` rises, where earlier releases raise it with ``presetn`` (Kilikiti-PTW interface, section Resets). A master that waits for ``apb_pready`` needs no change, and boot code no longer waits two pclk cycles before its first read. A top-level test that expects ``apb_pready`` on a fixed edge after ``presetn`` must take the later edge.
 - ID and the IDCODE carry version 3 (Kilikiti-PTW interface, section TAP). A tester program that compares the IDCODE must take the new value.
 - The chain description differs from release 1.2's by one flop on chain 15, which lengthens that chain to 1,172 flops and makes it true from ``scan_in`` to ``scan_out`` (Kilikiti-PTW test notes, section Scan chains).
-- The BIST description lists release 1.2's macros, March elements, registers and instructions. Its text for the IDCODE instruction is taken from the interface, which no longer names one release's code there. Generated from this interface, the description differs from release 1.2's in that text alone. Its ``idcode`` field is read from the release 1.0 RTL package, so it gives 0x1A7EC0D3 in every release, as release 1.2's description in ``build/eco2/handoff`` does. The tester takes the IDCODE from the interface.
+- The BIST description lists release 1.2's macros, March elements, registers and instructions. Its text for the IDCODE instruction is taken from the interface, which no longer names one release's code there. Generated from this interface, the description differs from release 1.2's in that text alone. Its ``idcode`` field is read from the RTL package of the release: 0x3A7EC0D3 for release 1.3. The descriptions of releases 1.1 and 1.2 as released read the release 1.0 package and give 0x1A7EC0D3, which is wrong for them; built from the current scripts they give 0x2A7EC0D3.
 - The timing views are written from the ECO's layout with release 1.2's extraction with via resistances. The port buffer of ``apb_pready`` is now driven by a spare NOR2 of the APB group and the touched nets are routed again, so the APB arcs move. The ECO 3 run record compares the views with release 1.2's, and the top must take the release 1.3 models.
 
 IDCODE

@@ -185,7 +185,7 @@ APB and the TAP read the same held word. DONE and the fail bits stay until the n
 
 .. include:: tables/bist_fail_bits.rst
 
-The BIST description ``bist.json`` of the hand-off holds the same list with the March elements, the registers and the TAP instructions, and it is generated from the RTL and the Kilikiti-PTW interface. Its ``idcode`` field comes from the release 1.0 RTL package and gives 0x1A7EC0D3 in every release, so the tester takes the IDCODE from section Entering test mode instead.
+The BIST description ``bist.json`` of the hand-off holds the same list with the March elements, the registers and the TAP instructions, and it is generated from the RTL and the Kilikiti-PTW interface. Its ``idcode`` field comes from the RTL package of the release (0x3A7EC0D3 for release 1.3). The descriptions of releases 1.1 and 1.2 as released give release 1.0's 0x1A7EC0D3 there, so for those releases the tester takes the IDCODE from section Entering test mode.
 
 APB after reset (release 1.3)
 -----------------------------

@@ -131,7 +131,7 @@ ECO1_FINAL = $(addprefix $(ECO1_DIR)/,1_synth.v 6_final.odb 6_final.def 6_final.
 ECO1_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO1_DIR) ECO1_DIR=$(ECO1_DIR)/none \
   HANDOFF_DIR=$(ECO1_DIR)/handoff GATE_DIR=$(ECO1_DIR)/gate OWN_CHECK_DIR=$(ECO1_DIR)/checks \
   RTL_FILES="$(ECO1_RTL)" GATE_DESIGN=eco/design.json \
-  GATE_PACKAGES="$(ECO1_SRC)/rtl/ptw_pkg.sv $(ECO1_SRC)/tb/ptw_fault_pkg.sv" \
+  BIST_RTL_DIR=$(ECO1_SRC)/rtl GATE_PACKAGES="$(ECO1_SRC)/rtl/ptw_pkg.sv $(ECO1_SRC)/tb/ptw_fault_pkg.sv" \
   $(foreach file,$(ECO1_FINAL),-o $(file))
 
 $(ECO1_DIR)/final.stamp: $(ECO1_DIR)/6_final.hash $(ECO1_DIR)/scan_chains.hash | $(ECO1_DIR)/scan_chains.json

@@ -113,7 +113,7 @@ ECO2_FINAL = $(addprefix $(ECO2_DIR)/,1_synth.v 6_final.odb 6_final.def 6_final.
 ECO2_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO2_DIR) ECO1_DIR=$(ECO2_DIR)/none/eco1 ECO2_DIR=$(ECO2_DIR)/none/eco2 \
   HANDOFF_DIR=$(ECO2_DIR)/handoff GATE_DIR=$(ECO2_DIR)/gate OWN_CHECK_DIR=$(ECO2_DIR)/checks \
   RTL_FILES="$(ECO1_RTL)" GATE_DESIGN=eco/design.json \
-  GATE_PACKAGES="$(ECO1_SRC)/rtl/ptw_pkg.sv $(ECO1_SRC)/tb/ptw_fault_pkg.sv" \
+  BIST_RTL_DIR=$(ECO1_SRC)/rtl GATE_PACKAGES="$(ECO1_SRC)/rtl/ptw_pkg.sv $(ECO1_SRC)/tb/ptw_fault_pkg.sv" \
   $(if $(filter 1,$(ECO2_VIAS)),HANDOFF_SPEF_SOURCE=$(ECO2_DIR)/6_final.spef) \
   $(foreach file,$(ECO2_FINAL),-o $(file))
 

@@ -141,7 +141,7 @@ ECO3_FINAL = $(addprefix $(ECO3_DIR)/,1_synth.v 6_final.odb 6_final.def 6_final.
 ECO3_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO3_DIR) ECO1_DIR=$(ECO3_DIR)/none/eco1 ECO2_DIR=$(ECO3_DIR)/none/eco2 \
   ECO3_DIR=$(ECO3_DIR)/none/eco3 HANDOFF_DIR=$(ECO3_DIR)/handoff GATE_DIR=$(ECO3_DIR)/gate OWN_CHECK_DIR=$(ECO3_DIR)/checks \
   RTL_FILES="$(ECO3_RTL)" GATE_DESIGN=eco/design_eco3.json \
-  GATE_PACKAGES="$(ECO3_SRC)/rtl/ptw_pkg.sv $(ECO3_SRC)/tb/ptw_fault_pkg.sv" \
+  BIST_RTL_DIR=$(ECO3_SRC)/rtl GATE_PACKAGES="$(ECO3_SRC)/rtl/ptw_pkg.sv $(ECO3_SRC)/tb/ptw_fault_pkg.sv" \
   HANDOFF_SPEF_SOURCE=$(ECO3_DIR)/6_final.spef \
   $(foreach file,$(ECO3_FINAL),-o $(file))
 

@@ -111,11 +111,13 @@ $(HANDOFF_DIR)/scan_chains.json: $(FLOW_DIR)/scan_chains.json $(FINAL_ODB) scrip
 	cp $(FLOW_DIR)/scan_chains.json $@
 $(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_DIR)/scan_chains.json
 
-BIST_SOURCES = rtl/ptw_pkg.sv rtl/ptw_top.sv rtl/ptw_apb_regs.sv rtl/ptw_mbist.sv \
-  $(wildcard rtl/ptw_sram_*.sv) doc/interface.rst
+# An ECO's hand-off reads its patched copy of the RTL.
+BIST_RTL_DIR ?= rtl
+BIST_SOURCES = $(addprefix $(BIST_RTL_DIR)/,ptw_pkg.sv ptw_top.sv ptw_apb_regs.sv ptw_mbist.sv) \
+  $(wildcard $(BIST_RTL_DIR)/ptw_sram_*.sv) doc/interface.rst
 $(HANDOFF_DIR)/bist.json: scripts/bist_description.py $(BIST_SOURCES)
 	@mkdir -p $(HANDOFF_DIR)
-	$(PYTHON) scripts/bist_description.py --out $@
+	$(PYTHON) scripts/bist_description.py --rtl-dir $(BIST_RTL_DIR) --out $@
 
 # HAND-OFF
 HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/$(DESIGN_NAME).lef \

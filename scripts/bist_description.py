@@ -178,19 +178,22 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--interface", default=SOURCES["interface"])
+    parser.add_argument("--rtl-dir", default="rtl", help="the RTL of the release, a patched copy for an ECO")
     args = parser.parse_args()
     SOURCES["interface"] = args.interface
+    for key in ("package", "top", "registers", "sequencer"):
+        SOURCES[key] = SOURCES[key].replace("rtl/", args.rtl_dir.rstrip("/") + "/", 1)
     try:
         package = localparams(read(SOURCES["package"]))
         top_text = read(SOURCES["top"])
         modules = set(re.findall(r"^\s*(ptw_sram_\w+)\s+u_\w+\s*\(", top_text, re.M))
-        sram_texts = {module: read(f"rtl/{module}.sv") for module in modules}
+        sram_texts = {module: read(f"{args.rtl_dir.rstrip('/')}/{module}.sv") for module in modules}
         interface = read(SOURCES["interface"])
         sequencer = read(SOURCES["sequencer"])
         rows = macros(package, top_text, sram_texts)
         check_fail_order(rows, interface)
         description = {
-            "generated_by": "scripts/bist_description.py from " + ", ".join(SOURCES.values()) + " and rtl/ptw_sram_*.sv",
+            "generated_by": "scripts/bist_description.py from " + ", ".join(SOURCES.values()) + f" and {args.rtl_dir.rstrip('/')}/ptw_sram_*.sv",
             "algorithm": "March C-",
             "clock": "clk",
             "data_background": "solid: every bit of a word is written with the element's value",
