@@ -150,6 +150,30 @@ Chains                                1,167 to 1,171       1,167 to 1,172 (0.43%
 
 The synthesized cell count is that of the reference netlist, the resynthesized ECO 3 RTL (29 cells more than ECO 1's); the layout has no more cells than release 1.2. The own checks include the equivalence proof against the ECO 3 RTL, scan shift through all 16 chains with the used flop on chain 15, BIST through APB and the TAP, the four-state reset and fence checks, ``eco3-apb-gate`` (54 of 54 transfers in each run), the floorplan check with 147 spare flops held by their tie cells, capture at SS and FF, and the Liberty models against flat timing (4,484 arcs, worst -15.47 ps against 23.55 ps at SS).
 
+DRC with other seeds
+--------------------
+
+After run 24, ``signoff run signoff/ptw_eco3.toml --only drc --seed N -j 3 --out build/signoff/drc24_seedN`` in the working build judged the ECO 3 GDS with seeds 1 to 12, four at a time, from 01:31 to 02:29 UTC on 26 December, with nothing else running:
+
+======  ============  ==========================================  ========
+Seed    Windows       Markers in rules that stock blocks break    Result
+======  ============  ==========================================  ========
+1       99 of 494     151,636 in 17 rules, not judged             pass
+2       99 of 494     149,579 in 17 rules, not judged             pass
+3       99 of 494     148,993 in 16 rules, not judged             pass
+4       99 of 494     149,365 in 16 rules, not judged             pass
+5       99 of 494     149,197 in 16 rules, not judged             pass
+6       99 of 494     152,092 in 17 rules, not judged             pass
+7       99 of 494     146,944 in 16 rules, not judged             pass
+8       99 of 494     149,895 in 16 rules, not judged             pass
+9       99 of 494     147,739 in 17 rules, not judged             pass
+10      99 of 494     147,366 in 17 rules, not judged             pass
+11      99 of 494     153,666 in 16 rules, not judged             pass
+12      99 of 494     142,313 in 17 rules, not judged             pass
+======  ============  ==========================================  ========
+
+``$PYTHON_EXE runs/drc_windows.py`` over run 24's default draw and the twelve seeds counted 319 distinct windows of the 494, the same windows as on release 1.2; the seeds added 62, 43, 27, 22, 16, 9, 14, 6, 9, 5, 4 and 3. 175 windows of the ECO 3 GDS have not been judged by sign-off's deck.
+
 What failed on the way
 ----------------------
 

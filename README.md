@@ -56,7 +56,7 @@ Open:
 - With `--seed 2` the frozen release bench catches fewer mutants (20 of 30, 15 of 20; 26 and 18 with `eco/tb_mutants.patch`), and one control mutant (`mark_result`) survives every draw (runs/mutants.rst, runs/mutants_seed2.rst).
 - A dead core's payload flops can capture X in scan capture; the tester masks them (doc/test.rst).
 - The flow-to-sign-off comparison script fails by 0.02 ps of hold at SS and 0.007 ps at FF, and ECO 2's check stage and releases 1.0 and 1.1 time on the router's extraction without via resistances (runs/eco2.rst).
-- Sign-off's drc judges 99 of 494 windows a draw: 175 windows of release 1.2's GDS have never been judged (runs/release.rst); release 1.3's GDS was judged with the default draw only.
+- Sign-off's drc judges 99 of 494 windows a draw: with the default draw and seeds 1 to 12, 319 windows of release 1.2's and of release 1.3's GDS have been judged and passed, and 175 never (runs/release.rst, runs/eco3.rst).
 - The fakeram macros are empty cells in the GDS, and the GDS carries the time it was written, so each build has another SHA-256.
 
 Flat timing across a hierarchy does not apply: the block is one flat level.
