@@ -63,7 +63,7 @@ Flat timing across a hierarchy does not apply: the block is one flat level.
 
 ## Building and testing
 
-The test command is `bash .ci/run`, which runs `make ci`: the model self-test, sign-off's lock, design, bench, mutant and coverage checks, the flow through detailed routing with its routed checks, `signoff run --early`, the floorplan and scan checks, equivalence, scan shift and the four-state reset check; then for ECO 1 its bench, stages, routed checks, equivalence and fence X check, for ECO 2 its stages, routed checks, equivalence and the cut and used spare copies, and for ECO 3 its bench (which holds ECO 1's cases with release 1.3's checks), stages, routed checks, equivalence and the APB sweep on its final netlist. An own check that fails passes CI only where `signoff/pending` lists it. On a clean clone of 2d8e7d0 with an empty HOME and nothing else running, `bash .ci/run` passed in 27 min 22 s and rebuilt the final DEFs of releases 1.0 to 1.2 and ECO 2's SPEF byte for byte, and ECO 3's final DEF (86fec903...) and SPEF (db339d3d...) as the working build's; earlier CI times are in runs/release.rst.
+The test command is `bash .ci/run`, which runs `make ci`: the model self-test, sign-off's lock, design, bench, mutant and coverage checks, the flow through detailed routing with its routed checks, `signoff run --early`, the floorplan and scan checks, equivalence, scan shift and the four-state reset check; then for ECO 1 its bench, stages, routed checks, equivalence and fence X check, for ECO 2 its stages, routed checks, equivalence and the cut and used spare copies, and for ECO 3 its bench (which holds ECO 1's cases with release 1.3's checks), stages, routed checks, equivalence and the APB sweep on its final netlist. An own check that fails passes CI only where `signoff/pending` lists it. On a clean clone of 3d82eed with an empty HOME and nothing else running, `bash .ci/run` passed in 27 min 3 s (2d8e7d0: 27 min 22 s) and rebuilt the final DEFs of releases 1.0 to 1.2 and ECO 2's SPEF byte for byte, and ECO 3's final DEF (86fec903...) and SPEF (db339d3d...) as the working build's; earlier CI times are in runs/release.rst.
 
 | Command | Does |
 |---|---|
@@ -90,3 +90,5 @@ A stage is redone only when the content of its inputs changes. `build/` may be a
 | `handoff/` | the committed LEF and Liberty models of each release |
 | `signoff/` | sign-off configurations, locked limits, feed points, pending list |
 | `doc/`, `runs/` | specification and notes; run table, run records, picture, SHA-256 lists |
+
+The figures above come from run 24 on commit c93cd85 and its checks; the commits after 3d82eed change only the README and `runs/`.
