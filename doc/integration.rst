@@ -117,9 +117,15 @@ The hypervisor owns the invalidation port. A command is taken only while CTRL.EN
    * - A guest entry
      - 0, guest page
      - Virtual address and guest page size
-   * - A host radix entry
+   * - A host radix leaf
      - 1, host page
      - Guest real address and host page size
+   * - A host directory entry at level 2 or 3
+     - 1, host page
+     - Guest real address and the size of the region that the entry maps: 1 GB at level 2, 2 MB at level 3
+   * - A host radix entry at level 1, or the radix root
+     - 2, partition
+     - None
    * - A partition table entry, or a whole partition
      - 2, partition
      - None

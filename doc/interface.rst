@@ -79,7 +79,7 @@ Bits       Meaning
 =========  ==================================================================
 11:10      coverage: the smaller of the guest and the host page, 0 = 4 KB, 1 = 64 KB, 2 = 2 MB, 3 = 16 MB
 9:3        the guest entry's memory attributes, passed through
-2:0        read, write and execute: the guest entry's bits ANDed with the host leaf's
+2:0        permissions, bit 0 read, 1 write, 2 execute: the guest entry's bits ANDed with the host leaf's
 =========  ==================================================================
 
 The response's ``rpn`` is the host page of the 4 KB piece that holds the requested address. The translation is valid for the whole naturally aligned block of the coverage size that holds that address, so a core can install it at that size (with ``rpn`` aligned down). A response with a fault has ``rpn`` and ``attr`` zero.
@@ -99,7 +99,7 @@ Code  Name                Cause
 7     decode error        AXI returned DECERR on a read of this walk
 ====  ==================  ======================================================================
 
-A walk that is restarted by an invalidation never answers with a fault taken before the restart.
+A request with ``psize`` 3 gets fault 3 whatever its partition ID. When one walk meets both SLVERR and DECERR, the first error response sets the code. A walk that is restarted by an invalidation never answers with a fault taken before the restart.
 
 Memory formats
 --------------
@@ -139,7 +139,7 @@ Bits       Field
 127:88     guest real page, address bits 51:12; bits below the page size are ignored
 =========  =========================================================
 
-An entry matches a request when V is 1, H equals the group's role (0 primary, 1 secondary), the page size equals the request's, and the virtual page bits at and above the page size equal the request's. The lowest-numbered matching entry wins. The table must not hold a valid match for one page in both groups. Where the walker sees both, the primary wins.
+Other bits are reserved and ignored. An entry matches a request when V is 1, H equals the group's role (0 primary, 1 secondary), the page size equals the request's, and the virtual page bits at and above the page size equal the request's. The lowest-numbered matching entry wins. The table must not hold a valid match for one page in both groups. Where the walker sees both, the primary wins.
 
 The guest real address of a match is the entry's page bits at and above the page size joined with the request's ``va`` bits below it.
 
@@ -160,10 +160,10 @@ Bits     Field
 63       V
 62       L: leaf
 51:12    next table, or the host page frame aligned to its size
-2:0      read, write, execute (leaves)
+2:0      leaves: bit 0 read, 1 write, 2 execute
 =======  =======================================================
 
-A guest real address with bits set above bit 38 + RTS is outside the partition (fault 4 or 5). A group fetch needs the leaf's read bit.
+Other bits are reserved and ignored. A guest real address with bits set above bit 38 + RTS is outside the partition (fault 4 or 5). A group fetch needs the leaf's read bit.
 
 Invalidation command
 --------------------
@@ -177,7 +177,7 @@ Bits       Field
 77:0       kind 0: the virtual address; kind 1: the guest real address in bits 51:0
 =========  =============================================================
 
-The hypervisor changes memory first and then sends the command. After ``inv_ack_valid`` is taken, no response carries a translation that the command removed, and no cache holds one:
+Bits 111:78 and the fields that a kind does not use are ignored. The hypervisor changes memory first and then sends the command. After ``inv_ack_valid`` is taken, no response carries a translation that the command removed, and no cache holds one:
 
 - guest page: both groups of that page in that partition (every group of the partition where its partition entry is not cached);
 - host page: every group, host translation and walk cache entry of the partition whose guest real address lies in that page;
@@ -189,7 +189,7 @@ Commands are handled one at a time in arrival order. ``inv_req_ready`` is low fr
 Registers
 ---------
 
-APB offsets, 32-bit registers. A read of an unlisted offset returns zero with ``pslverr`` high. Writes to read-only fields are ignored.
+APB offsets, 32-bit registers. An address with ``paddr[1:0]`` not 0 is unlisted. A read of an unlisted offset returns zero with ``pslverr`` high, and a write to one is ignored and ends with ``pslverr`` high. A write to a read-only register is ignored and ends with ``pslverr`` low. Bits that a register does not list read as 0 and ignore writes, and BIST_CTRL reads as 0.
 
 ======  ===============  ====  ==========  ============================================================
 Offset  Name             Type  Reset       Fields
@@ -216,7 +216,7 @@ From release 1.3, a transfer whose setup phase falls before ``apb_pready`` has r
 
 In releases 1.0 to 1.2, such a read ends on the same edge relative to ``apb_pready``, but with data 0 and ``apb_pslverr`` low whatever the offset, because the read data register is still in reset when it loads. APB does not allow this. Writes are not affected. Software for those releases starts its first read at least two pclk cycles after ``presetn`` rises.
 
-Software writes PTAB_BASE, PTAB_SIZE and PORT_FENCE only while ENABLE is 0 and STATUS[0] is 1. The clk side copies them while it sees ENABLE low. ERR_INFO and the ERR_VA words hold the first fault answered after ERR_STATUS[0] was last cleared. BIST_STATUS and BIST_FAIL are valid once DONE is 1 and stay until the next run starts.
+Software writes PTAB_BASE, PTAB_SIZE and PORT_FENCE only while ENABLE is 0 and STATUS[0] is 1. The clk side copies them while it sees ENABLE low. ERR_INFO and the ERR_VA words hold the first fault answered after ERR_STATUS[0] was last cleared, and faults answered in one cycle count in port order, lowest port first. A clear of ERR_STATUS leaves ERR_INFO and the ERR_VA words holding the old record until a new fault is logged. BIST_STATUS and BIST_FAIL are valid once DONE is 1 and stay until the next run starts. A start during a run is ignored.
 
 Fail bit order: 0 to 7 ``u_gc_data_0..7``, 8 and 9 ``u_gc_tag_0..1``, 10 to 13 ``u_htc_tag_0..3``, 14 to 17 ``u_htc_data_0..3``, 18 to 21 ``u_wc_tag_0..3``, 22 to 25 ``u_wc_data_0..3``.
 
@@ -287,7 +287,7 @@ An unfenced port next to fenced ones                        As in release 1.0: r
 PORT_FENCE written while ENABLE is 1                        The register takes the value and a read returns it at once. The ports keep the old fence until clk next sees ENABLE low.
 A response owed to a port when it is fenced                 Delivered as usual: ``rsp_valid`` rises and the response waits for ``rsp_ready``. A request taken before the fence changed is answered.
 ``presetn`` alone, with a fence set                         PORT_FENCE and CTRL clear to 0. Within three clk cycles the walker sees ENABLE fall and every ready is 0. The copy then follows PORT_FENCE = 0, so software writes PORT_FENCE again before it sets ENABLE.
-``rst_n`` alone, with a fence set                           PORT_FENCE keeps its value. The clk copy is cleared with the walker and loaded again from PORT_FENCE before any ready rises, with no software action. A fenced port's ready stays 0 through and after the reset, and the other readies rise within three cycles of release.
+``rst_n`` alone, with a fence set                           PORT_FENCE keeps its value. The clk copy is cleared with the walker and loaded again from PORT_FENCE before any ready rises, with no software action. A fenced port's ready stays 0 through and after the reset. The other core readies rise on the fourth clk edge after ``rst_n`` rises and ``inv_req_ready`` on the fifth (section Resets).
 ==========================================================  =====================================================================
 
 Caching
@@ -295,9 +295,9 @@ Caching
 
 A walk that answers with a translation leaves its partition entry, the group that held the match and the host translation of the requested 4 KB piece in the caches, whichever context carried it. A later request for the same piece hits without any memory read, unless an invalidation, a BIST run or ``rst_n`` has cleared the caches or other fills have evicted those entries.
 
-The partition entry cache holds eight entries. With eight or fewer partitions in use since it was last emptied, each partition entry is read from memory once. When eight other partitions are then used one after another, with no invalidation in between, each of their entries is also read once.
+The partition entry cache holds eight entries. With eight or fewer partitions in use since it was last emptied, each partition entry is read from memory once, apart from walks that miss it at the same time, which each read it. When eight other partitions are then used one after another, with no invalidation in between, each of their entries is also read once in the same way.
 
-The walk cache holds the host directory entries of 2 MB regions of guest real space in four ways. With four or fewer regions in use since it was last emptied, the directory entry of each region is read from memory once.
+The walk cache holds the host directory entries of 2 MB regions of guest real space in four ways. With four or fewer regions in use since it was last emptied, the directory entry of each region is read from memory once, apart from walks that miss it at the same time.
 
 Resets
 ------
@@ -310,7 +310,7 @@ Reset          Minimum    Effect of this reset alone
 ``trst_n``     1 ns low   Clears the TAP and test mode at once. A TAP BIST request not yet seen at clk is dropped.
 =============  =========  ===================================================================================
 
-The lengths count cycles of a running clock with the reset low. ``rst_n`` must be low for at least 16 clk cycles, which covers the two-flop synchronizer, the deepest pipeline (9 stages) and the APB copy. ``presetn`` must be low for 4 pclk cycles. Each reset may start in any cycle, in mid-transfer on any port. After the reset is released, a port's ready rises within five cycles of its clock. With ENABLE at 1, the core and invalidation readies rise on the fourth clk edge after ``rst_n`` rises (two edges in the reset synchronizer and two in ENABLE's), and a request in the first cycle of ready is taken. ``apb_pready`` rises on the pclk edge in the table below. In test mode the reset synchronizers are bypassed, so it rises earlier.
+The lengths count cycles of a running clock with the reset low. ``rst_n`` must be low for at least 16 clk cycles, which covers the two-flop synchronizer, the deepest pipeline (9 stages) and the APB copy. ``presetn`` must be low for 4 pclk cycles. Each reset may start in any cycle, in mid-transfer on any port. After the reset is released, a port's ready rises within five cycles of its clock. With ENABLE at 1, the core readies rise on the fourth clk edge after ``rst_n`` rises (two edges in the reset synchronizer and two in ENABLE's), and ``inv_req_ready`` on the fifth, because it is registered once more. After a write of ENABLE, too, ``inv_req_ready`` rises one clk cycle after the core readies. A request in the first cycle of ready is taken. ``apb_pready`` rises on the pclk edge in the table below. In test mode the reset synchronizers are bypassed, so it rises earlier.
 
 ===========  ========================  ==============================
 Release      ``apb_pready`` rises      In test mode
@@ -321,4 +321,4 @@ Release      ``apb_pready`` rises      In test mode
              ``presetn`` rises         ``presetn`` rises
 ===========  ========================  ==============================
 
-Release 1.3 holds ``apb_pready`` low for one more cycle, in which a pending read loads (section Registers). The table assumes a running pclk during the reset. In test mode, where the tester may stop pclk for the whole of ``presetn``, release 1.3 sees no edge in the reset, so ``apb_pready`` rises with ``presetn`` and a transfer set up during the reset ends with data 0, as in releases 1.0 to 1.2.
+Release 1.3 holds ``apb_pready`` low for one more cycle, in which a pending read loads (section Registers). The table assumes a running pclk during the reset. In test mode, where the tester may stop pclk for the whole of ``presetn``, release 1.3 sees no edge in the reset, so ``apb_pready`` rises with ``presetn``. The read data register sees no edge in the reset either, and the setup edge of a transfer set up during the reset comes after ``presetn`` rises, so the transfer ends once with the register's value (a read of ID returns the ID).

@@ -133,7 +133,7 @@ Group fills take a way by these rules:
 - The way stays reserved from then until the tag is written or the fill is abandoned. An abandoned fill leaves the way invalid.
 - Two fills never take one way. The victim is the LRU way among those not reserved, and when no way of the set is free the group is not installed. The context still answers from its own match.
 
-A walk answers "no match" (fault 1) only after it has read both groups from memory itself. Cached groups that held no match are never taken as proof, because the guest may have written a valid entry since they were cached. The walk fetches the primary group and then, if the primary holds no match, the secondary group, whether their tags missed or they were cached without a match. Every group it reads replaces the cached copy.
+A walk answers "no match" (fault 1) only after it has read both groups from memory itself. Cached groups that held no match are never taken as proof, because the guest may have written a valid entry since they were cached. The walk translates and fetches the primary group, and translates and fetches the secondary group only when the primary holds no match, whether their tags missed or they were cached without a match. A page matched in the primary therefore never faults on the secondary group's address. Every group it reads replaces the cached copy.
 
 A no match is given only to requesters that were on the context before the first group read of its current pass was granted. A requester that merges later is marked late, because the guest may have added its entry after those reads. A walk that ends with no match answers the other requesters and then reads both groups again for the late ones, and so does a walk onto which a request merges in its answer cycle. A walk with a translation or any other fault answers every requester. While a context that found no match is answering, it is not freed in a cycle in which a request at stage 8 names it, so that a merge in that cycle lands on a live context.
 
@@ -148,7 +148,7 @@ An invalidation command (kind, partition ID, address, page size) is handled one 
 
 - The victim is held in a register from acceptance to acknowledgement. It is matched against every live context at acceptance, and again at every context allocation, every result that a context takes and every fill when it issues.
 - A matching context is marked to restart, and its merged requesters stay with it. A restart wins over a fault from the same walk.
-- At acceptance, every context of the victim's partition with a read outstanding or a fill pending restarts and installs nothing from that read, whether its own key matches the victim or not. A group read for one page holds entries of other pages, so its data can carry the entry that the command removes. The kind "all" applies this to every partition.
+- At acceptance, every context of the victim's partition with a read outstanding or a fill pending restarts and installs nothing from that read, whether its own key matches the victim or not. A group read for one page holds entries of other pages, so its data can carry the entry that the command removes. The kind "all" applies this to every partition. A stream of back-to-back commands for one partition therefore holds that partition's walks until the stream ends.
 - A context with a read outstanding keeps its AXI transaction and takes every beat, because ``axi_rready`` stays high.
 - The sweep clears the matching valid bits in the group cache (both groups of the virtual page, or every group inside the host page), the host translation cache, the walk cache and the partition entry cache. It runs as issue slots of the pipeline, one set of every cache a slot.
 - A guest-page command whose partition entry is not cached cannot locate its two groups, because the hash needs the table base and size. It clears every cached group of that partition and restarts every context of that partition.

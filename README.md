@@ -51,7 +51,6 @@ Closed: the specification, interface, integration and test notes and design revi
 Open:
 
 - Release 1.3's release run from a clean clone, its SHA-256 list and its row above.
-- In test mode with pclk stopped through the whole of `presetn`, release 1.3's `apb_pready` rises with `presetn` and a transfer set up during the reset ends with 0, as in release 1.2 (interface, section Resets).
 - `bist.json` of any release rebuilt now differs from its SHA-256 list: it copies the interface's IDCODE row, which no longer names one release's value, and it reads the release's own RTL package, where releases 1.1 and 1.2 as released carry release 1.0's code in its `idcode` field.
 - With `--seed 2` the frozen release bench catches fewer mutants (20 of 30, 15 of 20; 26 and 18 with `eco/tb_mutants.patch`), and one control mutant (`mark_result`) survives every draw (runs/mutants.rst, runs/mutants_seed2.rst).
 - A dead core's payload flops can capture X in scan capture; the tester masks them (doc/test.rst).
