@@ -62,3 +62,39 @@ power-sources:
 	$(PYTHON) scripts/bump_sources.py --config flow/config.mk --def $(FLOW_DIR)/3_place.def --output $(SOURCES_FILE)
 sources-check:
 	$(PYTHON) scripts/bump_sources.py --config flow/config.mk --def $(FINAL_DEF) --output $(SOURCES_FILE) --check
+
+# MACRO PATHS
+# Setup and hold of the paths that a macro launches and of those captured at a
+# macro pin, in every mode at the slow and the fast corner, each in a session
+# of its own. The kit has one set of extraction rules, so by default both
+# corners read the SPEF beside the layout.
+MACRO_DIR = $(OWN_CHECK_DIR)/macro_paths
+MACRO_MODES = func shift capture mbist
+MACRO_CORNERS = slow fast
+# Test mode returns each collar's write data in place of the macro's read data
+# (rtl/ptw_sram_*.sv), so no path leaves a macro in these modes.
+MACRO_BYPASSED_MODES = shift capture
+MACRO_LAYOUT ?= $(FINAL_DEF)
+MACRO_SPEF_slow ?= $(FINAL_DEF:.def=.spef)
+MACRO_SPEF_fast ?= $(MACRO_SPEF_slow)
+macro_session = env FLOW_CORNERS=$(2) MACRO_MODE=$(1) MACRO_SDC="$($(1)_SDC)" MACRO_BYPASSED_MODES="$(MACRO_BYPASSED_MODES)" \
+  MACRO_LAYOUT=$(MACRO_LAYOUT) MACRO_SPEF=$(MACRO_SPEF_$(2)) MACRO_REPORT=$(MACRO_DIR)/$(1)_$(2).txt \
+  $(PNR_RUN) scripts/macro_paths.tcl > $(MACRO_DIR)/$(1)_$(2).log 2>&1
+
+.PHONY: macro-paths
+macro-paths:
+	rm -rf $(MACRO_DIR) && mkdir -p $(MACRO_DIR)
+	@failed=0; $(foreach mode,$(MACRO_MODES),$(foreach corner,$(MACRO_CORNERS),\
+	  $(call macro_session,$(mode),$(corner)) || failed=1; \
+	  grep -h '^MACRO PATHS.*\(worst\|none\)\|^MACRO PATHS FAIL' $(MACRO_DIR)/$(mode)_$(corner).txt 2> /dev/null \
+	    || { echo "MACRO PATHS $(mode) $(corner): no report"; tail -3 $(MACRO_DIR)/$(mode)_$(corner).log; };)) \
+	echo "MACRO PATHS $$( [ $$failed = 0 ] && echo PASS || echo FAIL ) over $(words $(MACRO_MODES)) modes and $(words $(MACRO_CORNERS)) corners"; \
+	exit $$failed
+
+# CORNER SPREAD
+# The kit's own ratio of SS and FF to TT over its register, buffer and check
+# tables, from which the SDC's macro derates are taken (entries of 50 ps and
+# more, the size of the macros' own arcs).
+.PHONY: corner-spread
+corner-spread:
+	$(PYTHON) scripts/corner_spread.py --floor-ps 50 --ss $(SLOW_LIB_FILES) --tt $(TYPICAL_LIB_FILES) --ff $(FAST_LIB_FILES)
