@@ -19,3 +19,8 @@ GATE_SIM_TIMED_RUN = $(SIM_EXE) sim $(GATE_SIM_NEGATIVE_LIMITS) -sdf_port_wires 
 gate_sim_sdf = -sdf $(1):$(2)=$(3)
 # $(call gate_sim_timing_report,file): every violation, one row each
 gate_sim_timing_report = -tchk_report $(1)
+
+# RTL SIMULATION
+# The bench on the RTL in four states, for runs that the sign-off bench does
+# not make (another size of the design)
+RTL_SIM_RUN = $(SIM_EXE) sim --threads $(GATE_SIM_THREADS) --build-threads $(GATE_SIM_THREADS)
