@@ -46,3 +46,12 @@ set_false_path -hold -from [get_ports {scan_en scan_in*}] -to [get_clocks pclk]
 # move only in shift, so they get the same seven clk periods as the rest.
 set_max_delay -from [get_ports {scan_en scan_in*}] -to [get_clocks pclk] [expr {7 * 851}]
 set_max_delay -from [get_clocks pclk] -to [get_ports scan_out*] [expr {7 * 851}]
+
+# HELD SCAN INPUTS
+# Outside shift, sign-off bounds scan_in to each chain's first register by one
+# clk period from the pin's mean clock arrival, with no input delay
+# (constraints/ptw_scan_held.sdc). The seven periods above hide that bound, and
+# a chain head placed far from its pin missed it by 35 ps in the first release
+# 1.4 layout. Here the pin carries the shift budget of
+# constraints/ptw_scan_ports.sdc, so the bound adds it back.
+set_max_delay -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks clk] [expr {851 + 0.4 * 851}]

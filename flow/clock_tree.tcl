@@ -74,7 +74,23 @@ proc register_mean {} {
 # its wire ahead of the register mean. Of those nets the nearest is taken,
 # with earliness beyond the allowance priced as distance, since a tap much
 # earlier than needed costs setup on the macro inputs.
-set latest [expr {[register_mean] - $::env(MACRO_CLOCK_LEAD) - $::env(MACRO_CLOCK_ALLOWANCE)}]
+# MACRO_CLOCK_LEADS gives other leads to the macros whose names match its
+# patterns, the first match winning.
+set ::mean [register_mean]
+proc macro_latest {name} {
+  set lead $::env(MACRO_CLOCK_LEAD)
+  foreach {pattern value} $::env(MACRO_CLOCK_LEADS) {
+    if {[string match $pattern $name]} {
+      set lead $value
+      break
+    }
+  }
+  return [expr {$::mean - $lead - $::env(MACRO_CLOCK_ALLOWANCE)}]
+}
+set latest [macro_latest ""]
+foreach pin $macro_pins {
+  set latest [expr {max($latest, [macro_latest [[$pin getInst] getName]])}]
+}
 
 # Taps are taken only ahead of every clock gate and inverter: from nets that
 # the clk port reaches through buffers alone. A tap behind a gate would stop
@@ -123,7 +139,22 @@ foreach inst [$block getInsts] {
 if {![llength $taps]} {
   error "CTS no clk tree net arrives by [format %.1f $latest] ps for the macros"
 }
-set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+# MACRO_CLOCK_BUFFERS gives another buffer and repeater cell to the macros
+# whose names match its patterns, the first match winning.
+proc macro_buffer {name} {
+  set cell $::env(MACRO_CLOCK_BUFFER)
+  foreach {pattern value} $::env(MACRO_CLOCK_BUFFERS) {
+    if {[string match $pattern $name]} {
+      set cell $value
+      break
+    }
+  }
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "CTS no master $cell for the clock of $name"
+  }
+  return $master
+}
 set tapped {}
 foreach pin $macro_pins {
   set macro [$pin getInst]
@@ -132,15 +163,23 @@ foreach pin $macro_pins {
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_cost 1e30
+  set macro_latest [macro_latest [$macro getName]]
   foreach tap $taps {
     lassign $tap net late x y
-    set cost [expr {abs($x - $px) + abs($y - $py) + ($latest - $late) * $::env(MACRO_CLOCK_EARLY_COST) * $dbu}]
+    if {$late > $macro_latest} {
+      continue
+    }
+    set cost [expr {abs($x - $px) + abs($y - $py) + ($macro_latest - $late) * $::env(MACRO_CLOCK_EARLY_COST) * $dbu}]
     if {$cost < $best_cost} {
       set best $tap
       set best_cost $cost
     }
   }
+  if {$best eq ""} {
+    error "CTS no clk tree net arrives by [format %.1f $macro_latest] ps for [$macro getName]"
+  }
   lassign $best net late x y
+  set buffer_master [macro_buffer [$macro getName]]
   set name [string map {. _} [$macro getName]]_clock
   set buffer [odb::dbInst_create $block $buffer_master $name]
   # The buffer stands beside the macro edge that carries the pin and is
