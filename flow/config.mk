@@ -120,14 +120,15 @@ export MACRO_CLOCK_PIN = clk
 export MACRO_CLOCK_LEAD = 50
 # With the macros derated by the kit's corner spread, the group tag read,
 # compare and way select reach the data macros' address and the valid,
-# reservation and LRU registers in one cycle with no slack to spare. The tag
-# macros take earlier taps and faster repeaters, and the data macros later
-# taps, which their inputs and hold at FF can afford (runs/release14.rst).
-export MACRO_CLOCK_LEADS = u_gc_tag_* 85 u_gc_data_* 30
+# reservation and LRU registers in one cycle with no slack to spare, and the
+# host cache's tag read reaches its valid registers with little more. The tag
+# macros take earlier taps and faster repeaters, and the group data macros
+# later taps, which their inputs and hold at FF can afford (runs/release14.rst).
+export MACRO_CLOCK_LEADS = u_gc_tag_* 85 u_htc_tag_* 75 u_gc_data_* 30
 export MACRO_CLOCK_ALLOWANCE = 20
 export MACRO_CLOCK_EARLY_COST = 2
 export MACRO_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
-export MACRO_CLOCK_BUFFERS = u_gc_tag_* BUFx8_ASAP7_75t_L
+export MACRO_CLOCK_BUFFERS = u_gc_tag_* BUFx8_ASAP7_75t_L u_htc_tag_* BUFx8_ASAP7_75t_L
 # Repeaters of the same cell on the way from the tap, one every this many um
 export MACRO_CLOCK_STEP = 40
 # Drivers in the trees whose pins read more than this at the slow corner from
@@ -165,3 +166,4 @@ export ECO_HOLD_MARGIN = 0
 # Hand edits, sourced after the ECO's timing repair
 export ECO_EDITS ?= flow/eco_edits.tcl
 export ECO_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R
+export ECO_SCAN_OUT_BUFFERS = 2

@@ -3,7 +3,8 @@
 # timed on clk: the two share no common period at 851 ps and 4 ns. In shift
 # mode both run from one source, and the pclk tree arrives over 100 ps before
 # the clk registers' mean at FF, so such a chain's last path missed hold.
-# Each scan output whose chain ends on a pclk register gets one more buffer.
+# Each scan output whose chain ends on a pclk register gets ECO_SCAN_OUT_BUFFERS
+# more buffers. One left that path 0.2 ps short in a release 1.4 layout.
 set block [ord::get_db_block]
 proc register_behind {net} {
   for {set depth 0} {$depth < 8} {incr depth} {
@@ -33,6 +34,9 @@ foreach port [get_ports scan_out*] {
   if {"pclk" ni $clocks} {
     continue
   }
-  insert_buffer -buffer_cell $::env(ECO_SCAN_OUT_BUFFER) -net [$net getName] -buffer_name scan_out_hold
-  puts "ECO hold buffer on [get_full_name $port], whose chain ends on [$last getName]"
+  for {set count 0} {$count < $::env(ECO_SCAN_OUT_BUFFERS)} {incr count} {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    insert_buffer -buffer_cell $::env(ECO_SCAN_OUT_BUFFER) -net [$net getName] -buffer_name scan_out_hold
+  }
+  puts "ECO $::env(ECO_SCAN_OUT_BUFFERS) hold buffers on [get_full_name $port], whose chain ends on [$last getName]"
 }
