@@ -3,7 +3,11 @@
 # RTL, bench and model are release 1.1's, so ECO 2 has no patch and reuses the
 # ECO 1 netlist of the patched RTL as its synthesis reference.
 ECO2_DIR ?= build/eco2
-ECO2_START = $(ECO1_DIR)/6_final.odb
+ECO2_START ?= $(ECO1_DIR)/6_final.odb
+# The synthesis reference and the sources that the checks read
+ECO2_SYNTH_DIR ?= $(ECO1_DIR)
+ECO2_SOURCES ?= RTL_FILES="$(ECO1_RTL)" GATE_DESIGN=eco/design.json BIST_RTL_DIR=$(ECO1_SRC)/rtl \
+  GATE_PACKAGES="$(ECO1_SRC)/rtl/ptw_pkg.sv $(ECO1_SRC)/tb/ptw_fault_pkg.sv"
 
 # Spares take the Vt of most of the logic. A tile of about 20 um holds one
 # group if rows cover at least 40% of it, and a spare stays two sites clear
@@ -112,15 +116,14 @@ $(ECO2_DIR)/scan_chains.json: $(ECO2_DIR)/scan_chains.hash
 ECO2_FINAL = $(addprefix $(ECO2_DIR)/,1_synth.v 6_final.odb 6_final.def 6_final.v 6_final.spef scan_chains.json)
 ECO2_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO2_DIR) ECO1_DIR=$(ECO2_DIR)/none/eco1 ECO2_DIR=$(ECO2_DIR)/none/eco2 \
   HANDOFF_DIR=$(ECO2_DIR)/handoff GATE_DIR=$(ECO2_DIR)/gate OWN_CHECK_DIR=$(ECO2_DIR)/checks \
-  RTL_FILES="$(ECO1_RTL)" GATE_DESIGN=eco/design.json \
-  BIST_RTL_DIR=$(ECO1_SRC)/rtl GATE_PACKAGES="$(ECO1_SRC)/rtl/ptw_pkg.sv $(ECO1_SRC)/tb/ptw_fault_pkg.sv" \
+  $(ECO2_SOURCES) \
   $(if $(filter 1,$(ECO2_VIAS)),HANDOFF_SPEF_SOURCE=$(ECO2_DIR)/6_final.spef) \
   $(foreach file,$(ECO2_FINAL),-o $(file))
 
 # The equivalence proof and its hints take the ECO 1 synthesis of the patched
 # RTL, copied beside the ECO's final files.
-$(ECO2_DIR)/1_synth.v: $(ECO1_DIR)/1_synth.v
-	rm -rf $(ECO2_DIR)/1_synth_stages && cp -r $(ECO1_DIR)/1_synth_stages $(ECO2_DIR)/
+$(ECO2_DIR)/1_synth.v: $(ECO2_SYNTH_DIR)/1_synth.v
+	rm -rf $(ECO2_DIR)/1_synth_stages && cp -r $(ECO2_SYNTH_DIR)/1_synth_stages $(ECO2_DIR)/
 	cp $< $@
 
 $(ECO2_DIR)/final.stamp: $(ECO2_DIR)/1_synth.v $(ECO2_DIR)/6_final.hash $(ECO2_DIR)/scan_chains.hash $(ECO2_DIR)/6_final.spef | $(ECO2_DIR)/scan_chains.json
@@ -134,7 +137,7 @@ $(ECO2_DIR)/6_final.gds: $(ECO2_DIR)/final.stamp
 # Built under ECO2_DIR/handoff; the abstract and timing models are committed
 # under handoff/eco2.
 ECO2_HANDOFF = $(ECO2_DIR)/handoff
-ECO2_COMMITTED = handoff/eco2
+ECO2_COMMITTED ?= handoff/eco2
 .PHONY: eco2-handoff eco2-handoff-commit
 eco2-handoff: $(ECO2_DIR)/final.stamp $(ECO2_DIR)/6_final.gds
 	$(ECO2_MAKE) handoff handoff-sums

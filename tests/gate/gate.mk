@@ -13,7 +13,7 @@ TEST_MODE_CELL ?= u_tap.test_mode*
 
 KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 MACRO_MODELS = $(sort $(wildcard tb/models/*.sv))
-GATE_PACKAGES = rtl/ptw_pkg.sv tb/ptw_fault_pkg.sv
+GATE_PACKAGES ?= rtl/ptw_pkg.sv tb/ptw_fault_pkg.sv
 # The design file whose bench the BIST runs use
 GATE_DESIGN ?= design.json
 GATE_MODELS = --kit-models $(KIT_MODELS) --macro-models $(MACRO_MODELS) --sources $(GATE_PACKAGES)
@@ -45,16 +45,15 @@ reset-xcheck:
 	  --runs from_x=$$from_x from_zeros=$$from_zeros from_ones=$$from_ones
 
 # PORT FENCE X CHECK
-# Release 1.1 on the ECO's final netlist: each port fenced in turn with every
-# input at X, then each port's req_valid alone at X with no fence, which must
-# show an unknown control output. The package is the patched one.
+# Each port fenced in turn with every input at X, then each port's req_valid
+# alone at X with no fence, which must show an unknown control output. The
+# package is the release's.
 FENCE_DIR = $(GATE_DIR)/fence_xcheck
-FENCE_PACKAGES = $(ECO1_SRC)/rtl/ptw_pkg.sv tb/ptw_fault_pkg.sv
+FENCE_PACKAGES = $(GATE_PACKAGES)
 FENCE_SIM = timeout $(GATE_TIMEOUT) $(GATE_SIM_RUN) $(GATE_SIM_FILES) $(FENCE_DIR)/files.f $(GATE_SIM_TOP) fence_xcheck_tb
 
 .PHONY: fence-xcheck
-fence-xcheck: NETLIST = $(ECO1_DIR)/6_final.v
-fence-xcheck: eco1-src
+fence-xcheck: release-src
 	$(PYTHON) scripts/fence_xcheck.py prepare --netlist $(NETLIST) --work $(FENCE_DIR) \
 	  --kit-models $(KIT_MODELS) --macro-models $(MACRO_MODELS) --sources $(FENCE_PACKAGES) \
 	  --bench tests/gate/fence_xcheck_tb.sv --test-mode-cell '$(TEST_MODE_CELL)'
@@ -136,18 +135,15 @@ $(eval $(call scan_capture,scan-capture-ss,SS))
 $(eval $(call scan_capture,scan-capture-ff,FF))
 
 # APB ACROSS PRESETN ON THE NETLIST
-# Release 1.3 on an ECO 3 netlist, from X: the apb_reset sweep, and the tap
-# case, which reads the IDCODE and ends with the same sweep. The bench and its
-# cases are the patched copy's.
+# From X: the apb_reset sweep, and the tap case, which reads the IDCODE and
+# ends with the same sweep. The bench and its cases are the release's copy.
 APB_GATE_DIR = $(GATE_DIR)/apb_reset
-APB_GATE_PACKAGES = $(ECO3_SRC)/rtl/ptw_pkg.sv $(ECO3_SRC)/tb/ptw_fault_pkg.sv
+APB_GATE_PACKAGES = $(GATE_PACKAGES)
 APB_GATE_TESTS = apb_reset tap
 APB_GATE_SIM = timeout $(GATE_TIMEOUT) $(GATE_SIM_RUN) $(GATE_SIM_FILES) $(APB_GATE_DIR)/files.f $(GATE_SIM_TOP) ptw_tb
 
-.PHONY: eco3-apb-gate
-eco3-apb-gate: NETLIST = $(ECO3_DIR)/6_final.v
-eco3-apb-gate: GATE_DESIGN = eco/design_eco3.json
-eco3-apb-gate: eco3-src
+.PHONY: apb-gate
+apb-gate: release-src
 	$(PYTHON) scripts/apb_reset_gate.py prepare --netlist $(NETLIST) --work $(APB_GATE_DIR) \
 	  --kit-models $(KIT_MODELS) --design $(GATE_DESIGN) --sources $(APB_GATE_PACKAGES)
 	runs=""; \
@@ -156,4 +152,4 @@ eco3-apb-gate: eco3-src
 	  $(APB_GATE_SIM) +test=$$test > $(APB_GATE_DIR)/$$test.log 2>&1; status=$$?; \
 	  runs="$$runs --run $$test $$status $$(( $$(date +%s) - start ))"; \
 	done; \
-	$(PYTHON) scripts/apb_reset_gate.py check --work $(APB_GATE_DIR) --cases $(ECO3_SRC)/tests/cases $$runs
+	$(PYTHON) scripts/apb_reset_gate.py check --work $(APB_GATE_DIR) --cases $(RELEASE_SRC)/tests/cases $$runs
