@@ -71,6 +71,9 @@ export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export TAPCELL_DISTANCE = 25
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+# The signal pins of release 1.3, read from its committed abstract, so that
+# every release keeps the footprint that the top routes to
+export PIN_PLACEMENT = handoff/eco3/ptw_top.lef
 
 # POWER GRID
 # Bumps of each net on BUMP_PITCH, VDD BUMP_OFFSET from VSS in x and y, VSS

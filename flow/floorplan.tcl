@@ -270,7 +270,49 @@ set_io_pin_constraint -region bottom:[format %.3f [expr {$gap_lx + 2.0}]]-[forma
 lassign [lindex $south_pin_gaps 1] gap_lx gap_ux
 set_io_pin_constraint -region bottom:[format %.3f [expr {$gap_lx + 2.0}]]-[format %.3f [expr {$gap_ux - 2.0}]] \
   -pin_names [ports_matching {tck tms tdi tdo trst_n scan_*}]
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+# With PIN_PLACEMENT naming a released abstract, every signal pin takes that
+# release's layer and shape, so the footprint that the top has routed to stays
+# as it was. Otherwise the pin placer places them in the regions above.
+if {$::env(PIN_PLACEMENT) eq ""} {
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V)
+} else {
+  set released [dict create]
+  set stream [open $::env(PIN_PLACEMENT)]
+  set pin ""
+  while {[gets $stream line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN { set pin [lindex $words 1]; set layer ""; set kind SIGNAL }
+      USE { set kind [lindex $words 1] }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {$pin ne "" && $kind eq "SIGNAL" && ![dict exists $released $pin]} {
+          dict set released $pin [list $layer {*}[lrange $words 1 4]]
+        }
+      }
+      END { if {[lindex $words 1] eq $pin} { set pin "" } }
+    }
+  }
+  close $stream
+  set placed 0
+  foreach port [get_ports *] {
+    set name [get_name $port]
+    if {$name in {VDD VSS}} {
+      continue
+    }
+    if {![dict exists $released $name]} {
+      error "FLOORPLAN pin $name is not in $::env(PIN_PLACEMENT)"
+    }
+    lassign [dict get $released $name] layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed
+  }
+  if {$placed != [dict size $released]} {
+    error "FLOORPLAN [dict size $released] pins in $::env(PIN_PLACEMENT), $placed ports placed"
+  }
+  puts "FLOORPLAN $placed pins placed as in $::env(PIN_PLACEMENT)"
+}
 
 # TAPS
 tapcell -distance $::env(TAPCELL_DISTANCE) \
