@@ -158,6 +158,12 @@ to_ns = "$window_end"
 committed = "handoff/release14/ptw_top.lef"
 built = "build/release/handoff/ptw_top.lef"
 
+# The pins keep release 1.3's placement (flow/config.mk, PIN_PLACEMENT), so
+# the abstract equals release 1.3's.
+[[rebuilt]]
+committed = "handoff/eco3/ptw_top.lef"
+built = "build/release/handoff/ptw_top.lef"
+
 [[rebuilt]]
 committed = "handoff/release14/ptw_top_*.lib"
 built = "build/release/handoff/ptw_top_*.lib"
