@@ -45,7 +45,7 @@ Plan review
    * - R5
      - An invalidation accepted at cycle T marks only the contexts live at T. A slot issued at T-1 matches the old entry and allocates a context at T+6 that nothing marks, which answers after the acknowledgement with the removed translation. A fill queued before the sweep is written after it, and a response held by ``rsp_ready`` low leaves after the acknowledgement.
      - high
-     - The victim is held until the acknowledgement and matched at every allocation, every result that a context takes and every fill at issue. The acknowledgement waits for every lookup issued before the last sweep slot and every response queued before then.
+     - The victim is held until the acknowledgement and matched at every allocation and every result that a context takes. A marked context's waiting cache fill issues as a lookup, and its group fill writes nothing. The acknowledgement waits for every lookup issued before the last sweep slot and every response queued before then.
      - ``test=inval`` with requests issued in each cycle around acceptance and ``rsp_ready`` held low; ``test=review`` R5 section. The response queue and stages 5 to 8 in the Murphi pipeline model.
      - passes in the bench run on 72c7f42, with the traces NO_ALLOCATION_MATCH and both ACK_BEFORE_DRAIN; ``make model`` as recorded in the protocol models note, not rerun
    * - R6
@@ -259,6 +259,42 @@ The plan of ECO 3 (the first APB transfer after reset, release 1.3) came with th
      - closed: run 24 and its own checks
 
 Smaller points taken into the plan: ``reset_missed`` is 1 throughout the reset, not only in the cycle after it; the ``5_4_eco`` stage gets its own extraction with via resistances; and a hold delay on the new scan hops would come from the APB group's buffer or a neighbouring group, since the group's inverters serve the read fix.
+
+Release 1.4 review
+------------------
+
+The slot rule of release 1.4 lets an issue take a context reservation in the cycle in which a resolution returns it. As a change of the architecture, its plan was reviewed by working cases against the Kilikiti-PTW specification, the Kilikiti-PTW interface and the requirements, and three faults were found. The rule and the arbiter's order are in the Kilikiti-PTW specification, sections Hit pipeline and Sizes and margins. Each row's covering runs are those of release 1.4 in runs/release14.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 28 24 6
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - H1
+     - At 4 contexts with every lookup a secondary hit, the free count is 0 whenever a port slot can issue, and each port grant waits for the reservation returned at stage 8. The grant still drives the stage-1 selection of the key and partition entry, a path that the slot budget has no row for. The review's gate-count estimate from the SS Liberty gives it between about +155 and -55 ps, depending on what follows the selection in stage 1.
+     - medium
+     - No RTL change. The reservation gates the port slot after the round robin, where the winner does not wait for it, and the port grant keeps driving the stage-1 selection. The routed layout's setup at SS in every mode covers the path.
+     - Release 1.4 layout, routed setup at SS, runs/release14.rst.
+     - runs/release14.rst
+   * - H2
+     - The change does not say which slot kind gets a cycle that a port slot is refused. In a walk storm at 4 contexts with every context live, nothing is returned. If port slots ranked above context slots and the refusal came after the choice, every cycle would go out empty, no context would answer and the count would stay 0.
+     - medium
+     - No fault. The issue arbiter gives slots in the order secondary, fill, sweep, context, port, so a refused port slot never takes a cycle from a context. The specification now states the order.
+     - ``test=storm`` at 13 contexts. At 4 contexts the twelve runs were made once outside the committed checks (runs/release14.rst).
+     - runs/release14.rst
+   * - H3
+     - With PORT_FENCE at 0xE and every lookup a hit, port 0 holds one of its four queue slots for each request from issue until the core takes the response, 9 cycles for a primary hit and 10 for a secondary hit. It gets one hit every 2.25 to 2.5 cycles at best, where the interface promised 2 cycles a hit next to fenced ports. The fault predates release 1.4.
+     - low
+     - The interface's Port fence row is corrected. One unfenced port alone gets one hit every 2.25 cycles at best, and two or more unfenced ports keep 2 cycles a hit.
+     - No bench case measures one port alone.
+     - not measured
+
+Smaller points: a context freed by an answer still counts only from the next cycle, which keeps the free count at or below the free contexts less the reservations held, and the slot budget gets no stage-1 row, since H1 rests on the routed timing.
 
 Later findings
 --------------

@@ -147,10 +147,12 @@ APB programming
    * - 1
      - Build the partition table, the guest hashed tables and the host radix tables in memory.
    * - 2
-     - With CTRL.ENABLE at 0, write PTAB_BASE_LO, PTAB_BASE_HI and PTAB_SIZE.
+     - With CTRL.ENABLE at 0, read STATUS until bit 0 (idle) is 1. After ``presetn`` alone, walks in flight may still be finishing on the old table.
    * - 3
-     - Write 1 to CTRL.ENABLE.
+     - Write PTAB_BASE_LO, PTAB_BASE_HI and PTAB_SIZE.
    * - 4
+     - Write 1 to CTRL.ENABLE.
+   * - 5
      - Read STATUS until bit 1 (ENABLE as seen at clk) is 1.
 
 While ENABLE is 0 the core and invalidation readies are low, so requests wait rather than fault.
@@ -247,7 +249,7 @@ The drop of the die's grid and bumps adds to the block's own. The block leaves 0
 Kit limits
 ----------
 
-- The fakeram macros (``fakeram_256x128``, ``fakeram7_128x64``, ``fakeram_32x46``) have a typical Liberty view only. Every corner times them with that view and a 10% cell derate in place of the 5% OCV of the cells, so SS and FF figures that pass through a macro are estimates.
+- The fakeram macros (``fakeram_256x128``, ``fakeram7_128x64``, ``fakeram_32x46``) have a typical Liberty view only, and every corner times them with that view. Releases 1.0 to 1.3 use a 10% cell derate on them in place of the 5% OCV of the cells. From release 1.4 they are derated at SS and FF from the kit's own corner spread (Kilikiti-PTW specification, section Sizes and margins). SS and FF figures that pass through a macro are estimates.
 - The kit ships no layout for these macros, so their cells in the GDS are empty and sign-off checks them as black boxes. The memories' own layouts must be merged under the same cell names before tape-out.
 - The kit has one set of extraction rules for all corners.
 - ASAP7 has no scan flip-flop with an asynchronous reset, so the clk and pclk flip-flops reset synchronously and the resets need running clocks.
@@ -292,7 +294,7 @@ Hand-off views
 Notes on the views:
 
 - Each timing model is written in a session that loads only its own corner, because with several corners loaded every model gets the slow corner's clock-to-output times.
-- The models are written from ``func`` without ``set_driving_cell``, so the top must give its own drivers. They carry the 5% OCV derate and the macros' 10% derate of the block's constraints.
+- The models are written from ``func`` without ``set_driving_cell``, so the top must give its own drivers. They carry the 5% OCV derate and the macro derates of the block's constraints for their corner.
 - Path exceptions with ``-through`` or ``-to`` are left out of the models, so the models can be tighter than the block's own timing.
 - The kit has one set of extraction rules, so the three SPEF files carry the same resistance and capacitance.
 - The abstract's M9 blockage covers the supply pins as well, so the top's bumps and grid must be allowed to land on the pins inside it.
@@ -419,10 +421,24 @@ Release 1.3 is ECO 3, made in metal and vias alone on the release 1.2 layout wit
 - The BIST description lists release 1.2's macros, March elements, registers and instructions. Its text for the IDCODE instruction is taken from the interface, which no longer names one release's code there. Generated from this interface, the description differs from release 1.2's in that text alone. Its ``idcode`` field is read from the RTL package of the release: 0x3A7EC0D3 for release 1.3. The descriptions of releases 1.1 and 1.2 as released read the release 1.0 package and give 0x1A7EC0D3, which is wrong for them; built from the current scripts they give 0x2A7EC0D3.
 - The timing views are written from the ECO's layout with release 1.2's extraction with via resistances. The port buffer of ``apb_pready`` is now driven by a spare NOR2 of the APB group and the touched nets are routed again, so the APB arcs move. The ECO 3 run record compares the views with release 1.2's, and the top must take the release 1.3 models.
 
+Release 1.4
+-----------
+
+Release 1.4 mends seven RTL faults of release 1.3 and is a new layout of the mended RTL by the same flow, with release 1.2's spare groups placed again (Kilikiti-PTW specification, section Release 1.4). For chip integration it changes the following, and nothing else:
+
+- The outline, the power grid and every signal pin are release 1.3's: the floorplan places the pins from release 1.3's abstract, and the abstract of release 1.4 is byte for byte release 1.3's. The GDS, netlist, SPEF, Liberty models and chain description are new. The timing models are in ``handoff/release14``, and the top must take them, since they carry the new macro derates.
+- ID reads 0x50540004 and the IDCODE is 0x4A7EC0D3 (version 4). A tester program that compares the IDCODE must take the new value.
+- The TAP updates the instruction, SCAN_MODE and the BIST request on the falling edge of ``tck`` in Update-IR and Update-DR, half a ``tck`` cycle earlier than release 1.3 (Kilikiti-PTW test notes, section Test protocol). A tester that waits for the next rising edge needs no change.
+- APB shows BIST DONE one pclk cycle later than release 1.3, always with the run's fail bits. Software that polls for DONE needs no change.
+- After ``presetn`` alone, walks in flight finish on the old table. Boot code reads STATUS until bit 0 is 1 before it writes the table registers (step 2 of the start-up table in section APB programming).
+- ERR_STATUS no longer reads 2. Bit 1 is set only with bit 0 (Kilikiti-PTW interface, section Registers).
+- The chains are stitched anew. Their lengths, order, polarity and lockup latches are in the chain description and in runs/release14.rst, and the tester must take them from there.
+- The insertion delays, port timing and power of the sections above are release 1.0's (run 17). Those of release 1.4 are in runs/release14.rst.
+
 IDCODE
 ------
 
-The IDCODE register holds the release's version in bits 31:28 (3 in release 1.3, each release's code in the Kilikiti-PTW interface, section TAP), part number 0xA7EC in bits 27:12, a placeholder manufacturer code of 0x069 in bits 11:1, and the mandatory 1 in bit 0. The manufacturer field must be set to the integrator's JEDEC identity code, which is ``IDCODE_VALUE`` in the RTL package and takes a new synthesis and layout run.
+The IDCODE register holds the release's version in bits 31:28 (4 in release 1.4, each release's code in the Kilikiti-PTW interface, section TAP), part number 0xA7EC in bits 27:12, a placeholder manufacturer code of 0x069 in bits 11:1, and the mandatory 1 in bit 0. The manufacturer field must be set to the integrator's JEDEC identity code, which is ``IDCODE_VALUE`` in the RTL package and takes a new synthesis and layout run.
 
 Regenerating the tables
 -----------------------

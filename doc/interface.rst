@@ -99,7 +99,7 @@ Code  Name                Cause
 7     decode error        AXI returned DECERR on a read of this walk
 ====  ==================  ======================================================================
 
-A request with ``psize`` 3 gets fault 3 whatever its partition ID. When one walk meets both SLVERR and DECERR, the first error response sets the code. A walk that is restarted by an invalidation never answers with a fault taken before the restart.
+A request with ``psize`` 3 gets fault 3 whatever its partition ID. When one walk meets both SLVERR and DECERR, the first error response sets the code. A walk that is restarted by an invalidation never answers with a fault taken before the restart. A read with an error response on any beat installs nothing in the caches, and a later request for the page reads it again.
 
 Memory formats
 --------------
@@ -194,7 +194,7 @@ APB offsets, 32-bit registers. An address with ``paddr[1:0]`` not 0 is unlisted.
 ======  ===============  ====  ==========  ============================================================
 Offset  Name             Type  Reset       Fields
 ======  ===============  ====  ==========  ============================================================
-0x000   ID               RO    0x50540003  [31:16] "PT", [15:0] version, 3 in release 1.3 (earlier releases in section TAP)
+0x000   ID               RO    0x50540004  [31:16] "PT", [15:0] version, 4 in release 1.4 (earlier releases in section TAP)
 0x004   CTRL             RW    0           [0] ENABLE: take requests and invalidations
 0x008   PTAB_BASE_LO     RW    0           [31:16] partition table base bits 31:16
 0x00C   PTAB_BASE_HI     RW    0           [19:0] partition table base bits 51:32
@@ -216,14 +216,18 @@ From release 1.3, a transfer whose setup phase falls before ``apb_pready`` has r
 
 In releases 1.0 to 1.2, such a read ends on the same edge relative to ``apb_pready``, but with data 0 and ``apb_pslverr`` low whatever the offset, because the read data register is still in reset when it loads. APB does not allow this. Writes are not affected. Software for those releases starts its first read at least two pclk cycles after ``presetn`` rises.
 
-Software writes PTAB_BASE, PTAB_SIZE and PORT_FENCE only while ENABLE is 0 and STATUS[0] is 1. The clk side copies them while it sees ENABLE low. ERR_INFO and the ERR_VA words hold the first fault answered after ERR_STATUS[0] was last cleared, and faults answered in one cycle count in port order, lowest port first. A clear of ERR_STATUS leaves ERR_INFO and the ERR_VA words holding the old record until a new fault is logged. BIST_STATUS and BIST_FAIL are valid once DONE is 1 and stay until the next run starts. A start during a run is ignored.
+Software writes PTAB_BASE, PTAB_SIZE and PORT_FENCE only while ENABLE is 0 and STATUS[0] is 1. The clk side copies PORT_FENCE while it sees ENABLE low, and PTAB_BASE and PTAB_SIZE while it sees ENABLE low and the walker is idle.
+
+ERR_INFO and the ERR_VA words hold the first fault answered after ERR_STATUS[0] was last cleared, and faults answered in one cycle count in port order, lowest port first. Because faults cross to pclk one record at a time, the record logged after a clear can also be a fault answered up to 9 pclk and 7 clk cycles (about 42 ns at the functional clocks) before the clear. ERR_STATUS[1] is set only together with bit 0. A clear of ERR_STATUS leaves ERR_INFO and the ERR_VA words holding the old record until a new fault is logged.
+
+BIST_STATUS and BIST_FAIL are valid once DONE is 1 and stay until the next run starts. DONE shows one pclk cycle after the end of the run reaches pclk, and it always shows with the run's fail bits. After ``rst_n`` alone they keep showing the run's result until the cleared DONE reaches pclk, within three pclk cycles. A start during a run is ignored.
 
 Fail bit order: 0 to 7 ``u_gc_data_0..7``, 8 and 9 ``u_gc_tag_0..1``, 10 to 13 ``u_htc_tag_0..3``, 14 to 17 ``u_htc_data_0..3``, 18 to 21 ``u_wc_tag_0..3``, 22 to 25 ``u_wc_data_0..3``.
 
 TAP
 ---
 
-IEEE 1149.1, a 4-bit instruction register that captures 0001, and ``tdo`` driven on the falling edge of ``tck``. ``trst_n`` clears the TAP at once, with or without ``tck``.
+IEEE 1149.1, a 4-bit instruction register that captures 0001, and ``tdo`` driven on the falling edge of ``tck``. ``trst_n`` clears the TAP at once, with or without ``tck``. The instruction, SCAN_MODE and the BIST_CTRL request are updated on the falling edge of ``tck`` in Update-IR and Update-DR. Releases 1.0 to 1.3 update them on the rising edge that leaves those states, half a ``tck`` cycle later.
 
 ===========  ======  ========  ==================================================
 Instruction  Code    DR bits   Meaning
@@ -237,6 +241,8 @@ BYPASS       1111    1         and every unlisted code
 
 Bit 0 of each data register is shifted out first.
 
+BIST_STATUS captures the fail bits of the clk side while DONE as seen at ``tck`` is 1. ``rst_n`` alone clears the result at clk, and DONE falls at ``tck`` up to three ``tck`` cycles later. A capture in that window can show DONE with fail bits 0.
+
 ID (bits 15:0) and the IDCODE (bits 31:28) carry the release's version:
 
 =============  ==========  ==========
@@ -245,6 +251,7 @@ Release        ID          IDCODE
 1.0, 1.0.1     0x50540001  0x1A7EC0D3
 1.1, 1.2       0x50540002  0x2A7EC0D3
 1.3            0x50540003  0x3A7EC0D3
+1.4            0x50540004  0x4A7EC0D3
 =============  ==========  ==========
 
 Where requests meet
@@ -260,7 +267,7 @@ A cold page, two requests two cycles apart                   One walk; the secon
 Primary and secondary outcomes of one request                Exactly one response. A primary match answers at the primary slot, else a secondary match at the secondary slot, else the request walks.
 A request misses with no context free                       It never issues: a request issues only with a context and a queue slot reserved.
 A page fault, with both groups cached                        The walk reads both groups from memory before it answers with fault 1, and each read replaces the cached copy. An entry written since the groups were cached is found. A request that merges onto the walk after its first group read is not answered from those reads, because the walk reads both groups again for it.
-An invalidation in each phase of a walk                     The walk is restarted and its requesters stay with it. Data from a read that was outstanding at acceptance is used by nobody. After the acknowledgement, no response carries a removed translation.
+An invalidation in each phase of a walk                     The walk is restarted and its requesters stay with it. Data from a read that was outstanding at acceptance is used by nobody. Once marked, the walk installs nothing in any cache until it restarts, also from a fill it was granted just before. After the acknowledgement, no response carries a removed translation.
 An invalidation arrives with a response held by the core     The acknowledgement waits until that response has been taken.
 An invalidation of a page that a context reads for another   The context restarts and installs nothing from that read.
 A guest-page invalidation with its partition entry evicted   Every cached group of that partition is cleared and every context of that partition restarts.
@@ -283,7 +290,7 @@ The port sees the fence through a clk copy of PORT_FENCE, which is loaded on eve
 Case                                                        Outcome
 ==========================================================  =====================================================================
 A fenced port with ``req_valid`` high, random or X          ``req_ready`` stays 0 on every cycle. No request is taken, and ``rsp_valid`` stays 0 (unless a response is owed, below).
-An unfenced port next to fenced ones                        As in release 1.0: ready rises in the cycle in which ENABLE reaches clk (at most three clk cycles after the APB write), a request in its first cycle of ready is taken, and hits take 2 cycles each and 9 cycles at most.
+An unfenced port next to fenced ones                        As in release 1.0: ready rises in the cycle in which ENABLE reaches clk (at most three clk cycles after the APB write), a request in its first cycle of ready is taken, and a hit takes 9 cycles at most. Two or more unfenced ports together get one hit every 2 cycles. One unfenced port alone gets one hit every 2.25 cycles at best, because each request holds one of its four queue slots about 9 cycles.
 PORT_FENCE written while ENABLE is 1                        The register takes the value and a read returns it at once. The ports keep the old fence until clk next sees ENABLE low.
 A response owed to a port when it is fenced                 Delivered as usual: ``rsp_valid`` rises and the response waits for ``rsp_ready``. A request taken before the fence changed is answered.
 ``presetn`` alone, with a fence set                         PORT_FENCE and CTRL clear to 0. Within three clk cycles the walker sees ENABLE fall and every ready is 0. The copy then follows PORT_FENCE = 0, so software writes PORT_FENCE again before it sets ENABLE.
@@ -306,7 +313,7 @@ Resets
 Reset          Minimum    Effect of this reset alone
 =============  =========  ===================================================================================
 ``rst_n``      16 clk     Clears the walker, its caches' valid bits, the AXI master and the invalidation unit. Outstanding reads are dropped: the L2 port and the fabric are reset with it. An unacknowledged invalidation is dropped. The APB registers keep their values and the clk side copies them again. A BIST run stops without DONE.
-``presetn``    4 pclk     Clears the APB registers to their reset values, PORT_FENCE included. The walker sees ENABLE fall within three clk cycles and stops taking requests; walks in flight finish. An APB transfer pending at the end of the reset ends once with the register's value from release 1.3, and with data 0 in releases 1.0 to 1.2 (section Registers).
+``presetn``    4 pclk     Clears the APB registers to their reset values, PORT_FENCE included. The walker sees ENABLE fall within three clk cycles and stops taking requests. Walks in flight finish on the table that software set, and software reads STATUS until bit 0 is 1 before it writes the table registers again. An APB transfer pending at the end of the reset ends once with the register's value from release 1.3, and with data 0 in releases 1.0 to 1.2 (section Registers).
 ``trst_n``     1 ns low   Clears the TAP and test mode at once. A TAP BIST request not yet seen at clk is dropped.
 =============  =========  ===================================================================================
 

@@ -103,14 +103,17 @@ Every lookup passes every stage, and each macro is read or written at one fixed 
 Slot rules:
 
 - A request issues only when a context is reserved for it and a slot in its port's response queue is reserved. The free count is the free contexts less those reserved by lookups in flight.
+- A reservation that a resolution returns can be taken by a request that issues in the same cycle. A context freed by an answer counts from the next cycle.
+- While the free count is zero and no reservation is returned, port slots do not issue. The request waits in its input register and the port holds its ready low.
+- The issue arbiter gives each cycle to one slot in this order: the secondary slot of the request issued in the previous cycle, fill, sweep, context, port. Only port slots need a reservation, and because they come last, a port slot that waits for one never takes a cycle from another kind.
 - The input register is released when the secondary slot issues.
 - The request is resolved exactly once. It is resolved at stage 8 of the primary slot if the primary group matched, and otherwise at stage 8 of the secondary slot. The other slot is squashed, and the secondary slot carries the primary slot's outcome with it.
 - A match in either cached group answers, since a valid table never holds a match in both groups. Where both match, the primary wins.
-- Resolution either responds or commits a walk, which is told which groups were cached without a match. A committed walk merges onto a live context with the same key (partition, ``va[77:12]`` and page size, 80 bits) or turns its reservation into a new context. Otherwise the reservation is returned.
+- Resolution either responds or commits a walk, which is told which groups were cached without a match. A committed walk merges onto a live context with the same key (partition, ``va[77:12]`` and page size, 80 bits) or turns its reservation into a new context. A response or a merge returns the reservation.
 - The merge vector found at stage 2 travels with the slot and is updated every cycle. A context that answers or is freed drops out of it, and a context allocated later with an equal key is added.
 - Merges and allocations are committed only at stage 8. A merge is taken ahead of a response in the same cycle, so it is answered by that response, unless that response is a no match (see Walks).
 
-A primary hit reaches the output register 8 cycles after the input register and a secondary hit 9 cycles after it. Two slots a request give one translation every two cycles when every lookup hits.
+A primary hit reaches the output register 8 cycles after the input register and a secondary hit 9 cycles after it. A request holds its reservation from the issue of its primary slot until its resolution 7 or 8 cycles later. Two slots a request give one translation every two cycles when every lookup hits, at every size from 4 to 20 contexts (section Sizes and margins).
 
 Walks
 -----
@@ -131,6 +134,7 @@ Group fills take a way by these rules:
 
 - The fill clears the victim way's valid bit before its first slice write. A lookup issued before that point sees the old group whole, and a later lookup misses the way.
 - The way stays reserved from then until the tag is written or the fill is abandoned. An abandoned fill leaves the way invalid.
+- A fill is abandoned when a beat of its read has an error response. That beat writes no slice, and nothing of the read is installed.
 - Two fills never take one way. The victim is the LRU way among those not reserved, and when no way of the set is free the group is not installed. The context still answers from its own match.
 
 A walk answers "no match" (fault 1) only after it has read both groups from memory itself. Cached groups that held no match are never taken as proof, because the guest may have written a valid entry since they were cached. The walk translates and fetches the primary group, and translates and fetches the secondary group only when the primary holds no match, whether their tags missed or they were cached without a match. A page matched in the primary therefore never faults on the secondary group's address. Every group it reads replaces the cached copy.
@@ -146,9 +150,10 @@ Invalidation and ordering
 
 An invalidation command (kind, partition ID, address, page size) is handled one at a time, and its acknowledgement follows the order of arrival.
 
-- The victim is held in a register from acceptance to acknowledgement. It is matched against every live context at acceptance, and again at every context allocation, every result that a context takes and every fill when it issues.
+- The victim is held in a register from acceptance to acknowledgement. It is matched against every live context at acceptance, and again at every context allocation and every result that a context takes. A fill is checked at issue against its own context's mark.
 - A matching context is marked to restart, and its merged requesters stay with it. A restart wins over a fault from the same walk.
 - At acceptance, every context of the victim's partition with a read outstanding or a fill pending restarts and installs nothing from that read, whether its own key matches the victim or not. A group read for one page holds entries of other pages, so its data can carry the entry that the command removes. The kind "all" applies this to every partition. A stream of back-to-back commands for one partition therefore holds that partition's walks until the stream ends.
+- A context marked to restart installs nothing until it restarts. A walk cache or host cache fill that it was granted before the mark and that has not issued goes out as a plain lookup, and the context restarts on its result. Its group fill writes no slice and no tag, also where the way was reserved in the cycle of the mark. The group read that follows still goes out, because only its last beat releases the reserved way.
 - A context with a read outstanding keeps its AXI transaction and takes every beat, because ``axi_rready`` stays high.
 - The sweep clears the matching valid bits in the group cache (both groups of the virtual page, or every group inside the host page), the host translation cache, the walk cache and the partition entry cache. It runs as issue slots of the pipeline, one set of every cache a slot.
 - A guest-page command whose partition entry is not cached cannot locate its two groups, because the hash needs the table base and size. It clears every cached group of that partition and restarts every context of that partition.
@@ -193,13 +198,13 @@ The three clocks are asynchronous to each other in functional operation. Uncerta
      - Two-flop synchronizer (``ptw_sync``)
    * - PTAB_BASE, PTAB_SIZE, PORT_FENCE (release 1.1)
      - pclk, clk
-     - Held. The clk side loads its copy on every edge while its synchronized ENABLE is 0, and software writes them only while ENABLE is 0.
+     - Held. Software writes them only while ENABLE is 0 and STATUS[0] is 1. The clk side loads its copy of PORT_FENCE on every edge while its synchronized ENABLE is 0. It loads its copies of PTAB_BASE and PTAB_SIZE only while the synchronized ENABLE has been 0 for two cycles and the walker is idle, so walks in flight when ENABLE falls finish on their table.
    * - STATUS idle, ENABLE seen, BIST running
      - clk, pclk
      - Two-flop synchronizer, one per bit
    * - Error record (fault, port, id, partition, address)
      - clk, pclk
-     - Four-phase handshake, data held by the clk side from request until the acknowledge falls
+     - Four-phase handshake, data held by the clk side from request until the acknowledge falls. A fault answered during a handshake waits whole at clk and goes in the next record. Later faults only set that record's lost bit.
    * - BIST start from APB
      - pclk, clk
      - Four-phase handshake
@@ -208,7 +213,7 @@ The three clocks are asynchronous to each other in functional operation. Uncerta
      - Four-phase handshake
    * - BIST result (DONE, fail[25:0])
      - clk, pclk and tck
-     - One held word. DONE is synchronized, and the far side loads the fail bits only while its synchronized DONE is 1.
+     - One held word. DONE is synchronized. The pclk side loads the fail bits on the first cycle of its synchronized DONE and shows DONE from the next cycle. The TAP captures the clk side's fail bits while its synchronized DONE is 1.
    * - Test mode (SCAN_MODE)
      - tck, clk and pclk
      - Static. It is set before a test and cleared after it, and it holds while ``tck`` is stopped. The clk and pclk state is arbitrary after a change until ``rst_n`` and ``presetn`` are asserted.
@@ -281,8 +286,8 @@ The largest need is 6.55 ns, under two pclk periods. The minimum is set at 4 pcl
 
 A reset of one domain alone leaves the other domains running. The effects at the ports are listed in the Kilikiti-PTW interface, section Resets. Across the domains they are:
 
-- ``rst_n`` alone clears the walker and the clk side of every crossing. STATUS[1] and STATUS[2] read 0 until the clk side is back. The APB registers and the error log keep their values, and an error record in flight is logged once or not at all. The clk side copies PTAB_BASE and PTAB_SIZE again while its synchronized ENABLE is still 0. The BIST result is cleared, so both APB and the TAP read DONE 0 until the next run ends. A BIST start in flight from APB or the TAP is dropped. Test mode is not touched.
-- ``presetn`` alone clears the APB registers. The walker sees ENABLE fall within three clk cycles, stops taking requests and invalidations, and finishes the walks in flight. A BIST start already seen at clk goes ahead, and its result is readable afterwards. An error record in flight is dropped.
+- ``rst_n`` alone clears the walker and the clk side of every crossing. STATUS[1] and STATUS[2] read 0 until the clk side is back. The APB registers and the error log keep their values, and an error record in flight is logged once or not at all. The walker is idle after the reset, and the clk side copies PTAB_BASE and PTAB_SIZE again while its synchronized ENABLE is still 0. The BIST result is cleared at clk. APB shows the run's DONE and fail bits until its synchronized DONE falls, within three pclk cycles, and then DONE 0 until the next run ends. Because the TAP captures the fail bits from the clk side, a capture made before the TAP's synchronized DONE falls, up to three tck cycles after the reset, can show DONE with fail bits 0. A BIST start in flight from APB or the TAP is dropped. Test mode is not touched.
+- ``presetn`` alone clears the APB registers. The walker sees ENABLE fall within three clk cycles, stops taking requests and invalidations, and finishes the walks in flight on the table that software set, because the clk copies of PTAB_BASE and PTAB_SIZE take the cleared values only once the walker is idle. A BIST start already seen at clk goes ahead, and its result is readable afterwards. The error record in flight is dropped, and a fault that waited behind it at clk is logged after the reset.
 - ``trst_n`` alone clears the TAP and test mode at once. A TAP BIST request not yet seen at clk is dropped, and a run already started completes. If the domains were in test mode, their state is arbitrary afterwards, so ``rst_n`` and ``presetn`` must be asserted before functional use.
 
 Modes
@@ -312,7 +317,7 @@ Test mode is the output of the TAP's SCAN_MODE register, and BIST active is ``bi
 Scan
 ----
 
-- Sixteen chains (``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``) hold every clk and pclk flip-flop. The TAP's flip-flops and the reset synchronizers' flip-flops stay off the chains, since they are cleared asynchronously. From release 1.2 the spare flip-flops, whose scan input and enable are tied, are also off the chains (section Spare cells), except the one that release 1.3 uses (section First APB transfer after reset (release 1.3)).
+- Sixteen chains (``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en``) hold every clk and pclk flip-flop. The TAP's flip-flops and the reset synchronizers' flip-flops stay off the chains, since they are cleared asynchronously. From release 1.2 the spare flip-flops, whose scan input and enable are tied, are also off the chains (section Spare cells). Release 1.3 puts the one spare flop that it uses on a chain (section First APB transfer after reset (release 1.3)), and release 1.4 uses none.
 - The chains are stitched by placement after the first global placement. Their lengths are within 1% of each other (the longest less the shortest is at most 1% of the longest). At about 17,000 flip-flops a chain holds about 1,060, so the spread may be 10 flip-flops.
 - A lockup latch is placed wherever a chain passes from one clock to the other.
 - Clock gates take ``scan_en`` on their test enable.
@@ -339,7 +344,7 @@ Core port fence (release 1.1)
 Release 1.1 adds PORT_FENCE, so that a cluster whose core failed test can be sold with that core turned off. The wires of an unpowered core hold garbage, which simulation shows as X, and in release 1.0 such a port could fill its input register and take contexts and queue slots. The change is made as an ECO on the release 1.0 layout (section Release 1.1 of the README).
 
 - ``u_apb_regs`` holds the four PORT_FENCE bits at pclk, reset by ``presetn``, at offset 0x018. The read mux lists the offset, and ID reads version 2.
-- ``u_apb_regs.cfg_port_fence`` is the clk copy. It loads with the table copy on every clk edge while the synchronized ENABLE is 0, and ``rst_n`` clears it. After ``rst_n`` alone the copy is loaded again in the first cycle after release, at least two cycles before the synchronized ENABLE can rise, so a fenced port's ready never rises.
+- ``u_apb_regs.cfg_port_fence`` is the clk copy. It loads on every clk edge while the synchronized ENABLE is 0, and ``rst_n`` clears it. After ``rst_n`` alone the copy is loaded again in the first cycle after release, at least two cycles before the synchronized ENABLE can rise, so a fenced port's ready never rises.
 - In each core port the fence bit gates ``req_ready`` and the set of the input register's valid bit. A fenced port's valid bit therefore never sets, and an X on ``req_valid`` is masked by the 0 of the fence. The payload registers keep their release 1.0 load enable (``req_valid`` and the unfenced ready). Their 336 data inputs, on some of the block's nearest hold paths, are left as released, and they hold don't-care data while the valid bit is 0.
 - The TAP's IDCODE version field becomes 2 (0x2A7EC0D3), so a tester can tell release 1.1.
 
@@ -544,6 +549,44 @@ The fix follows section Spare cells, Using a spare:
 - The used flop keeps its clock pin. D, SI and SE are cut from the tie net, the flop joins the nearest chain of its clock, and the chain's length, polarity and description are traced again.
 - The scan shift and floorplan checks treat the used flop as a chain member. The other 147 spare flops stay exempt by their tie connections (D, SI and SE on tie nets, QN unloaded).
 
+Release 1.4
+-----------
+
+Release 1.4 mends seven faults of release 1.3's RTL and times the macros at SS and FF from the kit's own corner spread. The RTL is the frozen RTL with ECO 1's and ECO 3's patches and then release 1.4's patches in ``eco/``, applied to a copy. It is laid out anew by the same flow and floorplan scripts, with the same outline, and its signal pins are placed from release 1.3's abstract, so that its abstract is release 1.3's. Release 1.2's spare groups are placed again on the routed database by the same spare stage (``eco/eco2_spares.tcl``). ID reads version 4 and the IDCODE's version field is 4 (0x50540004 and 0x4A7EC0D3).
+
+.. list-table:: Mends of release 1.4
+   :header-rows: 1
+   :widths: 58 22 20
+
+   * - Mend
+     - Section
+     - Bench run
+   * - A read with an error response on any beat installs nothing.
+     - Walks
+     - ``test=errors``
+   * - A context marked to restart installs nothing until it restarts, also from a fill or a group granted just before the mark.
+     - Invalidation and ordering
+     - ``test=inval``
+   * - The clk copies of PTAB_BASE and PTAB_SIZE load only while the walker is idle, so walks in flight across ``presetn`` alone finish on their table.
+     - Clocks, Resets
+     - ``test=fence_registers``
+   * - APB shows DONE one pclk cycle after the synchronized DONE, always with the run's fail bits.
+     - Clocks
+     - ``test=bist_apb``
+   * - A fault answered during an error handshake waits whole and is logged next, and ERR_STATUS[1] is set only with bit 0.
+     - Clocks
+     - ``test=errors``
+   * - A reservation returned at stage 8 can be taken by an issue in the same cycle, which lets 4 contexts keep one translation every two cycles.
+     - Hit pipeline, Sizes and margins
+     - ``test=hit``, also with the bench built at 4 and 20 contexts
+   * - The TAP loads the instruction, SCAN_MODE and the BIST request on the falling edge of ``tck`` in Update-IR and Update-DR, as IEEE 1149.1 gives.
+     - Kilikiti-PTW interface, section TAP
+     - ``test=tap``
+
+The macros are derated at SS and FF from the kit's corner spread (section Sizes and margins). To keep stage 3 and the group cache's registers within the cycle, the group tag macros get earlier clock taps and faster repeaters and the group data macros later taps (section Clocking).
+
+Hit latency, the ports, the pins and the minimum length of every reset stay as in release 1.3. The subsections Cells used, Spares left and Scan chain of the release 1.3 section describe release 1.3's layout, not release 1.4's. In release 1.4 the APB read fix and the revision are ordinary logic of the RTL, synthesized with the rest, and no spare cell is used. The chains are stitched anew by placement. Chain lengths, slack, cell and spare counts of release 1.4 are in runs/release14.rst.
+
 Floorplan
 ---------
 
@@ -609,6 +652,8 @@ Keep-outs and placement rules:
    * - South
      - APB, JTAG and scan
      - 121
+
+Up to release 1.3 the pin placer placed the pins inside their edge regions. From release 1.4 the floorplan places every signal pin where release 1.3's abstract has it (``PIN_PLACEMENT`` in ``flow/config.mk``), because the placer's positions follow the netlist and moved pins by up to 2 um along the south edge in the first release 1.4 layouts.
 
 Power grid
 ----------
@@ -709,7 +754,8 @@ Clocking
 --------
 
 - The ``clk`` tree is built from the west-edge pin at the middle to a central trunk, and branches from there to the bands.
-- The macros' clock pins are taken off the tree and hung on it after CTS, at least 50 ps ahead of the register mean at the fast corner, where hold binds. At SS this is about 86 ps. It meets most of the macros' 50 ps input hold without hundreds of buffers, and gives the read paths the same time back.
+- The macros' clock pins are taken off the tree and hung on it after CTS, by default at least 50 ps ahead of the register mean at the fast corner, where hold binds. At SS this is about 86 ps. It meets most of the macros' 50 ps input hold without hundreds of buffers, and gives the read paths the same time back.
+- The group macros take leads of their own (``MACRO_CLOCK_LEADS`` and ``MACRO_CLOCK_BUFFERS`` in ``flow/config.mk``). The two group tag macros are aimed 85 ps ahead of the register mean at FF and are fed through BUFx8 in place of BUFx4, and the eight group data macros 30 ps ahead. At the SS macro derate the tag read, compare and way select need that time to reach the data macros' address and the group cache's valid, reservation and LRU registers in one cycle (section Sizes and margins).
 - The flop-to-macro paths (set index, host cache index, fill data, collars) are budgeted for the SS loss. Delay cells take what hold remains.
 - Clock-pin slew must stay under 60 ps at the typical corner. The tree is built to meet 60 ps at the slow corner: once it stands, every driver in the ``clk``, ``pclk`` and ``tck`` trees whose pins read over 45 ps at SS from placement parasitics steps up a size, a clock gate at its largest size gets a buffer at its output, a buffer at its largest size has its loads split between two, and a clock port whose first net is over gets a buffer at its pin (``flow/clock_sizing.tcl``). The project's own script reads the slew at every pin of the tree at every corner and mode and judges each corner against 60 ps.
 - ``pclk`` and ``tck`` get small trees of their own from their south-edge pins.
@@ -719,7 +765,7 @@ Sizes and margins
 
 The area budget is derived in section Floorplan.
 
-Slot budget at 0.851 ns, slow corner, with 5% OCV, the SRAM's 10% derate on its typical-only view and 25 ps uncertainty. These are estimates, and the SRAM figures rest on an abstract, typical-only model.
+Slot budget at 0.851 ns, slow corner, with 5% OCV, the SRAM's 10% derate on its typical-only view and 25 ps uncertainty, as planned for release 1.0. These are estimates, and the SRAM figures rest on an abstract, typical-only model.
 
 .. list-table::
    :header-rows: 1
@@ -746,7 +792,13 @@ Slot budget at 0.851 ns, slow corner, with 5% OCV, the SRAM's 10% derate on its 
 
 Stage 3 is the limiting path, with 141 ps left after the test bypass, the BIST mux and OCV. The hit latency of 9 cycles (secondary hit) is one cycle inside the bound of 10.
 
-The throughput of one translation every two cycles has no margin, because every request takes exactly two slots. In an all-hit window no fill, re-entry or sweep takes a slot. A single port alone cannot reach it. Each queue slot is held about 9 cycles from issue until the core takes the response, so four slots carry one request every 2.25 cycles or more. With all four ports requesting, each port issues one request every 8 cycles and needs a little over one slot.
+Macro derates. The macros have a typical view only, and every corner times them on it. A 10% derate understates the kit's own spread between corners. Register clock-to-output entries of 50 ps and more in the kit's SS, TT and FF libraries reach 1.598 times TT at SS and 0.673 times TT at FF (``scripts/corner_spread.py``). From release 1.4 the macros therefore take 1.68 late at SS and 0.63 early at FF, which is that spread with the 5% OCV multiplied in. The derates of each corner and of the macros' setup and hold checks are given, with their basis, in ``constraints/ptw_common.sdc``, section MACRO DERATES. Every SS or FF figure through a macro still rests on the typical view and is an estimate.
+
+At 1.68 the tag clock to output of stage 3 grows from 240 to 366 ps and the data macros' setup from 55 to 84 ps. The stage 3 estimate becomes 865 ps, 14 ps over the period, and the paths from the tag macros to the group cache's valid, reservation and LRU registers lose the same 126 ps. Release 1.4 takes the time back in the clock tree (section Clocking). The tag macros' earlier clock also shortens the cycle into their set index (stage 2), which its margin of 315 ps covers. The routed slack of these paths is in runs/release14.rst.
+
+The throughput of one translation every two cycles has no margin, because every request takes exactly two slots. In an all-hit window no fill, re-entry or sweep takes a slot. It needs at least two unfenced ports. Each queue slot is held about 9 cycles from issue until the core takes the response, so one port's four slots carry one request every 2.25 cycles or more. With two ports requesting, each issues one request every 4 cycles and needs at most 2.5 slots. With all four, each issues one every 8 cycles and needs a little over one slot.
+
+The contexts do not limit it at any accepted size. A port slot can issue in cycle c only if no primary slot issued in c-1. A request issued in cycle t returns its reservation at t+7 (primary resolution) or t+8 (secondary resolution), and an issue in that cycle can take it. The reservations still held in cycle c therefore belong to requests issued from c-7 to c-2, and primary slots are at least two cycles apart, so there are at most three. In an all-hit window no context is live, so four contexts leave a reservation for every cycle in which a port slot can issue.
 
 IR budget. The specification's limit is 3% per rail at 1.25 times the heavier of the two peak workloads. Static drop is linear in current, so the limit at the workload's own power is 3% / 1.25 = 2.4%. The two workloads are bench runs of their own, the walk storm (all four ports requesting every cycle, every context busy) and BIST on every macro, and power is taken from the heavier. Every macro is charged its active power at clk:
 
@@ -837,4 +889,4 @@ The plan's macro clock lead is not met. The tree stage hangs each macro on an un
      - passes
      - passes through APB and the TAP in four states from X (``make bist-gate``)
 
-The table is release 1.0's. Releases 1.1 to 1.3 are ECOs on its layout, described in sections Core port fence (release 1.1), Spare cells (release 1.2) and First APB transfer after reset (release 1.3). Their sign-off figures are in the README and in the run records of the three ECOs.
+The table is release 1.0's. Releases 1.1 to 1.3 are ECOs on its layout, described in sections Core port fence (release 1.1), Spare cells (release 1.2) and First APB transfer after reset (release 1.3). Their sign-off figures are in the README and in the run records of the three ECOs. Release 1.4 is a new layout by the same flow (section Release 1.4), and its figures are in runs/release14.rst.

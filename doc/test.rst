@@ -9,7 +9,7 @@ Test protocol
 Entering test mode
 ~~~~~~~~~~~~~~~~~~
 
-The TAP has a 4-bit instruction register that captures 0001, and every data register shifts bit 0 first. ``tdo`` changes on the falling edge of ``tck``.
+The TAP has a 4-bit instruction register that captures 0001, and every data register shifts bit 0 first. ``tdo`` changes on the falling edge of ``tck``. The instruction and the SCAN_MODE and BIST_CTRL registers update on the falling edge of ``tck`` in Update-IR and Update-DR. Releases 1.0 to 1.3 update them on the rising edge that leaves those states.
 
 .. list-table::
    :header-rows: 1
@@ -24,13 +24,13 @@ The TAP has a 4-bit instruction register that captures 0001, and every data regi
    * - 3
      - Load instruction 0010 (SCAN_MODE) through Select-DR, Select-IR, Capture-IR and Shift-IR, shifting 0, 1, 0, 0 on ``tdi``, then Exit1-IR and Update-IR.
    * - 4
-     - Go to Shift-DR, shift a single 1 with ``tms`` at 1 (Exit1-DR), and pass Update-DR. Test mode is set at Update-DR.
+     - Go to Shift-DR, shift a single 1 with ``tms`` at 1 (Exit1-DR), and pass Update-DR. Test mode is set on the falling edge of ``tck`` in Update-DR.
    * - 5
      - Return to Run-Test/Idle. ``tck`` may now be stopped, and ``trst_n`` must stay high until the test ends.
 
 A second pass through the SCAN_MODE data register captures the current value at Capture-DR, so the tester can read test mode back on ``tdo`` while it writes 1 again. The gate-level scan testbench does so.
 
-After a TAP reset the instruction is IDCODE, so a Shift-DR from Run-Test/Idle reads the 32-bit code, bit 0 first. The tester tells the release from its version field in bits 31:28. Release 1.3 reads 0x3A7EC0D3, and the other releases' codes are in the Kilikiti-PTW interface, section TAP.
+After a TAP reset the instruction is IDCODE, so a Shift-DR from Run-Test/Idle reads the 32-bit code, bit 0 first. The tester tells the release from its version field in bits 31:28. Release 1.4 reads 0x4A7EC0D3, and the other releases' codes are in the Kilikiti-PTW interface, section TAP.
 
 In test mode:
 
@@ -73,14 +73,14 @@ Shift and capture
 
 The tester drives ``clk`` and ``pclk`` from one 100 MHz source while shifting, and the block's ``shift`` mode times the two as one clock, so the chain's crossings between them are checked. Capture pulses ``clk`` at its functional period and ``pclk`` at 4 ns. ``rst_n`` and ``presetn`` are held high during shift, and a pattern may drive them in capture because they reach the domain resets directly.
 
-To leave test mode, load SCAN_MODE with 0 or assert ``trst_n``. Then assert ``rst_n`` and ``presetn`` before functional use, because the scan load leaves arbitrary state.
+To leave test mode, load SCAN_MODE with 0, which clears it on the falling edge of ``tck`` in Update-DR, or assert ``trst_n``. Then assert ``rst_n`` and ``presetn`` before functional use, because the scan load leaves arbitrary state.
 
 Scan chains
 -----------
 
-Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` on the south edge. A load takes 1,168 shift cycles, 11.7 us at 100 MHz. The TAP's flip-flops and the reset synchronizers' flip-flops are off the chains, because they are cleared asynchronously and ASAP7 has no scan flip-flop with an asynchronous clear.
+Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` on the south edge. In release 1.0 a load takes 1,168 shift cycles, 11.7 us at 100 MHz. The TAP's flip-flops and the reset synchronizers' flip-flops are off the chains, because they are cleared asynchronously and ASAP7 has no scan flip-flop with an asynchronous clear.
 
-Chains 4 to 14 pass an odd number of inverting scan connections, so their ``scan_out`` is the complement of the bit shifted in. So does chain 15 up to release 1.2, and release 1.3 makes it true (below). Chain 15 crosses from ``clk`` to ``pclk`` and holds the block's one lockup latch (``DLLx1_ASAP7_75t_R``), which holds the last ``clk`` bit for half a cycle.
+In releases 1.0 to 1.3, chains 4 to 14 pass an odd number of inverting scan connections, so their ``scan_out`` is the complement of the bit shifted in. So does chain 15 up to release 1.2, and release 1.3 makes it true (below). Chain 15 crosses from ``clk`` to ``pclk`` and holds the block's one lockup latch (``DLLx1_ASAP7_75t_R``), which holds the last ``clk`` bit for half a cycle.
 
 .. include:: tables/scan_chains.rst
 
@@ -108,7 +108,9 @@ Release 1.3 uses one spare flop, ``spare_apb_flop0``, as the pclk register ``u_a
      - 1,171 shift cycles
      - 1,172 shift cycles
 
-The sixteen chains hold 1,167 to 1,172 flip-flops (0.43%). The chain description of release 1.3 is traced from the ECO's final database and differs from release 1.2's only in chain 15. The other 147 spare flops stay off the chains. The chain table above is generated from run 17 of release 1.0, so the ECOs' chains are given in the text.
+In release 1.3 the sixteen chains hold 1,167 to 1,172 flip-flops (0.43%). The chain description of release 1.3 is traced from the ECO's final database and differs from release 1.2's only in chain 15. The other 147 spare flops stay off the chains. The chain table above is generated from run 17 of release 1.0, so the ECOs' chains are given in the text.
+
+Release 1.4 is a new layout, and its chains are stitched anew by placement, and ``u_apb_regs.reset_missed`` is an ordinary scan flip-flop. No spare flop is on a chain. The lengths, order, polarity and lockup latches of release 1.4 are in its chain description and in runs/release14.rst, and the chain figures above are those of releases 1.0 to 1.3.
 
 Pattern generation
 ------------------
@@ -140,7 +142,7 @@ The TAP's flip-flops are not scanned and hold test mode throughout, so the tool 
 
 From release 1.2 the spare cells (``spare_*``, 1,036 cells) are in the netlist. Every input of a spare is tied and every output is open, so each stuck-at and transition fault on them is untestable: a fault on a tied input or on the tie cell is never excited, and a fault on an open output is never observed. The 43 pins of each group give 86 stuck-at faults, 6,364 over the 74 groups. The tool must class them as untestable (tied or unobserved) rather than count them as missed faults, or the coverage figure is lowered by their share. A spare flop's clock pin is a load on a live leaf net, so faults of that net stay testable through the functional flip-flops on it.
 
-From release 1.3 eight spares carry the fix: seven cells of the APB group and ``spare_t9_0_xor``. Their 24 pins are functional logic and the used flop is a chain member, so their faults are classed like any other. The untestable set is the other 1,028 spare cells, with 6,316 stuck-at faults. The tool must find it by connection (tied inputs, open outputs), not by the ``spare_`` name. ``spare_apb_nand1`` has both inputs on one net, so a stuck-at 1 on either input is redundant.
+In release 1.3 eight spares carry the fix: seven cells of the APB group and ``spare_t9_0_xor``. Their 24 pins are functional logic and the used flop is a chain member, so their faults are classed like any other. The untestable set is the other 1,028 spare cells, with 6,316 stuck-at faults. The tool must find it by connection (tied inputs, open outputs), not by the ``spare_`` name. ``spare_apb_nand1`` has both inputs on one net, so a stuck-at 1 on either input is redundant. Release 1.4 uses no spare, and every spare cell of its layout is untestable in this way. Its spare count is in runs/release14.rst.
 
 BIST
 ----
@@ -181,11 +183,11 @@ A run is started only while the walker is idle, with no lookup in the pipeline, 
    * - 4
      - Repeat the shift until DONE is 1. The fail bits are valid from the same shift.
 
-APB and the TAP read the same held word. DONE and the fail bits stay until the next run starts. A fail bit at 1 means that some read of that macro returned a value other than the one expected.
+APB and the TAP read the same held word. DONE and the fail bits stay until the next run starts or ``rst_n`` clears them. Right after ``rst_n`` alone a TAP capture can show DONE with fail bits 0 for a few ``tck`` cycles (Kilikiti-PTW interface, section TAP). The tester therefore reads the result before it asserts ``rst_n``. A fail bit at 1 means that some read of that macro returned a value other than the one expected.
 
 .. include:: tables/bist_fail_bits.rst
 
-The BIST description ``bist.json`` of the hand-off holds the same list with the March elements, the registers and the TAP instructions, and it is generated from the RTL and the Kilikiti-PTW interface. Its ``idcode`` field comes from the RTL package of the release (0x3A7EC0D3 for release 1.3). The descriptions of releases 1.1 and 1.2 as released give release 1.0's 0x1A7EC0D3 there, so for those releases the tester takes the IDCODE from section Entering test mode.
+The BIST description ``bist.json`` of the hand-off holds the same list with the March elements, the registers and the TAP instructions, and it is generated from the RTL and the Kilikiti-PTW interface. Its ``idcode`` field comes from the RTL package of the release (0x4A7EC0D3 for release 1.4). The descriptions of releases 1.1 and 1.2 as released give release 1.0's 0x1A7EC0D3 there, so for those releases the tester takes the IDCODE from section Entering test mode.
 
 APB after reset (release 1.3)
 -----------------------------
@@ -193,7 +195,7 @@ APB after reset (release 1.3)
 Release 1.3 changes what a master sees after ``presetn`` (Kilikiti-PTW interface, sections Registers and Resets), which some released checks contradict. The ECO 3 patches of the bench, the reference model and the case generator change them, and the frozen bench stays as released:
 
 - ``test=tap`` checks in test mode that ``apb_pready`` rises on the first pclk edge after ``presetn`` rises, where it checked that it rises with ``presetn``.
-- The model and the case generator expect ID 0x50540003, and the bench expects IDCODE 0x3A7EC0D3.
+- The model and the case generator expect ID 0x50540003, and the bench expects IDCODE 0x3A7EC0D3. Release 1.4's bench and model patches move them to 0x50540004 and 0x4A7EC0D3.
 - The bound of three wait cycles on the first APB transfer after ``presetn`` exempts a transfer that started during the reset, which waits until the reset has ended.
 
 The patches also add ``test=apb_reset``. It places the setup phase of a transfer in each pclk cycle from ``presetn`` low to the fourth pclk edge after it rises, in functional mode and in test mode, with three kinds of transfer:
