@@ -166,6 +166,10 @@ export FILL_CELLS = $(foreach tag,$(VT_TAGS),$(foreach master,$(FILL_MASTERS),$(
 # ECO's own repair saw on the first routed runs.
 export ECO_SETUP_MARGIN = 20
 export ECO_HOLD_MARGIN = 0
+# Clock drivers whose pins read more than this at SS on the extracted wires
+# step up a size, 5 ps under the specification's 60 ps for the wires that
+# the ECO routes again.
+export ECO_CLOCK_SLEW = 55
 # Hand edits, sourced after the ECO's timing repair
 export ECO_EDITS ?= flow/eco_edits.tcl
 export ECO_SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_R

@@ -32,6 +32,100 @@ set before [cell_states $block]
 
 # EDITS
 global_route -start_incremental
+
+# CLOCK SLEW ON THE EXTRACTED WIRES
+# The tree's drivers are sized at the tree stage from placement parasitics,
+# and routing added up to 22.5 ps there: in a release 1.4 layout the leaf
+# buffers behind two contexts' data gates read 67.4 ps at SS against the
+# specification's 60 ps. A clock buffer whose output or load pins read more
+# than ECO_CLOCK_SLEW at the slow corner on the extracted wires steps up one
+# size, or has its loads split at the largest size, ahead of the timing
+# repair, until none is over.
+set clock_ladder {BUFx2 BUFx3 BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]]] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+# A driver at the largest size whose net is still over drives a long net:
+# its loads are cut in two along the wider spread, and each half gets a
+# buffer at its centre, as the tree stage does (flow/clock_sizing.tcl).
+proc clock_split_loads {inst net} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] < 2} {
+    return
+  }
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  set master [[ord::get_db] findMaster $::env(CLOCK_SPLIT_BUFFER)]
+  foreach part {a b} group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    set sx 0
+    set sy 0
+    foreach load $group {
+      incr sx [lindex $load 1]
+      incr sy [lindex $load 2]
+    }
+    set count [llength $group]
+    set buffer [odb::dbInst_create $block $master [string map {. _ [ _ ] _} [$inst getName]]_eco_split_$part]
+    $buffer setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+    $buffer setPlacementStatus PLACED
+    set feed [odb::dbNet_create $block [$net getName]_eco_split_$part]
+    $feed setSigType CLOCK
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $feed
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $feed
+  }
+  global_connect
+}
+set clock_split [dict create]
+set clock_resized 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set inst [[$net getFirstOutput] getInst]
+    if {![regexp {^(BUFx[0-9a-z]+)(_ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> base suffix]} {
+      continue
+    }
+    set slew [clock_net_slew $net]
+    set at [lsearch -exact $clock_ladder $base]
+    if {$slew <= $::env(ECO_CLOCK_SLEW) || $at < 0 || [dict exists $clock_split [$inst getName]]} {
+      continue
+    }
+    if {$at == [llength $clock_ladder] - 1} {
+      clock_split_loads $inst $net
+      dict set clock_split [$inst getName] 1
+      puts [format "ECO clock driver %s at the largest size, its loads split, %.1f ps on %s" [$inst getName] $slew [$net getName]]
+    } else {
+      set next [lindex $clock_ladder [expr {$at + 1}]]$suffix
+      replace_cell [get_cells [$inst getName]] $next
+      puts [format "ECO clock driver %s to %s, %.1f ps on %s" [$inst getName] $next $slew [$net getName]]
+    }
+    incr changed
+  }
+  incr clock_resized $changed
+  if {!$changed} {
+    break
+  }
+}
+puts "ECO $clock_resized clock drivers one size up or split"
 # Hold first: its buffers land on port paths whose setup the repair after
 # it then wins back.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -153,7 +153,7 @@ $(FLOW_DIR)/5_3_fill.odb: $(FLOW_DIR)/5_3_fill.hash
 # Timing repair and hand edits (ECO_EDITS) on the routed database. The stage
 # is part of every flow, also with nothing to mend.
 ECO_FILES = $(FLOW_DIR)/5_3_fill.odb flow/eco.tcl $(ECO_EDITS) $(ROUTE_SCRIPTS)
-ECO_VARS = $(ROUTE_VARS) PNR_EXTRACT_KEEP_FAULTS FILL_CELLS RCX_RULES ECO_EDITS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SCAN_OUT_BUFFER ECO_SCAN_OUT_BUFFERS
+ECO_VARS = $(ROUTE_VARS) PNR_EXTRACT_KEEP_FAULTS FILL_CELLS RCX_RULES ECO_EDITS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SCAN_OUT_BUFFER ECO_SCAN_OUT_BUFFERS ECO_CLOCK_SLEW CLOCK_SPLIT_BUFFER
 $(eval $(call inputs_hash,5_4_eco,$(ECO_FILES),$(call values,$(ECO_VARS))))
 $(FLOW_DIR)/5_4_eco.odb: $(FLOW_DIR)/5_4_eco.hash
 	$(call run_stage,5_4_eco,$(STAGE_TIME) env EXTRACT_KEEP_FAULTS="$(PNR_EXTRACT_KEEP_FAULTS)" $(PNR_RUN) flow/eco.tcl)
