@@ -21,6 +21,12 @@ set hold [sta::worst_slack -min]
 # detailed route left over capacity.
 global_route -start_incremental
 global_route -end_incremental
+# The router prints no congestion line after an incremental route that
+# leaves none when no earlier route left markers, so the stage says so for
+# the routed check.
+if {[[ord::get_db_block] findMarkerCategory "Global route"] eq "NULL"} {
+  puts "ROUTE CONGESTION none: no marker of the global route"
+}
 
 # ROUTER DRC
 drt::check_drc -output_file $::env(REPORTS_DIR)/5_4_eco_drc.rpt

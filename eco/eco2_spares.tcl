@@ -425,6 +425,12 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental
+# The router prints no congestion line after an incremental route that
+# leaves none when no earlier route left markers, so the stage says so for
+# the routed check.
+if {[[ord::get_db_block] findMarkerCategory "Global route"] eq "NULL"} {
+  puts "ROUTE CONGESTION none: no marker of the global route"
+}
 
 # DISTANCES
 # Manhattan distance from each start cell's centre to the nearest group's

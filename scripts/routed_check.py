@@ -76,9 +76,10 @@ def check_slack(flow_dir, modes, corners):
 # OVERFLOW
 # The global router's congestion table ends with a Total row whose last column
 # is the overflow; a later incremental route reports what it leaves in
-# GRT-9010, or that it stored no congestion markers in GRT-1279. The last of
-# these in each log counts.
-NO_MARKERS = re.compile(r"GRT-1279\] This global route stored no congestion markers")
+# GRT-9010, or that it stored no congestion markers in GRT-1279. A stage
+# whose incremental route leaves no marker at all says so in a line of its
+# own. The last of these in each log counts.
+NO_MARKERS = re.compile(r"GRT-1279\] This global route stored no congestion markers|^ROUTE CONGESTION none")
 TABLE_TOTAL = re.compile(r"^\s*Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$")
 LEFT_OVER = re.compile(r"GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks")
 
