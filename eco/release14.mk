@@ -8,7 +8,8 @@ RELEASE_PATCHES = eco/rtl_port_fence.patch eco/model_port_fence.patch eco/tb_por
   eco/rtl_apb_reset.patch eco/model_apb_reset.patch eco/tb_apb_reset.patch \
   eco/rtl_group_error.patch eco/rtl_restart_install.patch eco/rtl_table_copy.patch eco/rtl_bist_status.patch \
   eco/rtl_error_record.patch eco/rtl_tap_update.patch eco/rtl_revision.patch eco/rtl_hit_slots.patch \
-  eco/tb_walk_faults.patch eco/model_walk_faults.patch eco/tb_control_faults.patch eco/model_control_faults.patch
+  eco/tb_walk_faults.patch eco/model_walk_faults.patch eco/tb_control_faults.patch eco/model_control_faults.patch \
+  eco/model_fill_drop.patch
 RELEASE_FROZEN = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py))
 
 .PHONY: release-src
