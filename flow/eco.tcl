@@ -161,6 +161,12 @@ dict for {name net} $nets {
   }
 }
 global_route -end_incremental
+# The router prints no congestion line after an incremental route that
+# leaves none when no earlier route left markers, so the stage says so for
+# the routed check.
+if {[$block findMarkerCategory "Global route"] eq "NULL"} {
+  puts "ROUTE CONGESTION none: no marker of the global route"
+}
 puts "ECO $changed_cells cells changed, [dict size $nets] nets routed again"
 
 # DETAILED ROUTE
