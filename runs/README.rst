@@ -31,6 +31,9 @@ Run   Design                  Stage reached   WNS func (ps)    TNS (ps)    Hold 
 22    32bb42e, ECO 2          whole sign-off  +29.91           0           +11.59     0         0      84,239      eco2.rst
 23    1616f1d, ECO 2, clone   release         +29.91           0           +11.59     0         0      84,239      release.rst
 24    c93cd85, ECO 3          whole sign-off  +29.91           0           +11.59     0         0      84,268      eco3.rst
+25    776b7c2, release 1.4    final, spares   +0.40            0           +2.29      0         0      n/a         release14.rst
+26    6a1aae0, release 1.4    whole sign-off  +39.67           0           +3.71      0         0      84,783      release14.rst
+27    1dba24a, release 1.4    whole sign-off  +39.53           0           +3.91      0         0      84,783      release14.rst
 ====  ======================  ==============  ===============  ==========  =========  ========  =====  ==========  ==========================
 
 Cells are synthesized cells. Placed area of run 4: cells 14,106 um2, macros 15,392 um2, 67.2% of a 247.97 x 177.12 um core. Runs 7 and later are timed with propagated clocks on the extracted layout, hold at FF. Their overflow is in tracks over the global router's adjusted capacity, and DRC counts the router's violations after detailed routing (runs 8 to 10 have 23 after fill). Run 10 has the new power grid, whose static drop on the walk storm is 2.34% on VDD and 2.34% on VSS. Area of run 9: cells 15,117 um2 and macros 15,392 um2, 69.5% of the core.
@@ -52,3 +55,6 @@ Run 20 is ECO 1, the core port fence, on run 17's final database: 201 cells adde
 Run 22 is ECO 2, 74 groups of spare cells (1,036 cells) on run 21's final database, no start cell moved, removed or resized. Its setup and hold are the flow's after the ECO, now timed on an extraction with the kit's via resistances; the whole sign-off run with ``--record`` on ``signoff/ptw_eco2.toml`` reads +30.6 ps of setup at SS and +11.6 ps of hold at FF and passed with every own check (eco2.rst). Run 23 is release 1.2: ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of 1616f1d, which rebuilt run 22's final DEF and SPEF byte for byte and passed the whole run, with every figure equal to run 22's, and every own check (release.rst).
 
 Run 24 is ECO 3, the metal-only fix of the first APB transfer after reset, on run 23's final database: eight spare cells joined, no cell added, removed, moved or resized, 22 nets routed again. Its setup and hold are the flow's after the ECO, on the extraction with via resistances; the whole sign-off run with ``--record`` on ``signoff/ptw_eco3.toml`` reads +30.6 ps of setup at SS and +11.6 ps of hold at FF and passed with every own check (eco3.rst). Its cells are those of the resynthesized ECO 3 RTL, the reference of its equivalence checks.
+
+Runs 25 to 27 are release 1.4, a new layout of the release 1.4 RTL (the frozen RTL with ECO 1's, ECO 3's and release 1.4's patches) with the macros derated at SS and FF from the kit's corner spread, and release 1.2's spare cells placed again by the spare stage. Run 25 is layout B with spares, whose thin margins set the host cache tag clock taps and the scan output hold buffers; its figures are the flow's. Run 26 passed the whole sign-off with ``--record`` but failed two own checks (the routed overflow check could not read the spare stage's log, and four clock-pin slews read up to 67.4 ps at SS). Run 27, after the ECO stage's clock sizing and the stages' congestion line, passed the whole run and every own check (release14.rst). Their cells are the release 1.4 RTL's synthesized cells as sign-off counts them.
+

@@ -79,3 +79,23 @@ ptw_eco3,setup_slack_ns,0.030608
 ptw_eco3,synth_cells,84268
 ptw_eco3,timed_endpoints,158399
 ptw_eco3,wire_length_um,1.09282e+06
+ptw_release14,bench_bist_end_ns,2519.3
+ptw_release14,bench_bist_start_ns,367.3
+ptw_release14,bench_hit_interval,2
+ptw_release14,bench_hit_latency,9
+ptw_release14,bench_storm_end_ns,7615.3
+ptw_release14,bench_storm_start_ns,1556.2
+ptw_release14,cell_area_um2,15262.4
+ptw_release14,core_area_um2,43920.1
+ptw_release14,core_aspect,1.4
+ptw_release14,die_area_um2,45775.1
+ptw_release14,excepted_endpoints,12972
+ptw_release14,exceptions,50
+ptw_release14,hold_slack_ns,0.003912
+ptw_release14,max_delays_ns,54.851
+ptw_release14,period_ns,0.851
+ptw_release14,power_mw,146.201
+ptw_release14,setup_slack_ns,0.039534
+ptw_release14,synth_cells,84783
+ptw_release14,timed_endpoints,159123
+ptw_release14,wire_length_um,1.13928e+06
