@@ -755,9 +755,9 @@ Clocking
 
 - The ``clk`` tree is built from the west-edge pin at the middle to a central trunk, and branches from there to the bands.
 - The macros' clock pins are taken off the tree and hung on it after CTS, by default at least 50 ps ahead of the register mean at the fast corner, where hold binds. At SS this is about 86 ps. It meets most of the macros' 50 ps input hold without hundreds of buffers, and gives the read paths the same time back.
-- The group macros take leads of their own (``MACRO_CLOCK_LEADS`` and ``MACRO_CLOCK_BUFFERS`` in ``flow/config.mk``). The two group tag macros are aimed 85 ps ahead of the register mean at FF and are fed through BUFx8 in place of BUFx4, and the eight group data macros 30 ps ahead. At the SS macro derate the tag read, compare and way select need that time to reach the data macros' address and the group cache's valid, reservation and LRU registers in one cycle (section Sizes and margins).
+- The group and host cache tag macros and the group data macros take leads of their own (``MACRO_CLOCK_LEADS`` and ``MACRO_CLOCK_BUFFERS`` in ``flow/config.mk``). The two group tag macros are aimed 85 ps ahead of the register mean at FF and the four host cache tag macros 75 ps, both fed through BUFx8 in place of BUFx4, and the eight group data macros 30 ps ahead. At the SS macro derate the tag read, compare and way select need that time to reach the data macros' address and the group cache's valid, reservation and LRU registers in one cycle, and the host cache's tag read its valid registers (section Sizes and margins).
 - The flop-to-macro paths (set index, host cache index, fill data, collars) are budgeted for the SS loss. Delay cells take what hold remains.
-- Clock-pin slew must stay under 60 ps at the typical corner. The tree is built to meet 60 ps at the slow corner: once it stands, every driver in the ``clk``, ``pclk`` and ``tck`` trees whose pins read over 45 ps at SS from placement parasitics steps up a size, a clock gate at its largest size gets a buffer at its output, a buffer at its largest size has its loads split between two, and a clock port whose first net is over gets a buffer at its pin (``flow/clock_sizing.tcl``). The project's own script reads the slew at every pin of the tree at every corner and mode and judges each corner against 60 ps.
+- Clock-pin slew must stay under 60 ps at the typical corner. The tree is built to meet 60 ps at the slow corner: once it stands, every driver in the ``clk``, ``pclk`` and ``tck`` trees whose pins read over 45 ps at SS from placement parasitics steps up a size, a clock gate at its largest size gets a buffer at its output, a buffer at its largest size has its loads split between two, and a clock port whose first net is over gets a buffer at its pin (``flow/clock_sizing.tcl``). From release 1.4 the routed ECO stage repeats the sizing on the extracted wires for clock buffers over 55 ps at SS (``ECO_CLOCK_SLEW``, ``flow/eco.tcl``), since routing added up to 22.5 ps to the placement estimate on some leaf nets. The project's own script reads the slew at every pin of the tree at every corner and mode and judges each corner against 60 ps.
 - ``pclk`` and ``tck`` get small trees of their own from their south-edge pins.
 
 Sizes and margins
