@@ -121,7 +121,7 @@ Every figure on a path through a macro rests on the macros' typical view with th
 CI
 --
 
-``bash .ci/run`` with an empty HOME on a clean clone of c5f4293, build folder empty, passed in 25 min 24 s (13:57:08 to 14:22:33 UTC), with run 27's timing audits running beside it for most of that time. It rebuilt the flow's final DEF (b612dd8d...) and the release's final DEF (dbdbcbde...) and SPEF (052a497f...) byte for byte run 27's. An earlier clean clone of 1dba24a stopped at the flow's routed overflow check, whose stage log had no congestion line (c5f4293 mends it); the commits after c5f4293 change only the README and ``runs/``.
+``bash .ci/run`` with an empty HOME on a clean clone of c5f4293, build folder empty, passed in 25 min 24 s (13:57:08 to 14:22:33 UTC), with run 27's timing audits running beside it for most of that time. It rebuilt the flow's final DEF (b612dd8d...) and the release's final DEF (dbdbcbde...) and SPEF (052a497f...) byte for byte run 27's. An earlier clean clone of 1dba24a stopped at the flow's routed overflow check, whose stage log had no congestion line (c5f4293 mends it); the commits after c5f4293 change only the README, ``doc/`` and ``runs/``.
 
 Not run or open
 ---------------

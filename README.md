@@ -95,4 +95,4 @@ A stage is redone only when the content of its inputs changes. `build/` may be a
 | `signoff/` | sign-off configurations, locked limits, feed points, pending list |
 | `doc/`, `runs/` | specification and notes; run table, run records, picture, SHA-256 lists |
 
-The figures above come from run 27 on commit 1dba24a and its checks; the commits after c5f4293 change only the README and `runs/`.
+The figures above come from run 27 on commit 1dba24a and its checks; the commits after c5f4293 change only the README, `doc/` and `runs/`.
