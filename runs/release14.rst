@@ -127,7 +127,7 @@ Not run or open
 ---------------
 
 - The release run from a clean clone (``--release``) was not made for release 1.4, so it is signed off in the working build only.
-- drc with seeds beyond the default draw was not run on release 1.4's GDS.
+- After run 27, ``signoff run signoff/ptw_release14.toml --only drc --seed N -j 3`` for seeds 1 to 4, four at a time, passed on release 1.4's GDS (3 of 3 items each, about 21 min). With the default draw they judged 263 distinct windows of 494 (``runs/drc_windows.py``: 99, then 66, 48, 28 and 22 not drawn before); 231 windows have not been judged, and seeds 5 to 12 were not run.
 - At 4 contexts the twelve bench runs were made once outside the committed checks; only the hit run at 4 and 20 contexts is a committed check.
 - A TAP capture of BIST_STATUS in the few ``tck`` cycles after ``rst_n`` alone can show DONE with fail bits 0 (interface, section TAP).
 - A page matched in the secondary group is still answered from its cached group after the primary group's host page loses read permission; the reference model expects fault 4, the interface allows the answer, and no case covers it.

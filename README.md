@@ -60,7 +60,7 @@ Open:
 - With `--seed 2` the frozen release bench catches fewer mutants (20 of 30, 15 of 20; 26 and 18 with `eco/tb_mutants.patch`), and one control mutant (`mark_result`) survives every draw (runs/mutants.rst, runs/mutants_seed2.rst).
 - A dead core's payload flops can capture X in scan capture; the tester masks them (doc/test.rst).
 - The flow-to-sign-off comparison script fails by 0.02 ps of hold at SS and 0.007 ps at FF (runs/eco2.rst).
-- Sign-off's drc judges 99 of 494 windows a draw. Seeds 1 to 12 were run on releases 1.2 and 1.3 (319 windows judged, 175 never) and not on release 1.4's GDS, where only run 27's default draw was judged.
+- Sign-off's drc judges 99 of 494 windows a draw. On release 1.4's GDS run 27's default draw and seeds 1 to 4 passed, covering 263 distinct windows; 231 have not been judged (runs/release14.rst). Releases 1.2 and 1.3 had seeds 1 to 12 (319 windows).
 - `bist.json` of releases 1.0 to 1.3 rebuilt now differs from their SHA-256 lists (runs/release.rst).
 - The fakeram macros are empty cells in the GDS, and the GDS carries the time it was written, so each build has another SHA-256.
 
